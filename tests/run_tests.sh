@@ -4,7 +4,7 @@
 # Usage: tests/run_tests.sh GROUP...
 # A group is a list of NAME=COMMAND entries separated by semicolons, with + for a
 # blank in a command. Groups run side by side and the tests of one group run
-# in order. Each test's log goes to build/tests/logs/NAME.log, and its PASS
+# in order. An entry wait=NAME holds its group until test NAME has ended. Each test's log goes to build/tests/logs/NAME.log, and its PASS
 # and FAIL lines are printed when it ends. A test that prints neither counts
 # once, by its exit status. The last line is "N passed, N failed".
 set -uo pipefail
@@ -51,6 +51,10 @@ run_group() {
   for entry in "${entries[@]}"; do
     name=${entry%%=*}
     command=${entry#*=}
+    if [[ $name == wait ]]; then
+      until [[ -e $out/results/$command ]]; do sleep 5; done
+      continue
+    fi
     run_one "$name" "${command//+/ }"
   done
 }
@@ -70,6 +74,7 @@ for group in "$@"; do
   IFS=";" read -ra entries <<<"$group"
   for entry in "${entries[@]}"; do
     name=${entry%%=*}
+    [[ $name == wait ]] && continue
     if [[ -s $out/results/$name ]]; then
       read -r p f <"$out/results/$name"
       passed=$((passed + p))

@@ -5,9 +5,13 @@
 # count is printed even when the planner does not build.
 FAST_GROUP := unit=tests/unit/run.sh;synthetic=tests/synthetic/run.sh;tcl=tests/tcl/run.sh
 
-# The reduced chip's tests share its build, so they run in one group after
-# it. The planted faults in the constraints read that build too.
-CHIP_GROUP := reduced=tests/reduced/run.sh;judge_negative=tests/judge/run.sh;constraints=tests/reduced/constraints.sh;divided_clock=tests/reduced/divided_clock.sh;shifted_partition=tests/reduced/shifted_partition.sh;faults_flow=faults/run+--except+unit+synthetic+tcl
+# The reduced chip's other tests read its build, so they wait for it and then
+# run side by side. The planted faults in the constraints read that build too.
+CHIP_GROUP := reduced=tests/reduced/run.sh
+JUDGE_GROUP := wait=reduced;judge_negative=tests/judge/run.sh
+SHIFT_GROUP := wait=reduced;shifted_partition=tests/reduced/shifted_partition.sh
+FLOW_GROUP := wait=reduced;constraints=tests/reduced/constraints.sh;divided_clock=tests/reduced/divided_clock.sh;faults_flow=faults/run+--except+unit+synthetic+tcl
+CHIP_GROUPS := '$(CHIP_GROUP)' '$(JUDGE_GROUP)' '$(SHIFT_GROUP)' '$(FLOW_GROUP)'
 
 CODE_GROUP := $(FAST_GROUP);fft_smoke=tests/run_fft_smoke.sh+fft_small;fec_smoke=tests/run_fec_smoke.sh+fec_small;link=tests/run_link_test.sh;faults_code=faults/run+--checks+unit+synthetic+tcl+--jobs+3
 
@@ -17,7 +21,7 @@ test:
 	tests/run_tests.sh '$(FAST_GROUP)'
 
 ci:
-	TEST_TIMEOUT=$${TEST_TIMEOUT:-7200} tests/run_tests.sh '$(CHIP_GROUP)' '$(CODE_GROUP)'
+	TEST_TIMEOUT=$${TEST_TIMEOUT:-7200} tests/run_tests.sh $(CHIP_GROUPS) '$(CODE_GROUP)'
 
 test-unit:
 	tests/run_tests.sh unit=tests/unit/run.sh
@@ -29,4 +33,4 @@ test-tcl:
 	tests/run_tests.sh tcl=tests/tcl/run.sh
 
 test-reduced:
-	tests/run_tests.sh '$(CHIP_GROUP)'
+	tests/run_tests.sh $(CHIP_GROUPS)
