@@ -57,9 +57,11 @@ bool ChannelGraph::is_free(Gcell cell) const {
   return free_[static_cast<size_t>(cell.row) * columns_ + cell.column] != 0;
 }
 
+// A point on a gcell's lower or left edge belongs to that gcell, as in the
+// database's integer units, even where the division in doubles falls just short
 Gcell ChannelGraph::gcell_at(Point point) const {
-  int column = static_cast<int>(std::floor((point.x - die_.x0) / pitch_));
-  int row = static_cast<int>(std::floor((point.y - die_.y0) / pitch_));
+  int column = static_cast<int>(std::floor((point.x - die_.x0) / pitch_ + 1e-9));
+  int row = static_cast<int>(std::floor((point.y - die_.y0) / pitch_ + 1e-9));
   return {std::clamp(column, 0, columns_ - 1), std::clamp(row, 0, rows_ - 1)};
 }
 

@@ -50,11 +50,13 @@ std::vector<Obstacle> blocked_but(const Box& core, std::vector<Box> windows) {
 // Two ports of one clock on 2.16 um gcells (25 by 10), with sites left only
 // near each port and at one pocket between them. The pocket holds a single
 // site, whose BUFx12f pin lies on the left edge of gcell (12,6), at
-// x = 0.081 + 470 * 0.054 + 0.459 = 25.92 um. In doubles that pin computes
-// to 25.919999999999998 and falls in gcell (11,6), which a routing blockage
-// removes. The tree node lands there, no branch can leave it, and both ports
-// are listed as a blocked channel.
-TEST_CASE("plan.tree_node_off_channel") {
+// x = 0.081 + 470 * 0.054 + 0.459 = 25.92 um, which computes to
+// 25.919999999999998 in doubles. A routing blockage removes gcell (12,6)
+// alone. The pin counts in (12,6), as the database's integer units put it,
+// so the pocket is off the channels and the tree must not use it. When the
+// pin rounded into (11,6), a tree node was sited in the pocket and both
+// ports were left unbalanced.
+TEST_CASE("plan.pin_on_gcell_edge") {
   auto [synthetic, tables] = synthesize({});
   Problem problem;
   problem.design = "pocket_top";
@@ -78,28 +80,23 @@ TEST_CASE("plan.tree_node_off_channel") {
   // leave sites near the ports and one site in the pocket
   Box pocket{25.461, 13.77, 26.379, 14.04};
   problem.obstacles = blocked_but(problem.core, {{6.48, 0, 12.96, 12.96}, pocket, {41.04, 0, 47.52, 12.96}});
-  problem.obstacles.push_back({"route_blockage", "rblk0", {23.76, 12.96, 25.461, 15.12}});
+  problem.obstacles.push_back({"route_blockage", "rblk0", {26.0, 12.96, 28.0, 15.12}});
 
-  // check the premise: the pin edge really rounds into the removed gcell
+  // the pin computes short of the edge and still counts in the removed gcell
   ChannelGraph graph(problem.die, problem.gcell, problem.obstacles);
   Point pin{problem.row_origin.x + 470 * problem.site_width + 0.918 / 2, pocket.y0 + 0.135};
-  CHECK_MSG(graph.gcell_at(pin) == (Gcell{11, 6}), "the pocket pin does not round into gcell (11,6)");
-  CHECK(!graph.is_free({11, 6}));
-  CHECK(graph.is_free({12, 6}));
+  CHECK_MSG(pin.x < 25.92, "the pocket pin no longer computes short of the gcell edge");
+  CHECK_MSG(graph.gcell_at(pin) == (Gcell{12, 6}), "the pocket pin does not count in gcell (12,6)");
+  CHECK(!graph.is_free({12, 6}));
+  CHECK(graph.is_free({11, 6}));
 
   std::cout << "unit: planning the pocket problem" << std::endl;
   PlanResult result = plan_trunk(problem, tables, quiet_options());
-  std::map<std::string, std::vector<std::string>> reasons;
-  for (const UnbalancedPath& path : result.plan.unbalanced) {
-    reasons[path.port].push_back(path.reason);
-    CHECK_MSG(path.reason != "blocked_channel" || path.detail.find("no path to") != std::string::npos,
-              path.port + " blocked for another cause: " + path.detail);
-  }
-  for (const std::string port : {"u_left/clk", "u_right/clk"}) {
-    std::string listed;
-    for (const std::string& reason : reasons[port]) listed += (listed.empty() ? "" : " ") + reason;
-    CHECK_MSG(listed == "blocked_channel", port + " listed with '" + listed + "'");
-  }
+  for (const UnbalancedPath& path : result.plan.unbalanced)
+    CHECK_MSG(false, path.port + " left unbalanced: " + path.reason + " " + path.detail);
+  for (const PlanNode& node : result.plan.nodes)
+    CHECK_MSG(!(node.position.x < pocket.x1 && node.position.x + 0.1 > pocket.x0 && node.position.y == pocket.y0),
+              node.name + " sited in the pocket");
 }
 
 // Nine partitions, the first three ports of clk 30 ps later at SS only, and
