@@ -4,7 +4,8 @@ Design review
 The plan of the trunk builder and its test chip was reviewed against the
 requirements before design work began, by working concrete cases through it.
 A second review of the plan added rows R12 and R13, and a review of the
-changed length matching and skew bar added R14 to R19. Each row gives the
+changed length matching and skew bar added R14 to R19. R20 comes from
+comparing the plan's predictions with the routed trunk of arrangement one. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. A covering test named here is in the repository. Where a
 run is named, its record is in runs/.
@@ -212,3 +213,21 @@ run is named, its record is in runs/.
      - None needed: guide stacks a pin in its own gcell only, and siblings
        keep three gcells apart.
      - The guide check on the toy chip.
+   * - R20
+     - The stage table's wire capacitance came from a test wire with a
+       neighbour on each side at double spacing, 0.159 fF/um on M6. The
+       routed trunk nets of arrangement one measured 0.095 to 0.111 fF/um,
+       so the wire-heavy stages were predicted 15 to 20% slow and the ports
+       70 to 80 ps late at SS. The error differed between the two clocks,
+       which drive different mixes of cell and wire, and trim's refit, which
+       carries each port's measured error into a stage of another make-up,
+       then chose root stages that it predicted no better than the trunk as
+       built (run 6: 18.76 ps at FF, 71% of the bar).
+     - serious
+     - The wire records come from a lone test wire (0.095 fF/um on M6). The
+       predictions after trim then agree with the measured ports within
+       1 ps. The divided clock's root arrival, timed from the placed wires,
+       is still 38 ps late at SS and 17 ps at FF, so the plan before trim is
+       off by that much between the clocks and trim's refit removes it.
+     - The plan's predictions against the measured arrivals in the report
+       of arrangement one, and its judged skew at both corners.

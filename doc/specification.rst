@@ -840,9 +840,13 @@ prefix.
 characterize
 ~~~~~~~~~~~~
 
-The wire records are measured with the RCX rules on 100 um test wires at
-minimum width, with a neighbour on each side at twice the minimum spacing.
-The capacitance is the ground and coupling capacitance together. The test
+The wire records are measured with the RCX rules on a 100 um test wire at
+minimum width with no neighbour, since the trunk's rule keeps other wires at
+twice the minimum spacing and the channels leave the trunk mostly alone.
+Routed trunk nets on arrangement one measured 0.095 to 0.111 fF/um on M6,
+against 0.095 for the lone test wire and 0.159 for one with a neighbour on
+each side at twice the minimum spacing. The capacitance is the ground and
+coupling capacitance together. The test
 netlist is built in memory beside the placed top and never written. Each
 branch is half on the first trunk layer and half on the second, in 10 um
 sections, in a SPEF that the timer reads. Every candidate must be a buffer.

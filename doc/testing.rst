@@ -34,12 +34,14 @@ Running the tests
 Each target closes with ``N passed, N failed`` counted over every check of
 every test, and exits non-zero when any failed. ``tests/run_tests.sh`` runs
 the tests in groups side by side, the tests of one group in order, and
-prints each test's ``PASS`` and ``FAIL`` lines in one piece when it ends.
-``make ci`` runs two groups: the reduced chip followed by every test that
-reads its build (the judge's negative tests, the constraints, the divided
-clock, the shifted partition and the planted faults in the constraints),
-and beside it the unit, synthetic and Tcl tests, the RTL smoke tests, the
-link test and the planted faults in the code. Logs go to
+prints each test's ``PASS`` and ``FAIL`` lines in one piece when it ends. A
+group can wait for a test of another group to end (an entry
+``wait=NAME``). ``make ci`` runs the reduced chip, and once it has ended,
+three groups side by side that read its build: the judge's negative tests,
+the shifted partition, and the constraints, the divided clock and the
+planted faults in the constraints. Beside all of these runs the group of
+unit, synthetic and Tcl tests, the RTL smoke tests, the link test and the
+planted faults in the code. Logs go to
 ``build/tests/logs/``, and each test keeps its own files under
 ``build/tests/``. A test that prints no ``PASS`` or ``FAIL`` line, such as
 an RTL smoke test, counts once by its exit status.
@@ -379,3 +381,17 @@ Review findings and their tests
    * - R13
      - ``unit.lengthen.two_branches_one_net``, the ``separation`` check on
        synthetic problems and the reduced chip, and ``toy_guide``
+   * - R14, R15
+     - the judged level spread of the reduced chip, and the synthetic
+       ``structure`` and ``level_exact`` checks
+   * - R16
+     - the judged cross-partition skew of the reduced chip
+   * - R17
+     - the ``predictions`` check on synthetic problems
+   * - R18
+     - ``extract_skew_partial`` and ``extract_skew_stale`` in the Tcl tests
+   * - R19
+     - ``toy_guide``
+   * - R20
+     - none in CI; the predicted and measured arrivals in the report of
+       arrangement one, and its judged skew

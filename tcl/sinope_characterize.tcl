@@ -55,26 +55,29 @@ proc add_cap {name node value} {
   dict set caps $node $value
 }
 
-# Draws a test wire with a neighbour on each side at double spacing
-proc draw_wire {name layer x y length offset} {
+# Draws a straight test wire
+proc draw_wire {name layer x y length} {
   set net [odb::dbNet_create $::block $name]
   set wire [odb::dbWire_create $net]
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
   $encoder newPath $layer ROUTED
   if {[$layer getDirection] eq "HORIZONTAL"} {
-    $encoder addPoint $x [expr {$y + $offset}]
-    $encoder addPoint [expr {$x + $length}] [expr {$y + $offset}]
+    $encoder addPoint $x $y
+    $encoder addPoint [expr {$x + $length}] $y
   } else {
-    $encoder addPoint [expr {$x + $offset}] $y
-    $encoder addPoint [expr {$x + $offset}] [expr {$y + $length}]
+    $encoder addPoint $x $y
+    $encoder addPoint $x [expr {$y + $length}]
   }
   $encoder end
   return $net
 }
 
 # Resistance (ohm/um) and capacitance (fF/um) of each trunk layer at minimum
-# width and double spacing, measured on test wires with the RCX rules
+# width, measured with the RCX rules on a test wire without neighbours. The
+# rule's double spacing keeps other wires off the trunk, and in the channels
+# the routed trunk nets measured 0.095 to 0.11 fF/um on M6, where a wire with
+# a neighbour at double spacing on each side measures 0.159.
 proc measure_wires {rules} {
   set die [$::block getDieArea]
   set length [sinope::to_dbu 100]
@@ -83,42 +86,28 @@ proc measure_wires {rules} {
   }
   set x [expr {[$die xMin] + [sinope::to_dbu 1]}]
   set y [expr {[$die yMin] + [sinope::to_dbu 1]}]
-  set victims {}
+  set wires {}
   foreach name $::config(layers) {
     set layer [$::tech findLayer $name]
     set pitch [expr {[$layer getWidth] + 2 * [$layer getSpacing]}]
     set start [expr {$y + $pitch}]
-    foreach side {-1 0 1} {
-      set net [draw_wire sinope_char_rc_${name}_[expr {$side + 1}] $layer $x $start $length [expr {$side * $pitch}]]
-      if {$side == 0} {
-        dict set victims $name $net
-      }
-    }
+    dict set wires $name [draw_wire sinope_char_rc_$name $layer $x $start $length]
     set y [expr {$y + 4 * $pitch}]
   }
   define_process_corner -ext_model_index 0 sinope
   extract_parasitics -ext_model_file $rules
   set result {}
   set microns [expr {double($length) / $::dbu}]
-  dict for {name net} $victims {
+  dict for {name net} $wires {
     set resistance [expr {[$net getTotalResistance] / $microns}]
     set capacitance [expr {([$net getTotalCapacitance] + [$net getTotalCouplingCap]) / $microns}]
     if {$resistance <= 0 || $capacitance <= 0} {
       error "the RCX rules gave no resistance or capacitance on $name"
     }
     dict set result $name [list $resistance $capacitance extracted]
-    destroy_wire_nets $name
+    odb::dbNet_destroy $net
   }
   return $result
-}
-
-proc destroy_wire_nets {name} {
-  foreach index {0 1 2} {
-    set net [$::block findNet sinope_char_rc_${name}_$index]
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
-  }
 }
 
 # set_layer_rc values of a platform's RC script

@@ -94,6 +94,15 @@ for entry in "${problems[@]}"; do
   fi
   echo "synthetic: $name planned in $(( $(date +%s) - start )) s: $(grep -c '^node ' "$base.plan") cells, $(grep -c '^unbalanced ' "$base.plan") unbalanced"
 
+  # every port of these grids is within reach of the target; only a top
+  # register is left unbalanced
+  others=$(awk '$1 == "unbalanced" && $4 != "top_register"' "$base.plan" | wc -l)
+  if [[ $others -eq 0 ]]; then
+    pass "$name.balanced"
+  else
+    fail "$name.balanced" "$others ports left unbalanced (plan $base.plan)"
+  fi
+
   python3 "$checker" --name "synthetic.$name" --problem "$base.problem" --plan "$base.plan" \
     --changes "$base.changes" --stages "$base.ss" "$base.ff" >"$base.check.log" 2>&1
   status=$?

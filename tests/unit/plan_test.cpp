@@ -8,6 +8,7 @@
 
 #include "check.h"
 #include "planner.h"
+#include "stage_grid.h"
 
 using namespace sinope;
 
@@ -535,4 +536,91 @@ TEST_CASE("plan.branches_pin_to_pin") {
       CHECK_MSG(range.second - range.first <= allowed, name + ": level " + std::to_string(level.second) + " from " +
                                                             check::show(range.first) + " to " + check::show(range.second) + " um");
   }
+}
+
+// A root route takes the fewest repeaters of its cell that keep every piece
+// within the slew limit, for the route's length with its detour. Checked on
+// two synthetic problems whose root routes take detours, against the reach
+// of the cell worked out here from the stage tables.
+TEST_CASE("plan.root_route_repeaters") {
+  PlanOptions options = quiet_options();
+  int routes = 0;
+  for (auto [instances, seed, blockages] : {std::tuple<int, unsigned, int>{16, 2, 0}, {64, 17, 12}}) {
+    SynthOptions synth;
+    synth.instances = instances;
+    synth.seed = seed;
+    synth.blockages = blockages;
+    synth.mirror = instances > 16;
+    auto [problem, tables] = synthesize(synth);
+    std::cout << "unit: planning " << instances << " instances, seed " << seed << std::endl;
+    PlanResult result = plan_trunk(problem, tables, options);
+    std::vector<StageModel> models;
+    for (const StageTable& table : tables) models.emplace_back(table);
+
+    // longest piece of a driver into a load within the slew limit at every corner
+    auto reach = [&](const std::string& driver, const std::string& load) {
+      double longest = 1e30;
+      for (const StageModel& model : models) {
+        const StageGrid* grid = model.grid(driver, 1);
+        if (!grid || !model.cell(load)) return 0.0;
+        double slew = std::min(options.slew_limit, grid->slews.back());
+        double capacitance = std::max(model.cell(load)->input_capacitance, grid->loads.front());
+        auto fits = [&](double length) {
+          auto found = grid->lookup(std::max(length, grid->lengths.front()), capacitance, slew);
+          return found && found->second <= options.slew_limit;
+        };
+        double low = 0, high = grid->lengths.back();
+        if (!fits(high))
+          for (int step = 0; step < 40; ++step) {
+            double middle = (low + high) / 2;
+            (fits(middle) ? low : high) = middle;
+          }
+        else
+          low = high;
+        longest = std::min(longest, low);
+      }
+      return longest;
+    };
+
+    std::map<std::string, const PlanNode*> nodes;
+    for (const PlanNode& node : result.plan.nodes) nodes[node.name] = &node;
+    for (const PlanLevel& level : result.plan.levels) {
+      if (level.kind != "root") continue;
+      std::string prefix = options.prefix + level.clock + "_root_rep";
+      std::string cell, top;
+      int count = 0;
+      for (const PlanNode& node : result.plan.nodes) {
+        if (node.clock != level.clock) continue;
+        if (node.name.rfind(prefix, 0) == 0) cell = node.cell, ++count;
+        if (node.level == 1 && nodes.count(node.parent) && nodes.at(node.parent)->level == 0) top = node.cell;
+      }
+      if (count == 0 || top.empty()) continue;
+      ++routes;
+      double middle = reach(cell, cell), last = reach(cell, top);
+      double piece = level.length / (count + 1);
+      CHECK_MSG(piece <= std::min(middle, last) + 1e-6,
+                level.clock + ": root route pieces of " + std::to_string(piece) + " um exceed the reach of " + cell);
+
+      // fewest repeaters of each cell for this length, and the least area
+      auto area = [&](const std::string& master) { return models.front().cell(master)->area; };
+      double least = 1e30;
+      std::string best;
+      for (const CellInfo& info : tables.front().cells) {
+        if (!models.front().grid(info.master, 1)) continue;
+        double inner = reach(info.master, info.master), outer = reach(info.master, top);
+        int fewest = level.length <= outer ? 0 : -1;
+        for (int trial = 1; fewest < 0 && trial <= 24 && inner > 0 && outer > 0; ++trial) {
+          double head = std::min(inner, level.length / (trial + 1));
+          double rest = (level.length - head) / trial;
+          if (rest <= inner && rest <= outer) fewest = trial;
+        }
+        if (fewest >= 0 && (1 + fewest) * area(info.master) < least - 1e-9)
+          least = (1 + fewest) * area(info.master), best = info.master;
+      }
+      CHECK_MSG((1 + count) * area(cell) <= least + 1e-9,
+                level.clock + ": root route of " + std::to_string(level.length) + " um takes " +
+                    std::to_string(count) + " repeaters of " + cell + " where " + best + " needs less area");
+    }
+  }
+  CHECK_MSG(routes > 0, "no root route with repeaters in the problems, so nothing was checked");
 }
