@@ -34,8 +34,8 @@ You need OpenROAD, OpenSTA, Yosys, ORFS with the asap7 platform in
     make ci           # everything CI runs, including the reduced chip end to end
 
 The test command is `make ci`. `.ci/run` installs what it needs and calls it.
-On an empty build folder it takes about 48 minutes on 15 cores (2866 s for
-commit `3f0a3a4`, 317 checks passed, none failed), most of it
+On an empty build folder it takes about 40 minutes on 15 cores (2407 s for
+commit `098b4fd`, 323 checks passed, none failed), most of it
 hardening the two small partitions and routing the reduced chip twice
 (runs/ci.md).
 
@@ -53,24 +53,24 @@ inputs changes.
 
 ## Status
 
-Figures below come from commit `3f0a3a4` of the tool (the commits after it
+Figures below come from commit `098b4fd` of the tool (the commits after it
 change only documents and records), run from a clean worktree on the frozen partition views and placed start of arrangement one
-(runs/trunk-arrangement1.md, run 6), judged in fresh sta processes with the
+(runs/trunk-arrangement1.md, run 8), judged in fresh sta processes with the
 flat netlists and per-instance SPEFs, 5% derates, one mode and corner per
 process. The baseline is OpenROAD's `clock_tree_synthesis` with its stock
 repair on the same start (runs/arrangement1.md, runs/baseline.md).
 
 | Bar (arrangement one) | Baseline run1 | sinope | State |
 |---|---|---|---|
-| Cross-partition skew, SS, func and test | 663.55 ps | 7.89 ps (bar 25.86) | met |
-| Cross-partition skew, FF, func and test | 386.62 ps | 18.76 ps (bar 26.44) | met |
+| Cross-partition skew, SS, func and test | 663.55 ps | 11.17 ps (bar 25.87) | met |
+| Cross-partition skew, FF, func and test | 386.62 ps | 9.50 ps (bar 26.44) | met |
 | Same cell and level count on every path to the last shared level | met | met | met |
-| Routed level length spread within 5% | 9.21% | 2.03% on clk_func, 0.70% on clk_div2 | met |
+| Routed level length spread within 5% | 9.21% | 1.96% on clk_func, 1.21% on clk_div2 | met |
 | Hold, slew and capacitance on trunk and cross-partition paths | 0 | 0 | met |
 | Setup TNS on cross-partition paths no worse than baseline | 0 ps | 0 ps | met |
-| Other violations no worse than the noise of a rerun | 750 hold at FF | 139 hold at FF | met (baseline run1 and run2 agree exactly, so the noise floor is 0) |
-| Added cell area within 2% of the flat standard-cell area (about 410 um2) | 344 um2 | 98 um2 | met |
-| Trunk build within twenty minutes | | 223 s (trim 55 s) | met |
+| Other violations no worse than the noise of a rerun | 750 hold at FF | 131 hold at FF | met (baseline run1 and run2 agree exactly, so the noise floor is 0) |
+| Added cell area within 2% of the flat standard-cell area (about 410 um2) | 344 um2 | 88 um2 | met |
+| Trunk build within twenty minutes | | 236 s (trim 790 s, with one reroute) | met |
 | Placement, routing and equivalence by signoff on the routed top | pass | pass (antenna has no rules on this kit) | met |
 
 The skew bar is the widest internal skew of any partition instance, as the
@@ -78,9 +78,9 @@ judge measures it flat. The partitions' own abstract check gives the same
 figures to 0.01 ps (25.87 ps for the FFT at SS, 26.43 ps for the FEC at FF),
 and the tool now takes its bar from them.
 
-On the reduced chip, CI's run of commit `3f0a3a4` meets every bar: skew
-13.13 ps at SS (bar 18.48) and 9.40 ps at FF (bar 13.99) where the stock tree
-gives 379.44 and 199.55 ps, level spreads of 0.44% and 3.28%, nothing worse
+On the reduced chip, CI's run of commit `098b4fd` meets every bar: skew
+10.25 ps at SS (bar 18.48) and 6.68 ps at FF (bar 13.99) where the stock tree
+gives 379.44 and 199.55 ps, level spreads of 0.44% and 3.43%, nothing worse
 than the baseline, and signoff's routing check passes (runs/ci.md,
 runs/trunk-small.md).
 
@@ -98,15 +98,14 @@ Each item is open, with its reason.
 
 | Item | Reason |
 |---|---|
-| CI takes about 48 minutes against the twenty-minute aim | Hardening the two small partitions from RTL takes 12 to 14 minutes side by side, and the reduced chip's baseline and trunk are each routed in full. The chip's tests after the reduced run (judge negatives, shifted partition) run one after the other. |
+| CI takes about 40 minutes against the twenty-minute aim | Hardening the two small partitions from RTL takes 12 to 14 minutes side by side, placing the reduced top 5 minutes, and the reduced chip's baseline and trunk are each routed in full, side by side. The reduced chip alone takes about 34 minutes. |
 | Detours can still be cut by the router | A branch more than 40 gcells short of its level, or one whose load finds no free gcell at the level length, keeps a detour, and the detailed router cut a detour 8 gcells deep on the reduced chip (design review R15). On both test chips every such branch is now sited instead. Root and final-stage detours are cut too; trim measures them and refits. |
 | Router access points and levels with several drivers | The router skips the planned stubs that run back to a gcell's centre and adds jogs at pins, up to 0.6 um a branch on the reduced chip. Levels are at least 27.4 um long, so two branches of one driver (both test chips) stay within the bar, but branches of different drivers can differ by more (R14). |
 | The slew window can widen without charge to the skew | Up to four widenings take the window to 25 ps, about 13 ps of a partition's own delay that no port's distance counts (R16). The judged skew is the check. |
-| Root stages are chains of 10 to 15 buffers | The divider's clock-to-output has a slow-to-fast ratio outside the cone of the stage table's cells, and the fit reaches it by the difference of two chains of different cells. Every instance's latency is near 940 ps at SS. |
-| The report lists ports as unbalanced from the plan's prediction | Run 5 on arrangement one listed u_fft2 and u_fft3 11.4 ps from the target at test ss (limit 6.5 ps, planned) while the judged skew was 10.2 ps. Predictions run about 6.5% late at both corners; the placed-parasitic estimate of the divided clock's root explains 21 ps at SS and the rest is not explained. |
-| The fast corner's skew depends on whether trim refits | The judged FF skew on arrangement one was 6.88 ps in run 3, where trim's refit was applied, and 15.50, 14.77 and 18.76 ps in runs 4 to 6, where trim found its refit no better than the routed trunk and kept it. Run 6 uses 71% of the FF bar. |
-| Planted-fault procedure | Of nine faults, eight are caught and one is shown equivalent. F01 and F06 were missed at first and are caught by unit cases added since. The fault table was committed after its first runs, not before. |
-| A pin on a gcell's left edge can round into the gcell to its left | `ChannelGraph::gcell_at` computes 25.92 um as 25.919999999999998. A unit case uses it to reach the `blocked_channel` path. The planner keeps the rounding, so such a site can be judged blocked. |
+| Root stages are chains of 9 to 18 buffers | The divided clock reaches its buffer's output about 240 ps after the mux at SS (an x1 divider flop drives 52 um of wire on arrangement one), and clk_func's root must add as much. Every instance's latency is near 870 ps at SS on arrangement one (940 ps before R20's fix). RVT candidates widen the cone but leave the chains as long (runs/trunk-arrangement1.md). |
+| The plan before trim rests on the divided clock's root arrival from placed wires | Extract times the divider's nets from the platform's placement estimate, 37.6 ps late at SS and 16.6 ps at FF on arrangement one, so the routed trunk measured 169% of the skew bar before trim (runs 7 and 8). Trim's refit, whose predictions agree with the measured ports within 1 ps since the stage table's wires are characterized alone (R20), brought it to 43%. A trunk that trim could not refit would miss the bar. |
+| Trim reroutes root links that it need not | Trim guides again every branch routed more than 2% off its planned length, among them root links of under 1 um between neighbouring cells that the router takes straight. They are rerouted the same way. With the refit applied, trim took 12 to 13 minutes on arrangement one. |
+| Planted-fault procedure | Of ten faults, eight are caught and two are shown equivalent (F01 and F08). F01 became unreachable once `gcell_at` stopped rounding a pin on a gcell's edge into the gcell to its left, and is marked equivalent; F10, drawn in its place, was missed at first and is caught by the synthetic `balanced` check added since. F01 and F06 were missed at first and caught by unit cases added then. The fault table was committed after its first runs, not before. |
 | Partition sizes | The FFT has about 19,600 cells and the FEC about 20,600 (estimates of 15,000 and 18,000), so the flat chip has 161,000 cells, not 132,000. Neither was padded or cut. |
 | Chip period set by the FFT | The FFT closes at 1500 ps with its link budget and the FEC at 1000 ps, so `clk_div2` runs at 3000 ps, three times the FEC's own limit. A rehardening at 1250 ps was stopped to keep the views frozen. |
 | FFT frames and FEC frames differ in length | `fft_part` sends 32-word frames and `fec_part` expects 128 (`fft_small` 4 and `fec_small` 16), and the FEC drops a frame that a new start of frame interrupts, so on the chips every FEC frame is cut short. The link itself passes its test, and timing is unaffected, but the chain decodes nothing. The partitions' views are frozen, so the fix (frames counted in words, not marked by the FFT) waits for a rehardening. |

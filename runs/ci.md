@@ -12,6 +12,7 @@ repository with nothing cached.
 | `9c08395` | stopped after the reduced chip (2435 s) | 2 failed by then | Level 1 spread 10.79% and 37.12%: a detour 8 gcells deep cut by the router |
 | `94634a5` | 2794 s | 303 passed, 2 failed | clk_div2 level 1 spread 6.72%; the shifted partition's trim refused by the guide check |
 | `3f0a3a4` | 2866 s | 317 passed, 0 failed | |
+| `098b4fd` | 2407 s | 323 passed, 0 failed | |
 
 ## Time
 
@@ -28,17 +29,24 @@ by side on an otherwise idle machine, the two partitions took 12.3 and 14.2
 minutes. The run of `2e7b08b` shared the machine with a full-size trunk
 build on eight cores.
 
-| Test | Run of `2e7b08b` | Run of `3f0a3a4` |
-|---|---|---|
-| reduced chip, RTL to judged trunk and signoff | 1763 s | 2040 s |
-| judge's negative tests | 319 s | 325 s |
-| shifted partition (extract and trim) | 345 s | 350 s |
-| constraints, divided clock, planted faults in the constraints | 147 s | about 150 s |
-| unit, synthetic and Tcl tests | 600 s | about 770 s |
-| planted faults in the code, three at a time | 834 s | 1067 s |
+| Test | Run of `2e7b08b` | Run of `3f0a3a4` | Run of `098b4fd` |
+|---|---|---|---|
+| reduced chip, RTL to judged trunk and signoff | 1763 s | 2040 s | 2067 s |
+| judge's negative tests | 319 s | 325 s | 335 s |
+| shifted partition (extract and trim) | 345 s | 350 s | 325 s |
+| constraints, divided clock, planted faults in the constraints | 147 s | about 150 s | 129 s |
+| unit, synthetic and Tcl tests | 600 s | about 770 s | 933 s |
+| planted faults in the code, three at a time | 834 s | 1067 s | 1240 s |
 
-The run-time aim of twenty minutes is not met: the chip group alone takes
-43 to 48 minutes, and its partitions and the two routed tops are most of it.
+From `b2b8709` the judge's negative tests, the shifted partition and the
+constraints group wait for the reduced chip and then run side by side, so
+the chip's tests end about 340 s after it rather than 825 s. The run of
+`098b4fd` shared the machine with a full-size trunk build, its judge and
+signoff for its whole length; its partitions took 804 s and its top 302 s.
+
+The run-time aim of twenty minutes is not met: the reduced chip alone
+takes 34 minutes, and its partitions and the two routed tops are most of
+it.
 The run of `3f0a3a4` shared the machine with a full-size trunk build, its
 judge and signoff's checks for most of its length. In it the baseline took
 601 s beside the trunk build's 933 s.

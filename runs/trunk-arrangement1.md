@@ -215,3 +215,95 @@ cells take 114.64 um2, 97.9 um2 more than the start's. Signoff's
 placement, routing and equivalence checks pass on its final views
 (`judge/signoff.sh chip_top trunk-3f0a3a4 FINAL placement routing equiv`).
 The picture (`runs/trunk-arrangement1.png`) is now run 6's.
+
+## Runs 7 and 8: trunk wires characterized without neighbours
+
+Run 6 left the fast corner at 18.76 ps, 71% of its bar, because trim found no
+refit better than the routed trunk. Its measured arrivals were compared
+stage by stage with the plan's predictions, in fresh OpenROAD processes on
+its final views (one corner each, the top's SPEF). Every wire-heavy stage
+was predicted slow: the root route's stages by 3 to 10 ps each at SS and the
+tree levels by 7 to 9 ps, with output slews of 52 ps predicted against 39 ps
+measured. The ports came out 66 to 82 ps earlier than predicted at SS.
+
+| Net (run 6) | Routed length | Extracted capacitance |
+|---|---|---|
+| `sinope_clk_func_root_route` | 74.4 um | 7.49 fF (0.101 fF/um) |
+| `sinope_clk_func_l1_0_net` | 184.0 um | 18.16 fF (0.099 fF/um) |
+| `sinope_clk_div2_l1_0_b0_rep1_net` | 73.2 um | 7.48 fF (0.102 fF/um) |
+| every trunk net over 10 um | | 0.095 to 0.111 fF/um |
+
+The stage table held 0.159 fF/um on M6, measured on a test wire with a
+neighbour on each side at double spacing. The same wire alone reads
+0.095 fF/um. The error was not the same for both clocks, because their paths
+mix cell and wire differently: clk_func's root has a long detoured route,
+clk_div2's a chain of strong cells. The divided clock's root arrival, timed
+from the placed wires in extract, was also 37.6 ps late at SS and 16.6 ps
+at FF (255.2 ps measured at `u_clkdiv_buf/Y` against 292.8 ps), mostly the
+x1 divider flop driving 52 um of wire estimated at the platform's
+0.173 fF/um where it routed at 0.11. In run 6 the two errors partly
+cancelled.
+
+Run 7 took the wire records from a lone test wire, on a worktree of
+`2ab04cf` with that one change in `tcl/sinope_characterize.tcl`. Run 8 is
+commit `098b4fd`, which holds the same change (and a gcell rounding fix that
+left this plan unchanged: its fit log and change list equal run 7's). Both
+ran from clean worktrees on the frozen start and views with eight cores:
+
+    NUM_CORES=8 flow/trunk/run.sh chip_top
+    JUDGE_JOBS=4 judge/judge.sh chip_top build/trunk/chip_top/final build/judge/trunk/chip_top
+    judge/compare.sh build/judge/baseline/chip_top/run1 build/judge/trunk/chip_top build/judge/baseline/chip_top/run2
+
+The plan's root stages are shorter (ten BUFx4 and a BUFx16f on clk_func,
+six BUFx12f and a BUFx16f on clk_div2), and its target drops from 924 to
+818 ps at SS. Routed, the trunk measured 168.6% of the skew bar: with the
+wire now right, the divided clock's root arrival error was left alone, and
+the FFTs read 21 to 44 ps later than the FECs at SS. Trim's refit predicted
+31.7%, was applied, and the report after trim reads:
+
+    skew func ss all 8.457 25.870 met
+    skew func ff all 8.885 26.430 met
+    port func ss u_fft0 clk 654.545 654.355 159.932 814.287 -3.903
+    port func ff u_fec3 clk 354.296 354.482 113.925 468.407 -4.158
+
+where every port's predicted arrival lies within 0.7 ps of the measured one.
+
+After trim the root stages are eleven BUFx4 and a BUFx16f on clk_func, with
+a 256-step detour and three repeaters on its route, and six BUFx12f and
+three BUFx16f on clk_div2, with a 128-step detour. Run 8 repeated run 7
+exactly: the same fit, the same change lists, and the same judged figures.
+
+| Figure (judged) | Baseline run1 | Run 6 (`3f0a3a4`) | Run 7 (trial) | Run 8 (`098b4fd`) | Bar |
+|---|---|---|---|---|---|
+| Skew func/test ss (ps) | 663.55 | 7.89 | 11.17 | 11.17 | 25.87 |
+| Skew func/test ff (ps) | 386.62 | 18.76 | 9.50 | 9.50 | 26.44 |
+| Level spread clk_func / clk_div2 | 9.21% | 2.03% / 0.70% | 1.96% / 1.21% | 1.96% / 1.21% | 5% |
+| Cross-partition setup WNS / TNS ss (ps) | +241.75 / 0 | +776.78 / 0 | +760.01 / 0 | +760.01 / 0 | TNS no worse |
+| Cross-partition hold WNS ss / ff (ps) | +594.31 / +253.85 | +138.15 / +44.35 | +166.98 / +59.20 | +166.98 / +59.20 | no violation |
+| Other hold endpoints at ff | 750 | 139 | 131 | 131 | no worse (noise 0) |
+| Flat standard-cell area (um2) | 20851.05 | 20604.56 | 20594.48 | 20594.48 | |
+| Top's own cells (um2) | 361.13 | 114.64 | 104.57 | 104.57 | |
+| Trunk build / trim (s) | | 223 / 55 | 152 / 695 | 236 / 790 | 1200 / recorded |
+
+The worst skew is now 43% of its bar at either corner, where run 6 reached
+71% at FF. The trim of runs 7 and 8 reroutes the refitted trunk, so it takes
+12 to 13 minutes where run 6's, which kept the trunk, took 55 s. Run 8 shared
+the machine with a CI run, which explains its longer build. Signoff's
+placement, routing and equivalence checks pass on run 8's final views
+(`judge/signoff.sh chip_top run8 build/trunk/chip_top/final placement
+routing equiv`), with the same note on the non-default rule's spacing. The
+picture (`runs/trunk-arrangement1.png`) is now run 8's.
+
+Two things were seen and left. Before trim the plan depends on the divided
+clock's root arrival from placed wires, 38 ps off at SS, so a trunk that
+trim could not refit would miss the SS bar; here trim's prediction held to
+0.3 ps at SS. And trim guides again every root link that the router took more
+than 2% shorter than planned, although those links run between neighbouring
+cells and are routed the same way again.
+
+A trial with RVT buffers (BUFx4 and BUFx12f) added to the candidates widened
+the cone of stage delays from 0.54 to 0.77 to 0.34 to 0.90 and lowered the
+target from 762 to 703 ps at SS, but the functional clock's root still took
+eleven cells, because it must match the divided clock's 240 ps from the mux
+to the divider's buffer, and the plan took 150 s instead of 30. It was not
+routed.

@@ -231,6 +231,7 @@ hardened small partitions.
 | `9c08395` | 10.79% / 37.12% | met | pass | a 16-gcell shortfall past the 14-gcell siting limit got a detour 8 gcells deep, which the router cut from 18.6 to 13.2 um |
 | `94634a5` | 0.67% / 6.72% | 2.22 / 13.75 ps (bar 18.47 / 13.99), met | pass | the router skipped a planned stub that ran back to a gcell centre on one branch (0.60 um short) and added jogs at the pins of the other (0.62 um long) |
 | `3f0a3a4` | 0.44% / 3.28% | 13.13 / 9.40 ps (bar 18.48 / 13.99), met | pass | |
+| `098b4fd` | 0.44% / 3.43% | 10.25 / 6.68 ps (bar 18.48 / 13.99), met | pass | trunk wires characterized alone; trim measured 77.8% of the bar, refitted and predicted 48.7% |
 
 The first row's run used the tool of `886090c` with the planner of
 `fc24d98` on the start and views of this build folder; a run with the
@@ -238,7 +239,10 @@ planner of `886090c` alone gave the same routed level lengths in sinope's
 report and was not judged. Its judged skew at SS was 0.02 ps over the bar.
 Levels of at least 27.4 um (from `3f0a3a4`) keep the 1.22 um of the
 `94634a5` row within 5%. The trunk build of `3f0a3a4`'s run took 196 s and
-trim 230 s, on a machine shared with a full-size run.
+trim 230 s, on a machine shared with a full-size run. That of `098b4fd`
+took 178 s and trim 267 s, also beside a full-size run. Its root stages are
+long (seventeen BUFx4 and a BUFx16f on clk_func, sixteen BUFx12f and two
+BUFx16f on clk_div2), for the same cause as on arrangement one.
 
 The shifted-partition test of `94634a5` failed in trim: the refit put a
 BUFx16f root cell one row above the cell that drives it, and the link
