@@ -76,8 +76,9 @@ register is left on its net and reported as unbalanced.
 
 Characterize writes a stage table per corner, ``WORK/stages.ss`` and
 ``WORK/stages.ff``. Its ``wire`` records give the trunk layers' resistance
-and capacitance per um (about 12 ohm and 0.16 fF on M6 and M7), measured
-with the platform's RCX rules. It takes about 20 s a corner.
+and capacitance per um (about 12 ohm on M6 and M7, 0.095 fF on M6 and
+0.083 fF on M7), measured with the platform's RCX rules on a wire with no
+neighbour. It takes about 20 s a corner.
 
 Plan runs the planner on the problem and the stage tables and writes
 ``WORK/plan`` and ``WORK/changes``. It takes under a minute on the test
@@ -103,6 +104,10 @@ keeps ``WORK/measure``, ``WORK/delta`` and ``WORK/plan.trimmed``. When the
 refit cannot build a new final stage for a port, it keeps the present one and
 says so in a warning. When it predicts no narrower skew than the one
 measured, its ``refit:`` line says so and trim keeps the trunk as routed.
+Expect the routed trunk to measure well off the bar before trim when a
+divided clock's root passes placed but unrouted top nets. Extract times those
+from the platform's placement estimate, which put the divided clock 38 ps
+late at SS on arrangement one (169% of the bar before trim, 43% after).
 
 What to look at
 ---------------
