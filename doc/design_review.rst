@@ -229,5 +229,8 @@ run is named, its record is in runs/.
        1 ps. The divided clock's root arrival, timed from the placed wires,
        is still 38 ps late at SS and 17 ps at FF, so the plan before trim is
        off by that much between the clocks and trim's refit removes it.
-     - The plan's predictions against the measured arrivals in the report
-       of arrangement one, and its judged skew at both corners.
+     - ``reduced.wire_rc``, which holds the routed trunk's capacitance per
+       um to 0.9 to 1.35 times the stage table's (1.12 on the reduced chip
+       and on arrangement one, 0.63 with the old table), the predicted and
+       measured arrivals in the report of arrangement one, and its judged
+       skew at both corners.

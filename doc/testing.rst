@@ -246,7 +246,9 @@ then ``baseline-small`` with ``judge-baseline-small`` beside
 and take seven cores each, which the full partitions do not, to keep CI
 short. It then checks the trunk build's run
 time against twenty minutes, runs the plan checker on the chip's own plan,
-turns every ``bar`` line of the judge and of the comparison with the baseline
+compares the routed trunk's capacitance per um before trim with the stage
+table's (``wire_rc``, median over the trunk nets of one load and at least
+20 um, 0.9 to 1.35 times the table), turns every ``bar`` line of the judge and of the comparison with the baseline
 into a check, looks for the top register in the report, and runs signoff's
 routing check on the trunk's final views (``signoff run
 signoff/chip_small.toml --only routing -D run=trunk``). Every step reruns
@@ -393,5 +395,5 @@ Review findings and their tests
    * - R19
      - ``toy_guide``
    * - R20
-     - none in CI; the predicted and measured arrivals in the report of
-       arrangement one, and its judged skew
+     - ``wire_rc`` in ``tests/reduced/run.sh``
+       (``tests/reduced/wire_rc.py``)

@@ -136,6 +136,19 @@ else
   fail plan "no plan in $work"
 fi
 
+# The stage table's wire capacitance against the routed trunk before trim
+spef=$trunk/orfs/results/asap7/$design/sinope/6_final.spef
+if [[ -s $work/measure && -s $work/stages.ss && -s $spef ]]; then
+  python3 tests/reduced/wire_rc.py --name reduced.wire_rc --stages "$work/stages.ss" --measure "$work/measure" \
+    --spef "$spef" >"$out/wire_rc.log" 2>&1
+  grep -E '^(PASS|FAIL) ' "$out/wire_rc.log"
+  passed=$((passed + $(grep -c '^PASS ' "$out/wire_rc.log")))
+  failed=$((failed + $(grep -c '^FAIL ' "$out/wire_rc.log")))
+  grep -Eq '^(PASS|FAIL) ' "$out/wire_rc.log" || fail wire_rc "no verdict (log $out/wire_rc.log)"
+else
+  fail wire_rc "no measure, stage table or routed SPEF in $trunk"
+fi
+
 # A top register on a trunk clock is listed with its reason
 if [[ -s $trunk/final/report.txt ]]; then
   if grep -Eq '^unbalanced [^ ]+ [^ ]+ top_register' "$trunk/final/report.txt"; then
