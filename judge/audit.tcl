@@ -1,23 +1,7 @@
 # Clock trunk structure audit on the routed top
 
-proc fail {message} {
-  puts stderr "audit error: $message"
-  exit 1
-}
-
-proc require_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "environment variable $name is not set"
-  }
-  return $::env($name)
-}
-
-proc require_file {path} {
-  if {![file readable $path]} {
-    fail "missing file $path"
-  }
-  return $path
-}
+set judge_label audit
+source [file join [file dirname [info script]] checks.tcl]
 
 proc record {args} {
   puts $::records [join $args " "]

@@ -1,23 +1,7 @@
 # Flat chip timing, one mode and one corner
 
-proc fail {message} {
-  puts stderr "judge error: $message"
-  exit 1
-}
-
-proc require_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "environment variable $name is not set"
-  }
-  return $::env($name)
-}
-
-proc require_file {path} {
-  if {![file readable $path]} {
-    fail "missing file $path"
-  }
-  return $path
-}
+set judge_label judge
+source [file join [file dirname [info script]] checks.tcl]
 
 proc ps {seconds} {
   return [format %.2f [sta::time_sta_ui $seconds]]

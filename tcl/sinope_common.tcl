@@ -261,6 +261,25 @@ proc sinope::pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Pin of an instance on a net; "-" stands for the net's driver
+proc sinope::pin_on_net {net inst_name direction} {
+  foreach iterm [$net getITerms] {
+    set name [sinope::pin_name $iterm]
+    if {$inst_name eq "-"} {
+      if {[$iterm isOutputSignal]} { return $name }
+    } elseif {[[$iterm getInst] getName] eq $inst_name} {
+      if {$direction eq "output" && [$iterm isOutputSignal]} { return $name }
+      if {$direction eq "input" && [$iterm isInputSignal]} { return $name }
+    }
+  }
+  if {$inst_name eq "-"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] in {INPUT INOUT}} { return [$bterm getName] }
+    }
+  }
+  return ""
+}
+
 # Splits instance/pin at the last slash, since flat instance names may
 # hold slashes of their own
 proc sinope::split_pin {name} {

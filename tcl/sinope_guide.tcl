@@ -165,25 +165,6 @@ proc guide_distance {cells from to} {
   return -1
 }
 
-# Pin of an instance on a net; "-" stands for the net's driver
-proc pin_on_net {net inst_name direction} {
-  foreach iterm [$net getITerms] {
-    set name [sinope::pin_name $iterm]
-    if {$inst_name eq "-"} {
-      if {[$iterm isOutputSignal]} { return $name }
-    } elseif {[[$iterm getInst] getName] eq $inst_name} {
-      if {$direction eq "output" && [$iterm isOutputSignal]} { return $name }
-      if {$direction eq "input" && [$iterm isInputSignal]} { return $name }
-    }
-  }
-  if {$inst_name eq "-"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] in {INPUT INOUT}} { return [$bterm getName] }
-    }
-  }
-  return ""
-}
-
 proc nearest_planned {planned key} {
   if {[dict exists $planned $key]} {
     return $key
@@ -469,8 +450,8 @@ proc write_guides {plan_path plan changes_path changes problem_path {only {}}} {
     set paths {}
     foreach branch [dict get $nets $net] {
       lassign $branch driver load line
-      set driver_pin [pin_on_net $db_net $driver output]
-      set load_pin [expr {[string first / $load] >= 0 ? $load : [pin_on_net $db_net $load input]}]
+      set driver_pin [sinope::pin_on_net $db_net $driver output]
+      set load_pin [expr {[string first / $load] >= 0 ? $load : [sinope::pin_on_net $db_net $load input]}]
       if {$driver_pin eq "" || $load_pin eq ""} {
         sinope::fault "$plan_path:$line: the branch of $net from $driver to $load does not match the database"
         continue

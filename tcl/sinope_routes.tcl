@@ -192,25 +192,6 @@ proc routes::distance {edges sources targets} {
   return $result
 }
 
-# Pin of an instance on a net; "-" stands for the net's driver
-proc routes::pin_on_net {net inst_name direction} {
-  foreach iterm [$net getITerms] {
-    set name [sinope::pin_name $iterm]
-    if {$inst_name eq "-"} {
-      if {[$iterm isOutputSignal]} { return $name }
-    } elseif {[[$iterm getInst] getName] eq $inst_name} {
-      if {$direction eq "output" && [$iterm isOutputSignal]} { return $name }
-      if {$direction eq "input" && [$iterm isInputSignal]} { return $name }
-    }
-  }
-  if {$inst_name eq "-"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] in {INPUT INOUT}} { return [$bterm getName] }
-    }
-  }
-  return ""
-}
-
 # Routed length of every branch of a plan: net, driver pin, load pin, level
 # key and length in um. A branch that the wire does not join is a fault.
 proc routes::branch_lengths {plan_path plan} {
@@ -229,8 +210,8 @@ proc routes::branch_lengths {plan_path plan} {
       dict set graphs $net_name [wire_graph $net]
     }
     set edges [dict get $graphs $net_name]
-    set driver_pin [pin_on_net $net $driver output]
-    set load_pin [expr {[string first / $load] >= 0 ? $load : [pin_on_net $net $load input]}]
+    set driver_pin [sinope::pin_on_net $net $driver output]
+    set load_pin [expr {[string first / $load] >= 0 ? $load : [sinope::pin_on_net $net $load input]}]
     if {$driver_pin eq "" || $load_pin eq ""} {
       sinope::fault "$plan_path:$line: the branch of $net_name from $driver to $load does not match the database"
       continue
