@@ -56,6 +56,14 @@ The results that other parts of the project read are copied to
 ``build/part/<design>/timing.ss.txt`` and ``timing.ff.txt`` hold the routed
 timing of each corner, from a fresh ``sta`` session with that corner alone.
 
+``make partition-drop`` hardens ``fec_part`` again for a netlist drop, in
+``build/part-drop/fec_part`` with stamps of its own. It runs the same flow
+with the same settings, except that the clock tree stage's hook
+(``flow/partition/drop_cts.tcl``) first puts two ``BUFx4_ASAP7_75t_R`` between
+the ``clk`` port and the tree, next to the port, so that every register and
+SRAM sees the clock later by the same delay. The outline and pins stay as
+they were, which the trunk's drop run checks on the LEF.
+
 Settings
 --------
 

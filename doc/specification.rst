@@ -60,6 +60,13 @@ the guide check and must be at most twenty minutes at full size. Detailed
 routing, extraction and trim follow, and trim's run time is recorded apart,
 with at most one detailed reroute of the nets it touches.
 
+After a netlist drop, a rehardened partition keeps its outline and pins and
+comes with new timing views. Extract and characterize run again with them.
+The old change list, the plan's records followed by trim's delta, is replayed
+on the placed top in place of a new plan, and the plan that trim left is the
+plan as built. The stock router, guide, detailed routing and trim then follow
+as in a build, and trim refits the root and final stages to the new views.
+
 Every command takes ``-config FILE``, a Tcl file of ``set`` commands (see
 Configuration), and prints each step as it runs. A command that meets bad or
 unsupported input prints one line per fault, starting with ``sinope error:``,

@@ -109,6 +109,17 @@ divided clock's root passes placed but unrouted top nets. Extract times those
 from the platform's placement estimate, which put the divided clock 38 ps
 late at SS on arrangement one (169% of the bar before trim, 43% after).
 
+After a netlist drop
+--------------------
+
+When a partition comes back rehardened with the same outline and pins, keep
+the trunk you built. Point the configuration's Liberty at the new views, run
+extract and characterize again, then replay the old change list, the plan's
+records followed by trim's ``WORK/delta``, on the placed top, and give guide
+and trim the plan that trim left (``WORK/plan.trimmed``) as ``WORK/plan``.
+Trim then measures the routed chip with the new views and refits the root and
+final stages to them. ``flow/trunk/drop.sh`` does this for the test chips.
+
 What to look at
 ---------------
 

@@ -1,20 +1,22 @@
 # Judge targets
 
 JUDGE_OUT := build/judge
-JUDGE_SCRIPTS := judge/judge.sh judge/timing.tcl judge/audit.tcl judge/report.tcl
+JUDGE_SCRIPTS := judge/judge.sh judge/checks.tcl judge/timing.tcl judge/audit.tcl judge/report.tcl
 SMALL_PARTITIONS := build/part/fft_small/export build/part/fec_small/export
 FULL_PARTITIONS := build/part/fft_part/export build/part/fec_part/export
+DROP_PARTITIONS := build/part/fft_part/export build/part-drop/fec_part/export
 
-.PHONY: judge-baseline-small judge-baseline judge-trunk-small judge-trunk
+.PHONY: judge-baseline-small judge-baseline judge-trunk-small judge-trunk judge-drop
 
-# Judge one final folder: design, final folder, out folder, partition exports
+# Judge one final folder: design, final folder, out folder, partition
+# exports, and the folder that holds the partitions (build/part if empty)
 define judge_run
 	scripts/stage judge-$(subst /,-,$(3)) \
 	  -i $(2) $(foreach part,$(4),-i $(part)) \
 	  -i constraints/$(1).func.sdc -i constraints/$(1).test.sdc \
 	  $(foreach script,$(JUDGE_SCRIPTS),-i $(script)) \
 	  -o $(JUDGE_OUT)/$(3)/judge.txt -- \
-	  judge/judge.sh $(1) $(2) $(JUDGE_OUT)/$(3)
+	  env JUDGE_PART_ROOT=$(or $(5),build/part) judge/judge.sh $(1) $(2) $(JUDGE_OUT)/$(3)
 endef
 
 judge-baseline-small:
@@ -38,7 +40,14 @@ judge-trunk: judge-baseline
 	judge/compare.sh $(JUDGE_OUT)/baseline/chip_top/run1 $(JUDGE_OUT)/trunk/chip_top \
 	  $(JUDGE_OUT)/baseline/chip_top/run2 | tee $(JUDGE_OUT)/trunk/chip_top/compare.txt
 
-.PHONY: judge-test signoff-baseline-small signoff-trunk-small signoff-baseline signoff-trunk
+# The trunk after the netlist drop, with the rehardened partition's netlist
+# and parasitics, against the baseline built before the drop
+judge-drop: judge-baseline
+	$(call judge_run,chip_top,build/trunk/chip_top-drop/final,trunk/chip_top-drop,$(DROP_PARTITIONS),build/drop/part)
+	judge/compare.sh $(JUDGE_OUT)/baseline/chip_top/run1 $(JUDGE_OUT)/trunk/chip_top-drop \
+	  $(JUDGE_OUT)/baseline/chip_top/run2 | tee $(JUDGE_OUT)/trunk/chip_top-drop/compare.txt
+
+.PHONY: judge-test signoff-baseline-small signoff-trunk-small signoff-baseline signoff-trunk signoff-drop
 
 judge-test:
 	tests/judge/run.sh
@@ -54,3 +63,6 @@ signoff-baseline:
 
 signoff-trunk:
 	judge/signoff.sh chip_top trunk build/trunk/chip_top/final
+
+signoff-drop:
+	judge/signoff.sh chip_top trunk-drop build/trunk/chip_top-drop/final

@@ -19,6 +19,15 @@ PARTITION_ORFS_ARGS_fec_small = ASAP7_USE_VT=LVT
 PARTITION_CORES_fft_small     = 7
 PARTITION_CORES_fec_small     = 7
 
+# Netlist drop: fec_part hardened again in build/part-drop with two buffers
+# at its clock root, added after its tree is built, for a trunk trim against
+# a partition whose latency changed
+.PHONY: partition-drop
+partition-drop:
+	env DROP_BUFFERS=2 DROP_CELL=BUFx4_ASAP7_75t_R STAGE_STAMPS=build/part-drop/stamps \
+	  $(MAKE) --no-print-directory -f $(PARTITION_MAKEFILE) partition-fec_part PARTITION_BUILD=build/part-drop \
+	  PARTITION_ORFS_ARGS=POST_CTS_TCL=$(abspath $(PARTITION_DIR)/drop_cts.tcl) PARTITION_CORES=$(or $(DROP_CORES),8)
+
 # ORFS for one design
 partition_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(PARTITION_DIR)/config.mk) PARTITION=$(1) \

@@ -5,7 +5,7 @@ set -euo pipefail
 design=$1
 root=$(cd "$(dirname "$0")/../.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-out=$root/build/trunk/$design
+out=${TRUNK_OUT:-$root/build/trunk/$design}
 work=$out/orfs
 variant=sinope
 results=$work/results/asap7/$design/$variant
@@ -24,6 +24,10 @@ orfs_value() {
 
 # TRUNK_FROM names the first stage to run again (plan, replay, repair, grt,
 # guide, route, trim or final); the stages before it keep their results.
+# After a netlist drop, TRUNK_CHANGES and TRUNK_PLAN give the change list to
+# replay and the plan it builds in place of a new plan, TRUNK_OUT the output
+# folder, and PARTITION_VIEWS the partition views (a path with % for the
+# partition's name, as in flow/top/common.mk).
 stages=(extract plan replay repair grt guide route trim final)
 from=${TRUNK_FROM:-extract}
 [[ " ${stages[*]} " == *" $from "* ]] || { echo "trunk $design: unknown stage $from (${stages[*]})"; exit 1; }
@@ -81,8 +85,9 @@ set sinope(work) $out/work
 CONFIG
 
 # Give each partition's internal skew from its owner's abstract check
+views=${PARTITION_VIEWS:-$root/build/part/%/export}
 for partition in $(orfs_value PARTITIONS); do
-  table=$root/build/part/$partition/export/skew.txt
+  table=${views//%/$partition}/skew.txt
   [[ -r $table ]] || { echo "trunk $design: missing $table"; exit 1; }
   awk -v part="$partition" '$1 == "ss" || $1 == "ff" {
       if (NF < 7) { print "trunk: " FILENAME " has no internal skew column" > "/dev/stderr"; exit 1 }
@@ -99,7 +104,14 @@ if runs extract; then
 fi
 if runs plan; then
   start_time=$(date +%s)
-  "$sinope" plan -config "$config"
+  if [[ -n ${TRUNK_CHANGES:-} ]]; then
+    [[ -s $TRUNK_CHANGES && -s ${TRUNK_PLAN:-} ]] || { echo "trunk $design: TRUNK_CHANGES needs TRUNK_PLAN, and both files"; exit 1; }
+    echo "trunk $design: replaying $TRUNK_CHANGES, which builds $TRUNK_PLAN"
+    cp "$TRUNK_CHANGES" "$out/work/changes"
+    cp "$TRUNK_PLAN" "$out/work/plan"
+  else
+    "$sinope" plan -config "$config"
+  fi
   stage_time plan $(( $(date +%s) - start_time ))
 fi
 if runs replay; then

@@ -6,7 +6,7 @@
 TRUNK_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 TRUNK_CORES ?= 3
 
-.PHONY: trunk trunk-small
+.PHONY: trunk trunk-small trunk-drop
 
 trunk_inputs = -i build/top/$(1)/start/start.odb -i build/top/$(1)/start/start.sdc \
   -i constraints/$(1).func.sdc -i constraints/$(1).test.sdc \
@@ -23,3 +23,11 @@ trunk: top planner
 
 trunk-small: top-small planner
 	$(call trunk_rule,chip_small)
+
+# The trunk of arrangement one replayed and trimmed again after the netlist
+# drop of fec_part (make partition-drop)
+trunk-drop: trunk partition-drop
+	scripts/stage trunk-chip_top-drop $(call trunk_inputs,chip_top) -i build/trunk/chip_top/work/changes \
+	  -i build/trunk/chip_top/final/top.odb -i build/part-drop/fec_part/export \
+	  -o build/trunk/chip_top-drop/final/top.odb \
+	  -- env NUM_CORES=$(TRUNK_CORES) $(TRUNK_DIR)/drop.sh chip_top fec_part
