@@ -16,14 +16,14 @@ out=$root/build/trunk/$design-drop
 views=$root/build/drop/part
 dropped=$root/build/part-drop/$partition/export
 
-# The rehardened partition must keep its outline and pins, since the placed
-# start holds the old abstract
+# The placed start holds the old abstract, so the rehardened partition must
+# keep its outline and pins, and obstruct nothing that the old one left free
 for file in "$dropped/$partition.lef" "$dropped/skew.txt" "$trunk/work/changes" "$trunk/work/plan"; do
   [[ -s $file ]] || { echo "drop $design: missing $file"; exit 1; }
 done
-geometry() { grep -v -E '^\s*(#|$)' "$1"; }
-if ! cmp -s <(geometry "$root/build/part/$partition/export/$partition.lef") <(geometry "$dropped/$partition.lef"); then
-  echo "drop $design: the LEF of the rehardened $partition differs from the placed start's"
+if ! python3 "$root/flow/trunk/same_outline.py" "$root/build/part/$partition/export/$partition.lef" \
+    "$dropped/$partition.lef" "$partition"; then
+  echo "drop $design: the rehardened $partition does not fit the placed start's abstract"
   exit 1
 fi
 
