@@ -480,7 +480,11 @@ proc changes::pin_orders {records} {
     if {$keyword eq "connect"} {
       set net [$::block findNet [lindex $fields 0]]
     } elseif {$keyword eq "disconnect"} {
-      set iterm [[$::block findInst [lindex $fields 0]] findITerm [lindex $fields 1]]
+      # a cell that an earlier record adds has no order to keep
+      set inst [$::block findInst [lindex $fields 0]]
+      if {$inst eq "NULL"} { continue }
+      set iterm [$inst findITerm [lindex $fields 1]]
+      if {$iterm eq "NULL"} { continue }
       set net [$iterm getNet]
     }
     if {$net eq "" || $net eq "NULL" || [dict exists $orders [$net getName]]} { continue }

@@ -197,6 +197,11 @@ write_changes() {
 # the positive control: a list that must apply
 write_changes good "add_net sinope_n0" "add_inst sinope_b0 BUFx4_ASAP7_75t_R $good_site" \
   "connect sinope_n0 sinope_b0 A"
+# a plan followed by its delta: a cell added, then taken off its net and
+# removed, and another added in its place
+write_changes plan_and_delta "add_net sinope_n0" "add_inst sinope_b0 BUFx4_ASAP7_75t_R $good_site" \
+  "connect sinope_n0 sinope_b0 A" "disconnect sinope_b0 A" "remove_inst sinope_b0" \
+  "add_inst sinope_b1 BUFx4_ASAP7_75t_R $good_site" "connect sinope_n0 sinope_b1 A"
 # line 6 fails after three good records
 write_changes part_way "add_net sinope_n0" "add_inst sinope_b0 BUFx4_ASAP7_75t_R $good_site" \
   "connect sinope_n0 sinope_b0 A" "add_inst sinope_b1 NOSUCH_ASAP7_75t_R 35.012 50.220 N"
@@ -241,6 +246,22 @@ else
     fi
   else
     fail replay_applies "replay of a good list failed (log $log)"
+  fi
+
+  # a delta after its plan, in one list
+  cp "$base_db" "$cases/plan_and_delta.odb"
+  log=$cases/plan_and_delta.log
+  if $sinope replay -config "$out/base/toy.config.tcl" -db "$cases/plan_and_delta.odb" \
+      -changes "$cases/plan_and_delta.changes" -out "$cases/plan_and_delta.out.odb" >"$log" 2>&1 &&
+      write_def "$cases/plan_and_delta.out.odb" "$cases/plan_and_delta.def"; then
+    if grep -Eq -- "- sinope_n0 .*\( sinope_b1 A \)" "$cases/plan_and_delta.def" &&
+        ! grep -q -- "- sinope_b0 " "$cases/plan_and_delta.def"; then
+      pass replay_plan_and_delta
+    else
+      fail replay_plan_and_delta "sinope_b1 not on sinope_n0, or sinope_b0 left, in $cases/plan_and_delta.def"
+    fi
+  else
+    fail replay_plan_and_delta "replay of a plan and its delta failed (log $log)"
   fi
 
   # a failure part way leaves the database as it was, in place

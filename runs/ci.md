@@ -13,6 +13,7 @@ repository with nothing cached.
 | `94634a5` | 2794 s | 303 passed, 2 failed | clk_div2 level 1 spread 6.72%; the shifted partition's trim refused by the guide check |
 | `3f0a3a4` | 2866 s | 317 passed, 0 failed | |
 | `098b4fd` | 2407 s | 323 passed, 0 failed | |
+| `9cdf80c` | 2260 s | 324 passed, 0 failed | |
 
 ## Time
 
