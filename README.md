@@ -84,6 +84,13 @@ gives 379.44 and 199.55 ps, level spreads of 0.44% and 3.43%, nothing worse
 than the baseline, and signoff's routing check passes (runs/ci.md,
 runs/trunk-small.md).
 
+After a netlist drop in which `fec_part` came back 86 ps later at SS and
+44 ps at FF, the trunk of run 8 replayed on the placed start and trim refitted
+it to 16.39 ps at SS (bar 26.82) and 11.29 ps at FF (bar 27.58), with every
+other bar met against a baseline run on the dropped partition
+(runs/drop-arrangement1.md, commit `9bb6e4a`). Signoff's checks were not run
+on that chip.
+
 What is built: both partitions with their smoke testbenches, abstracts per
 corner and the abstract check; the link test with each reset alone; the
 reduced chip and arrangement one, placed, with the stock baseline; the
@@ -98,7 +105,7 @@ Each item is open, with its reason.
 
 | Item | Reason |
 |---|---|
-| CI takes about 40 minutes against the twenty-minute aim | Hardening the two small partitions from RTL takes 12 to 14 minutes side by side, placing the reduced top 5 minutes, and the reduced chip's baseline and trunk are each routed in full, side by side. The reduced chip alone takes about 34 minutes. |
+| CI takes 34 to 40 minutes against the twenty-minute aim | Hardening the two small partitions from RTL takes 12 to 14 minutes side by side, placing the reduced top 5 minutes, and the reduced chip's baseline and trunk are each routed in full, side by side. The reduced chip alone takes about 34 minutes. |
 | Detours can still be cut by the router | A branch more than 40 gcells short of its level, or one whose load finds no free gcell at the level length, keeps a detour, and the detailed router cut a detour 8 gcells deep on the reduced chip (design review R15). On both test chips every such branch is now sited instead. Root and final-stage detours are cut too; trim measures them and refits. |
 | Router access points and levels with several drivers | The router skips the planned stubs that run back to a gcell's centre and adds jogs at pins, up to 0.6 um a branch on the reduced chip. Levels are at least 27.4 um long, so two branches of one driver (both test chips) stay within the bar, but branches of different drivers can differ by more (R14). |
 | The slew window can widen without charge to the skew | Up to four widenings take the window to 25 ps, about 13 ps of a partition's own delay that no port's distance counts (R16). The judged skew is the check. |
@@ -113,4 +120,4 @@ Each item is open, with its reason.
 | The baseline's repair after the tree runs with its buffer cap lifted | The stock `repair_timing` stopped at its 20% cap (RSZ-0060) on the link's hold. The same step runs with `-max_buffer_percent 100`, which makes the baseline stronger, never weaker. |
 | `make trunk` from this build folder would place arrangement one again | The placed start's stage stamp no longer matches its inputs, so `make top` reruns, although the start's SHA-256 (`44110cd9...`) is the recorded one. `make top` from a fresh clone of `3f0a3a4` (with the frozen partition views) gave a start whose DEF, Verilog and SDC equal the frozen ones exactly; only the `.odb` bytes differ (`f05761cf...`). The full-size runs here call `flow/trunk/run.sh` on the frozen start. |
 | Antenna check | Not applicable: the ASAP7 technology LEF has no antenna rules. |
-| Arrangement two and the netlist drop | Not started. |
+| Arrangement two | Not started. The netlist drop was rehearsed on arrangement one only, with one baseline run after the drop and no signoff checks. |

@@ -14,6 +14,7 @@ repository with nothing cached.
 | `3f0a3a4` | 2866 s | 317 passed, 0 failed | |
 | `098b4fd` | 2407 s | 323 passed, 0 failed | |
 | `9cdf80c` | 2260 s | 324 passed, 0 failed | |
+| `d843912` | 2056 s | 324 passed, 0 failed | |
 
 ## Time
 

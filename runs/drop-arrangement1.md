@@ -1,0 +1,78 @@
+# Netlist drop on arrangement one
+
+A netlist drop was rehearsed on arrangement one: `fec_part` was hardened
+again with a slower clock root, and the trunk of run 8
+(runs/trunk-arrangement1.md) was replayed on the placed start with the new
+views, routed and trimmed against them. Arrangement two, on which the
+requirements ask for the drop, is not built.
+
+## The rehardened partition
+
+`make partition-drop` ran the partition flow for `fec_part` in
+`build/part-drop` with its settings unchanged, except that the clock tree
+stage's hook put two `BUFx4_ASAP7_75t_R` between the `clk` port and the tree
+(`flow/partition/drop_cts.tcl`). The first attempt stopped in that hook: the
+resizer appends a number to the net name given to `insert_buffer`, so the
+second insertion found no net of that name. Each buffer now goes on the
+port's own net. The run took about 38 minutes on ten cores beside a CI run,
+23 of them in detailed routing.
+
+| Figure (`skew.txt`, `timing.*.txt`) | `fec_part` as frozen | After the drop |
+|---|---|---|
+| Midrange clock arrival SS / FF (ps) | 167.66 / 113.36 | 253.94 / 157.27 |
+| Internal skew SS / FF (ps) | 25.71 / 26.43 | 26.81 / 27.58 |
+| Worst setup slack SS (ps) | 17.5 | 13.1 |
+| Worst hold slack FF (ps) | 7.8 | 9.7 |
+
+The two buffers made every register and SRAM 86.3 ps later at SS and
+43.9 ps at FF, more than the 25 and 12 ps of the design review's case (R8),
+because the second one drives the wire to the tree's first buffer that the
+port drove before. The LEF keeps the outline and pins; its obstructions end
+at 87.071 um where the old ones reached 87.305, which
+`flow/trunk/same_outline.py` accepts.
+
+## Replay and trim
+
+`flow/trunk/drop.sh chip_top fec_part TRUNK` joined run 8's change list and
+trim delta into one list of 1043 records and replayed it on the placed start.
+The first attempt stopped in replay: every record passed its checks, and the
+apply step then failed on a `disconnect` of a cell that the same list adds,
+because replay read the pin order of every touched net before applying
+anything. It now passes over cells that do not exist yet, and the Tcl test
+`replay_plan_and_delta` covers it (commit `9bb6e4a`). The second attempt ran
+from a clean worktree of `9bb6e4a` with six cores:
+
+    NUM_CORES=6 flow/trunk/drop.sh chip_top fec_part .../wt-098b4fd/build/trunk/chip_top
+    JUDGE_PART_ROOT=build/drop/part judge/judge.sh chip_top build/trunk/chip_top-drop/final build/judge/trunk/chip_top-drop
+
+Routed, the replayed trunk measured 337.6% of the skew bar: every FEC came
+86 ps late at SS. Trim's refit predicted 35.2%, rebuilt both root stages
+(nineteen BUFx4 and a BUFx16f on clk_func, sixteen BUFx12f and a BUFx16f on
+clk_div2) and rerouted (578 records, 858 s). Its report then reads
+
+    skew func ss all 16.126 26.810 met
+    skew func ff all 8.564 27.580 met
+
+so the prediction at SS was 6.7 ps short, a larger error than in runs 7 and
+8, where the refit changed the roots less.
+
+A stock baseline was run once on the same start with the dropped partition
+(`PARTITION_VIEWS=build/drop/part/%/export flow/top/baseline.sh chip_top
+drop`) and judged the same way. It was not run twice, so its noise floor is
+the one measured before the drop (0).
+
+| Figure (judged, flat, 5% derates) | Baseline after the drop | Trunk after the drop | Bar |
+|---|---|---|---|
+| Skew func/test ss (ps) | 714.32 | 16.39 | 26.82 (the dropped FEC's internal skew) |
+| Skew func/test ff (ps) | 396.24 | 11.29 | 27.58 |
+| Structure, worst level spread clk_func / clk_div2 | met, 9.21% / 2.81% | met, 1.96% / 1.21% | 5% |
+| Cross-partition setup WNS / TNS ss (ps) | +182.05 / 0 | +656.39 / 0 | TNS no worse |
+| Cross-partition hold WNS ss / ff (ps) | +588.81 / +260.79 | +88.75 / +17.76 | no violation |
+| Slew and cap on trunk and cross nets | 0 | 0 | 0 |
+| Other hold endpoints at ff | 448 | 130 | no worse |
+| Flat standard-cell area (um2) | 20870.45 | 20634.45 | added at most 417 |
+
+Every bar is met after the drop, with 61% of the SS bar used. The trunk's
+top cells grew from 104.6 to 140.8 um2 with the longer root chains. Signoff's
+placement, routing and equivalence checks were not run on the dropped chip
+for lack of time; the trunk flow's detailed routing left no violation.
