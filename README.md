@@ -96,8 +96,8 @@ corner and the abstract check; the link test with each reset alone; the
 reduced chip and arrangement one, placed, with the stock baseline; the
 planner, the Tcl layer and the trunk flow through trim; the judge, the
 structure audit and the signoff scripts; unit, synthetic and Tcl tests; CI
-and the planted-fault runner. Arrangement two and a netlist drop at full
-size are not built.
+and the planted-fault runner; the netlist drop flow (`make partition-drop`,
+`make trunk-drop`). Arrangement two is not built.
 
 ## Known issues
 
