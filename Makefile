@@ -5,7 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all planner test ci
+.PHONY: all planner test ci release-arrangement1
 
 all: planner
 
@@ -19,3 +19,8 @@ all: planner
 planner:
 	cmake -S . -B build/planner -DCMAKE_BUILD_TYPE=Release >/dev/null
 	cmake --build build/planner -j $(NUM_CORES)
+
+# Arrangement one from RTL to judged and signed-off trunk, with the baseline
+# twice; run it on an empty build folder
+release-arrangement1:
+	flow/release.sh

@@ -24,46 +24,38 @@ create_generated_clock -name clk_div2 -master_clock clk_func -divide_by 2 \
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Board clock
-# The data ports are crossings to and from the board. The chip has no PLL,
-# and its insertion delay depends on the trunk, which differs by hundreds of
-# ps between the stock tree and a balanced one. Each port path gets a bound
-# that ignores clock latency instead, and no hold check.
+# Board interface
+# The board clocks its devices from the clock at the chip's clock port. The
+# chip has no PLL, so every port path counts the insertion delay up to its
+# register. The board launches the chip's inputs after the falling edge and
+# captures its outputs at the rising edge, which centres the inputs on an
+# insertion delay of up to about half a period. The figures are assumptions,
+# derived in the test chip document.
 create_clock -name board -period $period
-set outside [expr {0.4 * $period}]
+create_clock -name board_div2 -period [expr {2 * $period}]
+set launch_min 150
+set launch_max 450
+set capture_max 300
+set capture_min -50
 
 # Port environment
 set data_inputs [get_ports {fft_rst_n fec_rst_n div_rst_n fft*_in_valid fft*_in_sof fft*_in_data[*] probe_in}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 set_load 5 [all_outputs]
 
-# FFT input streams and resets
-set fft_inputs [get_ports {fft_rst_n fft*_in_valid fft*_in_sof fft*_in_data[*]}]
-set_input_delay -clock board $outside $fft_inputs
-set_max_delay -ignore_clock_latency -from $fft_inputs $period
-set_false_path -hold -from $fft_inputs
+# FFT input streams, FFT reset and divider reset
+set fft_inputs [get_ports {fft_rst_n div_rst_n fft*_in_valid fft*_in_sof fft*_in_data[*] probe_in}]
+set_input_delay -clock board -clock_fall -max $launch_max $fft_inputs
+set_input_delay -clock board -clock_fall -min $launch_min $fft_inputs
+set fft_outputs [get_ports {fft*_in_ready probe_out}]
+set_output_delay -clock board -max $capture_max $fft_outputs
+set_output_delay -clock board -min $capture_min $fft_outputs
 
-# The FFT's own insertion delay lies inside its clock-to-output arc, so the
-# ready output leaves the outside no time of its own.
-set_output_delay -clock board 0 [get_ports fft*_in_ready]
-set_max_delay -ignore_clock_latency -to [get_ports fft*_in_ready] $period
-set_false_path -hold -to [get_ports fft*_in_ready]
-
-# FEC output streams and reset
-# The FEC side runs at half the rate, so its bounds are twice as long.
+# FEC output streams and FEC reset
+# The board's half-rate clock is in phase with clk_div2 once both dividers
+# leave reset together.
 set fec_outputs [get_ports {fec*_out_valid fec*_out_sof fec*_out_data[*]}]
-set_output_delay -clock board [expr {2 * $outside}] $fec_outputs
-set_max_delay -ignore_clock_latency -to $fec_outputs [expr {2 * $period}]
-set_false_path -hold -to $fec_outputs
-set_input_delay -clock board [expr {2 * $outside}] [get_ports fec_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports fec_rst_n] [expr {2 * $period}]
-set_false_path -hold -from [get_ports fec_rst_n]
-
-# Divider reset and probe register
-set top_inputs [get_ports {div_rst_n probe_in}]
-set_input_delay -clock board $outside $top_inputs
-set_max_delay -ignore_clock_latency -from $top_inputs $period
-set_false_path -hold -from $top_inputs
-set_output_delay -clock board 0 [get_ports probe_out]
-set_max_delay -ignore_clock_latency -to [get_ports probe_out] $period
-set_false_path -hold -to [get_ports probe_out]
+set_output_delay -clock board_div2 -max $capture_max $fec_outputs
+set_output_delay -clock board_div2 -min $capture_min $fec_outputs
+set_input_delay -clock board_div2 -clock_fall -max $launch_max [get_ports fec_rst_n]
+set_input_delay -clock board_div2 -clock_fall -min $launch_min [get_ports fec_rst_n]

@@ -6,7 +6,7 @@ SMALL_PARTITIONS := build/part/fft_small/export build/part/fec_small/export
 FULL_PARTITIONS := build/part/fft_part/export build/part/fec_part/export
 DROP_PARTITIONS := build/part/fft_part/export build/part-drop/fec_part/export
 
-.PHONY: judge-baseline-small judge-baseline judge-trunk-small judge-trunk judge-drop
+.PHONY: judge-baseline-small judge-baseline judge-trunk-small judge-trunk judge-drop judge-routed-small judge-routed
 
 # Judge one final folder: design, final folder, out folder, partition
 # exports, and the folder that holds the partitions (build/part if empty)
@@ -34,6 +34,13 @@ judge-trunk-small: judge-baseline-small
 	$(call judge_run,chip_small,build/trunk/chip_small/final,trunk/chip_small,$(SMALL_PARTITIONS))
 	judge/compare.sh $(JUDGE_OUT)/baseline/chip_small/run1 $(JUDGE_OUT)/trunk/chip_small \
 	  | tee $(JUDGE_OUT)/trunk/chip_small/compare.txt
+
+# The routed trunk before trim, judged apart
+judge-routed-small:
+	$(call judge_run,chip_small,build/trunk/chip_small/routed,trunk-routed/chip_small,$(SMALL_PARTITIONS))
+
+judge-routed:
+	$(call judge_run,chip_top,build/trunk/chip_top/routed,trunk-routed/chip_top,$(FULL_PARTITIONS))
 
 judge-trunk: judge-baseline
 	$(call judge_run,chip_top,build/trunk/chip_top/final,trunk/chip_top,$(FULL_PARTITIONS))

@@ -496,6 +496,41 @@ foreach kind {slew cap fanout} {
   record other $kind [dict get $counts $kind,other]
 }
 
+# Time the chip's data ports apart; their violations are among the others too
+set data_inputs [all_inputs -no_clocks]
+set data_outputs [all_outputs]
+foreach {check delay} {setup max hold min} {
+  set worst [dict create]
+  foreach {direction ports} [list -from $data_inputs -to $data_outputs] {
+    if {[llength $ports] == 0} {
+      continue
+    }
+    foreach end [find_timing_paths $direction $ports -path_delay $delay -group_path_count 1000000 \
+                   -endpoint_path_count 1 -slack_max 1e30] {
+      set slack [get_property $end slack]
+      if {![string is double -strict $slack]} {
+        fail "port $check path to [get_full_name [get_property $end endpoint]] has no slack"
+      }
+      set key "$direction [get_full_name [get_property $end endpoint]]"
+      dict set worst $key $slack
+    }
+  }
+  if {[dict size $worst] == 0} {
+    fail "no port $check path found"
+  }
+  set wns 1e30
+  set violations 0
+  dict for {key slack} $worst {
+    if {$slack < $wns} {
+      set wns $slack
+    }
+    if {$slack < 0} {
+      incr violations
+    }
+  }
+  record ports $check [dict size $worst] $violations [format %.2f $wns]
+}
+
 # Sum the standard-cell area, macros excluded
 set top_area 0.0
 set partition_area 0.0
@@ -548,6 +583,7 @@ foreach line $lines {
     cross_nets { puts "Cross-partition nets: [lindex $line 1] nets, [lindex $line 2] pins" }
     limits { puts "Limit violations on [lindex $line 1] nets: slew [lindex $line 2], cap [lindex $line 3], fanout [lindex $line 4]" }
     other { puts "Other [lindex $line 1] violations: [lindex $line 2]" }
+    ports { puts "Port [lindex $line 1] paths: [lindex $line 2], [lindex $line 3] violations, worst slack [lindex $line 4] ps" }
     area { puts "Standard-cell area [lindex $line 1] um2 ([lindex $line 2] top, [lindex $line 3] partitions)" }
   }
 }

@@ -15,6 +15,9 @@ namespace {
 const double infinity = std::numeric_limits<double>::infinity();
 const int max_root_cells = 20;
 const double keep_margin = 0.5;  // ps a refit must gain before it changes a stage
+// Share of the skew bar that a refit must gain on a trunk that meets the bar
+// as routed, since a refit costs a detailed reroute
+const double kept_trunk_gain = 0.10;
 const int max_wire_options = 40;
 const double target_raises[] = {0, 10, 20, 40, 80, 120, 180};  // ps at the slow corner
 const double raise_cost = 0.02;  // ps of spread that a ps of raised target is worth
@@ -1415,9 +1418,11 @@ PlanResult Planner::refit(const Plan& old_plan, const Measurements& measurements
   };
   double now_spread = spread(now_latency), new_spread = spread(new_latency);
   double margin = keep_margin / std::max(1.0, *std::max_element(bar.begin(), bar.end()));
+  if (now_spread <= 1.0) margin = std::max(margin, kept_trunk_gain);
   if (!now_latency.empty() && new_spread > now_spread - margin) {
     say("refit: predicted spread " + fixed(100 * new_spread, 1) + "% of the skew bar against " +
-        fixed(100 * now_spread, 1) + "% measured, the trunk is kept as built");
+        fixed(100 * now_spread, 1) + "% measured, short of the " + fixed(100 * margin, 1) +
+        "% a refit must gain, so the trunk is kept as built");
     PlanResult out;
     out.plan = old_plan;
     return out;
@@ -1425,9 +1430,17 @@ PlanResult Planner::refit(const Plan& old_plan, const Measurements& measurements
   say("refit: predicted spread " + fixed(100 * new_spread, 1) + "% of the skew bar against " +
       fixed(100 * now_spread, 1) + "% measured");
 
-  // branches the router took more than 2% off their planned length, among
-  // those the refit leaves as they were; a branch is held to its own planned
-  // length, its level's length but for the stubs at its ends
+  // Guide again the branches of shared levels that the router took more than
+  // 2% off their planned length, among those the refit leaves as they were,
+  // since the level spread counts against the structure bar there. A root
+  // link or a final-stage wire is one branch of its level, and its routed
+  // length is already in the measured arrivals that the refit works from, so
+  // rerouting it gains nothing. A branch is held to its own planned length,
+  // its level's length but for the stubs at its ends.
+  std::map<std::pair<std::string, int>, int> level_branches;
+  for (const PlanBranch& branch : old_plan.branches) ++level_branches[{branch.clock, branch.level}];
+  std::map<std::pair<std::string, int>, std::string> level_kind;
+  for (const PlanLevel& level : old_plan.levels) level_kind[{level.clock, level.index}] = level.kind;
   std::map<std::string, double> routed;
   for (const RoutedBranch& branch : measurements.routed) routed[branch.net + " " + branch.load] = branch.length;
   std::map<std::string, double> kept;
@@ -1436,6 +1449,8 @@ PlanResult Planner::refit(const Plan& old_plan, const Measurements& measurements
   for (const PlanBranch& branch : old_plan.branches) {
     auto now = kept.find(branch.net + " " + branch.load);
     if (now == kept.end() || std::fabs(now->second - branch.length) > 1e-6 || branch.length <= 0) continue;
+    std::string kind = level_kind[{branch.clock, branch.level}];
+    if ((kind != "tree" && kind != "repeater") || level_branches[{branch.clock, branch.level}] < 2) continue;
     std::string load = index.nodes.count(branch.load) ? port_name(branch.load, options_.input_pin) : branch.load;
     auto found = routed.find(branch.net + " " + load);
     if (found == routed.end()) continue;

@@ -55,74 +55,6 @@ proc add_cap {name node value} {
   dict set caps $node $value
 }
 
-# Draws a straight test wire
-proc draw_wire {name layer x y length} {
-  set net [odb::dbNet_create $::block $name]
-  set wire [odb::dbWire_create $net]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  $encoder newPath $layer ROUTED
-  if {[$layer getDirection] eq "HORIZONTAL"} {
-    $encoder addPoint $x $y
-    $encoder addPoint [expr {$x + $length}] $y
-  } else {
-    $encoder addPoint $x $y
-    $encoder addPoint $x [expr {$y + $length}]
-  }
-  $encoder end
-  return $net
-}
-
-# Resistance (ohm/um) and capacitance (fF/um) of each trunk layer at minimum
-# width, measured with the RCX rules on a test wire without neighbours. The
-# rule's double spacing keeps other wires off the trunk, and in the channels
-# the routed trunk nets measured 0.095 to 0.11 fF/um on M6, where a wire with
-# a neighbour at double spacing on each side measures 0.159.
-proc measure_wires {rules} {
-  set die [$::block getDieArea]
-  set length [sinope::to_dbu 100]
-  if {[$die dx] < $length + [sinope::to_dbu 2] || [$die dy] < $length + [sinope::to_dbu 2]} {
-    set length [expr {min([$die dx], [$die dy]) / 2}]
-  }
-  set x [expr {[$die xMin] + [sinope::to_dbu 1]}]
-  set y [expr {[$die yMin] + [sinope::to_dbu 1]}]
-  set wires {}
-  foreach name $::config(layers) {
-    set layer [$::tech findLayer $name]
-    set pitch [expr {[$layer getWidth] + 2 * [$layer getSpacing]}]
-    set start [expr {$y + $pitch}]
-    dict set wires $name [draw_wire sinope_char_rc_$name $layer $x $start $length]
-    set y [expr {$y + 4 * $pitch}]
-  }
-  define_process_corner -ext_model_index 0 sinope
-  extract_parasitics -ext_model_file $rules
-  set result {}
-  set microns [expr {double($length) / $::dbu}]
-  dict for {name net} $wires {
-    set resistance [expr {[$net getTotalResistance] / $microns}]
-    set capacitance [expr {([$net getTotalCapacitance] + [$net getTotalCouplingCap]) / $microns}]
-    if {$resistance <= 0 || $capacitance <= 0} {
-      error "the RCX rules gave no resistance or capacitance on $name"
-    }
-    dict set result $name [list $resistance $capacitance extracted]
-    odb::dbNet_destroy $net
-  }
-  return $result
-}
-
-# set_layer_rc values of a platform's RC script
-proc layer_rc_values {path} {
-  set result {}
-  set channel [open $path]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer resistance capacitance]} {
-      dict set result $layer [list [expr {$resistance * 1000.0}] $capacitance layer_rc]
-    }
-  }
-  close $channel
-  return $result
-}
-
 # Lengths in um, fanouts, and slews as fractions of the slew limit
 set lengths {0.5 2 10 25 50 75 100 150 200 300}
 set fanouts {1 2 3 4 5 6 7 8}
@@ -143,29 +75,7 @@ sinope::run {
   sinope::stop_on_faults
 
   # wire RC of the trunk layers
-  set rules [sinope::config_list rcx_rules]
-  if {$rules eq "" && [info exists ::env(FLOW_HOME)]} {
-    set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  }
-  if {$rules ne "" && [file readable $rules]} {
-    sinope::say "measuring the trunk layers with $rules"
-    set wires [measure_wires $rules]
-  } else {
-    set script [sinope::config_list layer_rc]
-    if {$script eq "" && [info exists ::env(FLOW_HOME)]} {
-      set script $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    }
-    if {$script eq "" || ![file readable $script]} {
-      sinope::die "no RCX rules and no RC script to take the trunk layers' RC from"
-    }
-    sinope::say "no RCX rules: taking the trunk layers' RC from $script"
-    set wires [layer_rc_values $script]
-  }
-  foreach layer $::config(layers) {
-    if {![dict exists $wires $layer]} {
-      sinope::die "no RC for trunk layer $layer"
-    }
-  }
+  set wires [sinope::trunk_wire_rc]
 
   sinope::read_corner $corner
 

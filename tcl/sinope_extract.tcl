@@ -192,16 +192,25 @@ proc trace_mode {mode corner out} {
   read_sdc $::config(sdc,$mode)
   set_propagated_clock [all_clocks]
 
-  # Estimate the placed wires before timing the roots, because the divider's
-  # own nets are already placed and add tens of ps at the slow corner.
-  set script [sinope::config_list layer_rc]
-  if {$script eq "" && [info exists ::env(FLOW_HOME)]} {
-    set script $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  # Time the placed nets that the trunk does not build, the mux's and the
+  # divider's among them, with the stage table's own wire model, so that the
+  # root arrivals and the stages planned from them agree. The platform's
+  # placement estimate puts 0.17 fF/um on these nets, where they route at
+  # about 0.1.
+  set wires [sinope::trunk_wire_rc]
+  set resistance 0.0
+  set capacitance 0.0
+  dict for {layer values} $wires {
+    if {$layer ni $::config(layers)} { continue }
+    set resistance [expr {$resistance + [lindex $values 0]}]
+    set capacitance [expr {$capacitance + [lindex $values 1]}]
   }
-  if {$script eq "" || ![file readable $script]} {
-    sinope::die "no RC script to estimate the placed wires with; set sinope(layer_rc)"
-  }
-  source $script
+  set count [llength $::config(layers)]
+  set resistance [expr {$resistance / $count / 1000.0}]
+  set capacitance [expr {$capacitance / $count}]
+  sinope::say [format "placed nets timed at %.4f kohm/um and %.4f fF/um" $resistance $capacitance]
+  set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
   estimate_parasitics -placement
   sta::find_timing
 

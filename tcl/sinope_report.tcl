@@ -123,6 +123,12 @@ proc time_ports {mode corner spef out} {
     set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
     append text "skew $mode $corner $clock [format %.3f $skew] [format %.3f $bar] [expr {$skew <= $bar ? "met" : "missed"}]\n"
   }
+  foreach clock [lsort $clocks] {
+    set values [dict get $latencies $clock]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    append text "insertion $mode $corner $clock [format %.3f $mean] [format %.3f [tcl::mathfunc::min {*}$values]]\
+      [format %.3f [tcl::mathfunc::max {*}$values]]\n"
+  }
   sinope::write_file $out $text
   sinope::say "mode $mode, corner $corner: timed [llength [dict get $latencies all]] ports"
 }
@@ -154,6 +160,7 @@ proc write_report {out} {
       append text "#\n# Mode $mode, corner $corner: target instance latency [format %.3f $target] ps\n"
       append text "# port: mode corner instance pin predicted measured insertion latency distance (ps)\n"
       append text "# skew: mode corner clock skew bar result (ps)\n"
+      append text "# insertion: mode corner clock mean lowest highest, source to registers (ps)\n"
       foreach line $lines {
         append text "$line\n"
         if {[lindex $line 0] eq "skew" && [lindex $line end] eq "missed"} {
@@ -182,6 +189,20 @@ proc write_report {out} {
       incr wide
     }
     append text "level $clock $index $cell [llength $values] [format %.3f $shortest] [format %.3f $longest] [format %.1f $spread]\n"
+  }
+
+  # root chain of each clock
+  append text "#\n# Root chains: clock cells cell\n"
+  set chains [dict create]
+  foreach fields [dict get $plan level] {
+    lassign $fields clock index kind cell
+    if {$kind eq "root"} {
+      dict lappend chains $clock $cell
+    }
+  }
+  foreach clock [lsort [dict keys $chains]] {
+    set cells [dict get $chains $clock]
+    append text "root_chain $clock [llength $cells] [join [lsort -unique $cells] ,]\n"
   }
 
   # paths left unbalanced

@@ -54,7 +54,7 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/io.tcl
 export PLACE_DENSITY = 0.60
-export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/clock_group.tcl
 
 include $(TOP_FLOW)/cts.mk
 include $(TOP_FLOW)/route.mk

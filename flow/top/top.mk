@@ -13,7 +13,7 @@ top_partitions = $(if $(filter chip_small,$(1)),fft_small fec_small,fft_part fec
 top_views = $(foreach part,$(call top_partitions,$(1)),$(foreach kind,lef ss.lib ff.lib,-i build/part/$(part)/export/$(part).$(kind)))
 top_start_inputs = -i rtl/top/$(1).v -i constraints/$(1).func.sdc \
   -i $(TOP_DIR)/common.mk -i $(TOP_DIR)/$(1).mk -i $(TOP_DIR)/start.sh \
-  -i $(TOP_DIR)/dont_touch.tcl -i $(TOP_DIR)/macro_place.tcl -i $(TOP_DIR)/pdn.tcl -i $(TOP_DIR)/io.tcl -i $(TOP_DIR)/place.tcl \
+  -i $(TOP_DIR)/dont_touch.tcl -i $(TOP_DIR)/macro_place.tcl -i $(TOP_DIR)/pdn.tcl -i $(TOP_DIR)/io.tcl -i $(TOP_DIR)/clock_group.tcl \
   $(call top_views,$(1))
 top_start = build/top/$(1)/start/start.odb
 

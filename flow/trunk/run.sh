@@ -50,7 +50,7 @@ stage_time() {
 if runs extract; then
   echo "trunk $design: copying the start"
   orfs clean_cts clean_route clean_finish >/dev/null
-  rm -rf "$out/work" "$out/final"
+  rm -rf "$out/work" "$out/final" "$out/routed"
   : >"$times"
   mkdir -p "$results" "$out/work"
   cp "$root/build/top/$design/start/start.odb" "$results/3_place.odb"
@@ -166,6 +166,14 @@ if runs route; then
     fi
   done
   stage_time route $(( $(date +%s) - start_time ))
+fi
+
+# Extract the routed chip before trim, so that the judge can time it too
+if runs trim; then
+  mkdir -p "$out/routed"
+  RCX_RULES="$flow_home/platforms/asap7/rcx_patterns.rules" IN="$results/6_final.odb" FINAL="$out/routed" \
+    openroad -exit -no_splash -threads "${NUM_CORES:-3}" "$root/flow/trunk/final.tcl" >"$out/work/routed.log" 2>&1 \
+    || { tail -20 "$out/work/routed.log"; exit 1; }
 fi
 
 # Trim the routed trunk

@@ -96,8 +96,10 @@ module fec_core #(
   reg [ADDR_BITS-1:0]   write_position;
   reg [DEINT_BANKS-1:0] deint_full;
 
+  // Count frames in words. The FFT marks its own, shorter frames, so a sof
+  // inside an open frame is data, and only a closed frame waits for one.
   wire                 rx_take = rx_valid & (rx_sof | in_frame);
-  wire [ADDR_BITS-1:0] rx_position = rx_sof ? {ADDR_BITS{1'b0}} : write_position;
+  wire [ADDR_BITS-1:0] rx_position = in_frame ? write_position : {ADDR_BITS{1'b0}};
   wire                 rx_last = rx_take & (rx_position == FRAME_WORDS - 1);
 
   wire other_bank = DEINT_BANKS == 2 ? ~write_bank : write_bank;

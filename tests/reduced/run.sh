@@ -108,6 +108,16 @@ else
   for name in baseline judge_baseline trunk; do fail $name "not run, top failed"; done
 fi
 step judge_trunk judge-trunk-small "trunk judge_baseline"
+step judge_routed judge-routed-small trunk
+
+# The routed trunk must meet the skew bar before trim
+report=build/judge/trunk-routed/$design/judge.txt
+if [[ -n ${done_steps[judge_routed]:-} ]]; then
+  grep '^bar skew ' "$report" >"$out/before_trim.txt" || true
+  echo end >>"$out/before_trim.txt"
+  bars before_trim "$out/before_trim.txt"
+  [[ $(grep -c '^bar skew ' "$out/before_trim.txt") -eq 4 ]] || fail before_trim "expected 4 skew bars in $report"
+fi
 
 # The trunk build must stay within the run-time aim
 if [[ -s $trunk/final/runtime.txt ]]; then
