@@ -47,7 +47,7 @@ proc fixed_spans {block row} {
   set box [$row getBBox]
   set spans {}
   foreach inst [$block getInsts] {
-    if { ![[$inst getPlacementStatus] isFixed] } {
+    if { [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER} } {
       continue
     }
     set ibox [$inst getBBox]
