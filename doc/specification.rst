@@ -333,9 +333,14 @@ a keyword.
    * - ``skew``
      - mode, corner, clock or ``all``, cross-partition skew, bar, ``met`` or
        ``missed``
+   * - ``insertion``
+     - mode, corner, clock, mean, lowest and highest instance latency of
+       the clock's ports, from the clock's source to the registers
    * - ``level``
      - clock, index, cell, branch count, shortest and longest routed length,
        spread in percent
+   * - ``root_chain``
+     - clock, number of root stage cells, their masters
    * - ``unbalanced``
      - clock, instance/pin, reason, detail
 
@@ -648,13 +653,19 @@ length, loads below its smallest load and slews below its smallest slew are
 timed at those smallest values, which only adds delay.
 
 ``refit`` keeps every root and final stage whose replacement would gain less
-than 0.5 ps, and guides a branch again when its routed length is more than 2%
-off its planned length. When a refit can build no new final stage for a port,
+than 0.5 ps. It guides a branch again when the branch belongs to a tree or
+repeater level of two or more branches and its routed length is more than 2%
+off its planned length, because the level spread counts against the
+structure bar there. A root link or a final-stage wire is the only branch of
+its level, its routed length is already in the measured arrivals that the
+refit starts from, and it is never guided again. When a refit can build no new final stage for a port,
 it keeps the port's present stage as routed and warns, because dropping the
-stage would leave the port on its root net. A refit whose predicted spread of
-instance latencies, taken against each corner's skew bar, is not narrower than
-the measured one by 0.5 ps keeps the whole plan and writes a change list with
-only its ``design`` record. A refit to measurements equal to the plan's
+stage would leave the port on its root net. The refit keeps the whole plan,
+and writes a change list with only its ``design`` record, unless its
+predicted spread of instance latencies, taken against each corner's skew
+bar, is narrower than the measured one by a margin. The margin is 10% of the
+bar when the measured spread already meets the bar, since a refit costs a
+detailed reroute, and 0.5 ps otherwise. A refit to measurements equal to the plan's
 predictions writes a change list with only its ``design`` record, and the
 predictions of a refitted plan carry each port's measured error.
 
@@ -839,8 +850,13 @@ its pin shape, and its layer is the highest routing layer of the pin.
 
 Clock arrivals are the mean of the early and late rising arrival, and slews
 are the late rising slew. The root arrival is timed with the partition ports
-taken off the root net in memory, as replay leaves it. The placed wires are
-estimated from the ``layer_rc`` script before the roots are timed. The
+taken off the root net in memory, as replay leaves it. The placed wires, the mux's and the divider's among them, are timed with the
+stage table's wire model before the roots are timed: the mean resistance and
+capacitance per um of the trunk layers, measured as characterize measures
+them (below), given to ``set_wire_rc`` for signal and clock nets. The
+platform's own placement estimate (0.173 fF/um) put the divided clock's root
+37.6 ps late at SS on arrangement one, where the nets routed at about
+0.11 fF/um. The
 database is never written. Extract stops on a database that already holds objects with the
 prefix.
 

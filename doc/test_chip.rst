@@ -114,8 +114,9 @@ Reset of one side alone
      - ``lnk_valid`` is cleared with the FFT's logic. A word on the link at
        the edge where the reset takes hold is delivered if that edge is common
        and ``lnk_ready`` is 1, so the FEC sees only whole words. The FFT's
-       partial frame is cut short, and the FEC drops any frame that a new
-       ``lnk_sof`` word interrupts.
+       partial frame is cut short. The FEC keeps counting words, so one of
+       its frames mixes words from before and after the reset, and it is back
+       in step with the FFT's frames from the end of that frame.
    * - FFT in reset
      - ``lnk_valid`` is 0 and ``in_ready`` is 0. No word is sent and no
        sample is accepted.
@@ -375,13 +376,23 @@ the FFT's period.
 Frames
 ~~~~~~
 
-A frame is ``FRAME_WORDS`` link words starting at a word with ``lnk_sof``
-set. Words that arrive outside a frame are discarded, so an FFT frame longer
-than the FEC frame loses its tail. A word with ``lnk_sof`` that arrives inside
-a frame drops the partial frame and starts a new one. For every whole frame
-the partition sends its output words on consecutive cycles, the first with
-``out_sof`` set. Bit ``j`` of output word ``k`` is data bit ``16k + j``, and
-the bits past the last data bit are 0.
+A frame is exactly ``FRAME_WORDS`` link words. It opens at a word with
+``lnk_sof`` set that arrives while no frame is open, and it takes the next
+``FRAME_WORDS - 1`` words whatever their ``lnk_sof``. The FFT marks each of its
+own frames, which are a quarter of the FEC's (32 words from ``fft_part`` and 4
+from ``fft_small``), so every FEC frame holds four FFT frames and the
+``lnk_sof`` words inside it are data.
+
+Once a frame is closed, the FEC waits for the next word with ``lnk_sof`` and
+discards the words before it, so a sender frame longer than the FEC frame loses
+its tail. A sender frame that was cut short, by an FFT reset for example, is
+completed with the head of the next one, and the FEC realigns at the end of
+that frame. After its own reset the FEC opens its first frame at the next
+``lnk_sof`` word.
+
+For every whole frame the partition sends its output words on consecutive
+cycles, the first with ``out_sof`` set. Bit ``j`` of output word ``k`` is data
+bit ``16k + j``, and the bits past the last data bit are 0.
 
 Soft bits
 ~~~~~~~~~
@@ -489,15 +500,25 @@ Run ``tests/run_fec_smoke.sh fec_part`` or ``tests/run_fec_smoke.sh
 fec_small``. The script generates random frames with the reference model
 (``tests/models/fec_model.py``) into ``build/sim/fec/<wrapper>``, compiles
 ``tb/fec_part_tb.v`` with Icarus Verilog and runs it. The testbench plays the
-FFT side of the link on its own ``clk`` at twice the FEC's clock, and checks
-every output word against the model. Its sequence covers back-to-back frames,
-random gaps, longer and stray frames, saturated and noisy samples, a reset of
-either side in mid-frame, an FEC reset during an output frame, and the first
-transfer after every reset. It also compares every word that the FFT side
-counted as sent with the words seen on ``clk_div2``, so a word lost or
-repeated at the link fails the run. The macro models in ``rtl/models`` drive
-X on the read data except after a read, so a read port used in the wrong
-cycle shows up in the comparison.
+FFT side of the link on its own ``clk`` at twice the FEC's clock. It frames
+the words that it sends by the rule above, and the model has decoded a frame
+starting at every ``lnk_sof`` word of the stream, so every output word is
+checked against the model whichever word a reset leaves the FEC on.
+
+The sequence covers back-to-back frames, random gaps, longer and stray frames,
+saturated and noisy samples, frames sent in four pieces that each carry
+``lnk_sof`` and must decode whole, and short frames that the FEC completes
+with the next frame's head. An FEC reset in the first piece of such a frame
+makes the FEC open on an inner ``lnk_sof``. Two FFT resets each follow a frame
+cut short, one after a third of a frame and one three words before its end.
+There are also an FEC reset at a frame boundary and one during an output
+frame, and the first transfer after every reset is checked. The run fails
+unless it has checked a frame with ``lnk_sof`` inside, a frame that opened on
+an inner ``lnk_sof``, and a frame after a realignment. It also compares every
+word that the FFT side counted as sent with the words seen on ``clk_div2``,
+so a word lost or repeated at the link fails the run. The macro models in
+``rtl/models`` drive X on the read data except after a read, so a read port
+used in the wrong cycle shows up in the comparison.
 
 Top level
 ---------
@@ -635,10 +656,27 @@ The trunk roots are therefore ``u_clkmux/Y`` for ``clk`` and
 (ODB-0370) when it has to move the clock pin of a dont-touch register. The flow
 marks these objects in the floorplan step (``flow/top/dont_touch.tcl``), after
 connecting every cell's supplies, because global connection skips dont-touch
-instances. After detailed placement it also fixes the five dont-touch
-instances where the placer left them (``flow/top/place.tcl``): the tree
-builder clones a clock driver whose loads lie far apart, which fails on a
-dont-touch cell, and it leaves a fixed driver alone.
+instances.
+
+Clock-generation group
+~~~~~~~~~~~~~~~~~~~~~~
+
+The root mux, the divider register and the divider's buffer are placed side
+by side in one row, in the left channel beside the clock ports
+(``flow/top/clock_group.tcl``, before detailed placement), and stay fixed
+from then on. Both trunk roots, ``clk`` at the mux output and ``clk_div2`` at
+the buffer output, then start at one place, and the nets between the six
+cells are a few um long. The divider register drives only its own D input and
+the buffer's input, about 1.5 fF with the wire, which the x1 register drives
+near its intrinsic delay. ASAP7 has no larger register with an asynchronous
+reset. The tree builder clones a clock driver whose loads lie far apart,
+which fails on a dont-touch cell, and it leaves a fixed driver alone.
+
+Where the placer chose the places, on the first version of arrangement one,
+it left the divider register 52 um from its buffer, so the divided clock
+reached its root about 240 ps after the mux output at SS. The functional
+clock's root stage had to match that, with chains of 9 to 20 buffers, and
+every instance latency was near 870 ps at SS.
 
 Floorplan
 ~~~~~~~~~
@@ -797,6 +835,10 @@ into ``set period`` of the four chip SDCs.
      - virtual
      - ``T``
      - both
+   * - ``board_div2``
+     - virtual
+     - ``2 T``
+     - both
 
 ``clk_div2`` is created on the buffer's output, because the stock clock tree
 builder crashes on a generated clock on the register's own output. The FFT to
@@ -805,55 +847,74 @@ above. The clock ports are driven by ``BUFx4_ASAP7_75t_R``. Both SDCs set 5%
 early and late derates, the same that sign-off applies, so that the flow's
 own repair sees the judged timing.
 
-Port budgets
-~~~~~~~~~~~~
+Board interface
+~~~~~~~~~~~~~~~
 
-The chip has no PLL, so the outside sees the clock at the chip's clock port,
-and the registers see it one insertion delay later. That delay belongs to the
-trunk, which is what the test chip compares: at the slow corner the stock
-tree clocks the FEC registers about 390 ps after the FFT registers on the
-reduced chip and about 640 ps after them on arrangement one, where a balanced
-trunk clocks them together. An input or output delay
-on ``clk`` would move with it. Every data port is therefore a crossing to or
-from the virtual clock ``board``: its path gets a delay bound with
-``set_max_delay -ignore_clock_latency``, an input or output delay that is the
-outside's share of the bound, and no hold check (``set_false_path -hold`` on
-the port). The bound counts from the port to the partition pin for an input,
-and from the partition's clock pin to the port for an output, so the trunk
-never enters a port path. The partition's own insertion delay does, because it
-lies inside the abstract's arcs.
+The chip has no PLL. The board clocks the chip and its own devices from one
+clock, which the SDC takes as it arrives at the chip's clock port: the
+virtual clock ``board``, and ``board_div2`` at half the rate for the FEC
+side, in phase with ``clk_div2`` once both dividers leave reset together.
+Every port path counts the clock's insertion delay up to the partition
+register, hold included, so a trunk that moves the insertion delay moves
+the port slacks with it.
 
-Inside a partition, 30% of the chip period belongs to the path between its pin
-and its register, counted from the register's clock. The top's port wiring, a
-port buffer and up to about 100 um of wire, needs well under 100 ps.
+The insertion delay is a large part of the period. At SS the stock tree
+clocks the FFT registers about 390 ps after the clock port and a balanced
+trunk about 870 ps, against ``T`` = 1500 ps. A board that launched the
+inputs at the rising edge would need a minimum input delay above the
+insertion delay to hold, about 1 ns at SS, which no board device gives. The
+board therefore launches the chip's inputs after the falling edge of its
+clock and captures the chip's outputs at the rising edge. These figures are
+assumptions for the test chip, not measurements of a board:
 
-.. list-table:: Port budgets, T = 1500 ps
+.. list-table:: Assumed board figures (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Launch, earliest (``launch_min``)
+     - 150
+     - Board device clock-to-output at least 100, trace at least 50
+   * - Launch, latest (``launch_max``)
+     - 450
+     - Board device clock-to-output at most 300, trace at most 150
+   * - Output delay, max (``capture_max``)
+     - 300
+     - Board device setup 150, trace at most 150
+   * - Output delay, min (``capture_min``)
+     - -50
+     - Trace at least 50, less a board device hold of 100
+
+Launch figures count from the falling edge, ``T / 2`` = 750 ps. An input then
+reaches its pin 900 to 1200 ps after the rising edge, so it holds against a
+register whose clock arrives up to about 900 ps after the port, plus the
+path from the pin to the register, and it sets up with ``T`` plus that
+clock arrival, less 1200 ps, for the path. An output captured at the next
+rising edge leaves ``T`` less 300 ps for the insertion delay, the
+clock-to-output and the path, about 1200 ps.
+
+.. list-table:: Port constraints
    :header-rows: 1
 
    * - Ports
-     - Bound
-     - Outside's share
-     - Left for the top's wiring and the partition
+     - Clock
+     - Delays
    * - FFT inputs, ``fft_rst_n``, ``div_rst_n``, ``probe_in``
-     - ``T`` = 1500
-     - ``0.4 T`` = 600
-     - 900, against the partition's setup arc of at most ``0.3 T`` (450)
-       less its insertion delay
+     - ``board``, falling edge
+     - input, min 150, max 450
    * - ``fft<i>_in_ready``, ``probe_out``
-     - ``T`` = 1500
-     - 0
-     - 1500, against the insertion delay (about 110 ps on the reduced chip at
-       the slow corner) and ``0.3 T`` inside
+     - ``board``
+     - output, min -50, max 300
    * - FEC outputs
-     - ``2 T`` = 3000
-     - ``0.8 T`` = 1200
-     - 1800, against the insertion delay (about 125 ps) and ``0.3 T`` inside
+     - ``board_div2``
+     - output, min -50, max 300
    * - ``fec_rst_n``
-     - ``2 T`` = 3000
-     - ``0.8 T`` = 1200
-     - 1800, against the setup arc
+     - ``board_div2``, falling edge
+     - input, min 150, max 450
 
-The ready output gives the outside no share, because the FFT's insertion delay
-lies inside its clock-to-output arc. Every data input is driven by
-``BUFx2_ASAP7_75t_R`` and every output loads 5 fF.
+Every data input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads
+5 fF. The stock repair steps of the top, in the baseline and after the trunk,
+read these constraints, and the judge counts every port path's setup and
+hold violations among the other violations and lists them apart.
 

@@ -40,8 +40,8 @@ group can wait for a test of another group to end (an entry
 three groups side by side that read its build: the judge's negative tests,
 the shifted partition, and the constraints, the divided clock and the
 planted faults in the constraints. Beside all of these runs the group of
-unit, synthetic and Tcl tests, the RTL smoke tests, the link test and the
-planted faults in the code. Logs go to
+unit, synthetic and Tcl tests, the RTL smoke tests, the link test, the
+chain test and the planted faults in the code. Logs go to
 ``build/tests/logs/``, and each test keeps its own files under
 ``build/tests/``. A test that prints no ``PASS`` or ``FAIL`` line, such as
 an RTL smoke test, counts once by its exit status.
@@ -273,6 +273,28 @@ exactly the shift, trim must write a delta with ``remove_inst``,
 ``swap_master`` or ``remove_guides`` records that touch only the tool's own
 objects and apply it, and the refitted plan must pass the plan checker.
 
+FFT to FEC chain
+----------------
+
+``tests/run_chain_test.sh`` sends whole frames through both lanes of
+``chip_small`` and checks what the FECs decode. It compiles the chip with the
+RTL of ``fft_small`` and ``fec_small``, the SRAM models and the kit's cell
+models for the clock mux and the divider, as the link test does.
+``tests/models/chain_model.py`` writes the input and the expected output into
+``build/sim/chain``. Three of every four FEC frames are coded data, carried by
+FFT input frames whose transform is that data, and the fourth comes from
+random full-scale input. The model runs the input through the FFT model,
+frames the link words by the FEC's rule and decodes them with the FEC model.
+It fails unless the coded frames decode to their own data.
+
+The testbench ``tb/chip_chain_tb.v`` offers the samples with random gaps,
+first with ``clk_func`` and then, after a reset of both partitions, with
+``clk_test`` (10 ns and 13 ns). In each mode it checks that ``clk`` has the
+selected clock's period and ``clk_div2`` twice that, and it requires all 32
+FEC frames on each lane, every output word equal to the model's, with no
+gap inside a frame and no extra frame. It prints a ``PASS`` or ``FAIL`` line
+per mode, and the run takes a few seconds.
+
 Continuous integration
 ----------------------
 
@@ -282,8 +304,8 @@ clear message when ``openroad``, ``sta``, ``yosys`` or the ORFS platform is
 missing, sets an empty ``HOME``, and runs ``make ci`` under a 175-minute
 limit, with each test held to two hours. Its last line is the ``N passed, N failed`` count, with a cut-short
 run counted as a failure. Besides the tests above, ``make ci`` runs the RTL
-smoke tests of both small partitions, the link test, the judge's negative
-tests and the planted faults.
+smoke tests of both small partitions, the link test, the chain test, the
+judge's negative tests and the planted faults.
 
 Planted faults
 --------------

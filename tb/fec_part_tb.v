@@ -9,6 +9,12 @@ module fec_part_tb;
 
   localparam integer MAX_FRAMES = 256;
   localparam integer MAX_WORDS = 65536;
+  localparam integer MAX_ROWS = 1024;
+
+  // frame kinds in kinds.hex, as tests/models/fec_model.py codes them
+  localparam integer KIND_SPLIT = 7;
+  localparam integer KIND_CUT = 9;
+  localparam integer KIND_CUT_LATE = 10;
 
   // Clocks, clk_div2 rising at every other clk edge
 
@@ -42,13 +48,16 @@ module fec_part_tb;
 
   // Vectors
 
-  reg [31:0] params [0:9];
+  reg [31:0] params [0:10];
   reg [63:0] words [0:MAX_WORDS-1];
+  reg        sofs [0:MAX_WORDS-1];
   reg [15:0] lengths [0:MAX_FRAMES-1];
-  reg        sofs [0:MAX_FRAMES-1];
-  reg [15:0] expected [0:MAX_FRAMES*32-1];
+  reg [7:0]  kinds [0:MAX_FRAMES-1];
+  reg [15:0] rows [0:MAX_WORDS-1];
+  reg [1:0]  flags [0:MAX_ROWS-1];
+  reg [15:0] expected [0:MAX_ROWS*32-1];
 
-  integer frame_words, out_words, frame_count, slot;
+  integer frame_words, out_words, frame_count, slot, row_count;
   integer errors = 0;
   integer pipeline_frames;
 
@@ -74,16 +83,20 @@ module fec_part_tb;
     out_words = params[7];
     frame_count = params[8];
     slot = params[9];
-    if (params[9] === 32'bx || frame_count * slot > MAX_WORDS || frame_count > MAX_FRAMES
-        || frame_count * out_words > MAX_FRAMES * 32) begin
+    row_count = params[10];
+    if (params[10] === 32'bx || frame_count * slot > MAX_WORDS || frame_count > MAX_FRAMES
+        || row_count > MAX_ROWS || out_words > 32) begin
       $display("ERROR: vectors missing or too large");
       $display("FAIL");
       $fatal(1);
     end
     $readmemh("words.hex", words, 0, frame_count * slot - 1);
+    $readmemh("sofs.hex", sofs, 0, frame_count * slot - 1);
     $readmemh("lengths.hex", lengths, 0, frame_count - 1);
-    $readmemh("sofs.hex", sofs, 0, frame_count - 1);
-    $readmemh("expected.hex", expected, 0, frame_count * out_words - 1);
+    $readmemh("kinds.hex", kinds, 0, frame_count - 1);
+    $readmemh("rows.hex", rows, 0, frame_count * slot - 1);
+    $readmemh("flags.hex", flags, 0, row_count - 1);
+    $readmemh("expected.hex", expected, 0, row_count * out_words - 1);
     check_param("K", dut.core.K, params[0]);
     check_param("G0", dut.core.G0, params[1]);
     check_param("G1", dut.core.G1, params[2]);
@@ -93,7 +106,7 @@ module fec_part_tb;
     check_param("INTERLEAVE_COLUMNS", dut.core.INTERLEAVE_COLUMNS, params[6]);
     check_param("OUT_WORDS", dut.core.OUT_WORDS, params[7]);
     pipeline_frames = dut.core.DEINT_BANKS + dut.core.SURVIVOR_BANKS + 1;
-    $display("fec tb: %0d frames of %0d words, %0d output words a frame",
+    $display("fec tb: %0d source frames, FEC frames of %0d words, %0d output words a frame",
              frame_count, frame_words, out_words);
   end
 
@@ -115,48 +128,61 @@ module fec_part_tb;
 
   integer fec_epoch = 0;
   integer since_release = 100;
-  integer received [0:MAX_FRAMES-1];
-  integer first_epoch [0:MAX_FRAMES-1];
-  integer expect_frame [0:MAX_FRAMES-1];
-  integer expect_epoch [0:MAX_FRAMES-1];
+  integer expect_row [0:MAX_ROWS-1];
+  integer expect_epoch [0:MAX_ROWS-1];
+  integer expect_frame [0:MAX_ROWS-1];
+  integer expect_word [0:MAX_ROWS-1];
   integer expect_tail = 0;
   integer link_words = 0;
   integer stalls = 0;
   reg [63:0] fft_log [0:MAX_WORDS-1];
 
-  integer k;
-  initial
-    for (k = 0; k < MAX_FRAMES; k = k + 1)
-      received[k] = 0;
+  integer frame_epoch = 0;
+  integer frame_taken = 0;
+  integer frame_start;
 
   // first-transfer checks after each reset
   reg     fft_was_reset = 1'b1;
   integer fft_commons = -1;
   integer fft_first_checks = 0;
 
+  // Frame the words as the FEC must. A sof word opens a frame while none is
+  // open, the frame takes exactly frame_words words, and an FEC reset closes
+  // it. The model has decoded a frame from every sof word of the stream.
   task record_transfer;
     begin
       fft_log[link_words] = lnk_data;
       link_words = link_words + 1;
-      if (link_word == 0)
-        first_epoch[link_frame] = fec_epoch;
-      if (link_word < frame_words)
-        received[link_frame] = received[link_frame] + 1;
-      if (link_word == frame_words - 1 && sofs[link_frame] && received[link_frame] == frame_words
-          && first_epoch[link_frame] == fec_epoch) begin
-        expect_frame[expect_tail] = link_frame;
-        expect_epoch[expect_tail] = fec_epoch;
-        expect_tail = expect_tail + 1;
+      if (frame_epoch != fec_epoch) begin
+        frame_epoch = fec_epoch;
+        frame_taken = 0;
+      end
+      if (frame_taken == 0 && lnk_sof)
+        frame_start = link_frame * slot + link_word;
+      if (frame_taken > 0 || lnk_sof)
+        frame_taken = frame_taken + 1;
+      if (frame_taken == frame_words) begin
+        frame_taken = 0;
+        if (rows[frame_start] === 16'hffff || expect_tail == MAX_ROWS)
+          fail("frame that the model has not decoded");
+        else begin
+          expect_row[expect_tail] = rows[frame_start];
+          expect_epoch[expect_tail] = fec_epoch;
+          expect_frame[expect_tail] = frame_start / slot;
+          expect_word[expect_tail] = frame_start % slot;
+          expect_tail = expect_tail + 1;
+        end
       end
     end
   endtask
 
   task load_word;
     begin
-      if (source_on && source_frame < frame_count && !(hold_at_frame && source_word == 0 && sofs[source_frame])
+      if (source_on && source_frame < frame_count
+          && !(hold_at_frame && source_word == 0 && sofs[source_frame * slot])
           && $urandom % 100 >= gap_percent) begin
         lnk_valid <= 1'b1;
-        lnk_sof <= source_word == 0 && sofs[source_frame];
+        lnk_sof <= sofs[source_frame * slot + source_word];
         lnk_data <= words[source_frame * slot + source_word];
         link_frame = source_frame;
         link_word = source_word;
@@ -198,15 +224,11 @@ module fec_part_tb;
     end
 
     if (fft_rst) begin
+      // the scenario empties the link first, so the words sent stay the model's stream
+      if (lnk_valid && !transfer)
+        fail("FFT reset with a word on the link");
       lnk_valid <= 1'b0;
       lnk_sof <= 1'b0;
-      // a cut frame is abandoned and the next one starts with its sof word
-      if (source_word != 0) begin
-        source_word = 0;
-        source_frame = source_frame + 1;
-      end
-      while (source_frame < frame_count && !sofs[source_frame])
-        source_frame = source_frame + 1;
       fft_was_reset = 1'b1;
     end else begin
       if (common && (!lnk_valid || lnk_ready))
@@ -258,10 +280,15 @@ module fec_part_tb;
   // Output checker
 
   integer expect_head = 0;
-  integer out_frame = -1;
+  integer out_row = -1;
   integer out_position = 0;
   integer frames_checked = 0;
   integer last_checked = -1;
+  integer previous_epoch = -1;
+  reg     previous_out_of_step = 1'b0;
+  integer inner_sof_frames = 0;
+  integer realigned_frames = 0;
+  integer misaligned_starts = 0;
   integer lost_to_reset = 0;
   integer cut_outputs = 0;
   integer idle_cycles = 0;
@@ -278,7 +305,7 @@ module fec_part_tb;
       fail("unknown value on the output");
     if (out_valid === 1'b1) begin
       if (out_sof) begin
-        if (out_frame >= 0) begin
+        if (out_row >= 0) begin
           if (last_reset > sof_time - 10.0)
             cut_outputs = cut_outputs + 1;
           else
@@ -291,37 +318,58 @@ module fec_part_tb;
         end
         if (expect_head == expect_tail) begin
           fail("output frame with no frame sent");
-          out_frame = -1;
+          out_row = -1;
         end else begin
-          out_frame = expect_frame[expect_head];
-          expect_head = expect_head + 1;
+          out_row = expect_row[expect_head];
           out_position = 0;
+          expect_head = expect_head + 1;
         end
-      end else if (out_frame < 0)
+      end else if (out_row < 0)
         fail("output word outside a frame");
 
-      if (out_frame >= 0) begin
-        if (out_data !== expected[out_frame * out_words + out_position]) begin
-          $display("[%0t] ERROR: frame %0d word %0d is %h, model %h", $time, out_frame,
-                   out_position, out_data, expected[out_frame * out_words + out_position]);
+      if (out_row >= 0) begin
+        if (out_data !== expected[out_row * out_words + out_position]) begin
+          $display("[%0t] ERROR: frame from source frame %0d word %0d, output word %0d is %h, model %h",
+                   $time, expect_frame[expect_head - 1], expect_word[expect_head - 1],
+                   out_position, out_data, expected[out_row * out_words + out_position]);
           errors = errors + 1;
         end
         out_position = out_position + 1;
-        if (out_position == out_words) begin
-          frames_checked = frames_checked + 1;
-          last_checked = out_frame;
-          $display("[%0t] frame %0d decoded, %0d words checked", $time, out_frame, out_words);
-          out_frame = -1;
-        end
+        if (out_position == out_words)
+          close_output;
       end
     end
   end
+
+  // Count what the checked frame covered
+  task close_output;
+    integer index;
+    begin
+      index = expect_head - 1;
+      frames_checked = frames_checked + 1;
+      last_checked = expect_frame[index];
+      if (flags[out_row][0])
+        inner_sof_frames = inner_sof_frames + 1;
+      if (expect_word[index] != 0)
+        misaligned_starts = misaligned_starts + 1;
+      if (previous_epoch == expect_epoch[index] && previous_out_of_step)
+        realigned_frames = realigned_frames + 1;
+      $display("[%0t] frame from source frame %0d word %0d decoded, %0d words checked%0s%0s", $time,
+               expect_frame[index], expect_word[index], out_words,
+               flags[out_row][0] ? ", sof inside" : "",
+               previous_epoch == expect_epoch[index] && previous_out_of_step ? ", realigned" : "");
+      previous_epoch = expect_epoch[index];
+      previous_out_of_step = flags[out_row][1];
+      out_row = -1;
+    end
+  endtask
 
   // Scenario
 
   integer resumed = 0;
   integer held_frame;
   integer wait_frame;
+  integer split_frame;
   integer fec_resets = 0;
   integer fft_resets = 0;
   integer n;
@@ -348,15 +396,28 @@ module fec_part_tb;
     end
   endtask
 
-  task reset_fft(input integer cycles);
+  // Cut the FFT's frame short with a reset. The source stops after the last
+  // word of a cut frame and the reset waits for the link to empty, so the FEC
+  // gets exactly the stream that the model framed.
+  task reset_fft_after_cut(input integer cycles, input integer kind);
+    integer cut_frame;
     begin
-      @(negedge clk);
-      fft_rst_n = 1'b0;
-      fft_resets = fft_resets + 1;
-      $display("[%0t] FFT reset for %0d clk cycles, source at frame %0d word %0d", $time, cycles,
-               source_frame, source_word);
-      repeat (cycles) @(negedge clk);
-      fft_rst_n = 1'b1;
+      cut_frame = next_kind(source_frame + 1, kind);
+      if (cut_frame >= frame_count)
+        fail("no cut frame left for an FFT reset");
+      else begin
+        wait (source_frame == cut_frame && source_word > 0);
+        hold_at_frame = 1'b1;
+        wait (source_frame == cut_frame + 1 && !lnk_valid);
+        @(negedge clk);
+        fft_rst_n = 1'b0;
+        fft_resets = fft_resets + 1;
+        $display("[%0t] FFT reset for %0d clk cycles after %0d of %0d words of frame %0d", $time,
+                 cycles, lengths[cut_frame], frame_words, cut_frame);
+        hold_at_frame = 1'b0;
+        repeat (cycles) @(negedge clk);
+        fft_rst_n = 1'b1;
+      end
     end
   endtask
 
@@ -382,19 +443,20 @@ module fec_part_tb;
     wait (source_frame >= 8);
     gap_percent = 0;
 
-    // FEC reset in mid-frame
-    wait (source_word == frame_words / 2);
+    // FEC reset in the first piece of a split frame, so that it starts on an inner sof
+    split_frame = next_kind(source_frame + 1, KIND_SPLIT);
+    wait (source_frame >= frame_count
+          || source_frame == split_frame && source_word == frame_words / 8);
     reset_fec(6 + $urandom % 4);
-    wait_decoded(next_frame(source_frame + 1), "FEC reset in mid-frame");
+    wait_decoded(split_frame + 1, "FEC reset in mid-frame");
 
     // FFT reset in mid-frame
-    wait (source_word == frame_words / 3);
-    reset_fft(9);
+    reset_fft_after_cut(9, KIND_CUT);
     wait_decoded(source_frame, "FFT reset in mid-frame");
 
     // FEC reset with a sof word waiting at release
     hold_at_frame = 1'b1;
-    while (!(source_word == 0 && !lnk_valid && sofs[source_frame]))
+    while (!(source_word == 0 && !lnk_valid && sofs[source_frame * slot]))
       @(negedge clk);
     reset_fec_held;
     wait_decoded(held_frame, "FEC reset at a frame boundary");
@@ -405,9 +467,8 @@ module fec_part_tb;
     reset_fec(5);
     wait_decoded(next_frame(source_frame + 1), "FEC reset during output");
 
-    // FFT reset released on the other clk phase
-    wait (source_word == frame_words - 3);
-    reset_fft(12);
+    // FFT reset near a frame end, released on the other clk phase
+    reset_fft_after_cut(12, KIND_CUT_LATE);
     wait_decoded(source_frame, "FFT reset near a frame end");
 
     gap_percent = 50;
@@ -422,7 +483,8 @@ module fec_part_tb;
   task wait_decoded(input integer frame, input [8*40-1:0] event_name);
     begin
       wait_frame = frame;
-      wait (last_checked >= wait_frame || source_frame >= frame_count);
+      wait (last_checked >= wait_frame
+            || source_frame >= frame_count && idle_cycles > 8 * frame_words);
       if (last_checked >= frame) begin
         $display("[%0t] frame %0d after %0s decoded", $time, frame, event_name);
         resumed = resumed + 1;
@@ -435,9 +497,19 @@ module fec_part_tb;
     integer candidate;
     begin
       candidate = frame;
-      while (candidate < frame_count && !sofs[candidate])
+      while (candidate < frame_count && !sofs[candidate * slot])
         candidate = candidate + 1;
       next_frame = candidate;
+    end
+  endfunction
+
+  function integer next_kind(input integer frame, input integer kind);
+    integer candidate;
+    begin
+      candidate = frame;
+      while (candidate < frame_count && kinds[candidate] != kind)
+        candidate = candidate + 1;
+      next_kind = candidate;
     end
   endfunction
 
@@ -473,7 +545,7 @@ module fec_part_tb;
       end
       if (expect_head != expect_tail)
         fail("frames sent but never decoded");
-      if (out_frame >= 0)
+      if (out_row >= 0)
         fail("output ends inside a frame");
       if (lost_to_reset > pipeline_frames * fec_resets)
         fail("too many frames lost to FEC resets");
@@ -487,11 +559,19 @@ module fec_part_tb;
         fail("no output frame was cut by a reset");
       if (resumed != 5)
         fail("a reset was not followed by a decoded frame");
+      if (inner_sof_frames == 0)
+        fail("no frame with a sof word inside was checked");
+      if (realigned_frames == 0)
+        fail("no frame after an out-of-step frame was checked");
+      if (misaligned_starts == 0)
+        fail("no frame opened on a sof inside a source frame");
 
       $display("fec tb: %0d link words, %0d stalled common edges, %0d FEC and %0d FFT resets",
                link_words, stalls, fec_resets, fft_resets);
       $display("fec tb: %0d frames checked, %0d lost to FEC resets, %0d outputs cut by reset",
                frames_checked, lost_to_reset, cut_outputs);
+      $display("fec tb: %0d frames with a sof inside, %0d realigned, %0d opened on an inner sof",
+               inner_sof_frames, realigned_frames, misaligned_starts);
       $display("fec tb: first transfers checked after %0d FEC and %0d FFT resets",
                fec_first_checks, fft_first_checks);
       if (errors == 0) begin

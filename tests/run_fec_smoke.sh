@@ -16,7 +16,7 @@ mkdir -p "$out"
 # generate vectors with the reference model
 echo "run_fec_smoke: vectors for $wrapper"
 python3 "$root/tests/models/fec_model.py" --wrapper "$wrapper" --out "$out" \
-  --frames "${FEC_FRAMES:-32}" --seed "${FEC_SEED:-1}"
+  --frames "${FEC_FRAMES:-64}" --seed "${FEC_SEED:-1}"
 
 # compile the bench with the simulation models of the macros
 echo "run_fec_smoke: compiling"

@@ -13,7 +13,7 @@ SHIFT_GROUP := wait=reduced;shifted_partition=tests/reduced/shifted_partition.sh
 FLOW_GROUP := wait=reduced;constraints=tests/reduced/constraints.sh;divided_clock=tests/reduced/divided_clock.sh;faults_flow=faults/run+--except+unit+synthetic+tcl
 CHIP_GROUPS := '$(CHIP_GROUP)' '$(JUDGE_GROUP)' '$(SHIFT_GROUP)' '$(FLOW_GROUP)'
 
-CODE_GROUP := $(FAST_GROUP);fft_smoke=tests/run_fft_smoke.sh+fft_small;fec_smoke=tests/run_fec_smoke.sh+fec_small;link=tests/run_link_test.sh;faults_code=faults/run+--checks+unit+synthetic+tcl+--jobs+3
+CODE_GROUP := $(FAST_GROUP);fft_smoke=tests/run_fft_smoke.sh+fft_small;fec_smoke=tests/run_fec_smoke.sh+fec_small;link=tests/run_link_test.sh;chain=tests/run_chain_test.sh;faults_code=faults/run+--checks+unit+synthetic+tcl+--jobs+3
 
 .PHONY: test ci test-unit test-synthetic test-tcl test-reduced
 

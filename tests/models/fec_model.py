@@ -144,44 +144,120 @@ def pack_info(decoder, info):
             for k in range(decoder.out_words)]
 
 
+def frame_starts(sofs, frame_words):
+    """Positions in a word stream at which the FEC opens a frame.
+
+    A word with sof opens a frame when none is open, and the frame takes
+    exactly frame_words words, sof or not. Words outside a frame are dropped.
+    Only frames that the stream completes are listed.
+    """
+    starts = []
+    taken = 0
+    for position, sof in enumerate(sofs):
+        if taken == 0 and not sof:
+            continue
+        if taken == 0:
+            start = position
+        taken += 1
+        if taken == frame_words:
+            starts.append(start)
+            taken = 0
+    return starts
+
+
+# Frame kinds, with the codes that tb/fec_part_tb.v reads from kinds.hex
+KIND_CODES = {"clean": 0, "noisy": 1, "heavy": 2, "random": 3, "saturated": 4,
+              "long": 5, "junk": 6, "split": 7, "short": 8, "cut": 9, "cut_late": 10}
+
+# The testbench resets the FEC inside a split frame, then the FFT after a cut
+# frame and later after a cut_late frame, so the cycle offers them in that
+# order. Every short or cut frame is followed by a frame with its own sof,
+# which the FEC must take as data.
+KINDS = ["clean", "noisy", "split", "clean", "heavy", "short", "clean", "clean",
+         "random", "split", "clean", "saturated", "clean", "noisy", "clean", "long",
+         "junk", "cut", "clean", "clean", "short", "clean", "heavy", "clean",
+         "split", "saturated", "noisy", "clean", "cut_late", "clean", "cut_late", "clean"]
+
+SELF_DECODING = ("clean", "saturated", "long", "split")
+
+
+def make_frame(decoder, kind, rng):
+    width = decoder.frame_words
+    slot = width + 8
+    info = [int(b) for b in rng.integers(0, 2, decoder.info_bits)]
+    amplitude = 20000 if kind == "saturated" else 5000
+    sigma = {"noisy": 2500, "heavy": 5000}.get(kind, 0)
+    words = decoder.transmit(info, amplitude, sigma, rng)
+    if kind in ("random", "junk"):
+        words = [int(w) for w in rng.integers(0, 1 << 63, width, dtype=np.uint64) * 2
+                 + rng.integers(0, 2, width, dtype=np.uint64)]
+    words += [int(w) for w in rng.integers(0, 1 << 62, slot - width)]
+
+    sofs = [1] + [0] * (slot - 1)
+    length = width
+    if kind == "long":
+        length = width + int(rng.integers(1, slot - width + 1))
+    elif kind == "junk":
+        length = int(rng.integers(1, width))
+        sofs[0] = 0
+    elif kind == "split":
+        # pieces of a quarter frame, each marked like an FFT frame
+        for piece in range(0, width, width // 4):
+            sofs[piece] = 1
+    elif kind == "short":
+        length = int(rng.integers(2, width - 1))
+    elif kind == "cut":
+        length = width // 3
+    elif kind == "cut_late":
+        length = width - 3
+    return dict(kind=kind, info=info, words=words, sofs=sofs, length=length)
+
+
 def generate(args):
     decoder = Decoder(**CONFIGS[args.wrapper])
     rng = np.random.default_rng(args.seed)
     width = decoder.frame_words
     slot = width + 8
-    kinds = ["clean", "noisy", "clean", "heavy", "clean", "random", "saturated",
-             "clean", "long", "junk", "noisy", "clean"]
-    words, lengths, sofs, expected = [], [], [], []
-    counts = {}
+    frames = [make_frame(decoder, KINDS[index % len(KINDS)], rng) for index in range(args.frames)]
+
+    # lay the frames out as the link sends them
+    stream = []
+    for index, frame in enumerate(frames):
+        stream += [(frame["sofs"][word], frame["words"][word], index, word)
+                   for word in range(frame["length"])]
+
+    # Decode a frame from every sof word, since a reset of the FEC can make
+    # it open a frame at any of them
+    rows = [0xFFFF] * (len(frames) * slot)
+    flags, expected = [], []
+    for position, (sof, _, index, word) in enumerate(stream):
+        if not sof or position + width > len(stream):
+            continue
+        taken = stream[position:position + width]
+        rows[index * slot + word] = len(flags)
+        inner_sof = any(item[0] for item in taken[1:])
+        out_of_step = position + width < len(stream) and not stream[position + width][0]
+        flags.append(int(inner_sof) | int(out_of_step) << 1)
+        expected += decoder.decode([item[1] for item in taken])
+
+    # check the frames that decode to their own data without a reset
+    starts = frame_starts([item[0] for item in stream], width)
     errors = 0
-    for frame in range(args.frames):
-        kind = kinds[frame % len(kinds)]
-        if kind == "junk" and frame > 0 and kinds[(frame - 1) % len(kinds)] == "junk":
-            kind = "clean"
-        counts[kind] = counts.get(kind, 0) + 1
-        info = [int(b) for b in rng.integers(0, 2, decoder.info_bits)]
-        amplitude = 5000
-        sigma = {"noisy": 2500, "heavy": 5000}.get(kind, 0)
-        if kind == "saturated":
-            amplitude = 20000
-        frame_words = decoder.transmit(info, amplitude, sigma, rng)
-        if kind in ("random", "junk"):
-            frame_words = [int(w) for w in rng.integers(0, 1 << 63, width, dtype=np.uint64) * 2
-                           + rng.integers(0, 2, width, dtype=np.uint64)]
-        length = width
-        if kind == "long":
-            length = width + int(rng.integers(1, slot - width + 1))
-        if kind == "junk":
-            length = int(rng.integers(1, width))
-        padded = frame_words + [int(w) for w in rng.integers(0, 1 << 62, slot - width)]
-        result = decoder.decode(frame_words)
-        if kind in ("clean", "saturated", "long") and result != pack_info(decoder, info):
+    own = 0
+    for position in starts:
+        _, _, index, word = stream[position]
+        frame = frames[index]
+        if word != 0 or frame["kind"] not in SELF_DECODING:
+            continue
+        own += 1
+        row = rows[index * slot]
+        result = expected[row * decoder.out_words:(row + 1) * decoder.out_words]
+        if result != pack_info(decoder, frame["info"]):
             errors += 1
-            print(f"fec_model: frame {frame} ({kind}) does not decode to its data", file=sys.stderr)
-        words += padded
-        lengths.append(length)
-        sofs.append(0 if kind == "junk" else 1)
-        expected += result
+            print(f"fec_model: frame {index} ({frame['kind']}) does not decode to its data",
+                  file=sys.stderr)
+    inner = sum(1 for position in starts
+                if any(item[0] for item in stream[position + 1:position + width]))
 
     os.makedirs(args.out, exist_ok=True)
 
@@ -191,17 +267,28 @@ def generate(args):
             for value in values:
                 handle.write(f"{value:0{digits}x}\n")
 
-    write("params.hex", decoder.params() + [args.frames, slot], 8)
-    write("words.hex", words, 16)
-    write("lengths.hex", lengths, 4)
-    write("sofs.hex", sofs, 1)
+    write("params.hex", decoder.params() + [args.frames, slot, len(flags)], 8)
+    write("words.hex", [w for frame in frames for w in frame["words"]], 16)
+    write("sofs.hex", [s for frame in frames for s in frame["sofs"]], 1)
+    write("lengths.hex", [frame["length"] for frame in frames], 4)
+    write("kinds.hex", [KIND_CODES[frame["kind"]] for frame in frames], 2)
+    write("rows.hex", rows, 4)
+    write("flags.hex", flags, 1)
     write("expected.hex", expected, 4)
+
+    counts = {}
+    for frame in frames:
+        counts[frame["kind"]] = counts.get(frame["kind"], 0) + 1
     summary = ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()))
     print(f"fec_model: {args.frames} frames for {args.wrapper} in {args.out} ({summary})")
     print(f"fec_model: K={decoder.K}, {decoder.states} states, {decoder.steps} steps, "
           f"{decoder.info_bits} data bits, {decoder.metric_bits}-bit metrics")
+    print(f"fec_model: {len(stream)} link words, {len(flags)} frames decoded from sof words, "
+          f"{len(starts)} framed without resets, {inner} of them with a sof inside, "
+          f"{own} decoding to their own data")
     if errors:
-        print(f"fec_model: FAIL, {errors} clean frames decoded wrongly", file=sys.stderr)
+        print(f"fec_model: FAIL, {errors} of {own} frames do not decode to their own data",
+              file=sys.stderr)
         return 1
     return 0
 
@@ -210,7 +297,7 @@ def main():
     parser = argparse.ArgumentParser(description="FEC reference model and vector generator")
     parser.add_argument("--wrapper", choices=sorted(CONFIGS), required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--frames", type=int, default=24)
+    parser.add_argument("--frames", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
     return generate(parser.parse_args())
 
