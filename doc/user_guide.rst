@@ -102,12 +102,20 @@ Trim measures the routed, extracted chip, has the planner refit the root and
 final stages, applies the delta and reroutes only the nets it touched. It
 keeps ``WORK/measure``, ``WORK/delta`` and ``WORK/plan.trimmed``. When the
 refit cannot build a new final stage for a port, it keeps the present one and
-says so in a warning. When it predicts no narrower skew than the one
-measured, its ``refit:`` line says so and trim keeps the trunk as routed.
-Expect the routed trunk to measure well off the bar before trim when a
-divided clock's root passes placed but unrouted top nets. Extract times those
-from the platform's placement estimate, which put the divided clock 38 ps
-late at SS on arrangement one (169% of the bar before trim, 43% after).
+says so in a warning. A trunk that meets the skew bar as routed is kept
+unless the refit predicts a spread narrower by 10% of the bar, and any other
+trunk unless the refit gains 0.5 ps; the ``refit:`` line gives both spreads
+and the decision. Only branches of tree and repeater levels that routed more
+than 2% off their planned length are guided again, since a root link or a
+final-stage wire is the only branch of its level and its routed length is
+already in the measured arrivals.
+
+Extract times the top's placed nets that the trunk does not build, such as
+the clock mux's and a divider's, with the same wire model as the stage
+table, so the routed trunk should meet the bar before trim. Keep the clock
+sources together at the trunk root all the same: a divider register that
+drives a long placed wire makes the divided clock's root arrival depend on
+how that wire routes.
 
 After a netlist drop
 --------------------
@@ -127,6 +135,8 @@ The report lists, for every mode and corner, each partition clock port's
 predicted and measured arrival, the partition's insertion delay and the
 instance latency with its distance from the target. A ``skew`` line compares
 each clock's skew, and the skew across every clock (``all``), with the bar.
+An ``insertion`` line gives each clock's mean, lowest and highest instance
+latency, and a ``root_chain`` line the number of cells in its root stage.
 A ``level`` line gives the shortest and longest routed branch of each level
 and their spread. The spread of ``tree`` and ``repeater`` levels must stay
 within 5%, while ``root`` and ``final`` levels differ by design. The last
@@ -140,10 +150,20 @@ of every process is in ``WORK/logs``.
 The test chips
 --------------
 
-``make trunk-small`` and ``make trunk`` run the whole flow on chip_small and
+``make release-arrangement1`` runs arrangement one from an empty build
+folder: it hardens both partitions from RTL, places the start, builds the
+baseline twice and the trunk side by side, judges the baseline, the trunk
+before trim and the trunk, runs signoff's placement, routing and equivalence
+checks and draws the placement. ``build/release/chip_top/times.txt`` gives
+the commit, each stage's time and the judged figures, and ``trunk.png`` the
+picture. It takes about three hours on 15 cores.
+
+``make trunk-small`` and ``make trunk`` run the trunk flow alone on chip_small and
 chip_top. Each takes the placed start of the top flow, builds the trunk
 through the ORFS global route stage and guide, then runs the stock detailed
-route, fill and final stages, trims and extracts again. The judge reads
+route, fill and final stages, extracts the routed chip into
+``build/trunk/DESIGN/routed`` for a judge before trim, trims and extracts
+again. The judge reads
 ``build/trunk/DESIGN/final/top.odb``, ``top.v`` and ``top.spef``, and
 ``runtime.txt`` beside them gives the trunk build's and trim's run times.
 To draw the placement with the routed trunk, list it with
