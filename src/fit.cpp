@@ -313,7 +313,7 @@ void Planner::fit_roots(std::vector<ClockPlan>& clocks, bool refitting) {
 // the present target and the steady final stages
 RootFit Planner::fit_root(ClockPlan& clock, const std::vector<std::string>& present_cells, int present_extra) {
   std::vector<double> slew;
-  std::vector<double> start = start_arrival(clock, slew);
+  std::vector<double> start = start_arrival(clock, clock.root_cells.front(), slew);
   bool outside = false;
   std::vector<double> present_slew = slew;
   std::vector<double> present =
@@ -339,9 +339,9 @@ RootFit Planner::fit_root(ClockPlan& clock, const std::vector<std::string>& pres
   auto time_head = [&](const std::vector<std::string>& cells) {
     std::vector<PathStage> stages = root_stages(clock, cells, 0);
     stages.resize(cells.size());
-    head_slew = slew;
+    std::vector<double> head_start = start_arrival(clock, cells.front(), head_slew);
     head_beyond = false;
-    head_arrival = chain_timing(stages, start, head_slew, head_beyond);
+    head_arrival = chain_timing(stages, head_start, head_slew, head_beyond);
   };
   auto score = [&](const std::vector<std::string>& cells, int extra, double bound, std::vector<double>& arrival) {
     if (!route_design(clock, extra).fits || head_beyond) return infinity;

@@ -80,9 +80,15 @@ Problem read_problem(const std::string& path) {
       problem.clocks.push_back({reader.field(0), reader.field(1), reader.field(2),
                                 {reader.number(3), reader.number(4)}});
     } else if (keyword == "root_arrival") {
-      reader.expect(5);
-      problem.root_arrivals.push_back({reader.field(0), reader.field(1), reader.field(2),
-                                       reader.number(3), reader.non_negative(4)});
+      if (reader.fields() != 5) reader.expect(8);
+      RootArrival arrival{reader.field(0), reader.field(1), reader.field(2), reader.number(3), reader.non_negative(4)};
+      if (reader.fields() == 8) {
+        arrival.probe_load = reader.non_negative(5);
+        arrival.probe_arrival = reader.number(6);
+        arrival.probe_slew = reader.non_negative(7);
+        if (arrival.probe_load <= 0) reader.fail("root_arrival probe load must be positive");
+      }
+      problem.root_arrivals.push_back(arrival);
       arrival_lines.push_back(reader.line());
     } else if (keyword == "sink") {
       reader.expect(9);
@@ -209,9 +215,13 @@ void write_problem(const Problem& problem, const std::string& path) {
   for (const Clock& clock : problem.clocks)
     out << "clock " << clock.name << " " << clock.root_pin << " " << clock.root_net << " "
         << point_text(clock.root) << "\n";
-  for (const RootArrival& arrival : problem.root_arrivals)
+  for (const RootArrival& arrival : problem.root_arrivals) {
     out << "root_arrival " << arrival.clock << " " << arrival.mode << " " << arrival.corner << " "
-        << fixed(arrival.arrival) << " " << fixed(arrival.slew) << "\n";
+        << fixed(arrival.arrival) << " " << fixed(arrival.slew);
+    if (arrival.probe_load > 0)
+      out << " " << fixed(arrival.probe_load) << " " << fixed(arrival.probe_arrival) << " " << fixed(arrival.probe_slew);
+    out << "\n";
+  }
   for (const Sink& sink : problem.sinks)
     out << "sink " << sink.clock << " " << sink.instance << " " << sink.pin << " " << sink.master << " "
         << point_text(sink.pin_position) << " " << sink.side << " " << sink.orientation << " " << sink.layer

@@ -5,6 +5,7 @@
 #include <limits>
 #include <numeric>
 #include <sstream>
+#include <tuple>
 #include <unordered_map>
 
 #include "planner_impl.h"
@@ -1368,13 +1369,15 @@ std::vector<PathStage> Planner::root_stages(ClockPlan& clock, const std::vector<
   return stages;
 }
 
-std::vector<double> Planner::start_arrival(const ClockPlan& clock, std::vector<double>& slew) const {
+// Arrival at the root pin with the first root cell and its wire as load
+std::vector<double> Planner::start_arrival(const ClockPlan& clock, const std::string& first_cell,
+                                           std::vector<double>& slew) const {
   std::vector<double> arrival(scenarios_);
   slew.assign(scenarios_, 0);
   for (size_t s = 0; s < scenarios_; ++s) {
-    const RootArrival& start = timer_.root(clock.clock->name, s / corners_, s % corners_);
-    arrival[s] = start.arrival;
-    slew[s] = start.slew;
+    size_t corner = s % corners_;
+    double load = timer_.input_capacitance(first_cell, corner) + timer_.wire_capacitance(clock.root_wire, corner);
+    std::tie(arrival[s], slew[s]) = timer_.root_loaded(clock.clock->name, s / corners_, corner, load);
   }
   return arrival;
 }
@@ -1545,7 +1548,7 @@ std::optional<Point> Planner::place_final(const std::string& master, Gcell gcell
 
 void Planner::leaf_timing(ClockPlan& clock, const std::vector<std::string>& root_cells, int extra) const {
   std::vector<double> slew;
-  std::vector<double> arrival = start_arrival(clock, slew);
+  std::vector<double> arrival = start_arrival(clock, root_cells.front(), slew);
   bool outside = false;
   std::vector<double> top_arrival = chain_timing(root_stages(clock, root_cells, extra), arrival, slew, outside);
   for (PortPlan& port : clock.ports) {

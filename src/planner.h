@@ -43,9 +43,12 @@ struct Clock {
   Point root;
 };
 
+// Arrival and slew at a trunk root pin as extract found it, and with a probe
+// load on every root net, so that the load of the first trunk cell counts
 struct RootArrival {
   std::string clock, mode, corner;
   double arrival = 0, slew = 0;
+  double probe_load = 0, probe_arrival = 0, probe_slew = 0;
 };
 
 struct Sink {

@@ -180,7 +180,8 @@ class Planner {
                                    std::vector<double>& slew, bool& outside, double* steepest = nullptr) const;
   std::vector<PathStage> root_stages(ClockPlan& clock, const std::vector<std::string>& root_cells, int extra) const;
   const LevelDesign& route_design(ClockPlan& clock, int extra) const;
-  std::vector<double> start_arrival(const ClockPlan& clock, std::vector<double>& slew) const;
+  std::vector<double> start_arrival(const ClockPlan& clock, const std::string& first_cell,
+                                    std::vector<double>& slew) const;
   std::vector<PathStage> tree_stages(const std::string& leaf) const;
   std::vector<PathStage> final_stages(const PortPlan& port, const FinalOption& option) const;
   std::vector<FinalOption> final_options(const PortPlan& port, bool splits = true) const;

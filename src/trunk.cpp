@@ -30,6 +30,17 @@ const RootArrival& Timer::root(const std::string& clock, size_t mode, size_t cor
   return *roots_.at(clock + " " + problem_.modes[mode] + " " + problem_.corners[corner]);
 }
 
+// Extract times each root twice, bare and with a probe load on every root
+// net, and the first trunk cell's load is taken between the two. A root
+// without a probe keeps its bare arrival.
+std::pair<double, double> Timer::root_loaded(const std::string& clock, size_t mode, size_t corner, double load) const {
+  const RootArrival& start = root(clock, mode, corner);
+  if (start.probe_load <= 0) return {start.arrival, start.slew};
+  double share = load / start.probe_load;
+  return {start.arrival + share * (start.probe_arrival - start.arrival),
+          std::max(0.0, start.slew + share * (start.probe_slew - start.slew))};
+}
+
 // The judge takes the midrange of the late arrivals. With the partition's
 // internal skew given, that is the latest path less half the skew; the arcs'
 // own midrange runs early by half the gap between their span and that skew.
@@ -54,6 +65,13 @@ double Timer::load_capacitance(const PlanIndex& index, const std::string& load, 
   if (node != index.nodes.end()) return input_capacitance(node->second->cell, corner);
   auto arc = arcs_.find(load + " " + problem_.corners[corner]);
   return arc == arcs_.end() ? 0 : arc->second->capacitance;
+}
+
+double Timer::wire_capacitance(double length, size_t corner) const {
+  const auto& wires = models_[corner].table().wires;
+  double capacitance = 0;
+  for (const WireRc& wire : wires) capacitance += wire.capacitance / wires.size();
+  return capacitance * length;
 }
 
 // Elmore delay of a trunk wire into a load, on the mean of the trunk layers

@@ -47,9 +47,12 @@ class Timer {
   std::pair<double, double> stage(const std::string& driver, int fanout, double length, double load, double slew,
                                   size_t corner, bool& outside) const;
   double wire_delay(double length, double load, size_t corner) const;
+  double wire_capacitance(double length, size_t corner) const;
   double load_capacitance(const PlanIndex& index, const std::string& load, size_t corner) const;
   double input_capacitance(const std::string& master, size_t corner) const;
   const RootArrival& root(const std::string& clock, size_t mode, size_t corner) const;
+  // Root arrival and slew with a load on the root pin, from the probe
+  std::pair<double, double> root_loaded(const std::string& clock, size_t mode, size_t corner, double load) const;
   double midrange(const std::string& port, size_t corner) const;
   double port_capacitance(const std::string& port, size_t corner) const;
   const StageModel& model(size_t corner) const { return models_[corner]; }

@@ -317,6 +317,54 @@ proc trace_mode {mode corner out} {
   }
   sinope::stop_on_faults
 
+  # Time the clocked roots again with the largest candidate's input as a
+  # probe load on every root net. The first trunk cell loads the root driver,
+  # and through a shared mux the divided clock's root as well, and the
+  # planner takes its arrival between the bare and the probed one.
+  set probe 0.0
+  foreach master $::config(cells) {
+    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$lib_cell eq ""} { continue }
+    set iterator [$lib_cell liberty_port_iterator]
+    while {[$iterator has_next]} {
+      set port [$iterator next]
+      if {![$port is_pwr_gnd] && [sta::liberty_port_direction $port] eq "input"} {
+        set probe [expr {max($probe, [get_property $port capacitance])}]
+      }
+    }
+    $iterator finish
+  }
+  if {$probe <= 0} {
+    sinope::die "no input capacitance among the candidate cells at corner $corner"
+  }
+  foreach line $timed {
+    if {[llength [lindex $line 3]] > 0} {
+      set_load -pin_load $probe [get_nets [lindex $line 1]]
+    }
+  }
+
+  # A generated clock keeps its source latency across an incremental update,
+  # so the probe needs a full one.
+  sta::find_timing -full_update
+  set probed {}
+  foreach line $timed {
+    if {[llength [lindex $line 3]] == 0} {
+      lappend probed $line
+      continue
+    }
+    set pin [pin_object [lindex $line 2]]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    set slew [get_property $pin slew_max_rise]
+    if {![sinope::is_number $early] || ![sinope::is_number $late] || ![sinope::is_number $slew]} {
+      sinope::fault "no clock arrival at the root pin [lindex $line 2] with the probe load"
+      continue
+    }
+    lappend probed [concat $line [list $probe [expr {($early + $late) / 2.0}] $slew]]
+  }
+  sinope::stop_on_faults
+  set timed $probed
+
   set text ""
   foreach line $timed {
     append text "[list {*}$line]\n"
@@ -450,10 +498,10 @@ proc merge {out trace_dir} {
     foreach corner $corners {
       set seen {}
       foreach line $trace($mode,$corner) {
-        lassign $line kind net root_pin clocks sinks taps arcs arrival slew
+        lassign $line kind net root_pin clocks sinks taps arcs arrival slew probe probe_arrival probe_slew
         if {[llength $clocks] == 0 || ![dict exists $trunks $net]} { continue }
         lappend seen $net
-        dict set trunks $net arrival,$mode,$corner [list $arrival $slew]
+        dict set trunks $net arrival,$mode,$corner [list $arrival $slew $probe $probe_arrival $probe_slew]
         dict set trunks $net sinks [lsort -unique [concat [dict get $trunks $net sinks] $sinks]]
         foreach arc $arcs {
           set arc_of([lindex $arc 0],$corner) [lrange $arc 1 end]
@@ -606,8 +654,9 @@ proc merge {out trace_dir} {
   dict for {net trunk} $trunks {
     foreach mode $modes {
       foreach corner $corners {
-        lassign [dict get $trunk arrival,$mode,$corner] arrival slew
-        append text "root_arrival [dict get $trunk name] $mode $corner [format %.3f $arrival] [format %.3f $slew]\n"
+        lassign [dict get $trunk arrival,$mode,$corner] arrival slew probe probe_arrival probe_slew
+        append text "root_arrival [dict get $trunk name] $mode $corner [format %.3f $arrival] [format %.3f $slew]\
+          [format %.3f $probe] [format %.3f $probe_arrival] [format %.3f $probe_slew]\n"
       }
     }
   }

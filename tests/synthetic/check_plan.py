@@ -59,7 +59,7 @@ def records(path, header, layout):
 
 def read_problem(path):
     layout = {"design": 1, "die": 4, "core": 4, "rows": 4, "gcell": 1, "corner": 1,
-              "mode": 1, "obstacle": 6, "clock": 5, "root_arrival": 5, "sink": 9,
+              "mode": 1, "obstacle": 6, "clock": 5, "root_arrival": -5, "sink": 9,
               "sink_arc": 6, "sink_skew": 4, "tap": 7, "dont_touch": 1}
     problem = {"corners": [], "modes": [], "obstacles": [], "clocks": {}, "sinks": {},
                "arcs": {}, "skews": {}, "taps": [], "dont_touch": set()}
