@@ -22,7 +22,7 @@ proc read_views {} {
       sinope::die "[sinope::option problem] has no $key record"
     }
   }
-  foreach key {target level} {
+  foreach key {target level node} {
     if {![dict exists $plan $key]} {
       sinope::die "[sinope::option plan] has no $key record"
     }
@@ -194,9 +194,9 @@ proc write_report {out} {
   # root chain of each clock
   append text "#\n# Root chains: clock cells cell\n"
   set chains [dict create]
-  foreach fields [dict get $plan level] {
-    lassign $fields clock index kind cell
-    if {$kind eq "root"} {
+  foreach fields [dict get $plan node] {
+    lassign $fields clock name level cell
+    if {$level == 0} {
       dict lappend chains $clock $cell
     }
   }
