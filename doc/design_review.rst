@@ -5,7 +5,10 @@ The plan of the trunk builder and its test chip was reviewed against the
 requirements before design work began, by working concrete cases through it.
 A second review of the plan added rows R12 and R13, and a review of the
 changed length matching and skew bar added R14 to R19. R20 comes from
-comparing the plan's predictions with the routed trunk of arrangement one. Each row gives the
+comparing the plan's predictions with the routed trunk of arrangement one.
+R21 to R25 come from the second version of the test chips and the change of
+plan that came with it, and the rows from R26 on from the review of that
+changed plan. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. A covering test named here is in the repository. Where a
 run is named, its record is in runs/.
@@ -234,3 +237,147 @@ run is named, its record is in runs/.
        and on arrangement one, 0.63 with the old table), the predicted and
        measured arrivals in the report of arrangement one, and its judged
        skew at both corners.
+   * - R21
+     - Extract timed each trunk root with the partition ports off the root
+       net and no trunk cell on it, so the root driver, and through the
+       shared mux the divider, ran unloaded. On the reduced chip the divided
+       clock's root arrived 10.2 ps later at SS than planned (168.1 against
+       157.9 ps), and the routed trunk missed the skew bar at SS before trim
+       (24.62 ps against 20.44).
+     - serious
+     - Extract times every root a second time with the largest candidate's
+       input as a probe load on every root net, with a full timing update,
+       and the planner takes the root arrival and slew between the two at
+       the load of its first root cell and wire. The divided clock's root
+       then came within 2.5 ps.
+     - ``reduced.before_trim``, the judged skew of the routed trunk before
+       trim on the reduced chip in CI, and the release run of arrangement one
+       (runs/trunk-small.md, runs/release-arrangement1.md).
+   * - R22
+     - The extract of the first version timed the divider's placed nets with
+       the platform's placement estimate (0.173 fF/um), where they route at
+       about 0.11, so the divided clock's root read 37.6 ps late at SS on
+       arrangement one and the trunk read 169% of the bar before trim.
+     - serious
+     - The nets that the trunk balances against but does not build are
+       timed with the stage table's wire model, and the test chips place the
+       mux, the divider and its buffer together at the clock ports, so those
+       nets are a few um long.
+     - The release run of arrangement one and ``reduced.before_trim``.
+   * - R23
+     - Trim guided again every branch routed more than 2% off its plan,
+       among them root links of under 1 um that the router took straight, and
+       applied any refit that gained 0.5 ps, so a trunk within the bar was
+       rerouted for nothing (12 to 13 minutes on arrangement one).
+     - minor
+     - Only branches of tree and repeater levels with two or more branches
+       are guided again, since the spread counts against the structure bar
+       there. A trunk that meets the bar as routed is kept unless a refit
+       gains 10% of the bar.
+     - The unit cases ``refit.keeps_trunk_within_bar``,
+       ``refit.refits_large_gain_within_bar``, ``refit.reguides_shared_level``,
+       ``refit.leaves_root_link`` and ``refit.leaves_final_wire``.
+   * - R24
+     - With every data port bounded by ``set_max_delay
+       -ignore_clock_latency`` and no hold check, no port path saw the
+       trunk's insertion delay, which rose from about 390 ps (stock tree) to
+       870 ps at SS, so the side bar could not show what the trunk did to
+       the ports.
+     - serious
+     - The ports are a board interface with input and output delays, min
+       and max, against the board clock at the clock port, hold checked and
+       clock latency counted (doc/test_chip.rst). The judge lists the port
+       paths apart and counts them among the other violations.
+     - The ``ports`` records of the judge on both chips, baseline and trunk,
+       and the other-violation bars.
+   * - R25
+     - Routed trunk wires measure 1.14 times the stage table's capacitance
+       per um (median on the reduced chip, 1.17 on its 166 um root route),
+       so a long unrepeated root route ends at a steeper slew than planned
+       and the cell it drives runs slower. On the reduced chip the FEC
+       ports arrived 16 ps late at SS before trim, the routed trunk read
+       102% of the bar, and the judge 23.69 ps against 20.44.
+     - serious
+     - Open. A lone test wire in the core among the power grid measures
+       0.1005 fF/um on M6 against 0.0951 at the die corner, a third of the
+       gap. Trim's refit removes the error (6.91 ps judged after trim).
+     - ``reduced.before_trim``, which fails at SS, and ``reduced.wire_rc``.
+   * - R26
+     - The two roots share the mux, and the probe loads every root net at
+       once, so the load of the functional clock's first cell is charged to
+       the divided clock's slope and scaled by the divided clock's own first
+       cell. With a BUFx2 2 um from the mux and a BUFx24 2 um from the
+       divider's buffer, a cell model puts the divided clock's root 9.6 ps
+       late at SS (3.8 ps at FF); with a BUFx24 50 um from the mux, 35 ps
+       early. A refit that changes one clock's first cell moves the other's
+       root unseen.
+     - serious
+     - Open. The method is exact when both first cells load their roots
+       alike; on the reduced chip they are a BUFx4 and a BUFx8 (0.53 and
+       0.82 fF). The fix is a probe per root net and a root arrival linear in
+       every root net's load, used by the refit too.
+     - The judged skew before trim on both chips shows the combined error.
+   * - R27
+     - A refit is applied on its prediction alone and the rerouted trunk is
+       never timed again. A trunk at 105% of the bar whose refit predicts
+       103% is rerouted, and one final wire that routes 10 um short moves
+       its port by 1.4 to 4.0 ps at SS, so trim can finish worse than it
+       started.
+     - serious
+     - Open. The judge times the trimmed chip; trim itself should time the
+       rerouted chip once more and keep the routed database if the spread
+       got worse.
+     - The judged skew after trim on both chips.
+   * - R28
+     - A trunk kept because its refit gains less than 10% of the bar writes
+       no change records, so a tree level routed 6% long, which fails the
+       structure bar, is never guided again.
+     - serious
+     - Open. Guiding again should follow the level spread whatever the refit
+       decides.
+     - The judged level spread on both chips.
+   * - R29
+     - A branch more than 2% off is guided again alone, and the router can
+       cut its detour on the reroute, which trim does not measure; on the
+       reduced chip the router's own pin jogs put both level-1 branches more
+       than 2% off with a spread of 4.55% that passes.
+     - minor
+     - Open. The trigger should be the level's spread against a limit below
+       5%, with every branch of the level guided together and the routed
+       lengths measured again.
+     - The judged level spread on both chips.
+   * - R30
+     - The root fit can raise the target by up to 180 ps at SS, so a trim
+       after the last hold repair can take the insertion delay from 700 to
+       880 ps, where an input path shorter than 44 ps fails hold at SS
+       against the board's earliest launch.
+     - serious
+     - Open. The judge counts every port violation after trim against the
+       baseline; the planner has no insertion ceiling from the port
+       constraints.
+     - The port records and other-violation bars of the judge.
+   * - R31
+     - The board budgets in the test chip document left out the 5% derate:
+       hold holds to an insertion delay of about 840 ps plus 0.9 times the
+       input path at SS, not 900 ps, and the output budget is about 1143 ps.
+     - minor
+     - The test chip document gives the derated figures.
+     - The judge's port records.
+   * - R32
+     - The FEC port constraints assume the board's half-rate clock in phase
+       with ``clk_div2``. One period out of phase, an FEC output has about
+       1200 ps less, which the constraints do not check.
+     - minor
+     - The phase is listed as a board assumption: the board releases the
+       chip's divider reset and its own together.
+     - None; a board assumption.
+   * - R33
+     - The nets that the trunk does not build route on the lower layers with
+       the default rule, where the stage table's lone M6 and M7 wire gives
+       about 20% less capacitance and far less resistance. With the divider
+       52 um from its buffer, that puts its root about 8.6 ps early at SS.
+     - minor
+     - With the clock-generation group these nets are a few um long, under
+       1 ps. A top whose divider is far from its buffer still needs a model
+       of the lower layers.
+     - The clock group placement on both chips.

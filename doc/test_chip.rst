@@ -887,12 +887,16 @@ assumptions for the test chip, not measurements of a board:
      - Trace at least 50, less a board device hold of 100
 
 Launch figures count from the falling edge, ``T / 2`` = 750 ps. An input then
-reaches its pin 900 to 1200 ps after the rising edge, so it holds against a
-register whose clock arrives up to about 900 ps after the port, plus the
-path from the pin to the register, and it sets up with ``T`` plus that
-clock arrival, less 1200 ps, for the path. An output captured at the next
-rising edge leaves ``T`` less 300 ps for the insertion delay, the
-clock-to-output and the path, about 1200 ps.
+reaches its pin 900 to 1200 ps after the rising edge. With the 5% derates and
+a register hold of about 18 ps at SS, it holds while 1.05 times the clock's
+arrival at the register stays below 882 ps plus 0.95 times the path from the
+pin, an insertion delay of about 840 ps plus 0.9 times the path. It sets up
+with ``T`` plus that clock arrival, less 1200 ps, for the path. An output
+captured at the next rising edge leaves 1200 ps, or 1143 ps after the late
+derate, for the insertion delay, the clock-to-output and the path. The board
+releases the chip's divider reset and its own together, so ``board_div2``
+and ``clk_div2`` are in phase; one period out of phase, an FEC output would
+have 1500 ps less, which the constraints do not check.
 
 .. list-table:: Port constraints
    :header-rows: 1

@@ -250,3 +250,51 @@ between them was planned between the cells' centre gcells (3 steps round)
 while the BUFx16f's input pin lay in the driver's neighbouring gcell, so the
 guides gave a 1-gcell way and the guide check refused them. Root and
 final-stage links now run between the gcells of the pins themselves.
+
+## Second version of the reduced chip
+
+The second version changes the test chip in three ways: the FEC counts its
+frames in words, the data ports are a board interface with hold checked, and
+the root mux, the divider register and its buffer are placed together at
+the clock ports (doc/test_chip.rst). Its start, the stock baseline and the
+first tool runs were built in this build folder on small partitions hardened
+from the new RTL (commit `7d9b170`), then the tool was run again after each
+fix below. The baseline and its judge were not rebuilt in between.
+
+| Run | Tool commit | Skew SS / FF before trim (judged) | Skew SS / FF after trim (judged) | Trim's measure before trim | Bar SS / FF |
+|---|---|---|---|---|---|
+| first | `72d2203` | 24.62 / 6.71 ps, SS missed | 8.18 / 3.88 ps | 99.4% of the bar | 20.44 / 14.84 |
+| root probe | `1f141f5` | 23.69 / 7.42 ps, SS missed | 6.91 / 5.85 ps | 102.4% | 20.44 / 14.83 |
+
+The stock baseline's skew is 349.46 ps at SS and 188.99 ps at FF. Every other
+bar of both tool runs is met: level spreads 4.26% and 3.28%, nothing worse
+than the baseline, 85 um2 less cell area than the baseline, trunk build
+160 s and trim 234 s, signoff's routing check passes.
+
+In the first run the planner predicted every port within 5 ps at SS except
+the FEC ports, which arrived 16 to 19 ps later than planned. Timing the
+routed chip along the divided clock's path showed two causes. The root pin
+of `clk_div2` arrived at 168.1 ps against the 157.9 ps that extract gave,
+because extract timed the root driver, and through the shared mux the
+divider, with no trunk cell on the root net. The second run times every
+root again with a probe load and takes the first root cell's load between
+the two, which put the divided clock's root within 2.5 ps. The FEC ports
+still arrived 16 ps late at SS (10 ps at FF), and the rest of the error lies
+on the divided clock's 166 um root route. It measured 17.40 fF routed,
+0.1045 fF/um against the stage table's 0.0892, so its end slew was 57.6 ps
+against about 43 ps planned, and the tree cell it drives ran 5 ps slower
+for that slew. The functional clock's root route is 43 um, so the same
+per-um error moves it far less. Over the routed trunk the median is 1.14
+times the stage table's capacitance (`reduced.wire_rc`); a lone test wire
+drawn in the core among the power grid measured 0.1005 fF/um on M6 against
+0.0951 at the die corner, which explains about a third of the gap.
+
+Trim refitted both runs to within the bar (42.5% predicted, 6.91 ps judged).
+
+The report of the second run gives each clock's insertion delay from its
+source to the registers: 460.3 ps on clk_func and 466.0 ps on clk_div2 at
+SS, 270.8 and 265.5 ps at FF, after trim. The root chains are 7 cells on
+clk_func and 4 on clk_div2 after trim (11 and 10 as planned), where
+`098b4fd`'s were 18 on each clock. The port paths meet at both corners in
+both runs: the worst port hold slack is 97.3 ps at SS and 20.8 ps at FF
+with the trunk, 274.3 and 125.9 ps with the stock tree.
