@@ -149,14 +149,48 @@ proc timed {direction port min_max} {
   }
   return [string is double -strict [get_property [lindex $paths 0] slack]]
 }
+# An input that ends on a partition pin which the partition's abstract does
+# not time, such as a data bit that a small partition leaves unread, is
+# listed apart rather than failed.
+set unused {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
   if {$name in $clock_sources || [sta::pin_case_logic_value [sta::get_port_pin $port]] ne "X"} {
     continue
   }
-  if {![timed -from $port max]} {
+  if {[timed -from $port max]} {
+    continue
+  }
+  set ends {}
+  foreach path [find_timing_paths -from $port -path_delay max -unconstrained -group_path_count 100 -endpoint_path_count 1] {
+    lappend ends [get_property $path endpoint]
+  }
+  set untimed_partition_pins 0
+  foreach end $ends {
+    set cell [get_cells -quiet -of_objects $end]
+    if {$cell eq "" || ![regexp {^(fft|fec)_} [get_property $cell ref_name]] || [get_property $end direction] ne "input"} {
+      continue
+    }
+
+    # A check arc of the abstract runs from the partition's own clock pin
+    set checked 0
+    foreach edge [get_timing_edges -to $end] {
+      if {[get_cells -of_objects [get_property $edge from_pin]] eq $cell} {
+        set checked 1
+      }
+    }
+    if {!$checked} {
+      incr untimed_partition_pins
+    }
+  }
+  if {[llength $ends] > 0 && $untimed_partition_pins == [llength $ends]} {
+    lappend unused $name
+  } else {
     lappend faults "input $name has no timed path"
   }
+}
+if {[llength $unused] > 0} {
+  puts "constraints.$mode: [llength $unused] inputs end only on partition pins that the abstracts do not time ([lindex $unused 0] ...)"
 }
 foreach port [all_outputs] {
   if {![timed -to $port max]} {
