@@ -47,18 +47,17 @@ fi
 
 # Problems well beyond the test chip: name, instances, seed, blockages, flags
 problems=(
+  "i100_s9 100 9 10 --mirror"
   "i64_s3 64 3 6 --mirror"
   "i64_s17 64 17 12 --mirror --top-register"
   "i36_s5 36 5 4 --mirror"
-  "i100_s9 100 9 10 --mirror"
   "i16_s2 16 2 0"
 )
-for entry in "${problems[@]}"; do
-  read -r name instances seed blockages flags <<<"$entry"
-  # the planted-fault runs take a subset to save time
-  if [[ -n ${SYNTHETIC_PROBLEMS:-} && " $SYNTHETIC_PROBLEMS " != *" $name "* ]]; then
-    continue
-  fi
+
+# Plans one problem; its lines are counted when it ends
+run_problem() {
+  local name instances seed blockages flags base start status others checks_failed
+  read -r name instances seed blockages flags <<<"$1"
   base=$out/$name
   echo "synthetic: $name ($instances instances, seed $seed, $blockages blockages $flags)"
 
@@ -68,7 +67,7 @@ for entry in "${problems[@]}"; do
       ! "$planner" synth --instances "$instances" --seed "$seed" --blockages "$blockages" $flags \
       --out "$base.again.problem" --stages-out "$base.again" >>"$base.synth.log" 2>&1; then
     fail "$name.synth" "synth failed (log $base.synth.log)"
-    continue
+    return
   fi
   if cmp -s "$base.problem" "$base.again.problem" && cmp -s "$base.ss" "$base.again.ss" &&
       cmp -s "$base.ff" "$base.again.ff"; then
@@ -90,7 +89,7 @@ for entry in "${problems[@]}"; do
   if ! timeout 600 "$planner" plan --problem "$base.problem" --stages "$base.ss" "$base.ff" \
       --plan "$base.plan" --changes "$base.changes" >"$base.plan.log" 2>&1; then
     fail "$name.plan" "the planner failed (log $base.plan.log)"
-    continue
+    return
   fi
   echo "synthetic: $name planned in $(( $(date +%s) - start )) s: $(grep -c '^node ' "$base.plan") cells, $(grep -c '^unbalanced ' "$base.plan") unbalanced"
 
@@ -107,14 +106,32 @@ for entry in "${problems[@]}"; do
     --changes "$base.changes" --stages "$base.ss" "$base.ff" >"$base.check.log" 2>&1
   status=$?
   sed -n '/^FAIL\|^  /p' "$base.check.log" | head -60
-  checks_passed=$(grep -c '^PASS ' "$base.check.log")
   checks_failed=$(grep -c '^FAIL ' "$base.check.log")
   grep '^PASS ' "$base.check.log"
-  passed=$((passed + checks_passed))
-  failed=$((failed + checks_failed))
   if [[ $status -ne 0 && $checks_failed -eq 0 ]]; then
     fail "$name.check" "the checker stopped with status $status (log $base.check.log)"
   fi
+}
+
+# Plan the problems side by side, the largest first
+jobs=${SYNTHETIC_JOBS:-${NUM_CORES:-3}}
+names=()
+for entry in "${problems[@]}"; do
+  read -r name _ <<<"$entry"
+  # the planted-fault runs take a subset to save time
+  if [[ -n ${SYNTHETIC_PROBLEMS:-} && " $SYNTHETIC_PROBLEMS " != *" $name "* ]]; then
+    continue
+  fi
+  while (( $(jobs -rp | wc -l) >= jobs )); do wait -n; done
+  echo "synthetic: $name started"
+  run_problem "$entry" >"$out/$name.out" 2>&1 &
+  names+=("$name")
+done
+wait
+for name in "${names[@]}"; do
+  cat "$out/$name.out"
+  passed=$((passed + $(grep -c '^PASS ' "$out/$name.out")))
+  failed=$((failed + $(grep -c '^FAIL ' "$out/$name.out")))
 done
 
 # A port boxed in by routing blockages is listed as a blocked channel
