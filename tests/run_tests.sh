@@ -4,7 +4,10 @@
 # Usage: tests/run_tests.sh GROUP...
 # A group is a list of NAME=COMMAND entries separated by semicolons, with + for a
 # blank in a command. Groups run side by side and the tests of one group run
-# in order. An entry wait=NAME holds its group until test NAME has ended. Each test's log goes to build/tests/logs/NAME.log, and its PASS
+# in order. An entry wait=NAME holds its group until test NAME has ended. A
+# test can also mark a point of its own run by writing build/tests/results/
+# NAME.POINT, and wait=NAME.POINT holds a group until that mark appears or test
+# NAME ends. Each test's log goes to build/tests/logs/NAME.log, and its PASS
 # and FAIL lines are printed when it ends. A test that prints neither counts
 # once, by its exit status. The last line is "N passed, N failed".
 set -uo pipefail
@@ -52,7 +55,7 @@ run_group() {
     name=${entry%%=*}
     command=${entry#*=}
     if [[ $name == wait ]]; then
-      until [[ -e $out/results/$command ]]; do sleep 5; done
+      until [[ -e $out/results/$command || -e $out/results/${command%%.*} ]]; do sleep 5; done
       continue
     fi
     run_one "$name" "${command//+/ }"

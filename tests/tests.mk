@@ -5,12 +5,13 @@
 # count is printed even when the planner does not build.
 FAST_GROUP := unit=tests/unit/run.sh;synthetic=tests/synthetic/run.sh;tcl=tests/tcl/run.sh
 
-# The reduced chip's other tests read its build, so they wait for it and then
-# run side by side. The planted faults in the constraints read that build too.
+# The reduced chip's other tests read part of its build, so each waits for
+# the part it reads: the placed start, the baseline or the trunk. The planted
+# faults in the constraints read the start too.
 CHIP_GROUP := reduced=tests/reduced/run.sh
-JUDGE_GROUP := wait=reduced;judge_negative=tests/judge/run.sh
-SHIFT_GROUP := wait=reduced;shifted_partition=tests/reduced/shifted_partition.sh
-FLOW_GROUP := wait=reduced;constraints=tests/reduced/constraints.sh;divided_clock=tests/reduced/divided_clock.sh;faults_flow=faults/run+--except+unit+synthetic+tcl
+JUDGE_GROUP := wait=reduced.baseline;judge_negative=tests/judge/run.sh
+SHIFT_GROUP := wait=reduced.trunk;shifted_partition=tests/reduced/shifted_partition.sh;divided_clock=tests/reduced/divided_clock.sh
+FLOW_GROUP := wait=reduced.start;constraints=tests/reduced/constraints.sh;faults_flow=faults/run+--except+unit+synthetic+tcl
 CHIP_GROUPS := '$(CHIP_GROUP)' '$(JUDGE_GROUP)' '$(SHIFT_GROUP)' '$(FLOW_GROUP)'
 
 CODE_GROUP := $(FAST_GROUP);fft_smoke=tests/run_fft_smoke.sh+fft_small;fec_smoke=tests/run_fec_smoke.sh+fec_small;link=tests/run_link_test.sh;chain=tests/run_chain_test.sh;faults_code=faults/run+--checks+unit+synthetic+tcl+--jobs+3

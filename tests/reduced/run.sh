@@ -16,7 +16,14 @@ declare -A done_steps=()
 pass() { echo "PASS reduced.$1"; passed=$((passed + 1)); }
 fail() { echo "FAIL reduced.$1: $2"; failed=$((failed + 1)); }
 
+# Marks a point of this run for the tests that wait on it (tests/run_tests.sh)
+reached() {
+  mkdir -p build/tests/results
+  touch "build/tests/results/reduced.$1"
+}
+
 mkdir -p "$out"
+rm -f build/tests/results/reduced.*
 
 # Runs one make target; a step whose prerequisite failed is not run and fails
 step() {
@@ -81,14 +88,39 @@ bars() {
   [[ $count -gt 0 ]] || fail "$label" "no bar lines in $report"
 }
 
+# Routing rules on the routed top, judged by signoff's routing check
+signoff_routing() {
+  echo "reduced: signoff routing check"
+  signoff_tool=$(command -v signoff || echo /opt/signoff/bin/signoff)
+  if [[ ! -x $signoff_tool ]]; then
+    fail signoff_routing "signoff not found"
+  elif [[ ! -s $signoff_config ]]; then
+    fail signoff_routing "no signoff configuration $signoff_config"
+  elif [[ -z ${done_steps[trunk]:-} ]]; then
+    fail signoff_routing "not run, trunk failed"
+  else
+    "$signoff_tool" run "$signoff_config" --only routing -D run=trunk -D "final=$trunk/final" \
+      -D check=routing >"$out/signoff.log" 2>&1
+    status=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["routing"]["status"])' \
+      "build/signoff/$design-trunk-routing/report.json" 2>/dev/null)
+    if [[ $status == pass ]]; then
+      pass signoff_routing
+    else
+      fail signoff_routing "routing check '${status:-not run}': $(grep -m3 '^ *fail ' "$out/signoff.log" | tr -s ' ' | tr '\n' ' ')(log $out/signoff.log)"
+    fi
+  fi
+}
+
 # RTL to hardened partitions and the placed top
 step partitions "-j2 partitions-small"
 step top top-small partitions
+[[ -n ${done_steps[top]:-} ]] && reached start
 
 # The stock baseline and the tool side by side, from the same start
 if [[ -n ${done_steps[top]:-} ]]; then
   (
     step baseline baseline-small top
+    [[ -n ${done_steps[baseline]:-} ]] && reached baseline
     step judge_baseline judge-baseline-small baseline
     if [[ -n ${done_steps[judge_baseline]:-} ]]; then
       if grep -q '^verdict ' build/judge/baseline/$design/run1/judge.txt 2>/dev/null; then
@@ -99,7 +131,10 @@ if [[ -n ${done_steps[top]:-} ]]; then
     fi
   ) >"$out/branch_baseline.out" 2>&1 &
   baseline_branch=$!
-  (step trunk trunk-small top) >"$out/branch_trunk.out" 2>&1 &
+  (
+    step trunk trunk-small top
+    [[ -n ${done_steps[trunk]:-} ]] && reached trunk
+  ) >"$out/branch_trunk.out" 2>&1 &
   trunk_branch=$!
   wait $baseline_branch $trunk_branch
   tally "$out/branch_baseline.out"
@@ -107,8 +142,16 @@ if [[ -n ${done_steps[top]:-} ]]; then
 else
   for name in baseline judge_baseline trunk; do fail $name "not run, top failed"; done
 fi
+
+# Signoff's routing check, the routed trunk's judge and the trimmed trunk's
+# judge side by side
+signoff_routing >"$out/branch_signoff.out" 2>&1 &
+signoff_branch=$!
+(step judge_routed judge-routed-small trunk) >"$out/branch_routed.out" 2>&1 &
+routed_branch=$!
 step judge_trunk judge-trunk-small "trunk judge_baseline"
-step judge_routed judge-routed-small trunk
+wait $routed_branch
+tally "$out/branch_routed.out"
 
 # The routed trunk must meet the skew bar before trim
 report=build/judge/trunk-routed/$design/judge.txt
@@ -174,26 +217,8 @@ fi
 bars judge build/judge/trunk/$design/judge.txt
 bars compare build/judge/trunk/$design/compare.txt
 
-# Routing rules on the routed top, judged by signoff's routing check
-echo "reduced: signoff routing check"
-signoff_tool=$(command -v signoff || echo /opt/signoff/bin/signoff)
-if [[ ! -x $signoff_tool ]]; then
-  fail signoff_routing "signoff not found"
-elif [[ ! -s $signoff_config ]]; then
-  fail signoff_routing "no signoff configuration $signoff_config"
-elif [[ -z ${done_steps[trunk]:-} ]]; then
-  fail signoff_routing "not run, trunk failed"
-else
-  "$signoff_tool" run "$signoff_config" --only routing -D run=trunk -D "final=$trunk/final" \
-    -D check=routing >"$out/signoff.log" 2>&1
-  status=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["routing"]["status"])' \
-    "build/signoff/$design-trunk-routing/report.json" 2>/dev/null)
-  if [[ $status == pass ]]; then
-    pass signoff_routing
-  else
-    fail signoff_routing "routing check '${status:-not run}': $(grep -m3 '^ *fail ' "$out/signoff.log" | tr -s ' ' | tr '\n' ' ')(log $out/signoff.log)"
-  fi
-fi
+wait $signoff_branch
+tally "$out/branch_signoff.out"
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
