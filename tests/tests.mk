@@ -14,7 +14,12 @@ SHIFT_GROUP := wait=reduced.trunk;shifted_partition=tests/reduced/shifted_partit
 FLOW_GROUP := wait=reduced.start;constraints=tests/reduced/constraints.sh;faults_flow=faults/run+--except+unit+synthetic+tcl
 CHIP_GROUPS := '$(CHIP_GROUP)' '$(JUDGE_GROUP)' '$(SHIFT_GROUP)' '$(FLOW_GROUP)'
 
-CODE_GROUP := $(FAST_GROUP);fft_smoke=tests/run_fft_smoke.sh+fft_small;fec_smoke=tests/run_fec_smoke.sh+fec_small;link=tests/run_link_test.sh;chain=tests/run_chain_test.sh;faults_code=faults/run+--checks+unit+synthetic+tcl+--jobs+3
+# The unit, synthetic and Tcl tests, the RTL and link tests, and the planted
+# faults in the code run as three groups beside the reduced chip. The faults
+# run at a lower priority, because the reduced chip is the longest chain and
+# would otherwise share its cores with up to seven planner builds.
+CODE_GROUP := fft_smoke=tests/run_fft_smoke.sh+fft_small;fec_smoke=tests/run_fec_smoke.sh+fec_small;link=tests/run_link_test.sh;chain=tests/run_chain_test.sh
+FAULT_GROUP := faults_code=nice+-n+10+faults/run+--checks+unit+synthetic+tcl+--jobs+6
 
 .PHONY: test ci test-unit test-synthetic test-tcl test-reduced
 
@@ -22,7 +27,7 @@ test:
 	tests/run_tests.sh '$(FAST_GROUP)'
 
 ci:
-	TEST_TIMEOUT=$${TEST_TIMEOUT:-7200} tests/run_tests.sh $(CHIP_GROUPS) '$(CODE_GROUP)'
+	TEST_TIMEOUT=$${TEST_TIMEOUT:-7200} tests/run_tests.sh $(CHIP_GROUPS) '$(FAST_GROUP)' '$(CODE_GROUP)' '$(FAULT_GROUP)'
 
 test-unit:
 	tests/run_tests.sh unit=tests/unit/run.sh
