@@ -6,6 +6,10 @@
 TRUNK_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 TRUNK_CORES ?= 3
 
+# The reduced chip is routed in every CI run, beside its baseline on eight
+# cores, so its trunk takes most of what is left of fifteen.
+TRUNK_CORES_chip_small ?= 6
+
 .PHONY: trunk trunk-small trunk-drop
 
 trunk_inputs = -i build/top/$(1)/start/start.odb -i build/top/$(1)/start/start.sdc \
@@ -15,7 +19,7 @@ trunk_inputs = -i build/top/$(1)/start/start.odb -i build/top/$(1)/start/start.s
 
 define trunk_rule
 	scripts/stage trunk-$(1) $(call trunk_inputs,$(1)) -o build/trunk/$(1)/final/top.odb \
-	  -- env NUM_CORES=$(TRUNK_CORES) $(TRUNK_DIR)/run.sh $(1)
+	  -- env NUM_CORES=$(or $(TRUNK_CORES_$(1)),$(TRUNK_CORES)) $(TRUNK_DIR)/run.sh $(1)
 endef
 
 trunk: top planner
