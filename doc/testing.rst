@@ -36,12 +36,42 @@ every test, and exits non-zero when any failed. ``tests/run_tests.sh`` runs
 the tests in groups side by side, the tests of one group in order, and
 prints each test's ``PASS`` and ``FAIL`` lines in one piece when it ends. A
 group can wait for a test of another group to end (an entry
-``wait=NAME``). ``make ci`` runs the reduced chip, and once it has ended,
-three groups side by side that read its build: the judge's negative tests,
-the shifted partition, and the constraints, the divided clock and the
-planted faults in the constraints. Beside all of these runs the group of
-unit, synthetic and Tcl tests, the RTL smoke tests, the link test, the
-chain test and the planted faults in the code. Logs go to
+``wait=NAME``), or for a point that the test marks in its run
+(``wait=NAME.POINT``, which also ends when the test ends without the mark).
+
+``make ci`` runs seven groups side by side. The reduced chip marks its
+placed start, its baseline and its trunk, and three groups wait for the part
+that they read.
+
+.. list-table:: Groups of ``make ci``
+   :header-rows: 1
+
+   * - Group
+     - Waits for
+     - Tests
+   * - chip
+     -
+     - the reduced chip
+   * - judge
+     - ``reduced.baseline``, then ``reduced.trunk``
+     - the judge's negative tests, then the divided clock
+   * - shift
+     - ``reduced.trunk``
+     - the shifted partition
+   * - flow
+     - ``reduced.start``
+     - the constraints, the planted faults in the constraints
+   * - fast
+     -
+     - unit, synthetic and Tcl tests
+   * - code
+     -
+     - the RTL smoke tests, the link test, the chain test
+   * - faults
+     -
+     - the planted faults in the code, at a lower priority (``nice``)
+
+Logs go to
 ``build/tests/logs/``, and each test keeps its own files under
 ``build/tests/``. A test that prints no ``PASS`` or ``FAIL`` line, such as
 an RTL smoke test, counts once by its exit status.
@@ -126,7 +156,8 @@ Synthetic problems
 100 instances, irregular grids, blockages, mirrored copies, two clocks, one
 with a top register), checks that the same options give the same files and
 that a top register becomes a tap, plans each one, and runs the structure
-checker ``tests/synthetic/check_plan.py``. The checker has readers of its
+checker ``tests/synthetic/check_plan.py``. The problems are planned side by
+side, ``NUM_CORES`` at a time (``SYNTHETIC_JOBS`` sets another count). The checker has readers of its
 own, written from the specification's formats. One more problem has a port
 boxed in by routing blockages (``tests/synthetic/box_port.py``), which the
 plan must list with the reason ``blocked_channel``, and another has three
@@ -242,9 +273,11 @@ Reduced chip
 ``make partitions-small`` (both partitions side by side), ``top-small``,
 then ``baseline-small`` with ``judge-baseline-small`` beside
 ``trunk-small`` (build, guide, route, extraction and trim), and
-``judge-trunk-small``. The small partitions read the LVT libraries alone
-and take seven cores each, which the full partitions do not, to keep CI
-short. It then checks the trunk build's run
+``judge-trunk-small`` beside ``judge-routed-small`` and signoff's routing
+check. The small partitions read the LVT libraries alone and take seven
+cores each, which the full partitions do not, to keep CI short. For the same
+reason the reduced top reads no SLVT library and its trunk build takes six
+cores (``TRUNK_CORES_chip_small``) beside the baseline's eight. It then checks the trunk build's run
 time against twenty minutes, runs the plan checker on the chip's own plan,
 compares the routed trunk's capacitance per um before trim with the stage
 table's (``wire_rc``, median over the trunk nets of one load and at least
@@ -358,10 +391,14 @@ line by its text, or by the nearest match (at least 75% alike) when the line
 was rewritten, and applies the same edit there. A fault is caught when a
 check that passes on the clean copy fails or is missing on the faulty copy.
 To save time, every copy runs two of the synthetic problems (``i16_s2`` and
-``i64_s17``), and ``make ci`` runs the faults in two calls: ``faults/run
---checks unit synthetic tcl --jobs 3`` runs the faults that those groups
-catch, three at a time, and ``faults/run --except unit synthetic tcl`` the
-rest, after the reduced chip whose start the constraints check reads.
+``i64_s17``), and builds the planner with two compile jobs. The clean copy
+runs beside the faults. A fault in C++ starts at once and builds its own
+planner. Any other fault starts when the clean copy has built the planner
+that it runs, and the clean copy's other groups then run side by side.
+``make ci`` runs the faults in two calls: ``faults/run --checks unit
+synthetic tcl --jobs 6`` runs the faults that those groups catch, six at a
+time, and ``faults/run --except unit synthetic tcl`` the rest, once the
+reduced chip's start that the constraints check reads is placed.
 A fault that does not build is reported for removal. ``make ci`` fails
 unless every fault that is not equivalent is caught.
 

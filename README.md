@@ -34,10 +34,13 @@ You need OpenROAD, OpenSTA, Yosys, ORFS with the asap7 platform in
     make ci           # everything CI runs, including the reduced chip end to end
 
 The test command is `make ci`. `.ci/run` installs what it needs and calls it.
-On an empty build folder it takes about 40 minutes on 15 cores (2407 s for
-commit `098b4fd`, 323 checks passed, none failed), most of it
-hardening the two small partitions and routing the reduced chip twice
-(runs/ci.md).
+On an empty build folder it took 2407 s on 15 cores for commit `098b4fd`
+(323 checks passed, none failed). Since `0c4fa49` the tests that read the
+reduced chip start on the part they read and the code tests run in groups
+of their own, which is estimated at about 29 minutes on an idle machine.
+The run of `0c4fa49` on five cores of a busy machine took 3021 s (335
+passed, 6 failed, see Known issues and runs/ci.md). Most of the time goes
+to hardening the two small partitions and routing the reduced chip.
 
 Full-size runs, outside CI:
 
@@ -105,7 +108,9 @@ Each item is open, with its reason.
 
 | Item | Reason |
 |---|---|
-| CI takes 34 to 40 minutes against the twenty-minute aim | Hardening the two small partitions from RTL takes 12 to 14 minutes side by side, placing the reduced top 5 minutes, and the reduced chip's baseline and trunk are each routed in full, side by side. The reduced chip alone takes about 34 minutes. |
+| CI takes about 29 minutes on an idle machine (estimated) against the twenty-minute aim | The reduced chip is the longest chain: hardening its two partitions from RTL takes about 9 minutes side by side, mostly detailed routing, the placed top 3 minutes, the trunk's build, route and trim about 12 minutes, and the shifted partition's test 4 minutes after it (runs/ci.md). |
+| The constraints check fails `io_delays` on the reduced chip, so F08 and F09 are missed | 32 chip inputs (`fft*_in_data[23:16]` and `[7:0]`) have no timed path, because `fft_small` reads only the upper bits of each half word. F08 and F09 are caught only by that check, which fails on the clean copy too. Seen on `3f35212` and `0c4fa49` alike. |
+| The reduced chip's routed trunk misses the SS skew bar before trim | 24.62 ps against 20.44 ps in CI's run of `0c4fa49` (23.69 ps on `3f35212`). Trim brings it to 8.18 ps. |
 | Detours can still be cut by the router | A branch more than 40 gcells short of its level, or one whose load finds no free gcell at the level length, keeps a detour, and the detailed router cut a detour 8 gcells deep on the reduced chip (design review R15). On both test chips every such branch is now sited instead. Root and final-stage detours are cut too; trim measures them and refits. |
 | Router access points and levels with several drivers | The router skips the planned stubs that run back to a gcell's centre and adds jogs at pins, up to 0.6 um a branch on the reduced chip. Levels are at least 27.4 um long, so two branches of one driver (both test chips) stay within the bar, but branches of different drivers can differ by more (R14). |
 | The slew window can widen without charge to the skew | Up to four widenings take the window to 25 ps, about 13 ps of a partition's own delay that no port's distance counts (R16). The judged skew is the check. |

@@ -53,6 +53,75 @@ The run of `3f0a3a4` shared the machine with a full-size trunk build, its
 judge and signoff's checks for most of its length. In it the baseline took
 601 s beside the trunk build's 933 s.
 
+## Groups side by side, from `0c4fa49`
+
+The chain that sets CI's time is the reduced chip: its partitions, its top,
+its trunk build and then whatever reads the trunk. Until `3f35212` the code
+tests and the planted faults in the code ran as one group of about 35
+minutes beside it, and the judge's negative tests, the shifted partition and
+the constraints started only when the whole reduced test had ended.
+
+| Change | Measured gain |
+|---|---|
+| Tests wait for the part of the reduced chip they read (start, baseline, trunk) | the judge's negative tests (369 s) and the constraints leave the chain; the shifted partition (363 s) still follows the trunk |
+| Routed and trimmed trunk judged, and signoff's routing check, side by side | 50 + 52 + 57 s in turn became 94 s |
+| Code tests, RTL tests and the planted faults as three groups | the code side ran 1688 s at most (the faults), against the reduced chip's 2806 s |
+| Planted faults beside their clean copy, six at a time, two compile jobs each, at `nice 10` | the clean copy's synthetic and Tcl groups (317 and 284 s) no longer come before the faults |
+| Synthetic problems side by side | 330 s in turn (i100_s9 alone 109 s) |
+| Reduced top without SLVT | top steps 14 to 17 s against 21 to 27 s, the placed top 172 CPU s |
+| Reduced trunk on six cores, not three | detailed routing 336 s at 605 CPU s on five shared cores |
+
+The "before" figures come from a run of `tests/reduced/run.sh` on `7d9b170`
+with the clock group fix of `72d2203`, in another build folder, and from
+`make test` there, both sharing the machine with a full-size release run.
+The "after" figures come from `.ci/run` on `0c4fa49` in a fresh clone with
+an empty build folder, pinned to five cores (`taskset -c 10-14`) on the same
+busy machine, with the committed core counts. It took 3021 s: 335 passed, 6
+failed.
+
+| Step of the reduced chip | Before (own cores, busy machine) | After (five cores, busy machine) |
+|---|---|---|
+| partitions, side by side | 585 s | 1137 s |
+| placed top | 304 s | 459 s |
+| baseline (beside the trunk) | 619 s | 865 s |
+| trunk build, route, trim | 986 s | 1062 s |
+| judges and signoff after the trunk | 159 s | 148 s |
+| tests that read the chip, after it | about 340 s | 363 s (shifted partition, from the trunk's end) |
+
+On an idle machine the chain is estimated from the CPU time in the ORFS
+logs of this run. Single-threaded steps take their CPU time, detailed
+routing its CPU time over five (the speed-up that seven threads gave on the
+busy machine), and global routing over four. That gives about 540 s for the
+partitions (fft_small: 1361 CPU s of detailed routing, 156 of global
+routing, 212 single-threaded), 180 s for the top, 740 s for the trunk and
+250 s for the shifted partition, so about 29 minutes, against about 36
+minutes for the same estimate before. The twenty-minute aim is not met.
+What remains is the hardening of the partitions from RTL (about 9 minutes,
+most of it detailed routing) and the trunk's route and trim (about 12
+minutes). The final report of the reduced baseline and trunk spends 76 of
+its 101 s on the static IR analysis, which no test reads; it was measured
+and kept.
+
+The six failures are not caused by these changes. Run on `3f35212` against
+the other build folder's placed start (all three threshold voltages), the
+constraints check fails `io_delays` in both modes in the same way: 32 chip
+inputs (`fft*_in_data[23:16]` and `[7:0]`) have no timed path, because
+`fft_small` reads only the upper bits of each half word. F08 and F09 are
+missed because that check, which catches them, already fails on the clean
+copy. The routed trunk before trim misses the SS skew bar (24.62 ps against
+20.44 ps), as it did in the other build folder's run of the same step
+(23.69 ps); the trimmed trunk meets every bar (8.18 ps at SS, 3.88 ps at
+FF).
+
+```
+== reduced: 77 passed, 2 failed in 2806 s
+== judge_negative: 23 passed, 0 failed in 369 s
+== shifted_partition: 16 passed, 0 failed in 363 s
+== faults_code: 6 passed, 0 failed in 1688 s
+tests: finished in 3021 s
+335 passed, 6 failed
+```
+
 ## Failures and fixes
 
 The spread failures came from the planner measuring branches to the
