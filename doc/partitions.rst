@@ -25,8 +25,11 @@ and a timing report. Every step is wrapped in ``scripts/stage``, so it runs
 again only when the content of its inputs changes, and a change to a late
 stage's settings reruns that stage and those after it. ORFS keeps every
 stage's database under ``build/part/<design>/results``, with logs and reports
-beside it. Each ORFS run takes ``PARTITION_CORES`` threads (4 by default), so
-``make -j2 partitions`` builds both full-size designs on 8 cores.
+beside it. Each ORFS run takes ``PARTITION_CORES`` threads (4 by default, 7 for
+``fft_small`` and ``fec_small``, set by ``PARTITION_CORES_<design>``), so
+``make -j2 partitions`` builds both full-size designs on 8 cores. ORFS itself
+runs one job at a time under ``-j``. The thread count is part of every
+stage's command, so a different count runs the stages again.
 
 The results that other parts of the project read are copied to
 ``build/part/<design>/export/``:

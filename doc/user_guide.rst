@@ -104,18 +104,23 @@ keeps ``WORK/measure``, ``WORK/delta`` and ``WORK/plan.trimmed``. When the
 refit cannot build a new final stage for a port, it keeps the present one and
 says so in a warning. A trunk that meets the skew bar as routed is kept
 unless the refit predicts a spread narrower by 10% of the bar, and any other
-trunk unless the refit gains 0.5 ps; the ``refit:`` line gives both spreads
-and the decision. Only branches of tree and repeater levels that routed more
+trunk unless the refit gains 0.5 ps. The ``refit:`` line gives both spreads,
+and says so when the trunk is kept; otherwise the next lines list the
+branches guided again and the records applied. Only branches of tree and repeater levels that routed more
 than 2% off their planned length are guided again, since a root link or a
 final-stage wire is the only branch of its level and its routed length is
 already in the measured arrivals.
 
 Extract times the top's placed nets that the trunk does not build, such as
 the clock mux's and a divider's, with the same wire model as the stage
-table, so the routed trunk should meet the bar before trim. Keep the clock
-sources together at the trunk root all the same: a divider register that
-drives a long placed wire makes the divided clock's root arrival depend on
-how that wire routes.
+table, and times each root again with a probe load so that the first trunk
+cell's load counts. Keep the clock sources together at the trunk root: a
+divider register that drives a long placed wire makes the divided clock's
+root arrival depend on how that wire routes. Expect the routed trunk to
+measure a few percent of the bar off its plan all the same, more where a
+root route is long: routed trunk wires measure about 1.14 times the stage
+table's capacitance, and the reduced chip's 166 um root route left it at
+102% of the bar before trim, where arrangement one measured 25.7%.
 
 After a netlist drop
 --------------------
@@ -157,6 +162,34 @@ before trim and the trunk, runs signoff's placement, routing and equivalence
 checks and draws the placement. ``build/release/chip_top/times.txt`` gives
 the commit, each stage's time and the judged figures, and ``trunk.png`` the
 picture. It takes about three hours on 15 cores.
+
+The test chips' flows keep everything under ``build/``, which may be a
+symbolic link to a folder elsewhere. Every step runs through
+``scripts/stage``: it runs again when the content of its inputs or its
+command changes, core counts included, so keep ``NUM_CORES`` (8 by default)
+the same from one make call to the next, or the placed start and everything
+after it are built again. An interrupted step loses its stamp and runs again.
+
+To run the reduced chip step by step, in this order:
+
+.. code-block:: sh
+
+   make planner
+   make -j2 partitions-small     # fft_small and fec_small, 7 threads each
+   make top-small                # the placed start
+   make trunk-small              # the tool, routed, trimmed and extracted
+   make baseline-small           # the stock clock tree on the same start
+   make judge-trunk-small        # judges the baseline and the trunk, compares them
+   make judge-routed-small       # judges the routed trunk before trim
+
+``make trunk-small`` builds the trunk on ``TRUNK_CORES_chip_small`` threads
+(6), and the judge runs ``JUDGE_JOBS`` timing processes at a time (4) from
+the environment. To judge a final folder without a baseline, call
+``judge/judge.sh DESIGN FINAL OUT`` with ``JUDGE_PART_ROOT`` at the folder that
+holds the partitions' exports. The tool's report of a test chip is
+``build/trunk/DESIGN/final/report.txt``. Its ``level`` lines number the root
+stage 0 and the final stage last; only the levels between them are held to
+5%, while the judge numbers every level of a path from 1.
 
 ``make trunk-small`` and ``make trunk`` run the trunk flow alone on chip_small and
 chip_top. Each takes the placed start of the top flow, builds the trunk

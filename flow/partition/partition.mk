@@ -29,7 +29,10 @@ partition-drop:
 	  PARTITION_ORFS_ARGS=POST_CTS_TCL=$(abspath $(PARTITION_DIR)/drop_cts.tcl) PARTITION_CORES=$(or $(DROP_CORES),8)
 
 # ORFS for one design
-partition_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS runs one job at a time even under make -j, because its finish and GDS
+# targets run side by side otherwise and the GDS merge can start before
+# 6_final.def is written.
+partition_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(PARTITION_DIR)/config.mk) PARTITION=$(1) \
   WORK_HOME=$(abspath $(PARTITION_BUILD)/$(1)) NUM_CORES=$(or $(PARTITION_CORES_$(1)),$(PARTITION_CORES)) \
   $(PARTITION_ORFS_ARGS_$(1)) $(PARTITION_ORFS_ARGS)
