@@ -187,9 +187,14 @@ run is named, its record is in runs/.
        0.5 ps, so ports fitted within the quarter-bar limit can together
        exceed the bar with none reported ``final_out_of_range``.
      - serious
-     - None yet. The judged skew is the check; charging the slew's effect to
-       each port's distance is open.
-     - The judged cross-partition skew.
+     - No fix, for the bound that the release run gives. Its ports' slews
+       spanned 13.4 ps at SS and 3.5 ps at FF, the FEC copies' latencies
+       followed their port slew by 0.38 and 0.23 ps per ps, and the judged
+       latency less the tool's varied by at most 1.6 ps at SS and 2.8 ps at
+       FF over the eight instances, 4% and 9% of the bars. Charging the
+       slew's effect to each port's distance is left open.
+     - The judged cross-partition skew, and the per-instance comparison in
+       runs/release-arrangement1.md.
    * - R17
      - The arcs' midrange runs early by half the gap between the arcs' span
        and the internal skew: 3.35 ps for the FFT against 2.1 ps for the FEC

@@ -44,63 +44,68 @@ to hardening the two small partitions and routing the reduced chip.
 
 Full-size runs, outside CI:
 
-    make partitions   # the FFT and FEC partitions, hardened, with abstracts
-    make arrangement1 # arrangement one placed, and its baseline twice
-    make judge-baseline
-    make trunk        # the tool on arrangement one, routed and extracted
-    make judge-trunk
-    make signoff-trunk
+    make release-arrangement1   # everything below, from an empty build folder
 
-`build/` holds every result. Each stage reruns only when the content of its
-inputs changes.
+It hardens both partitions from RTL, places arrangement one, builds and
+judges the stock baseline twice, builds, routes, trims and judges the trunk
+(before and after trim) against it, runs signoff's placement, routing and
+equivalence checks and draws the placement, in about 1 hour 50 minutes on
+15 cores. `build/release/chip_top/times.txt` gives the commit, each stage's
+time and the judged figures. The single steps are `make partitions`,
+`make arrangement1` (start and both baselines), `make judge-baseline`,
+`make trunk`, `make judge-routed`, `make judge-trunk` and
+`make signoff-trunk`. `build/` holds every result, and each step reruns only
+when the content of its inputs or its command changes.
 
 ## Status
 
-Figures below come from commit `098b4fd` of the tool (the commits after it
-change only documents and records), run from a clean worktree on the frozen partition views and placed start of arrangement one
-(runs/trunk-arrangement1.md, run 8), judged in fresh sta processes with the
-flat netlists and per-instance SPEFs, 5% derates, one mode and corner per
-process. The baseline is OpenROAD's `clock_tree_synthesis` with its stock
-repair on the same start (runs/arrangement1.md, runs/baseline.md).
+Release 1.0 is commit `1f141f5`. It meets every bar on arrangement one,
+judged in fresh sta processes on the routed and extracted flat chip, with
+5% derates, at SS and FF, in both modes. The figures below come from one run
+of `make release-arrangement1` on a fresh clone of that commit with an empty
+build folder (runs/release-arrangement1.md), the first run of the tool on
+the second version of the test chip. The commits after `1f141f5` change the
+report's root-chain count, the tests, CI and the documents, not the flow or
+the planner.
 
-| Bar (arrangement one) | Baseline run1 | sinope | State |
-|---|---|---|---|
-| Cross-partition skew, SS, func and test | 663.55 ps | 11.17 ps (bar 25.87) | met |
-| Cross-partition skew, FF, func and test | 386.62 ps | 9.50 ps (bar 26.44) | met |
-| Same cell and level count on every path to the last shared level | met | met | met |
-| Routed level length spread within 5% | 9.21% | 1.96% on clk_func, 1.21% on clk_div2 | met |
-| Hold, slew and capacitance on trunk and cross-partition paths | 0 | 0 | met |
-| Setup TNS on cross-partition paths no worse than baseline | 0 ps | 0 ps | met |
-| Other violations no worse than the noise of a rerun | 750 hold at FF | 131 hold at FF | met (baseline run1 and run2 agree exactly, so the noise floor is 0) |
-| Added cell area within 2% of the flat standard-cell area (about 410 um2) | 344 um2 | 88 um2 | met |
-| Trunk build within twenty minutes | | 236 s (trim 790 s, with one reroute) | met |
-| Placement, routing and equivalence by signoff on the routed top | pass | pass (antenna has no rules on this kit) | met |
+| Bar (arrangement one) | Baseline (run1 = run2) | sinope, before trim | sinope, after trim | State |
+|---|---|---|---|---|
+| Cross-partition skew, SS, func and test | 617.95 ps | 12.94 ps | 12.94 ps (bar 44.02) | met |
+| Cross-partition skew, FF, func and test | 378.50 ps | 6.83 ps | 6.83 ps (bar 32.39) | met |
+| Same cell and level count on every path to the last shared level | | | 7 levels on clk_func, 5 on clk_div2 | met |
+| Routed level length spread within 5% | 9.96% on clk_div2 | 2.16% / 1.10% | 2.16% / 1.10% | met |
+| Hold, slew and capacitance on trunk and cross-partition paths | 0 | 0 | 0 | met |
+| Setup TNS on cross-partition paths no worse than baseline | 0 ps | | 0 ps | met |
+| Other violations no worse than the noise of a rerun | 720 hold at FF | | 274 hold at FF | met (noise 0) |
+| Added cell area within 2% of the flat standard-cell area (420 um2) | | | -279 um2 against the baseline (top's cells 89.7 against 368.8 um2) | met |
+| Trunk build within twenty minutes | | | 318 s, trim 50 s | met |
+| Placement, routing and equivalence by signoff | | | pass (antenna has no rules on this kit) | met |
 
-The skew bar is the widest internal skew of any partition instance, as the
-judge measures it flat. The partitions' own abstract check gives the same
-figures to 0.01 ps (25.87 ps for the FFT at SS, 26.43 ps for the FEC at FF),
-and the tool now takes its bar from them.
+Trim measured the routed trunk at 25.7% of the bar and kept it, because a
+refit predicted no gain. The data ports meet at both corners with either
+tree: the trunk's worst port hold slack is 297.1 ps at SS and 382.0 ps at
+FF. The trunk cuts the instance latency at SS from about 814 ps on the first
+version to 622.6 ps on clk_func and 632.2 ps on clk_div2, with root chains of
+6 and 4 cells where run 8 of the first version had 12 and 9. The skew bar
+grew from 25.87 to 44.02 ps at SS because the rehardened FEC's internal skew
+grew to 44.06 ps.
 
-On the reduced chip, CI's run of commit `098b4fd` meets every bar: skew
-10.25 ps at SS (bar 18.48) and 6.68 ps at FF (bar 13.99) where the stock tree
-gives 379.44 and 199.55 ps, level spreads of 0.44% and 3.43%, nothing worse
-than the baseline, and signoff's routing check passes (runs/ci.md,
-runs/trunk-small.md).
+On the reduced chip's second version the trunk meets every bar after trim
+(6.91 ps at SS against 20.44, 5.85 ps at FF against 14.83, stock tree 349.46
+and 188.99 ps), but before trim it misses the SS bar: 23.69 ps against 20.44
+(runs/trunk-small.md).
 
-After a netlist drop in which `fec_part` came back 86 ps later at SS and
-44 ps at FF, the trunk of run 8 replayed on the placed start and trim refitted
-it to 16.39 ps at SS (bar 26.82) and 11.29 ps at FF (bar 27.58), with every
-other bar met against a baseline run on the dropped partition
-(runs/drop-arrangement1.md, commit `9bb6e4a`). Signoff's checks were not run
-on that chip.
+The netlist drop (`make partition-drop`, `make trunk-drop`) was rehearsed on
+the first version of arrangement one only (runs/drop-arrangement1.md,
+commit `9bb6e4a`).
 
 What is built: both partitions with their smoke testbenches, abstracts per
-corner and the abstract check; the link test with each reset alone; the
-reduced chip and arrangement one, placed, with the stock baseline; the
-planner, the Tcl layer and the trunk flow through trim; the judge, the
-structure audit and the signoff scripts; unit, synthetic and Tcl tests; CI
-and the planted-fault runner; the netlist drop flow (`make partition-drop`,
-`make trunk-drop`). Arrangement two is not built.
+corner and the abstract check; the link test with each reset alone and the
+FFT to FEC chain test that decodes whole frames; the reduced chip and
+arrangement one with the stock baseline; the planner, the Tcl layer and the
+trunk flow through trim; the judge, the structure audit and the signoff
+scripts; unit, synthetic and Tcl tests; CI and the planted-fault runner; the
+netlist drop flow; the release target. Arrangement two is not built.
 
 ## Known issues
 
@@ -108,21 +113,20 @@ Each item is open, with its reason.
 
 | Item | Reason |
 |---|---|
-| CI takes about 29 minutes on an idle machine (estimated) against the twenty-minute aim | The reduced chip is the longest chain: hardening its two partitions from RTL takes about 9 minutes side by side, mostly detailed routing, the placed top 3 minutes, the trunk's build, route and trim about 12 minutes, and the shifted partition's test 4 minutes after it (runs/ci.md). |
-| The constraints check fails `io_delays` on the reduced chip, so F08 and F09 are missed | 32 chip inputs (`fft*_in_data[23:16]` and `[7:0]`) have no timed path, because `fft_small` reads only the upper bits of each half word. F08 and F09 are caught only by that check, which fails on the clean copy too. Seen on `3f35212` and `0c4fa49` alike. |
-| The reduced chip's routed trunk misses the SS skew bar before trim | 24.62 ps against 20.44 ps in CI's run of `0c4fa49` (23.69 ps on `3f35212`). Trim brings it to 8.18 ps. |
+| CI takes about 29 minutes on an idle machine (estimated) against the twenty-minute aim | The reduced chip is the longest chain: hardening its two partitions from RTL takes about 9 minutes side by side, mostly detailed routing, the placed top 3 minutes, the trunk's build, route and trim about 12 minutes, and the shifted partition's test 4 minutes after it. Running the reduced chip's tests on the part of its build they read, the code faults six at a time and the synthetic problems side by side took it from about 36 minutes (runs/ci.md). Small partitions at a lower utilization and clock were not tried. |
+| The reduced chip's routed trunk misses the SS skew bar before trim | `reduced.before_trim` fails at SS in both modes: 23.69 ps against 20.44 (runs/trunk-small.md), after two fixes (the divider's nets timed with the stage table's wire model, and the root timed with its first cell's load), which took it from 24.62 ps. Routed trunk wires measure 1.14 times the stage table's capacitance, and the divided clock's 166 um root route ends 15 ps steeper than planned, so the FEC ports arrive 16 ps late at SS (R25). Trim refits it to 6.91 ps. On arrangement one the routed trunk meets the bar before trim. |
+| Open faults of the changed plan | The root probe loads both roots at once and mixes the two clocks' first-cell loads through the shared mux (R26); trim applies a refit without timing the rerouted trunk (R27); a kept trunk writes no reguide records (R28); a lone branch is reguided and not measured again (R29); the root fit can raise the insertion delay after the last hold repair (R30). Each is shown with its case in doc/design_review.rst. |
 | Detours can still be cut by the router | A branch more than 40 gcells short of its level, or one whose load finds no free gcell at the level length, keeps a detour, and the detailed router cut a detour 8 gcells deep on the reduced chip (design review R15). On both test chips every such branch is now sited instead. Root and final-stage detours are cut too; trim measures them and refits. |
 | Router access points and levels with several drivers | The router skips the planned stubs that run back to a gcell's centre and adds jogs at pins, up to 0.6 um a branch on the reduced chip. Levels are at least 27.4 um long, so two branches of one driver (both test chips) stay within the bar, but branches of different drivers can differ by more (R14). |
-| The slew window can widen without charge to the skew | Up to four widenings take the window to 25 ps, about 13 ps of a partition's own delay that no port's distance counts (R16). The judged skew is the check. |
-| Root stages are chains of 9 to 18 buffers | The divided clock reaches its buffer's output about 240 ps after the mux at SS (an x1 divider flop drives 52 um of wire on arrangement one), and clk_func's root must add as much. Every instance's latency is near 870 ps at SS on arrangement one (940 ps before R20's fix). RVT candidates widen the cone but leave the chains as long (runs/trunk-arrangement1.md). |
-| The plan before trim rests on the divided clock's root arrival from placed wires | Extract times the divider's nets from the platform's placement estimate, 37.6 ps late at SS and 16.6 ps at FF on arrangement one, so the routed trunk measured 169% of the skew bar before trim (runs 7 and 8). Trim's refit, whose predictions agree with the measured ports within 1 ps since the stage table's wires are characterized alone (R20), brought it to 43%. A trunk that trim could not refit would miss the bar. |
-| Trim reroutes root links that it need not | Trim guides again every branch routed more than 2% off its planned length, among them root links of under 1 um between neighbouring cells that the router takes straight. They are rerouted the same way. With the refit applied, trim took 12 to 13 minutes on arrangement one. |
-| Planted-fault procedure | Of ten faults, eight are caught and two are shown equivalent (F01 and F08). F01 became unreachable once `gcell_at` stopped rounding a pin on a gcell's edge into the gcell to its left, and is marked equivalent; F10, drawn in its place, was missed at first and is caught by the synthetic `balanced` check added since. F01 and F06 were missed at first and caught by unit cases added then. The fault table was committed after its first runs, not before. |
-| Partition sizes | The FFT has about 19,600 cells and the FEC about 20,600 (estimates of 15,000 and 18,000), so the flat chip has 161,000 cells, not 132,000. Neither was padded or cut. |
-| Chip period set by the FFT | The FFT closes at 1500 ps with its link budget and the FEC at 1000 ps, so `clk_div2` runs at 3000 ps, three times the FEC's own limit. A rehardening at 1250 ps was stopped to keep the views frozen. |
-| FFT frames and FEC frames differ in length | `fft_part` sends 32-word frames and `fec_part` expects 128 (`fft_small` 4 and `fec_small` 16), and the FEC drops a frame that a new start of frame interrupts, so on the chips every FEC frame is cut short. The link itself passes its test, and timing is unaffected, but the chain decodes nothing. The partitions' views are frozen, so the fix (frames counted in words, not marked by the FFT) waits for a rehardening. |
-| Chip data ports are timed against a virtual board clock with `set_max_delay -ignore_clock_latency` and no hold check | The stock tree and the trunk put the FEC registers hundreds of ps apart, so ordinary port delays would move with the trunk. This departs from signoff's rule that a clocked port keeps its hold check. |
+| The slew window is not charged to the skew | The window can widen to 25 ps (R16). On the release run the ports' slews spanned 13.4 ps at SS and 3.5 ps at FF, and the FEC copies' latencies follow their port slew by 0.38 and 0.23 ps per ps; slew, the arcs' midrange and the derate together leave at most 1.6 ps at SS and 2.8 ps at FF that the plan does not see, 4% and 9% of the bars (runs/release-arrangement1.md). No fix was made for that bound. |
+| Root chains | Shorter since the clock-generation group sits at the clock ports: 6 cells on clk_func and 4 on clk_div2 on arrangement one, against 12 and 9 before. The functional clock's root still matches the divider's clock-to-output and buffer, about 130 ps at SS on the reduced chip. |
+| The SRAM views have one corner | The fakeram Liberty is typical only, so flat timing inside the partitions at FF reads the SRAMs' clock-to-output and hold at typical values with the corner derate alone. The 274 other hold violations at FF with the trunk (720 with the stock tree) lie there. |
+| Netlist drop on the second version | The drop flow was rehearsed on the first version of arrangement one only, with one baseline run after the drop and no signoff checks. |
+| The report of `1f141f5` counts every root chain as one cell | Fixed in `e23305c`; the release run's chains were counted again from its plan with the fixed report. |
+| Planted-fault procedure | Of ten faults, nine count and F01 is shown equivalent: F01 became unreachable once `gcell_at` stopped rounding a pin on a gcell's edge into the gcell to its left. F08 was equivalent while the ready outputs had a max-delay bound; its line was rewritten with the board interface and it is caught by `constraints.func.io_delays` again, as is F09. F01 and F06 were missed at first and caught by unit cases added then, F10 by the synthetic `balanced` check. The fault table was committed after its first runs, not before. |
+| Partition sizes | On the first version the FFT had about 19,600 cells and the FEC about 20,600 (estimates of 15,000 and 18,000), so the flat chip has about 161,000 cells, not 132,000. Neither was padded or cut. |
+| Chip period set by the FFT | The FFT closes at 1500 ps with its link budget and the FEC at 1000 ps, so `clk_div2` runs at 3000 ps, three times the FEC's own limit. |
+| Board interface figures are assumptions | The data ports' launch and capture figures, and the board's half-rate clock in phase with `clk_div2`, are assumed (doc/test_chip.rst). Hold at the inputs holds to an insertion delay of about 840 ps plus 0.9 times the input path at SS. |
 | The baseline's repair after the tree runs with its buffer cap lifted | The stock `repair_timing` stopped at its 20% cap (RSZ-0060) on the link's hold. The same step runs with `-max_buffer_percent 100`, which makes the baseline stronger, never weaker. |
-| `make trunk` from this build folder would place arrangement one again | The placed start's stage stamp no longer matches its inputs, so `make top` reruns, although the start's SHA-256 (`44110cd9...`) is the recorded one. `make top` from a fresh clone of `3f0a3a4` (with the frozen partition views) gave a start whose DEF, Verilog and SDC equal the frozen ones exactly; only the `.odb` bytes differ (`f05761cf...`). The full-size runs here call `flow/trunk/run.sh` on the frozen start. |
 | Antenna check | Not applicable: the ASAP7 technology LEF has no antenna rules. |
-| Arrangement two | Not started. The netlist drop was rehearsed on arrangement one only, with one baseline run after the drop and no signoff checks. |
+| Arrangement two | Not started. |

@@ -192,3 +192,14 @@ every run. That cut a flow step's library loading from about 30 s to 10 s,
 and the two partitions took 12.3 and 14.2 minutes side by side. The full
 partitions keep their settings. The small partitions' figures above predate
 this change, and CI rebuilds them on each run.
+
+## Second version
+
+The FEC's frame logic changed (frames counted in words), so both partitions
+were hardened again from RTL with the same settings in the release run of
+arrangement one (runs/release-arrangement1.md, commit `1f141f5`). `fft_part`
+gave the same internal skew as before (25.87 ps at SS, 21.38 ps at FF).
+`fec_part` met timing at both corners, with the worst setup slack 20.7 ps at
+SS and the worst hold slack 9.2 ps at FF, and its internal skew grew to
+44.06 ps at SS and 32.36 ps at FF. The small partitions are hardened from the
+same RTL in every CI run.
