@@ -114,7 +114,7 @@ Each item is open, with its reason.
 | Item | Reason |
 |---|---|
 | CI takes about 29 minutes on an idle machine (estimated) against the twenty-minute aim | The reduced chip is the longest chain: hardening its two partitions from RTL takes about 9 minutes side by side, mostly detailed routing, the placed top 3 minutes, the trunk's build, route and trim about 12 minutes, and the shifted partition's test 4 minutes after it. Running the reduced chip's tests on the part of its build they read, the code faults six at a time and the synthetic problems side by side took it from about 36 minutes (runs/ci.md). Small partitions at a lower utilization and clock were not tried. |
-| The reduced chip's routed trunk misses the SS skew bar before trim | `reduced.before_trim` fails at SS in both modes: 23.69 ps against 20.44 (runs/trunk-small.md), after two fixes (the divider's nets timed with the stage table's wire model, and the root timed with its first cell's load), which took it from 24.62 ps. Routed trunk wires measure 1.14 times the stage table's capacitance, and the divided clock's 166 um root route ends 15 ps steeper than planned, so the FEC ports arrive 16 ps late at SS (R25). Trim refits it to 6.91 ps. On arrangement one the routed trunk meets the bar before trim. |
+| The reduced chip's routed trunk misses the SS skew bar before trim | `reduced.before_trim` fails at SS in both modes: 23.69 ps against 20.44 (runs/trunk-small.md), after two fixes (the divider's nets timed with the stage table's wire model, and the root timed with its first cell's load), which took it from 24.62 ps. Routed trunk wires measure 1.14 times the stage table's capacitance, and the divided clock's 166 um root route ends 15 ps steeper than planned, so the FEC ports arrive 16 ps late at SS (R25). Trim refits it to 6.91 ps. On arrangement one the routed trunk meets the bar before trim, but its ports arrive 16.8 to 26.9 ps later at SS than planned and 12.4 to 17.7 ps at FF, not within a few ps: the common part moves no skew, and the 10 ps between ports left 25.7% of the bar. |
 | Open faults of the changed plan | The root probe loads both roots at once and mixes the two clocks' first-cell loads through the shared mux (R26); trim applies a refit without timing the rerouted trunk (R27); a kept trunk writes no reguide records (R28); a lone branch is reguided and not measured again (R29); the root fit can raise the insertion delay after the last hold repair (R30). Each is shown with its case in doc/design_review.rst. |
 | Detours can still be cut by the router | A branch more than 40 gcells short of its level, or one whose load finds no free gcell at the level length, keeps a detour, and the detailed router cut a detour 8 gcells deep on the reduced chip (design review R15). On both test chips every such branch is now sited instead. Root and final-stage detours are cut too; trim measures them and refits. |
 | Router access points and levels with several drivers | The router skips the planned stubs that run back to a gcell's centre and adds jogs at pins, up to 0.6 um a branch on the reduced chip. Levels are at least 27.4 um long, so two branches of one driver (both test chips) stay within the bar, but branches of different drivers can differ by more (R14). |

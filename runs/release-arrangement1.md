@@ -66,7 +66,12 @@ for a refit, so it kept the trunk as routed and changed nothing:
     sinope-plan: refit: predicted spread 44.1% of the skew bar against 25.7% measured,
       short of the 10.0% a refit must gain, so the trunk is kept as built
 
-The judge therefore gives the same figures before and after trim.
+The judge therefore gives the same figures before and after trim. Trim's
+measure put every port 16.8 to 26.9 ps later than planned at SS and 12.4 to
+17.7 ps at FF. The common part moves no skew; the 10 ps between ports at SS
+is what the 25.7% holds, and like the reduced chip's miss before trim it
+follows the routed trunk wires' capacitance, about 1.14 times the stage
+table's (design review R25).
 
 | Bar | Before trim | After trim | Bar | State |
 |---|---|---|---|---|
