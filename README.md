@@ -39,7 +39,10 @@ On an empty build folder it took 2407 s on 15 cores for commit `098b4fd`
 reduced chip start on the part they read and the code tests run in groups
 of their own, which is estimated at about 29 minutes on an idle machine.
 The run of `0c4fa49` on five cores of a busy machine took 3021 s (335
-passed, 6 failed, see Known issues and runs/ci.md). Most of the time goes
+passed, 6 failed). A fresh clone of `78d194d` took 1799 s on 15 cores, with
+`make test` running beside it for its first 9 minutes: 339 passed and 2
+failed, the two being the reduced chip's skew before trim at SS in both
+modes (Known issues, runs/ci.md). Most of the time goes
 to hardening the two small partitions and routing the reduced chip.
 
 Full-size runs, outside CI:

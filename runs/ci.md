@@ -15,6 +15,7 @@ repository with nothing cached.
 | `098b4fd` | 2407 s | 323 passed, 0 failed | |
 | `9cdf80c` | 2260 s | 324 passed, 0 failed | |
 | `d843912` | 2056 s | 324 passed, 0 failed | |
+| `78d194d` | 1799 s | 339 passed, 2 failed | The reduced chip's routed trunk misses the SS skew bar before trim, 23.69 ps against 20.44, in both modes (`reduced.before_trim`, a listed miss) |
 
 ## Time
 
