@@ -152,6 +152,10 @@ Trunk problem
      - kind, name, x0 y0 x1 y1. Kinds: ``partition``, ``macro``,
        ``route_blockage`` remove gcells from the channel graph.
        ``place_blockage``, ``halo`` and ``fixed_cell`` only forbid cell sites.
+   * - ``strap``
+     - layer, x0 y0 x1 y1 of a power or ground wire on a trunk layer
+       (optional). Straps neither block gcells nor forbid sites; root routes
+       and final stage wires keep clear of them
    * - ``clock``
      - clock name, root pin (driver of the root net), root net, x y of the root
        pin
@@ -437,6 +441,22 @@ boxes would abut. The router follows the union
 of a net's guide boxes, so a branch that touched another branch of its net
 could be short-cut along it. ``trim`` follows the same rule.
 
+Root routes and final stage wires are laid after the tree levels, and each
+keeps a free gcell from the trunk's wires already planned and from the power
+straps on the trunk layers where it can. Their A* search charges 0.4 of a
+step for every step taken along another trunk wire's or a strap's straight
+run, in the same gcell or the next one across, and the route that results is
+taken when it is no longer than the wire's planned steps, otherwise the
+shortest path is. A root route ignores the final stages, which a plan lays
+after it, so that a refit lays it as the plan did; a refit knows the tree
+levels it keeps by their segments. The stage table's wire is a lone wire,
+and a trunk wire routed beside another takes capacitance that the table does
+not hold. On the release run of arrangement one, root routes beside the
+level-1 nets took up to 5 fF a net at the rule's double spacing, which made
+the ports 17 to 25 ps later at SS than planned. On the reduced chip a root
+route laid on a row of M6 straps measured 0.110 fF/um, 23% over the table.
+Tree levels are not held apart from other clocks' trees or from straps.
+
 A cell's pins can lie in any gcell under the cell, up to a gcell from the
 gcell of its centre, and guide stacks a pin from its own gcell. A detour of a
 root or final stage wire therefore also keeps one free gcell from every gcell
@@ -527,6 +547,25 @@ trunk cell at fanout 1, within the slew limit. As long as a partition's own
 clock buffers are no steeper than the trunk cells, two ports in the window
 then differ by at most a tenth of the bar in the partition's own delay. On
 the test chip's tables this gives about 5 ps at both corners.
+
+A root stage is a chain of at most 20 cells of at most two kinds, ending in the
+strongest cell, which drives the root route to the first branch point. The
+route may take a detour, scored first at 0, 4, 8, 12, 16, 24, 32, 48, 64, 96,
+128, 192 and 256 steps; the six best chains are then scored at every even
+step between their best detour's neighbours in that list, since 32 steps
+move a root by several ps at the slow corner. Every path between two gcells
+has the same parity, so a detour adds an even number of steps. The root route is the one wire that
+differs from clock to clock, so a routed capacitance above the stage table's
+moves one clock against the other, and more so at a steep slew, because the
+cell it drives then runs slower. Its repeaters therefore hold its output slew
+to half the slew limit. On the reduced chip a 166 um root route planned to
+end at 44 ps ended at 58 ps when routed at 1.17 times the table's
+capacitance. A detour for which the channel has no room once the root cells
+stand caps that clock's detours at the longest that fits, found by halving
+between none and the one asked for, and the root stages are fitted and built
+again, at most twice. The root stages are built in the order of the
+problem's clock records, so a later clock's root route keeps clear of an
+earlier one's.
 
 The root stages are fitted three times: to the final stages whose slews lie
 within half a window of the ports' typical tail stage, to the tail and split
@@ -935,6 +974,12 @@ guides back and checks them.
        has two legs side by side
    * - Joining
      - the planned segments do not join a branch's driver to its load
+   * - Shortcut
+     - the union of a net's guides gives a way from a branch's driver to its
+       load shorter than the planned path by more than two pin reaches and
+       5%. On a final-stage wire, which is the only branch of its level and
+       which trim times as routed, this is a warning and the wire is left to
+       trim
 
 trim
 ~~~~

@@ -14,6 +14,9 @@ namespace {
 
 const double infinity = std::numeric_limits<double>::infinity();
 const int max_root_cells = 20;
+const int coarse_detours[] = {0, 4, 8, 12, 16, 24, 32, 48, 64, 96, 128, 192, 256};  // gcell steps
+const size_t fine_candidates = 6;
+const double reguide_spread = 0.04;  // routed level spread that is guided again
 const double keep_margin = 0.5;  // ps a refit must gain before it changes a stage
 // Share of the skew bar that a refit must gain on a trunk that meets the bar
 // as routed, since a refit costs a detailed reroute
@@ -387,6 +390,28 @@ RootFit Planner::fit_root(ClockPlan& clock, const std::vector<std::string>& pres
   fit.score = score(fit.cells, fit.extra, infinity, arrival);
   fit.present_score = fit.score;
   double best_area = infinity;
+  auto try_fit = [&](const std::vector<std::string>& cells, int extra, double area, double each) {
+    if (each < fit.score - 1e-6 || (each < fit.score + 1e-6 && area < best_area)) {
+      fit.score = each;
+      fit.cells = cells;
+      fit.extra = extra;
+      best_area = area;
+      best_arrival = arrival;
+    }
+  };
+
+  // Each cell choice is scored on coarse detours first, and the best few
+  // are then tried at every detour between their best coarse neighbours,
+  // since a step of 32 gcells at the slow corner moves the root by several ps
+  struct Candidate {
+    double score;
+    std::vector<std::string> cells;
+    int extra;
+    double area;
+  };
+  std::vector<Candidate> candidates;
+  double runner_up = infinity;
+  std::vector<double> best_scores;
   std::vector<int> counts(cells_.size(), 0);
   std::function<void(size_t, int, int)> visit = [&](size_t type, int left, int kinds) {
     if (type == cells_.size()) {
@@ -397,15 +422,18 @@ RootFit Planner::fit_root(ClockPlan& clock, const std::vector<std::string>& pres
       double area = 0;
       for (const std::string& cell : cells) area += cell_info(cell).area;
       time_head(cells);
-      for (int extra : {0, 4, 8, 12, 16, 24, 32, 48, 64, 96, 128, 192, 256}) {
-        double each = score(cells, extra, fit.score + 1e-6, arrival);
-        if (each < fit.score - 1e-6 || (each < fit.score + 1e-6 && area < best_area)) {
-          fit.score = each;
-          fit.cells = cells;
-          fit.extra = extra;
-          best_area = area;
-          best_arrival = arrival;
-        }
+      double best_here = infinity;
+      int best_extra = 0;
+      for (int extra : coarse_detours) {
+        if (extra > clock.max_extra) break;
+        double each = score(cells, extra, std::max(fit.score, runner_up) + 1e-6, arrival);
+        if (each < best_here) best_here = each, best_extra = extra;
+        try_fit(cells, extra, area, each);
+      }
+      if (best_here < infinity) {
+        candidates.push_back({best_here, cells, best_extra, area});
+        best_scores.insert(std::upper_bound(best_scores.begin(), best_scores.end(), best_here), best_here);
+        if (best_scores.size() >= fine_candidates) runner_up = best_scores[fine_candidates - 1];
       }
       return;
     }
@@ -416,6 +444,22 @@ RootFit Planner::fit_root(ClockPlan& clock, const std::vector<std::string>& pres
     counts[type] = 0;
   };
   visit(0, max_root_cells, 0);
+  std::sort(candidates.begin(), candidates.end(),
+            [](const Candidate& a, const Candidate& b) { return a.score < b.score; });
+  if (candidates.size() > fine_candidates) candidates.resize(fine_candidates);
+  for (const Candidate& candidate : candidates) {
+    auto at = std::find(std::begin(coarse_detours), std::end(coarse_detours), candidate.extra);
+    int low = at == std::begin(coarse_detours) ? 0 : *(at - 1);
+    int high = at + 1 == std::end(coarse_detours) ? candidate.extra : *(at + 1);
+    time_head(candidate.cells);
+    // every path between two gcells has the same parity, so a detour adds
+    // an even number of steps
+    for (int extra = low + 2; extra < high && extra <= clock.max_extra; extra += 2) {
+      if (extra == candidate.extra) continue;
+      double each = score(candidate.cells, extra, fit.score + 1e-6, arrival);
+      try_fit(candidate.cells, extra, candidate.area, each);
+    }
+  }
   fit.shift.assign(scenarios_, 0);
   for (size_t s = 0; s < scenarios_; ++s) fit.shift[s] = best_arrival[s] - present[s];
 
@@ -720,18 +764,31 @@ bool Planner::build_root(ClockPlan& clock) {
   // route to the top node with repeaters at common fractions
   Gcell top_gcell = graph_.gcell_at(pin_of(clock.top));
   if (!graph_.is_free(top_gcell)) top_gcell = *nearest_free(top_gcell);
-  auto route = graph_.route(previous_gcell, top_gcell);
-  if (!route) {
+  auto shortest_route = graph_.route(previous_gcell, top_gcell);
+  if (!shortest_route) {
     faults_.push_back(clock_name + ": no path from the root stage to " + clock.top);
     return false;
   }
+  int shortest = static_cast<int>(shortest_route->size()) - 1;
+  auto route = clear_route(previous_gcell, top_gcell, shortest + clock.extra, false);
   NetPaths detour;
   detour.branches.push_back(*route);
-  int shortest = static_cast<int>(route->size()) - 1;
   std::vector<Gcell> pins = footprint(names.back());
   for (const Gcell& cell : footprint(clock.top)) pins.push_back(cell);
   if (!stretch(graph_, detour, 0, previous_gcell, shortest + clock.extra, {}, pins)) {
-    faults_.push_back(clock_name + ": no room for the root route's detour of " + std::to_string(clock.extra) + " steps");
+    // The fit is made before the root cells stand, so it can ask for more
+    // than the channel holds; the longest detour that fits caps the next fit
+    int low = 0, high = clock.extra;
+    while (high - low > 2) {
+      int middle = (low + high) / 4 * 2;
+      NetPaths trial;
+      trial.branches.push_back(*route);
+      (stretch(graph_, trial, 0, previous_gcell, shortest + middle, {}, pins) ? low : high) = middle;
+    }
+    clock.max_extra = low;
+    detour_capped_ = true;
+    faults_.push_back(clock_name + ": no room for the root route's detour of " + std::to_string(clock.extra) +
+                      " steps, " + std::to_string(low) + " fit");
     clock.extra = 0;
   }
   route = detour.branches.front();
@@ -813,6 +870,9 @@ bool Planner::build_final(ClockPlan& clock, PortPlan& port) {
     if (!path) return std::nullopt;
     int shortest = static_cast<int>(path->size()) - 1;
     if ((steps - shortest) % 2) ++steps;
+    path = clear_route(from, to, steps);
+    shortest = static_cast<int>(path->size()) - 1;
+    if ((steps - shortest) % 2) ++steps;
     NetPaths wire;
     wire.branches.push_back(*path);
     if (!stretch(graph_, wire, 0, from, std::max(steps, shortest), {}, pins)) return std::nullopt;
@@ -864,6 +924,8 @@ bool Planner::build_final(ClockPlan& clock, PortPlan& port) {
       int want = port.option.wire_steps;
       int shortest = static_cast<int>(path->size()) - 1;
       if ((want - shortest) % 2) ++want;
+      path = clear_route(previous_gcell, here, want);
+      shortest = static_cast<int>(path->size()) - 1;
       NetPaths wire;
       wire.branches.push_back(*path);
       std::vector<Gcell> pins = pin_clearance_ ? footprint(previous) : std::vector<Gcell>{};
@@ -885,6 +947,8 @@ bool Planner::build_final(ClockPlan& clock, PortPlan& port) {
     int shortest = static_cast<int>(path->size()) - 1;
     int want = port.option.wire_steps;
     if ((want - shortest) % 2) ++want;
+    path = clear_route(previous_gcell, port.access, want);
+    shortest = static_cast<int>(path->size()) - 1;
     NetPaths wire;
     wire.branches.push_back(*path);
     std::vector<Gcell> pins = pin_clearance_ ? footprint(previous) : std::vector<Gcell>{};
@@ -954,10 +1018,32 @@ void Planner::drop(const std::set<std::string>& names) {
 }
 
 void Planner::build_all(std::vector<ClockPlan>& clocks, bool refitting) {
-  fit_roots(clocks, refitting);
+  // A root route whose detour has no room is capped at what fits, and the
+  // root stages are fitted and built again
+  size_t nodes = result_.nodes.size(), branches = result_.branches.size(), levels = result_.levels.size();
+  size_t faults = faults_.size();
+  const std::vector<ClockPlan> unbuilt = clocks;
+  for (int round = 0; round < 3; ++round) {
+    detour_capped_ = false;
+    fit_roots(clocks, refitting);
+    bool every = true;
+    for (ClockPlan& clock : clocks) {
+      size_t clock_nodes = result_.nodes.size(), clock_branches = result_.branches.size();
+      size_t clock_levels = result_.levels.size();
+      if (build_root(clock)) continue;
+      every = false;
+      rollback(clock_nodes, clock_branches, clock_levels);
+    }
+    if (!detour_capped_ || !every || round == 2) break;
+    rollback(nodes, branches, levels);
+    faults_.resize(faults);
+    std::vector<ClockPlan> again = unbuilt;
+    for (size_t k = 0; k < clocks.size(); ++k) again[k].max_extra = clocks[k].max_extra;
+    clocks = again;
+  }
   std::vector<ClockPlan> built;
   for (ClockPlan& clock : clocks) {
-    if (build_root(clock)) {
+    if (node(name(clock.clock->name, "root0")) != nullptr) {
       built.push_back(clock);
       continue;
     }
@@ -1387,6 +1473,50 @@ PlanResult Planner::refit(const Plan& old_plan, const Measurements& measurements
   build_all(clocks, true);
   finish(clocks);
 
+  // Guide again the shared levels whose routed spread passes a limit below
+  // the structure bar, whether or not the stages change, because a kept
+  // trunk would otherwise keep a level routed 6% long. Every branch of such
+  // a level that the router took more than 2% off its planned length is
+  // guided again; the refit never changes them. A root link or a
+  // final-stage wire is one branch of its level, and its routed length is
+  // already in the measured arrivals that the refit works from, so
+  // rerouting it gains nothing. A branch is held to its own planned length,
+  // its level's length but for the stubs at its ends.
+  std::map<std::pair<std::string, int>, int> level_branches;
+  for (const PlanBranch& branch : old_plan.branches) ++level_branches[{branch.clock, branch.level}];
+  std::map<std::pair<std::string, int>, std::string> level_kind;
+  for (const PlanLevel& level : old_plan.levels) level_kind[{level.clock, level.index}] = level.kind;
+  std::map<std::string, double> routed;
+  for (const RoutedBranch& branch : measurements.routed) routed[branch.net + " " + branch.load] = branch.length;
+  std::map<std::pair<std::string, int>, std::pair<double, double>> level_range;
+  auto routed_length = [&](const PlanBranch& branch) {
+    std::string load = index.nodes.count(branch.load) ? port_name(branch.load, options_.input_pin) : branch.load;
+    auto found = routed.find(branch.net + " " + load);
+    return found == routed.end() ? -1.0 : found->second;
+  };
+  for (const PlanBranch& branch : old_plan.branches) {
+    double length = routed_length(branch);
+    if (length <= 0) continue;
+    auto& range = level_range.try_emplace({branch.clock, branch.level}, infinity, -infinity).first->second;
+    range.first = std::min(range.first, length);
+    range.second = std::max(range.second, length);
+  }
+  std::set<std::string> reguide;
+  for (const PlanBranch& branch : old_plan.branches) {
+    if (branch.length <= 0) continue;
+    std::string kind = level_kind[{branch.clock, branch.level}];
+    if ((kind != "tree" && kind != "repeater") || level_branches[{branch.clock, branch.level}] < 2) continue;
+    const auto& range = level_range[{branch.clock, branch.level}];
+    if (!(range.first > 0) || (range.second - range.first) <= reguide_spread * range.first) continue;
+    double length = routed_length(branch);
+    if (length > 0 && std::fabs(length - branch.length) > 0.02 * branch.length) {
+      reguide.insert(branch.net);
+      say("refit: " + branch.net + " to " + branch.load + " routed " + fixed(length) + " um against " +
+          fixed(branch.length) + " um in a level spread over " +
+          fixed(100 * (range.second - range.first) / range.first, 1) + "%, guided again");
+    }
+  }
+
   // A refit that does not narrow the measured spread of instance latencies,
   // taken against each corner's skew bar, would only spend a reroute and
   // risk the routed trunk, so the plan is then kept as it is
@@ -1425,41 +1555,16 @@ PlanResult Planner::refit(const Plan& old_plan, const Measurements& measurements
         "% a refit must gain, so the trunk is kept as built");
     PlanResult out;
     out.plan = old_plan;
+    if (!reguide.empty()) {
+      std::map<std::string, double> widths;
+      for (const CellInfo& cell : models_.front().table().cells) widths[cell.master] = cell.width;
+      out.changes = plan_changes(problem_, old_plan, old_plan, options_, widths,
+                                 std::vector<std::string>(reguide.begin(), reguide.end()));
+    }
     return out;
   }
   say("refit: predicted spread " + fixed(100 * new_spread, 1) + "% of the skew bar against " +
       fixed(100 * now_spread, 1) + "% measured");
-
-  // Guide again the branches of shared levels that the router took more than
-  // 2% off their planned length, among those the refit leaves as they were,
-  // since the level spread counts against the structure bar there. A root
-  // link or a final-stage wire is one branch of its level, and its routed
-  // length is already in the measured arrivals that the refit works from, so
-  // rerouting it gains nothing. A branch is held to its own planned length,
-  // its level's length but for the stubs at its ends.
-  std::map<std::pair<std::string, int>, int> level_branches;
-  for (const PlanBranch& branch : old_plan.branches) ++level_branches[{branch.clock, branch.level}];
-  std::map<std::pair<std::string, int>, std::string> level_kind;
-  for (const PlanLevel& level : old_plan.levels) level_kind[{level.clock, level.index}] = level.kind;
-  std::map<std::string, double> routed;
-  for (const RoutedBranch& branch : measurements.routed) routed[branch.net + " " + branch.load] = branch.length;
-  std::map<std::string, double> kept;
-  for (const PlanBranch& branch : result_.branches) kept[branch.net + " " + branch.load] = branch.length;
-  std::set<std::string> reguide;
-  for (const PlanBranch& branch : old_plan.branches) {
-    auto now = kept.find(branch.net + " " + branch.load);
-    if (now == kept.end() || std::fabs(now->second - branch.length) > 1e-6 || branch.length <= 0) continue;
-    std::string kind = level_kind[{branch.clock, branch.level}];
-    if ((kind != "tree" && kind != "repeater") || level_branches[{branch.clock, branch.level}] < 2) continue;
-    std::string load = index.nodes.count(branch.load) ? port_name(branch.load, options_.input_pin) : branch.load;
-    auto found = routed.find(branch.net + " " + load);
-    if (found == routed.end()) continue;
-    if (std::fabs(found->second - branch.length) > 0.02 * branch.length) {
-      reguide.insert(branch.net);
-      say("refit: " + branch.net + " to " + load + " routed " + fixed(found->second) + " um against " +
-          fixed(branch.length) + " um, guided again");
-    }
-  }
 
   for (const std::string& fault : faults_) say("warning: " + fault);
   PlanResult out;

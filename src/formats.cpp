@@ -73,6 +73,9 @@ Problem read_problem(const std::string& path) {
       reader.expect(6);
       if (!obstacle_kinds.count(reader.field(0))) reader.fail("unknown obstacle kind '" + reader.field(0) + "'");
       problem.obstacles.push_back({reader.field(0), reader.field(1), read_box(reader, 2)});
+    } else if (keyword == "strap") {
+      reader.expect(5);
+      problem.straps.push_back({reader.field(0), read_box(reader, 1)});
     } else if (keyword == "clock") {
       reader.expect(5);
       if (!clock_lines.emplace(reader.field(0), reader.line()).second)
@@ -212,6 +215,7 @@ void write_problem(const Problem& problem, const std::string& path) {
   for (const auto& mode : problem.modes) out << "mode " << mode << "\n";
   for (const Obstacle& obstacle : problem.obstacles)
     out << "obstacle " << obstacle.kind << " " << obstacle.name << " " << box_text(obstacle.box) << "\n";
+  for (const Strap& strap : problem.straps) out << "strap " << strap.layer << " " << box_text(strap.box) << "\n";
   for (const Clock& clock : problem.clocks)
     out << "clock " << clock.name << " " << clock.root_pin << " " << clock.root_net << " "
         << point_text(clock.root) << "\n";

@@ -88,7 +88,8 @@ std::optional<Gcell> ChannelGraph::access_gcell(Point pin, char side) const {
 // A* over gcell and heading; a penalized gcell costs a hundredth of a step and
 // a bend a thousandth, so among shortest paths the one with the fewest of
 // them wins
-std::optional<std::vector<Gcell>> ChannelGraph::route(Gcell from, Gcell to, const std::vector<Gcell>& keep_out) const {
+std::optional<std::vector<Gcell>> ChannelGraph::route(Gcell from, Gcell to, const std::vector<Gcell>& keep_out,
+                                                     const std::vector<unsigned char>* runs) const {
   if (!is_free(from) || !is_free(to)) return std::nullopt;
   if (from == to) return std::vector<Gcell>{from};
   size_t cells = static_cast<size_t>(columns_) * rows_;
@@ -98,6 +99,17 @@ std::optional<std::vector<Gcell>> ChannelGraph::route(Gcell from, Gcell to, cons
       blocked[static_cast<size_t>(cell.row) * columns_ + cell.column] = 1;
 
   const long step_cost = 1000;
+  const long alongside_cost = 400;
+  if (runs && runs->size() != cells) throw std::invalid_argument("run map does not match the channel graph");
+  auto alongside = [&](int column, int row, int heading) {
+    if (!runs) return false;
+    unsigned char bit = heading % 2 == 0 ? 1 : 2;
+    auto run = [&](int c, int r) {
+      return c >= 0 && r >= 0 && c < columns_ && r < rows_ && ((*runs)[static_cast<size_t>(r) * columns_ + c] & bit);
+    };
+    if (bit == 1) return run(column, row) || run(column, row - 1) || run(column, row + 1);
+    return run(column, row) || run(column - 1, row) || run(column + 1, row);
+  };
   std::vector<long> cost(cells * 4, LONG_MAX);
   std::vector<int> parent(cells * 4, -1);
   using Entry = std::pair<long, int>;
@@ -128,7 +140,8 @@ std::optional<std::vector<Gcell>> ChannelGraph::route(Gcell from, Gcell to, cons
       size_t next_cell = static_cast<size_t>(next_row) * columns_ + next_column;
       if (blocked[next_cell]) continue;
       long next_cost = cost[state] + step_cost + (next != heading ? 1 : 0) +
-                       (penalized({next_column, next_row}) ? 10 : 0);
+                       (penalized({next_column, next_row}) ? 10 : 0) +
+                       (alongside(next_column, next_row, next) ? alongside_cost : 0);
       size_t next_state = next_cell * 4 + next;
       if (next_cost < cost[next_state]) {
         cost[next_state] = next_cost;

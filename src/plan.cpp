@@ -20,6 +20,8 @@ const int max_repeaters = 24;
 const int max_wire_options = 40;
 const int max_split_options = 16;
 
+const double root_route_slew = 0.5;  // share of the slew limit
+
 // Largest shortfall of a tree branch that is made up by moving its load
 // rather than by a detour (about 23 um with the router's gcells)
 constexpr int max_siting_steps = 40;
@@ -79,6 +81,16 @@ Planner::Planner(const Problem& problem, const std::vector<StageTable>& tables, 
     }
   graph_.set_penalty(penalty);
   site_graph_ = graph_.without_penalized();
+
+  // mark the power straps on the trunk layers, which the routes keep clear of
+  strap_runs_.assign(static_cast<size_t>(graph_.columns()) * graph_.rows(), 0);
+  for (const Strap& strap : problem.straps) {
+    unsigned char bit = strap.box.x1 - strap.box.x0 >= strap.box.y1 - strap.box.y0 ? 1 : 2;
+    Gcell low = graph_.gcell_at({strap.box.x0, strap.box.y0}), high = graph_.gcell_at({strap.box.x1, strap.box.y1});
+    for (int row = std::max(0, low.row); row <= std::min(graph_.rows() - 1, high.row); ++row)
+      for (int column = std::max(0, low.column); column <= std::min(graph_.columns() - 1, high.column); ++column)
+        strap_runs_[static_cast<size_t>(row) * graph_.columns() + column] |= bit;
+  }
   if (options_.ndr.empty()) options_.ndr = options_.prefix + "trunk";
 }
 
@@ -509,6 +521,75 @@ std::optional<Gcell> Planner::nearest_free(Gcell start) const {
   return std::nullopt;
 }
 
+// Gcells where the trunk's planned wires or the power straps run straight,
+// bit 1 east-west and bit 2 north-south; without the final stages, which a
+// plan lays after the root routes, so that a refit lays a root route as the
+// plan did
+const std::vector<unsigned char>& Planner::trunk_runs(bool finals) const {
+  std::set<std::pair<std::string, int>> final_levels;
+  if (!finals)
+    for (const PlanLevel& level : result_.levels)
+      if (level.kind == "final") final_levels.insert({level.clock, level.index});
+  auto counted = [&](size_t i) {
+    return finals || !final_levels.count({result_.branches[i].clock, result_.branches[i].level});
+  };
+
+  // rebuild only when the paths have changed
+  size_t fingerprint = paths_.size() * 2 + (finals ? 1 : 0);
+  for (size_t i = 0; i < paths_.size(); ++i)
+    if (counted(i))
+      for (const Gcell& cell : paths_[i])
+        fingerprint = fingerprint * 1000003 + static_cast<size_t>(cell.column) * 7919 + cell.row;
+  fingerprint = fingerprint * 1000003 + result_.segments.size();
+  if (fingerprint == runs_fingerprint_ && !runs_.empty()) return runs_;
+  runs_fingerprint_ = fingerprint;
+  runs_ = strap_runs_;
+  auto mark = [&](Gcell cell, unsigned char bit) {
+    if (cell.column >= 0 && cell.row >= 0 && cell.column < graph_.columns() && cell.row < graph_.rows())
+      runs_[static_cast<size_t>(cell.row) * graph_.columns() + cell.column] |= bit;
+  };
+  for (size_t i = 0; i < paths_.size(); ++i) {
+    if (!counted(i)) continue;
+    const std::vector<Gcell>& path = paths_[i];
+    for (size_t k = 1; k < path.size(); ++k) {
+      unsigned char bit = path[k - 1].row == path[k].row ? 1 : 2;
+      mark(path[k - 1], bit);
+      mark(path[k], bit);
+    }
+  }
+
+  // a refit knows the wires it keeps by their segments alone
+  std::set<std::string> kept, laid;
+  for (size_t i = 0; i < paths_.size(); ++i)
+    (paths_[i].empty() && counted(i) ? kept : laid).insert(result_.branches[i].net);
+  for (const PlanSegment& segment : result_.segments) {
+    if (!kept.count(segment.net) || laid.count(segment.net)) continue;
+    Gcell from = graph_.gcell_at(segment.from), to = graph_.gcell_at(segment.to);
+    bool horizontal = std::fabs(segment.from.y - segment.to.y) < 1e-9;
+    if (horizontal && from.column == to.column) continue;
+    if (!horizontal && from.row == to.row) continue;
+    for (int column = std::min(from.column, to.column); column <= std::max(from.column, to.column); ++column)
+      for (int row = std::min(from.row, to.row); row <= std::max(from.row, to.row); ++row)
+        mark({column, row}, horizontal ? 1 : 2);
+  }
+  return runs_;
+}
+
+// A route that keeps a gcell clear of the trunk's other wires and of the
+// power straps where it can do so within `most` steps, else the shortest.
+// Routed side by side at double spacing, trunk wires of arrangement one
+// coupled up to 5 fF a net, which made its ports 17 to 25 ps late at SS
+// against the plan, and a reduced-chip root route on a row of M6 straps
+// measured 23% over the stage table's capacitance.
+std::optional<std::vector<Gcell>> Planner::clear_route(Gcell from, Gcell to, int most, bool finals) const {
+  auto shortest = graph_.route(from, to);
+  if (!shortest) return shortest;
+  auto clear = graph_.route(from, to, {}, &trunk_runs(finals));
+  int limit = std::max(most, static_cast<int>(shortest->size()) - 1);
+  if (clear && static_cast<int>(clear->size()) - 1 <= limit) return clear;
+  return shortest;
+}
+
 // Ports of one clock that can be balanced
 
 void Planner::classify(ClockPlan& clock) {
@@ -640,8 +721,9 @@ int Planner::max_fanout(const ClockPlan& clock) const {
   return 0;
 }
 
-// Longest piece a driver can take within the slew limit at every corner
-double Planner::reach(const std::string& cell, int fanout, const std::string& load_master) const {
+// Longest piece a driver can take with its output slew within the bound at
+// every corner, driven at the slew limit
+double Planner::reach(const std::string& cell, int fanout, const std::string& load_master, double slew_bound) const {
   double longest = infinity;
   for (size_t corner = 0; corner < corners_; ++corner) {
     const StageGrid* grid = models_[corner].grid(cell, fanout);
@@ -650,7 +732,7 @@ double Planner::reach(const std::string& cell, int fanout, const std::string& lo
     double load = timer_.input_capacitance(load_master, corner);
     auto fits = [&](double length) {
       auto found = grid->lookup(std::max(length, grid->lengths.front()), std::max(load, grid->loads.front()), slew);
-      return found && found->second <= options_.slew_limit;
+      return found && found->second <= slew_bound;
     };
     if (!fits(0)) return 0;
     double low = 0, high = grid->lengths.back();
@@ -668,17 +750,18 @@ double Planner::reach(const std::string& cell, int fanout, const std::string& lo
 }
 
 // Cell and repeaters of a level: the least cell area per driver that keeps
-// every stage within the slew limit. The first piece, driven at the level's
-// fan-out, may be shorter than the pieces behind the repeaters, which share
-// the rest of the branch equally
-LevelDesign Planner::level_cell(int fanout, double length, const std::string& load_master) const {
+// every stage's output slew within the bound, the slew limit by default. The
+// first piece, driven at the level's fan-out, may be shorter than the pieces
+// behind the repeaters, which share the rest of the branch equally
+LevelDesign Planner::level_cell(int fanout, double length, const std::string& load_master, double slew_bound) const {
+  if (slew_bound <= 0) slew_bound = options_.slew_limit;
   LevelDesign best;
   double best_area = infinity;
   for (const std::string& cell : cells_) {
-    double alone = reach(cell, fanout, load_master);
-    double first = reach(cell, fanout, cell);
-    double middle = reach(cell, 1, cell);
-    double last = reach(cell, 1, load_master);
+    double alone = reach(cell, fanout, load_master, slew_bound);
+    double first = reach(cell, fanout, cell, slew_bound);
+    double middle = reach(cell, 1, cell, slew_bound);
+    double last = reach(cell, 1, load_master, slew_bound);
     int count = -1;
     std::vector<double> fractions;
     if (length <= alone) {
@@ -1339,16 +1422,25 @@ void Planner::root_geometry(ClockPlan& clock) {
   auto wire = graph_.route(clock.root_gcell, clock.start_gcell);
   clock.root_wire = planned(clock.clock->root, clock.start, wire ? *wire : std::vector<Gcell>{});
   Point top = load_pin(clock.top);
-  auto route = graph_.route(clock.start_gcell, graph_.gcell_at(top));
+  Gcell top_gcell = graph_.gcell_at(top);
+  if (!graph_.is_free(top_gcell)) top_gcell = *nearest_free(top_gcell);
+  auto route = graph_.route(clock.start_gcell, top_gcell);
   clock.route = planned(clock.start, top, route ? *route : std::vector<Gcell>{});
   clock.routes.clear();
+
 }
 
+// The root route is the one wire that differs from clock to clock, so a
+// routed capacitance above the stage table's moves one clock against the
+// other. Its slew is held to half the limit, because the cell it drives runs
+// slower with a steeper slew, and a 166 um route ending at 44 ps grew to
+// 58 ps when routed at 1.17 times the table's capacitance.
 const LevelDesign& Planner::route_design(ClockPlan& clock, int extra) const {
   auto found = clock.routes.find(extra);
   if (found == clock.routes.end())
     found = clock.routes
-                .emplace(extra, level_cell(1, clock.route + extra * pitch_, result_.nodes[node_index_.at(clock.top)].cell))
+                .emplace(extra, level_cell(1, clock.route + extra * pitch_, result_.nodes[node_index_.at(clock.top)].cell,
+                                           root_route_slew * options_.slew_limit))
                 .first;
   return found->second;
 }

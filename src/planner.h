@@ -38,6 +38,12 @@ struct Obstacle {
   Box box;
 };
 
+// Power or ground wire on a trunk layer, which the trunk keeps clear of
+struct Strap {
+  std::string layer;
+  Box box;
+};
+
 struct Clock {
   std::string name, root_pin, root_net;
   Point root;
@@ -82,6 +88,7 @@ struct Problem {
   double gcell = 0;
   std::vector<std::string> corners, modes;
   std::vector<Obstacle> obstacles;
+  std::vector<Strap> straps;
   std::vector<Clock> clocks;
   std::vector<RootArrival> root_arrivals;
   std::vector<Sink> sinks;
@@ -191,9 +198,12 @@ class ChannelGraph {
   // Gcell half a gcell outside a pin on a partition's side; empty if blocked
   std::optional<Gcell> access_gcell(Point pin, char side) const;
 
-  // Shortest path by A*, avoiding the keep-out set; empty if unreachable
-  std::optional<std::vector<Gcell>> route(Gcell from, Gcell to,
-                                          const std::vector<Gcell>& keep_out = {}) const;
+  // Shortest path by A*, avoiding the keep-out set; empty if unreachable.
+  // With `runs` (row-major, bit 1 where another wire runs east-west, bit 2
+  // north-south) a step alongside such a run, in its gcell or the next one
+  // across, costs a share of a step more
+  std::optional<std::vector<Gcell>> route(Gcell from, Gcell to, const std::vector<Gcell>& keep_out = {},
+                                          const std::vector<unsigned char>* runs = nullptr) const;
 
   // Length in um of a gcell path (steps times pitch)
   double length(const std::vector<Gcell>& path) const;

@@ -81,6 +81,7 @@ struct ClockPlan {
   double root_wire = 0;      // root pin to the first root cell
   double route = 0;          // last root cell to the top node
   int extra = 0;              // detour steps added to the route
+  int max_extra = 256;        // longest detour the route has room for
   std::map<int, LevelDesign> routes;  // repeaters of the route by detour steps
 };
 
@@ -138,6 +139,8 @@ class Planner {
   void unbalanced(const std::string& clock, const std::string& port, const std::string& reason,
                   const std::string& detail);
   std::optional<Gcell> nearest_free(Gcell gcell) const;
+  const std::vector<unsigned char>& trunk_runs(bool finals) const;
+  std::optional<std::vector<Gcell>> clear_route(Gcell from, Gcell to, int most, bool finals = true) const;
   Box gcell_box(Gcell gcell) const;
   bool has_site(const std::string& master, Gcell gcell) const;
   std::vector<std::pair<double, Point>> stub_sites(const std::string& master, Gcell gcell) const;
@@ -156,8 +159,8 @@ class Planner {
   int max_fanout(const ClockPlan& clock) const;
   bool place_leaves(ClockPlan& clock);
   bool build_tree(ClockPlan& clock);
-  double reach(const std::string& cell, int fanout, const std::string& load_master) const;
-  LevelDesign level_cell(int fanout, double length, const std::string& load_master) const;
+  double reach(const std::string& cell, int fanout, const std::string& load_master, double slew_bound) const;
+  LevelDesign level_cell(int fanout, double length, const std::string& load_master, double slew_bound = 0) const;
   bool build_root(ClockPlan& clock);
   bool build_final(ClockPlan& clock, PortPlan& port);
   void root_geometry(ClockPlan& clock);
@@ -220,6 +223,10 @@ class Planner {
   std::vector<std::string> faults_;
   std::string failure_reason_;
   bool roots_changed_ = false;
+  bool detour_capped_ = false;
+  std::vector<unsigned char> strap_runs_;
+  mutable std::vector<unsigned char> runs_;
+  mutable size_t runs_fingerprint_ = 0;
   std::vector<double> target_;
   Cone cone_;
   bool pin_clearance_ = true;

@@ -433,7 +433,7 @@ proc sinope::read_plan {path} {
 proc sinope::read_problem {path} {
   set shapes {
     design s die {n n n n} core {n n n n} rows {p p n n} gcell p corner s mode s
-    obstacle {s s n n n n} clock {s s s n n} root_arrival {s s s n u p n u}
+    obstacle {s s n n n n} strap {s n n n n} clock {s s s n n} root_arrival {s s s n u p n u}
     sink {s s s s n n s o s} sink_arc {s s s n n u} sink_skew {s s s u} tap {s s s n n u s}
     dont_touch s
   }

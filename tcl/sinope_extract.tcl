@@ -604,6 +604,20 @@ proc merge {out trace_dir} {
     dict incr counts place_blockage
   }
 
+  # power straps on the trunk layers
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { continue }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} { continue }
+        set layer [$sbox getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni $trunk_layers} { continue }
+        append text "strap [$layer getName] [box_text $sbox]\n"
+        dict incr counts strap
+      }
+    }
+  }
+
   # gaps in the rows, where cut rows leave no site
   set core [$::block getCoreArea]
   foreach row $rows {

@@ -218,6 +218,14 @@ proc write_guides {plan_path plan changes_path changes problem_path {only {}}} {
   set segments {}
   set root_nets {}
   set nodes {}
+  set final_levels {}
+  set final_nets {}
+  foreach record $plan {
+    lassign $record line keyword fields
+    if {$keyword eq "level" && [lindex $fields 2] eq "final"} {
+      dict set final_levels "[lindex $fields 0] [lindex $fields 1]" 1
+    }
+  }
   foreach record $plan {
     lassign $record line keyword fields
     switch $keyword {
@@ -228,6 +236,9 @@ proc write_guides {plan_path plan changes_path changes problem_path {only {}}} {
         lassign $fields clock level net driver load
         if {$driver eq "-"} {
           dict set root_nets $net 1
+        }
+        if {[dict exists $final_levels "$clock $level"]} {
+          dict set final_nets $net 1
         }
         if {[llength $only] > 0 && $net ni $only} { continue }
         dict lappend nets $net [list $driver $load $line]
@@ -469,8 +480,16 @@ proc write_guides {plan_path plan changes_path changes problem_path {only {}}} {
       # them that is much shorter than the planned path would undo its detours.
       set planned_steps [expr {[llength $path] - 1}]
       set union_steps [guide_distance $allowed $from $to]
+      # A final-stage wire is the only branch of its level and trim times it
+      # as routed, so a shortcut there costs balance before trim, not the
+      # structure; it is reported and left to trim
       if {$planned_steps - $union_steps > 2 * $::pin_reach + 0.05 * $planned_steps} {
-        sinope::fault "$plan_path:$line: the guides of $net give a way of $union_steps gcells from $driver_pin to $load_pin, against $planned_steps planned"
+        set text "the guides of $net give a way of $union_steps gcells from $driver_pin to $load_pin, against $planned_steps planned"
+        if {[dict exists $final_nets $net]} {
+          sinope::say "warning: $plan_path:$line: $text; left to trim"
+        } else {
+          sinope::fault "$plan_path:$line: $text"
+        }
       }
     }
     foreach entry $paths {

@@ -557,7 +557,9 @@ TEST_CASE("plan.root_route_repeaters") {
     std::vector<StageModel> models;
     for (const StageTable& table : tables) models.emplace_back(table);
 
-    // longest piece of a driver into a load within the slew limit at every corner
+    // longest piece of a driver into a load whose output slew stays within
+    // half the slew limit at every corner, the root route's bound
+    double bound = 0.5 * options.slew_limit;
     auto reach = [&](const std::string& driver, const std::string& load) {
       double longest = 1e30;
       for (const StageModel& model : models) {
@@ -567,7 +569,7 @@ TEST_CASE("plan.root_route_repeaters") {
         double capacitance = std::max(model.cell(load)->input_capacitance, grid->loads.front());
         auto fits = [&](double length) {
           auto found = grid->lookup(std::max(length, grid->lengths.front()), capacitance, slew);
-          return found && found->second <= options.slew_limit;
+          return found && found->second <= bound;
         };
         double low = 0, high = grid->lengths.back();
         if (!fits(high))

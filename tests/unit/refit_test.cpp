@@ -207,7 +207,7 @@ void check_stage_kept(const Plan& before, const Plan& after, const std::set<std:
   std::map<std::string, std::string> old_nodes = node_table(before), new_nodes = node_table(after);
   for (const std::string& name : node_names)
     CHECK_MSG(new_nodes.count(name) && new_nodes[name] == old_nodes[name],
-              name + " was changed by the refit, so the case proves nothing");
+              name + " was changed by the refit, so the case proves nothing (" + old_nodes[name] + " against " + new_nodes[name] + ")");
   std::map<std::string, double> old_lengths, new_lengths;
   for (const PlanBranch& branch : before.branches) old_lengths[branch.net + " " + branch.load] = branch.length;
   for (const PlanBranch& branch : after.branches) new_lengths[branch.net + " " + branch.load] = branch.length;
@@ -219,7 +219,7 @@ void check_stage_kept(const Plan& before, const Plan& after, const std::set<std:
 }
 
 // One refit far outside the bar, with routed lengths off at every kind of
-// branch: the tree branch to sinope_clk_leaf1 3% long, and the root links
+// branch: the tree branch to sinope_clk_leaf1 6% long, and the root links
 // and the final-stage wires of u_part1 to u_part3 20% long. u_part0 is
 // 40 ps early at SS and 25 ps at FF, a pair inside the cone, so its final
 // stage can take it all up.
@@ -234,7 +234,7 @@ const Routed& routed_refit() {
   static const Routed result = [] {
     const Built& base = built();
     Routed made;
-    std::map<std::string, double> stretch{{made.tree_net + " sinope_clk_leaf1/A", 1.03}};
+    std::map<std::string, double> stretch{{made.tree_net + " sinope_clk_leaf1/A", 1.06}};
     std::map<std::pair<std::string, int>, std::string> kinds;
     for (const PlanLevel& level : base.plan.levels) kinds[{level.clock, level.index}] = level.kind;
     std::set<std::string> nodes;
@@ -370,7 +370,8 @@ TEST_CASE("refit.refits_small_gain_outside_bar") {
   CHECK_MSG(gain < 0.10, "the refit gains " + percent(gain) + ", not less than 10%, so the case proves nothing");
 }
 
-// A tree branch routed 3% long has its net guided again
+// A tree branch routed 6% long, a level spread over the 4% limit, has its
+// net guided again
 TEST_CASE("refit.reguides_shared_level") {
   const Routed& routed = routed_refit();
   const std::vector<Change>& changes = routed.refitted.result.changes;
@@ -405,6 +406,39 @@ TEST_CASE("refit.leaves_level_within_two_percent") {
   std::cout << "unit: guided nets " << show_set(guided) << std::endl;
   CHECK_MSG(!guided.count(net), net + " is guided again");
   CHECK_MSG(!logged_guided_again(refitted.log, net), "the log says " + net + " is guided again");
+}
+
+// A tree branch routed 3% long leaves its level within the 4% limit, and
+// the level is left as it is, though the branch is more than 2% off
+TEST_CASE("refit.leaves_level_within_spread_limit") {
+  const Built& base = built();
+  std::string net = "sinope_clk_l1_0_net";
+  Measurements measurements = measure(base, {-40, -25}, {{net + " sinope_clk_leaf1/A", 1.03}});
+  std::cout << "unit: refitting with one tree branch 3% long" << std::endl;
+  Refitted refitted = refit(base, measurements);
+  CHECK_MSG(stage_records(refitted.result.changes) > 0, "the trunk was kept, so the case proves nothing");
+  std::set<std::string> guided = guided_nets(refitted.result.changes);
+  std::cout << "unit: guided nets " << show_set(guided) << std::endl;
+  CHECK_MSG(!guided.count(net), net + " is guided again");
+  CHECK_MSG(!logged_guided_again(refitted.log, net), "the log says " + net + " is guided again");
+}
+
+// A trunk kept as built still has a level routed 6% long guided again, and
+// its change list then holds guide records and no cell record
+TEST_CASE("refit.reguides_kept_trunk") {
+  const Built& base = built();
+  std::string net = "sinope_clk_l1_0_net";
+  Measurements measurements = measure(base, {0, 0}, {{net + " sinope_clk_leaf1/A", 1.06}});
+  double measured = measured_spread(base.problem, measurements);
+  std::cout << "unit: one tree branch 6% long, measured spread " << percent(measured) << " of the bar" << std::endl;
+  CHECK_MSG(measured <= 1.0, "measured spread " + percent(measured) + " misses the bar, so the trunk is not kept");
+  Refitted refitted = refit(base, measurements);
+  CHECK_MSG(node_table(refitted.result.plan) == node_table(base.plan), "the refit changed the plan's nodes");
+  CHECK_MSG(stage_records(refitted.result.changes) == 0, "the kept trunk has cell records");
+  std::set<std::string> guided = guided_nets(refitted.result.changes);
+  std::cout << "unit: guided nets " << show_set(guided) << std::endl;
+  CHECK_MSG(guided == std::set<std::string>{net}, "guided nets " + show_set(guided) + ", expected " + net);
+  CHECK_MSG(logged_guided_again(refitted.log, net), "the log does not say " + net + " is guided again");
 }
 
 // Root links routed 20% long are never guided again. The plan numbers both

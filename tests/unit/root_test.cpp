@@ -1,0 +1,291 @@
+// Root stage cases
+#include <algorithm>
+#include <cmath>
+#include <iostream>
+#include <map>
+#include <regex>
+#include <set>
+
+#include "check.h"
+#include "planner.h"
+#include "root_routes.h"
+#include "stage_grid.h"
+
+using namespace sinope;
+using namespace root_routes;
+
+namespace {
+
+const std::vector<int> coarse_detours = {0, 4, 8, 12, 16, 24, 32, 48, 64, 96, 128, 192, 256};
+
+// Plan with its progress lines
+struct Logged {
+  Plan plan;
+  std::vector<std::string> log;
+};
+
+Logged plan_logged(const Problem& problem, const std::vector<StageTable>& tables, PlanOptions options) {
+  Logged out;
+  options.progress = [&out](const std::string& line) { out.log.push_back(line); };
+  out.plan = plan_trunk(problem, tables, options).plan;
+  for (const std::string& line : out.log)
+    if (line.rfind("fit: root stage", 0) == 0 || line.rfind("fit: predicted", 0) == 0 ||
+        line.rfind("warning:", 0) == 0 || line.rfind("unbalanced", 0) == 0)
+      std::cout << "unit: " << line << std::endl;
+  return out;
+}
+
+// Route detours the fit chose for each clock, in the order it chose them
+std::map<std::string, std::vector<int>> fitted_detours(const std::vector<std::string>& log) {
+  std::map<std::string, std::vector<int>> detours;
+  std::regex pattern("fit: root stage of (\\S+):.*route detour (\\d+) steps");
+  std::smatch found;
+  for (const std::string& line : log)
+    if (std::regex_search(line, found, pattern)) detours[found[1]].push_back(std::stoi(found[2]));
+  return detours;
+}
+
+// Last spread the fit reports, in ps; negative when none
+double reported_spread(const std::vector<std::string>& log) {
+  double spread = -1;
+  std::regex pattern("fit: predicted spread ([0-9.]+) ps");
+  std::smatch found;
+  for (const std::string& line : log)
+    if (std::regex_search(line, found, pattern)) spread = std::stod(found[1]);
+  return spread;
+}
+
+// Widest spread of predicted latencies over every mode and corner, over the
+// ports that have a final stage
+double predicted_spread(const Plan& plan) {
+  std::set<std::string> left;
+  for (const UnbalancedPath& path : plan.unbalanced)
+    if (path.reason != "final_out_of_range") left.insert(path.port);
+  std::map<std::pair<std::string, std::string>, std::pair<double, double>> range;
+  for (const Prediction& prediction : plan.predictions) {
+    if (left.count(prediction.instance + "/" + prediction.pin)) continue;
+    auto found = range.emplace(std::make_pair(prediction.mode, prediction.corner),
+                               std::make_pair(prediction.latency, prediction.latency));
+    found.first->second.first = std::min(found.first->second.first, prediction.latency);
+    found.first->second.second = std::max(found.first->second.second, prediction.latency);
+  }
+  double widest = 0;
+  for (const auto& [scenario, low_high] : range) widest = std::max(widest, low_high.second - low_high.first);
+  return widest;
+}
+
+bool has_line(const std::vector<std::string>& log, const std::string& text) {
+  for (const std::string& line : log)
+    if (line.find(text) != std::string::npos) return true;
+  return false;
+}
+
+std::string show_list(const std::vector<int>& values) {
+  std::string text;
+  for (int value : values) text += (text.empty() ? "" : " ") + std::to_string(value);
+  return text.empty() ? "none" : text;
+}
+
+// Output slew of one piece of wire, a driver into a load, at the worst corner
+double piece_slew(const std::vector<StageModel>& models, const std::string& driver, const std::string& load,
+                  double length, double input_slew) {
+  double worst = 0;
+  for (const StageModel& model : models) {
+    const StageGrid* grid = model.grid(driver, 1);
+    if (!grid || !model.cell(load)) return 1e30;
+    double capacitance = std::max(model.cell(load)->input_capacitance, grid->loads.front());
+    double slew = std::clamp(input_slew, grid->slews.front(), grid->slews.back());
+    auto found = grid->lookup(std::max(length, grid->lengths.front()), capacitance, slew);
+    if (!found) return 1e30;
+    worst = std::max(worst, found->second);
+  }
+  return worst;
+}
+
+}  // namespace
+
+// One clock on an open 216 by 108 um die, its root route about 110 um
+// long, at the default slew limit of 60 ps. No cell drives that far
+// within 30 ps of slew, even at the table's smallest input slew, while a
+// BUFx8 drives it alone within 60 ps. So the root route takes a repeater
+// only because its slew is held to half the limit, and every piece must
+// end within 30 ps, driven at 30 ps as the piece ahead leaves it.
+TEST_CASE("root.route_half_slew") {
+  Problem problem;
+  problem.design = "half_top";
+  problem.die = {0, 0, 216, 108};
+  problem.core = {2.16, 2.16, 213.84, 105.84};
+  problem.row_height = 0.27;
+  problem.site_width = 0.054;
+  problem.row_origin = {2.16, 2.16};
+  problem.gcell = 2.16;
+  problem.corners = {"ss", "ff"};
+  problem.modes = {"func"};
+  problem.clocks.push_back({"clk", "u_clkbuf/Y", "clk_root", {3.0, 61.0}});
+  problem.root_arrivals.push_back({"clk", "func", "ss", 80.0, 22.0});
+  problem.root_arrivals.push_back({"clk", "func", "ff", 45.0, 13.0});
+  for (auto [instance, x] : {std::pair<std::string, double>{"u_part0", 100.0}, {"u_part1", 117.28}}) {
+    problem.sinks.push_back({"clk", instance, "clk", "part_a", {x, 60.0}, 'N', "N", "M5"});
+    problem.sink_arcs.push_back({instance, "clk", "ss", 300, 330, 2.1});
+    problem.sink_arcs.push_back({instance, "clk", "ff", 165, 182, 2.0});
+  }
+  std::vector<StageTable> tables = synthesize({}).second;
+  std::vector<StageModel> models;
+  for (const StageTable& table : tables) models.emplace_back(table);
+  PlanOptions options;
+  double half = 0.5 * options.slew_limit;
+
+  std::cout << "unit: planning one clock with a root route of about 110 um" << std::endl;
+  Logged result = plan_logged(problem, tables, options);
+  std::map<std::string, std::string> cells;
+  for (const PlanNode& node : result.plan.nodes) cells[node.name] = node.cell;
+  std::vector<PlanBranch> pieces = root_route_branches(result.plan, "clk", options.prefix);
+  CHECK_MSG(!pieces.empty(), "no root route in the plan");
+  CHECK_MSG(cells.count(pieces.back().load), "the root route ends at " + pieces.back().load);
+  double length = 0;
+  for (const PlanBranch& piece : pieces) length += piece.length;
+  std::string top = cells[pieces.back().load];
+  std::cout << "unit: root route of " << length << " um in " << pieces.size() << " pieces into " << top << std::endl;
+
+  // check that the route needs a repeater under half the limit only
+  std::string alone;
+  for (const CellInfo& cell : tables.front().cells) {
+    double least = piece_slew(models, cell.master, top, length, 0);
+    double full = piece_slew(models, cell.master, top, length, options.slew_limit);
+    std::cout << "unit: " << cell.master << " alone ends at " << least << " ps at best, " << full
+              << " ps driven at the limit" << std::endl;
+    CHECK_MSG(least > half, cell.master + " drives the whole route within half the limit, so the case proves nothing");
+    if (full <= options.slew_limit) alone = cell.master;
+  }
+  CHECK_MSG(!alone.empty(), "no cell drives the route alone within the limit, so the case proves nothing");
+
+  // check the repeaters and every piece's slew
+  CHECK_MSG(pieces.size() >= 2, "the root route has no repeater, though " + alone + " alone meets only the full limit");
+  for (const PlanBranch& piece : pieces) {
+    double slew = piece_slew(models, cells[piece.driver], cells[piece.load], piece.length, half);
+    std::cout << "unit: " << piece.net << ": " << piece.length << " um from " << cells[piece.driver] << " into "
+              << cells[piece.load] << " ends at " << slew << " ps" << std::endl;
+    CHECK_MSG(slew <= half + 1e-9, piece.net + " ends at " + check::show(slew) + " ps, over half the limit");
+  }
+}
+
+// Two clocks with roots 2.1 um apart, clk2 above clk, each to two ports far
+// right. The fit scores detours on the coarse list first and then every
+// step around the best, so a plan can build a detour off the list. The
+// detour that each route is built with must be the one the fit chose, and
+// the plan's predicted spread must be no worse than the one the fit
+// reports, within 0.5 ps: the fit times each final stage from its gcell
+// steps and the plan times it as built, a few tenths of a ps apart.
+TEST_CASE("root.detour_off_list") {
+  Problem problem = two_clock_problem(58.9, 61.0);
+  std::vector<StageTable> tables = synthesize({}).second;
+  PlanOptions options;
+  std::cout << "unit: planning two clocks with clk2 above clk" << std::endl;
+  Logged result = plan_logged(problem, tables, options);
+  ChannelGraph graph(problem.die, problem.gcell, problem.obstacles);
+  std::map<std::string, std::vector<int>> fitted = fitted_detours(result.log);
+
+  // compare each built detour with the fit's last choice
+  std::vector<int> off_list;
+  for (const Clock& clock : problem.clocks) {
+    int built = root_detour(graph, result.plan, clock, options.prefix);
+    std::cout << "unit: " << clock.name << " root route built with a detour of " << built << " steps, fitted "
+              << show_list(fitted[clock.name]) << std::endl;
+    CHECK_MSG(built >= 0, clock.name + ": the root route is not one path");
+    CHECK_MSG(!fitted[clock.name].empty(), "the log gives no root stage of " + clock.name);
+    CHECK_MSG(built == fitted[clock.name].back(),
+              clock.name + ": built with a detour of " + std::to_string(built) + " steps, fitted " +
+                  std::to_string(fitted[clock.name].back()));
+    CHECK_MSG(built <= coarse_detours.back(), clock.name + ": detour beyond the list");
+    if (std::find(coarse_detours.begin(), coarse_detours.end(), built) == coarse_detours.end()) off_list.push_back(built);
+  }
+  CHECK_MSG(!off_list.empty(), "every detour is on the coarse list");
+
+  // compare the predicted spread with the reported one
+  double reported = reported_spread(result.log), predicted = predicted_spread(result.plan);
+  std::cout << "unit: predicted spread " << predicted << " ps, reported " << reported << " ps" << std::endl;
+  CHECK_MSG(reported >= 0, "the log reports no spread");
+  CHECK_MSG(predicted <= reported + 0.5, "predicted spread " + check::show(predicted) + " ps against " +
+                                             check::show(reported) + " ps reported");
+}
+
+// The root of clk sits at the closed end of a channel three gcells wide and
+// 100 um long, between two partitions whose ports face into it, so its
+// tree stands in the channel too. clk2 comes in from the bottom edge 60 ps
+// later at SS and 45 ps later at FF, a pair that wire fits better than
+// cells, so the first fit asks clk for a long detour. Once the root cells
+// stand, the channel has no room for it: the fit must cap clk's detours and
+// run again, and the plan must build the detour it finally chose.
+TEST_CASE("root.detour_capped") {
+  Problem problem;
+  problem.design = "dead_end_top";
+  problem.die = {0, 0, 259.2, 120.96};
+  problem.core = {2.16, 2.16, 257.04, 118.8};
+  problem.row_height = 0.27;
+  problem.site_width = 0.054;
+  problem.row_origin = {2.16, 2.16};
+  problem.gcell = 2.16;
+  problem.corners = {"ss", "ff"};
+  problem.modes = {"func"};
+  problem.clocks.push_back({"clk", "u_clkbuf/Y", "clk_root", {3.0, 59.4}});
+  problem.clocks.push_back({"clk2", "u_divbuf/Y", "clk2_root", {120.0, 3.0}});
+  problem.root_arrivals.push_back({"clk", "func", "ss", 80.0, 22.0});
+  problem.root_arrivals.push_back({"clk", "func", "ff", 45.0, 13.0});
+  problem.root_arrivals.push_back({"clk2", "func", "ss", 140.0, 22.0});
+  problem.root_arrivals.push_back({"clk2", "func", "ff", 90.0, 13.0});
+  struct Part {
+    std::string clock;
+    Box box;
+    Point pin;
+    char side;
+  };
+  std::vector<Part> parts = {{"clk", {0, 0, 100.44, 56.16}, {50.22, 56.16}, 'N'},
+                             {"clk", {0, 62.64, 100.44, 120.96}, {50.22, 62.64}, 'S'},
+                             {"clk2", {200, 70, 230, 90}, {200, 80}, 'W'},
+                             {"clk2", {200, 20, 230, 40}, {200, 30}, 'W'}};
+  for (size_t i = 0; i < parts.size(); ++i) {
+    std::string instance = "u_p" + std::to_string(i);
+    problem.sinks.push_back({parts[i].clock, instance, "clk", "part_a", parts[i].pin, parts[i].side, "N", "M5"});
+    problem.sink_arcs.push_back({instance, "clk", "ss", 300, 330, 2.1});
+    problem.sink_arcs.push_back({instance, "clk", "ff", 165, 182, 2.0});
+    problem.obstacles.push_back({"partition", instance, parts[i].box});
+  }
+  std::vector<StageTable> tables = synthesize({}).second;
+  PlanOptions options;
+  std::cout << "unit: planning a root at the closed end of a narrow channel" << std::endl;
+  Logged result = plan_logged(problem, tables, options);
+  ChannelGraph graph(problem.die, problem.gcell, problem.obstacles);
+  std::map<std::string, std::vector<int>> fitted = fitted_detours(result.log);
+
+  // check that no detour was dropped
+  CHECK_MSG(!has_line(result.log, "no room for the root route's detour"),
+            "the plan left a root route short of its detour");
+
+  // compare each built route with its fit and its level
+  std::map<std::string, double> level_length;
+  for (const PlanLevel& level : result.plan.levels)
+    if (level.kind == "root") level_length[level.clock] = level.length;
+  for (const Clock& clock : problem.clocks) {
+    int built = root_detour(graph, result.plan, clock, options.prefix);
+    double length = 0;
+    for (const PlanBranch& piece : root_route_branches(result.plan, clock.name, options.prefix)) length += piece.length;
+    std::cout << "unit: " << clock.name << " root route built " << length << " um with a detour of " << built
+              << " steps, fitted " << show_list(fitted[clock.name]) << ", root level " << level_length[clock.name]
+              << " um" << std::endl;
+    CHECK_MSG(!fitted[clock.name].empty(), "the log gives no root stage of " + clock.name);
+    CHECK_MSG(built == fitted[clock.name].back(),
+              clock.name + ": built with a detour of " + std::to_string(built) + " steps, fitted " +
+                  std::to_string(fitted[clock.name].back()));
+
+    // allow a gcell at each end, where a pin may lie off its cell's gcell
+    CHECK_MSG(level_length.count(clock.name), "no root level for " + clock.name);
+    CHECK_MSG(std::fabs(level_length[clock.name] - length) <= 2 * problem.gcell,
+              clock.name + ": root level of " + check::show(level_length[clock.name]) + " um against " +
+                  check::show(length) + " um built");
+  }
+
+  // check that the first fit asked more than the channel gave
+  const std::vector<int>& dead_end = fitted["clk"];
+  CHECK_MSG(dead_end.size() >= 2 && dead_end.front() > dead_end.back(),
+            "clk's detours were fitted as " + show_list(dead_end) + ", so the case proves nothing");
+}
