@@ -7,6 +7,7 @@
 TOP_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
 .PHONY: top-small top baseline-small baseline baseline2 arrangement1 link-test
+.PHONY: top-grid baseline-grid baseline2-grid arrangement2
 
 # Inputs of a placed start
 top_partitions = $(if $(filter chip_small,$(1)),fft_small fec_small,fft_part fec_part)
@@ -14,8 +15,11 @@ top_views = $(foreach part,$(call top_partitions,$(1)),$(foreach kind,lef ss.lib
 top_start_inputs = -i rtl/top/$(1).v -i constraints/$(1).func.sdc \
   -i $(TOP_DIR)/common.mk -i $(TOP_DIR)/$(1).mk -i $(TOP_DIR)/start.sh \
   -i $(TOP_DIR)/dont_touch.tcl -i $(TOP_DIR)/macro_place.tcl -i $(TOP_DIR)/pdn.tcl -i $(TOP_DIR)/io.tcl -i $(TOP_DIR)/clock_group.tcl \
-  $(call top_views,$(1))
+  $(foreach script,$(top_scripts_$(1)),-i $(TOP_DIR)/$(script)) $(call top_views,$(1))
 top_start = build/top/$(1)/start/start.odb
+
+# Placement scripts of a top beyond those that every top reads
+top_scripts_chip_grid = grid_place.tcl grid_io.tcl
 
 define top_start_rule
 	scripts/stage top-$(1)-start $(call top_start_inputs,$(1)) -o $(call top_start,$(1)) \
@@ -47,6 +51,17 @@ baseline2: top
 	$(call top_baseline_rule,chip_top,run2)
 
 arrangement1: top baseline baseline2
+
+top-grid:
+	$(call top_start_rule,chip_grid)
+
+baseline-grid: top-grid
+	$(call top_baseline_rule,chip_grid,run1)
+
+baseline2-grid: top-grid
+	$(call top_baseline_rule,chip_grid,run2)
+
+arrangement2: top-grid baseline-grid baseline2-grid
 
 link-test:
 	tests/run_link_test.sh
