@@ -7,6 +7,7 @@ FULL_PARTITIONS := build/part/fft_part/export build/part/fec_part/export
 DROP_PARTITIONS := build/part/fft_part/export build/part-drop/fec_part/export
 
 .PHONY: judge-baseline-small judge-baseline judge-trunk-small judge-trunk judge-drop judge-routed-small judge-routed
+.PHONY: judge-baseline-grid judge-routed-grid judge-trunk-grid
 
 # Judge one final folder: design, final folder, out folder, partition
 # exports, and the folder that holds the partitions (build/part if empty)
@@ -54,7 +55,25 @@ judge-drop: judge-baseline
 	judge/compare.sh $(JUDGE_OUT)/baseline/chip_top/run1 $(JUDGE_OUT)/trunk/chip_top-drop \
 	  $(JUDGE_OUT)/baseline/chip_top/run2 | tee $(JUDGE_OUT)/trunk/chip_top-drop/compare.txt
 
+# Arrangement two, judged as arrangement one
+judge-baseline-grid:
+	$(call judge_run,chip_grid,build/baseline/chip_grid/run1/final,baseline/chip_grid/run1,$(FULL_PARTITIONS))
+	$(call judge_run,chip_grid,build/baseline/chip_grid/run2/final,baseline/chip_grid/run2,$(FULL_PARTITIONS))
+	judge/compare.sh $(JUDGE_OUT)/baseline/chip_grid/run1 $(JUDGE_OUT)/baseline/chip_grid/run2 \
+	  $(JUDGE_OUT)/baseline/chip_grid/run2 | tee $(JUDGE_OUT)/baseline/chip_grid/noise.txt
+
+judge-routed-grid: judge-baseline-grid
+	$(call judge_run,chip_grid,build/trunk/chip_grid/routed,trunk-routed/chip_grid,$(FULL_PARTITIONS))
+	judge/compare.sh $(JUDGE_OUT)/baseline/chip_grid/run1 $(JUDGE_OUT)/trunk-routed/chip_grid \
+	  $(JUDGE_OUT)/baseline/chip_grid/run2 | tee $(JUDGE_OUT)/trunk-routed/chip_grid/compare.txt
+
+judge-trunk-grid: judge-baseline-grid
+	$(call judge_run,chip_grid,build/trunk/chip_grid/final,trunk/chip_grid,$(FULL_PARTITIONS))
+	judge/compare.sh $(JUDGE_OUT)/baseline/chip_grid/run1 $(JUDGE_OUT)/trunk/chip_grid \
+	  $(JUDGE_OUT)/baseline/chip_grid/run2 | tee $(JUDGE_OUT)/trunk/chip_grid/compare.txt
+
 .PHONY: judge-test signoff-baseline-small signoff-trunk-small signoff-baseline signoff-trunk signoff-drop
+.PHONY: signoff-baseline-grid signoff-trunk-grid
 
 judge-test:
 	tests/judge/run.sh
@@ -73,3 +92,9 @@ signoff-trunk:
 
 signoff-drop:
 	judge/signoff.sh chip_top trunk-drop build/trunk/chip_top-drop/final
+
+signoff-baseline-grid:
+	judge/signoff.sh chip_grid baseline-run1 build/baseline/chip_grid/run1/final
+
+signoff-trunk-grid:
+	judge/signoff.sh chip_grid trunk build/trunk/chip_grid/final
