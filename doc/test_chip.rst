@@ -527,7 +527,8 @@ The top holds the partition instances, the root clock mux and the divider.
 Lane ``i`` is the pair ``u_fft<i>`` and ``u_fec<i>``, with the FFT's link
 pins wired straight to the FEC's. Every lane has its own input stream and
 output stream at the chip's pins, and the lanes share the clock, mode and reset
-inputs.
+inputs. On ``chip_grid``, lanes 3 to 5 have no FEC, and their FFTs send the
+link to the chip's pins instead.
 
 .. list-table:: Top-level designs
    :header-rows: 1
@@ -541,6 +542,11 @@ inputs.
        (``fec_part``)
      - ``u_clkdiv_reg``
      - Arrangement one
+   * - ``chip_grid``
+     - ``u_fft0`` to ``u_fft5`` (``fft_part``), ``u_fec0`` to ``u_fec2``
+       (``fec_part``)
+     - ``u_clkdiv_reg``
+     - Arrangement two
    * - ``chip_small``
      - ``u_fft0``, ``u_fft1`` (``fft_small``), ``u_fec0``, ``u_fec1``
        (``fec_small``)
@@ -593,6 +599,14 @@ Ports
      - Out
      - ``clk_div2``
      - Decoded stream of lane ``i``
+   * - ``fft<i>_lnk_valid``, ``fft<i>_lnk_sof``, ``fft<i>_lnk_data[63:0]``
+     - Out
+     - ``clk``
+     - Link of lane ``i`` to a board device (``chip_grid`` lanes 3 to 5 only)
+   * - ``fft<i>_lnk_ready``, ``fft<i>_lnk_phase``
+     - In
+     - ``clk``
+     - Link of lane ``i`` from a board device (``chip_grid`` lanes 3 to 5 only)
    * - ``probe_in``, ``probe_out``
      - In, out
      - ``clk``
@@ -728,11 +742,102 @@ straps, and the grid puts vias where the top's M8 straps cross them. Each
 lane's ports are placed on the die edge beside its own partition, the clock,
 mode, reset and probe ports on the left edge at the central channel.
 
+Arrangement two
+~~~~~~~~~~~~~~~
+
+``chip_grid`` places its nine partitions in three rows of three, FFT, FEC
+and FFT from left to right. Each FEC is fed by the FFT on its left, so every
+link crosses one vertical channel, and the FFT on the right sends its link
+off chip. A channel of width ``W`` surrounds every partition, as in
+arrangement one, so the channels run in both directions. The horizontal
+channels are numbered from ``H0`` along the bottom edge of the core to ``H3``
+along the top edge, and the vertical ones from ``V0`` at the left edge to
+``V3`` at the right edge.
+
+Both partitions have their clock port in the middle of the bottom edge. The
+bottom row is mirrored about the x axis (``MX``), so that rows 0 and 1 face
+``H1`` with their clock ports, and the top row stays unmirrored and faces
+``H2``. The trunk therefore serves ports in two channels, 112 um apart, and
+must turn round the middle row through the vertical channels to reach the
+top row. Within a row, every partition is aligned to the edge that its clock
+port faces, so the three ports of a row lie on one line.
+
+.. list-table:: Partitions of ``chip_grid``
+   :header-rows: 1
+
+   * - Row
+     - Instances, left to right
+     - Orientation
+     - Clock ports face
+   * - 2 (top)
+     - ``u_fft2``, ``u_fec2``, ``u_fft5``
+     - ``R0``
+     - ``H2``
+   * - 1
+     - ``u_fft1``, ``u_fec1``, ``u_fft4``
+     - ``R0``
+     - ``H1``
+   * - 0 (bottom)
+     - ``u_fft0``, ``u_fec0``, ``u_fft3``
+     - ``MX``
+     - ``H1``
+
+The grid and the channel that each row faces are set in
+``flow/top/chip_grid.mk`` (``TOP_GRID`` and ``TOP_GRID_CLOCK_CHANNELS``).
+``flow/top/grid_place.tcl`` reads the clock port's side from each
+abstract and picks each row's orientation from it. It stops with an error if
+a clock port lies on a side edge, or if a row is asked to face a channel that
+does not border it.
+
+The core is as wide as the three columns and four vertical channels, and as
+high as three rows of the taller partition and four horizontal channels:
+
+.. list-table:: Core of ``chip_grid``
+   :header-rows: 1
+
+   * - Dimension
+     - Formula
+     - With ``w_fft`` = 79.83, ``w_fec`` = 88.44, ``h`` = 88.44, ``W`` = 24 um
+   * - Width
+     - ``2 w_fft + w_fec + 4 W``
+     - 344.09, rounded up to 345 um
+   * - Height
+     - ``3 h + 4 W``
+     - 361.31, rounded up to 362 um
+
+With the 4 um margin all round, the die is 353 by 370 um.
+``flow/top/chip_grid.mk`` computes the core from the abstracts as
+``common.mk`` does for arrangement one.
+
+``flow/top/grid_io.tcl`` places each group of a lane's ports (input stream,
+output stream or off-chip link) on the die edge nearest the partition pins
+that it connects to, along that partition's own extent:
+
+.. list-table:: Port edges of ``chip_grid``
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ``fft0``, ``fft1`` and ``fft2`` inputs
+     - left
+   * - ``fec0`` outputs, ``fft3`` inputs
+     - bottom
+   * - ``fec2`` outputs, ``fft5`` inputs
+     - top
+   * - ``fec1`` outputs, ``fft4`` inputs, the links of ``fft3`` to ``fft5``
+     - right
+   * - Clock, mode and reset ports
+     - left, in ``H1``
+
+The clock, mode and reset ports go in the channel that most clock ports
+face, and the clock-generation group is placed beside them at the left end
+of ``H1``.
+
 Top-level flow
 ~~~~~~~~~~~~~~
 
-The tops run through ORFS with ``flow/top/chip_small.mk`` and
-``flow/top/chip_top.mk`` as design configurations, ``build/top/orfs`` as
+The tops run through ORFS with ``flow/top/chip_small.mk``,
+``flow/top/chip_top.mk`` and ``flow/top/chip_grid.mk`` as design configurations, ``build/top/orfs`` as
 ``WORK_HOME`` and the partition views from ``build/part/<design>/export``. Both
 corners are loaded from placement on (``CORNERS = slow fast``), each with the
 partitions' Liberty of that corner.
@@ -742,14 +847,18 @@ partitions' Liberty of that corner.
 
    * - Target
      - Result
-   * - ``top-small``, ``top``
+   * - ``top-small``, ``top``, ``top-grid``
      - Placed start in ``build/top/<design>/start``: ``start.odb``,
        ``start.sdc`` and ``start.v``
-   * - ``baseline-small``, ``baseline``, ``baseline2``
+   * - ``baseline-small``, ``baseline``, ``baseline2``, ``baseline-grid``,
+       ``baseline2-grid``
      - Stock baseline from that start, run ``run1`` (``run2`` for
-       ``baseline2``), final views in ``build/baseline/<design>/<run>/final``
+       ``baseline2`` and ``baseline2-grid``), final views in
+       ``build/baseline/<design>/<run>/final``
    * - ``arrangement1``
      - ``top``, ``baseline`` and ``baseline2``
+   * - ``arrangement2``
+     - ``top-grid``, ``baseline-grid`` and ``baseline2-grid``
    * - ``link-test``
      - The link test below
 
@@ -916,6 +1025,13 @@ have 1500 ps less, which the constraints do not check.
    * - ``fec_rst_n``
      - ``board_div2``, falling edge
      - input, min 150, max 450
+   * - ``fft<i>_lnk_ready``, ``fft<i>_lnk_phase`` (``chip_grid``)
+     - ``board``, falling edge
+     - input, min 150, max 450
+   * - ``fft<i>_lnk_valid``, ``fft<i>_lnk_sof``, ``fft<i>_lnk_data``
+       (``chip_grid``)
+     - ``board``
+     - output, min -50, max 300
 
 Every data input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads
 5 fF. The stock repair steps of the top, in the baseline and after the trunk,
