@@ -191,6 +191,14 @@ holds the partitions' exports. The tool's report of a test chip is
 stage 0 and the final stage last; only the levels between them are held to
 5%, while the judge numbers every level of a path from 1.
 
+Arrangement two (``chip_grid``) runs in the same order under its own
+targets: ``make top-grid``, ``make baseline-grid`` and ``make
+baseline2-grid``, ``make judge-baseline-grid``, ``make trunk-grid``, then
+``make judge-routed-grid``, ``make judge-trunk-grid`` and ``make
+signoff-trunk-grid``. To build both baselines side by side on fewer cores
+than the start, keep make from placing the start again with
+``make -o top-grid baseline-grid NUM_CORES=4``.
+
 ``make trunk-small`` and ``make trunk`` run the trunk flow alone on chip_small and
 chip_top. Each takes the placed start of the top flow, builds the trunk
 through the ORFS global route stage and guide, then runs the stock detailed

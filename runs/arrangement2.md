@@ -1,0 +1,192 @@
+# Arrangement two: start and baselines
+
+Arrangement two (`chip_grid`) places release 1.0's partitions, six `fft_part`
+and three `fec_part`, in three rows of three. It uses chip_top's clocks,
+modes, clock-generation group and board interface, and adds ports for the
+links of the three FFTs that have no FEC. Its placed start and two stock
+baseline runs were built and judged before the tool was run on it. The
+figures below come from sessions on the partitions' views of `build/part` as exported for
+release 1.0.
+
+## Arrangement
+
+| Row | Instance | Partition | Orientation | Origin (um) | Clock port at (um) | Clock port faces |
+|---|---|---|---|---|---|---|
+| 2 | `u_fft2` | `fft_part` | R0 | 28.080, 252.960 | 67.98, 252.96 | H2 |
+| 2 | `u_fec2` | `fec_part` | R0 | 131.904, 252.960 | 176.12, 252.96 | H2 |
+| 2 | `u_fft5` | `fft_part` | R0 | 244.320, 252.960 | 284.22, 252.96 | H2 |
+| 1 | `u_fft1` | `fft_part` | R0 | 28.080, 140.496 | 67.98, 140.50 | H1 |
+| 1 | `u_fec1` | `fec_part` | R0 | 131.904, 140.496 | 176.12, 140.50 | H1 |
+| 1 | `u_fft4` | `fft_part` | R0 | 244.320, 140.496 | 284.22, 140.50 | H1 |
+| 0 | `u_fft0` | `fft_part` | MX | 28.080, 36.694 | 67.98, 116.52 | H1 |
+| 0 | `u_fec0` | `fec_part` | MX | 131.904, 28.085 | 176.12, 116.52 | H1 |
+| 0 | `u_fft3` | `fft_part` | MX | 244.320, 36.694 | 284.22, 116.52 | H1 |
+
+Both partitions' LEFs have `clk` in the middle of the bottom edge (x 39.90 of
+79.83 um on `fft_part`, 44.22 of 88.44 um on `fec_part`), so `MX` turns it to
+the top edge. Channel H1 lies between y 116.52 and 140.50 um and H2 between
+228.93 and 252.96 um. Each FEC takes the link of the FFT on its left, and
+`u_fft3` to `u_fft5` send theirs to the right die edge.
+
+## Sizes
+
+| Figure | Value |
+|---|---|
+| Die | 353 x 370 um (core 4 to 349 by 4 to 366 um, rows 344.90 x 361.80 um) |
+| Channel | 24 um round every partition and at the core edge |
+| Partitions | `fft_part` 79.83 x 79.83 um, 19,580 standard cells, 4 SRAMs; `fec_part` 88.44 x 88.44 um, 20,999 standard cells, 6 SRAMs |
+| Top cells in the start | 486: 471 port buffers, 9 buffers of the placer's repair, the 4 mux cells, the divider and its buffer |
+| Flat standard cells as placed | 6 x 19,580 + 3 x 20,999 + 486 = 180,963 |
+| Chip ports | 474: 6 clock, mode and reset, 210 of the FFT inputs, 54 of the FEC outputs, 204 of the off-chip links |
+
+The flat count is 26% above the 144,000 of the plan, because both partitions
+are larger than their estimates (about 15,000 and 18,000 cells). Neither was
+padded or cut.
+
+## Start
+
+`make top-grid NUM_CORES=8` took 399 s. `flow/top/figures.tcl` on
+`build/top/chip_grid/start/start.odb`:
+
+```
+die 353.00 x 370.00 um, core 344.90 x 361.80 um
+instances: 9 partitions, 486 standard cells (3 driving clock nets), 11040 physical cells
+standard cell area 36.4 um2 in 56749.0 um2 of rows, utilization 0.1%
+```
+
+ORFS reports a design area of 62,054 um2, 50% of the core, which counts the
+partitions. The clock-generation group is placed as on arrangement one, at the
+left end of H1 beside the clock ports:
+
+```
+Clock group placed in row ROW_489 from x 4.266 to 7.884 um at y 136.080 um
+```
+
+The six cells are FIRM, and `u_clkmux_sel`, `u_clkmux_func`, `u_clkmux_test`,
+`u_clkmux` and `u_clkdiv_buf` and the nets `clk_test`, `test_mode`,
+`test_mode_n`, `clk_func_n`, `clk_test_n` and `clkdiv_qn` are dont-touch, as
+`flow/top/dont_touch.tcl` sets them on chip_top. The clock and control ports
+lie on the left edge between y 135.9 and 136.4 um. The port groups went to the
+edges listed in doc/test_chip.rst:
+
+```
+Ports fft4_in_* (35) on the right edge at 140.496-220.322
+Ports fft4_lnk_* (68) on the right edge at 140.496-220.322
+Ports clk_func clk_test div_rst_n fec_rst_n fft_rst_n test_mode on the left edge at 120.520-136.520
+```
+
+The placer's repair buffered `fft_rst_n` across the chip (one BUFx4 input
+buffer and five more cells) and the input nets of `u_fft3`, `u_fft4` and
+`u_fft5`, whose pins face the middle column while their ports lie on the
+bottom, right and top edges.
+
+The start was built twice, the second time after the control ports' list in
+`flow/top/grid_io.tcl` stopped naming the supply ports. The two databases'
+DEF are the same apart from the date line, and the start was then frozen.
+
+## Baseline runs
+
+`make baseline-grid` and `make baseline2-grid` ran side by side with
+`NUM_CORES=4` each at nice 10 (`make -o top-grid`, so that the start built on
+8 cores is not placed again).
+
+| Stage | run1 | run2 |
+|---|---|---|
+| 4_1_cts (tree and repair) | 56 s | 54 s |
+| 5_1_grt | 75 s | 77 s |
+| 5_2_route | 35 min 36 s | 35 min 42 s |
+| 5_3_fillcell, 6_1_fill | 61 s | 57 s |
+| 6_report (extraction, IR drop) | 6 min 35 s | 6 min 36 s |
+| Whole run | 2,749 s | 2,752 s |
+
+The tree builder made one H-tree for the six FFT ports and one for the three
+FEC ports, and again put delay buffers ahead of the divider to balance its
+clock pin against the partitions' insertion delay
+(`CTS-0036 inserted 19 delay buffers`). The repair after the tree stopped
+short in the flow's two-corner session, as on arrangement one:
+
+```
+[INFO RSZ-0046] Found 66 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -692.975 | -44608.684 | u_fec0/lnk_sof
+    final |       0 |    3291 |            0 |    +0.4% | -153.664 | -8877.607 | u_fec0/lnk_data[12]
+[WARNING RSZ-0064] Unable to repair all hold checks within margin.
+```
+
+Detailed routing ended with 0 violations and 34,421 um of wire. The two runs
+gave the same `6_final.odb` and `6_final.v` byte for byte, and SPEFs that
+differ only in their date line.
+
+`make judge-baseline-grid` judged both runs in 649 s (each timing scenario
+256 to 349 s, four at a time, the audit 11 to 13 s). The judged figures of
+run1 and run2 are the same in every record:
+
+| Mode | Corner | Cross-partition skew (ps) | Skew bar (ps) | Cross setup WNS / TNS (ps) | Cross hold WNS (ps) | Hold, slew, cap on trunk and cross paths | Other violations |
+|---|---|---|---|---|---|---|---|
+| func | ss | 762.76 | 43.82 | 179.44 / 0 | 476.04 | 0 | none |
+| func | ff | 486.46 | 32.21 | 738.09 / 0 | 157.28 | 0 | 1010 hold |
+| test | ss | 762.76 | 43.83 | 179.44 / 0 | 476.04 | 0 | none |
+| test | ff | 486.47 | 32.20 | 738.09 / 0 | 157.28 | 0 | 1010 hold |
+
+The skew bar is missed by a factor of 17 at SS and 15 at FF. Beside the
+divided clock's offset, the stock tree leaves 78 ps between the FFT copies
+at SS, because the top row's ports are clocked earlier:
+
+    instance func ss u_fft5 fft_part clk_func 1541 424.23 450.09 437.16 25.86
+    instance func ss u_fft0 fft_part clk_func 1541 501.86 527.73 514.80 25.87
+    instance func ss u_fec0 fec_part clk_div2 1079 1178.12 1221.73 1199.92 43.61
+    skew func ss all 762.76 43.82 missed
+
+The structure audit finds the same cells at every shared level, but the last
+shared cells of each clock drive ports at very different distances, so the
+port level spreads by 186% on clk_func and 204% on clk_div2:
+
+    level clk_func 5 BUFx24_ASAP7_75t_L 2 34.308 36.24 5.63
+    level clk_func 6 BUFx16f_ASAP7_75t_SL 2 40.116 41.106 2.47
+    level clk_func 7 port 6 56.196 160.878 186.28
+    level clk_div2 4 BUFx24_ASAP7_75t_L 2 33.714 37.428 11.02
+    level clk_div2 5 port 3 56.688 172.488 204.28
+
+| Figure | run1 = run2 |
+|---|---|
+| Shared levels | 6 on clk_func, 4 on clk_div2, same cells on every path |
+| Port paths (739), worst setup / hold slack, func | 160.83 / 307.85 ps at SS, 283.85 / 267.55 ps at FF |
+| Flat standard-cell area | 23,339.87 um2 (184,291 cells), of which 290.68 um2 at the top |
+| Added-area bar (2%) | 466.80 um2 |
+| Noise between the runs (`build/judge/baseline/chip_grid/noise.txt`) | 0 in every count |
+
+The 1010 hold violations at FF lie inside the partitions, every one on an
+SRAM data input, between 53 and 147 per instance, worst -22.16 ps at
+`u_fft0/core.g_stage[0].stage.g_sram.line.g_macro[0].ram/wd_in[17]` (a
+separate sta session on run1's views with the judge's script). The SRAM
+views have one typical corner, as on arrangement one. The top row's
+instances, clocked earliest, have the fewest (53 to 60).
+
+![chip_grid baseline, clock nets and cells](chip_grid_baseline.png)
+
+The picture (`flow/top/picture.sh chip_grid baseline_run1 ...`) shows the
+partitions in grey, the top's cells in blue and the clock nets and clock
+cells in red. The hold buffers fill the link channels between each FFT and
+its FEC, and the stock tree reaches the top row through V1 and V2.
+
+## Baseline sign-off
+
+`judge/signoff.sh chip_grid baseline-run1 build/baseline/chip_grid/run1/final
+placement routing equiv` passed all three checks on run1 in 381 s, which
+also shows that `signoff/chip_grid.toml` reads the chip:
+
+```
+check placement pass
+check routing pass | note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+check equiv pass
+```
+
+The placement check counts 3,814 top cells (290.68 um2) and 49.9% of the
+core, the routing check 34,421.6 um of wire and no router violation. Run2
+was not put through signoff, because its views equal run1's.
+
+## Failures on the way
+
+| Failure | Cause | Fix |
+|---|---|---|
+| The control ports' constraint named `VDD` and `VSS` | `grid_io.tcl` took every port that was not a lane port, supplies included | take only signal ports; the placer had ignored the supplies, and the start's DEF did not change |
+| Flow's hold repair left 66 link endpoints at -154 ps (`RSZ-0064`) | both corners in one session, as on arrangement one | none needed: the judge, one corner a session, finds no cross-partition hold violation |
