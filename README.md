@@ -60,6 +60,13 @@ time and the judged figures. The single steps are `make partitions`,
 `make signoff-trunk`. `build/` holds every result, and each step reruns only
 when the content of its inputs or its command changes.
 
+Arrangement two (`chip_grid`, six FFTs and three FECs in three rows) has the
+same steps under its own names: `make arrangement2` (start and both
+baselines), `make judge-baseline-grid`, `make trunk-grid`,
+`make judge-routed-grid`, `make judge-trunk-grid` and
+`make signoff-trunk-grid`. It uses the partitions that `make partitions`
+builds.
+
 ## Status
 
 Release 1.0 is commit `1f141f5`. It meets every bar on arrangement one,
@@ -108,7 +115,9 @@ FFT to FEC chain test that decodes whole frames; the reduced chip and
 arrangement one with the stock baseline; the planner, the Tcl layer and the
 trunk flow through trim; the judge, the structure audit and the signoff
 scripts; unit, synthetic and Tcl tests; CI and the planted-fault runner; the
-netlist drop flow; the release target. Arrangement two is not built.
+netlist drop flow; the release target. Arrangement two has its placed start
+and two stock baselines, judged, and the first run of the tool on it stopped
+at the guide check (runs/arrangement2.md).
 
 ## Known issues
 
@@ -127,9 +136,9 @@ Each item is open, with its reason.
 | Netlist drop on the second version | The drop flow was rehearsed on the first version of arrangement one only, with one baseline run after the drop and no signoff checks. |
 | The report of `1f141f5` counts every root chain as one cell | Fixed in `e23305c`; the release run's chains were counted again from its plan with the fixed report. |
 | Planted-fault procedure | Of ten faults, nine count and F01 is shown equivalent: F01 became unreachable once `gcell_at` stopped rounding a pin on a gcell's edge into the gcell to its left. F08 was equivalent while the ready outputs had a max-delay bound; its line was rewritten with the board interface and it is caught by `constraints.func.io_delays` again, as is F09. F01 and F06 were missed at first and caught by unit cases added then, F10 by the synthetic `balanced` check. The fault table was committed after its first runs, not before. |
-| Partition sizes | On the first version the FFT had about 19,600 cells and the FEC about 20,600 (estimates of 15,000 and 18,000), so the flat chip has about 161,000 cells, not 132,000. Neither was padded or cut. |
+| Partition sizes | On the first version the FFT had about 19,600 cells and the FEC about 20,600 (estimates of 15,000 and 18,000), so the flat chip has about 161,000 cells, not 132,000. Arrangement two has 180,963 as placed against an estimate of 144,000. Neither partition was padded or cut. |
 | Chip period set by the FFT | The FFT closes at 1500 ps with its link budget and the FEC at 1000 ps, so `clk_div2` runs at 3000 ps, three times the FEC's own limit. |
 | Board interface figures are assumptions | The data ports' launch and capture figures, and the board's half-rate clock in phase with `clk_div2`, are assumed (doc/test_chip.rst). Hold at the inputs holds to an insertion delay of about 840 ps plus 0.9 times the input path at SS. |
 | The baseline's repair after the tree runs with its buffer cap lifted | The stock `repair_timing` stopped at its 20% cap (RSZ-0060) on the link's hold. The same step runs with `-max_buffer_percent 100`, which makes the baseline stronger, never weaker. |
 | Antenna check | Not applicable: the ASAP7 technology LEF has no antenna rules. |
-| Arrangement two | Not started. |
+| Arrangement two's trunk is not built | The first run of the tool (commit `32c2211`) stopped at the guide check: the final stage of `u_fft3` was built without its detour margin, and its guides would let the router cut a 26-gcell detour to 2 gcells (runs/arrangement2.md). No trunk was routed, so no bar is judged on arrangement two. The stock baseline misses the skew bar by a factor of 17 at SS (762.76 ps against 43.82). |

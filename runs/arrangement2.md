@@ -1,11 +1,12 @@
-# Arrangement two: start and baselines
+# Arrangement two: start, baselines and the first trunk run
 
 Arrangement two (`chip_grid`) places release 1.0's partitions, six `fft_part`
 and three `fec_part`, in three rows of three. It uses chip_top's clocks,
 modes, clock-generation group and board interface, and adds ports for the
 links of the three FFTs that have no FEC. Its placed start and two stock
-baseline runs were built and judged before the tool was run on it. The
-figures below come from sessions on the partitions' views of `build/part` as exported for
+baseline runs were built and judged before the tool was run on it, and the
+first run of the tool as it stands follows at the end. The figures below come
+from sessions on the partitions' views of `build/part` as exported for
 release 1.0.
 
 ## Arrangement
@@ -184,9 +185,98 @@ The placement check counts 3,814 top cells (290.68 um2) and 49.9% of the
 core, the routing check 34,421.6 um of wire and no router violation. Run2
 was not put through signoff, because its views equal run1's.
 
+## First run of the tool
+
+`make trunk-grid TRUNK_CORES=6` ran once on the frozen start, with the tool
+of commit `32c2211` (release 1.0's tool with only the report's root-chain
+fix). The branch's later commits add the test chip's files and make targets
+only. The run stopped at the guide check after 268 s, before detailed
+routing, so there is no routed trunk to judge:
+
+```
+sinope plan: warning: u_fft3/clk: final stage detours come within a gcell of its pins
+sinope plan: plan: 44 cells, 54 branches, 660 changes, 0 unbalanced paths
+sinope guide: wrote 1420 guide boxes on 46 trunk nets
+sinope guide: the guide check failed; the database is unchanged
+sinope error: .../work/plan:97: the guides of sinope_clk_func_port3_link1 give a way of 2 gcells from sinope_clk_func_leaf3/Y to sinope_clk_func_leaf3_mid/A, against 26 planned
+```
+
+| Step | Time (s) |
+|---|---|
+| Extract and characterize | 88 |
+| Plan | 76 |
+| Replay | 2 |
+| Stock repair after the trunk (483 hold buffers) | 39 |
+| Global route | 47 |
+| Guide | failed within seconds |
+
+### Cause
+
+The final stage of `u_fft3` needs more wire than any other clk_func port:
+15.27 and 11.50 um in its two links against 2.27 and 16.02 um for `u_fft0`,
+whose port sits in the same place on its partition. Its three cells stand in
+one row directly above the port, at y 118.80 um, the first row above the
+partition's halo. The repeater branch that feeds it arrives along the same
+gcell row (M6 at y 118.845 um from x 241.40 to 284.15 um). No stage could be
+built with its detours a gcell clear of the pins, so the planner built it
+without that margin and warned. The first link then loops down to y 116.565
+um, the gcell row on the partition's edge, and back up beside its own start,
+and the second link reuses the gcells of the first. The union of the guide
+boxes therefore joins `leaf3/Y` to `leaf3_mid/A` in 2 gcells, and the
+detailed router would cut the 26-gcell detour, so guide refused every guide
+and left the database as it was (design review R15). The user guide warns of
+this case, and the known issue on detours cut by the router covers it. The
+tool was not changed.
+
+### What the plan built
+
+| Clock | Level | Kind | Cell | Branches | Planned length (um) |
+|---|---|---|---|---|---|
+| clk_func | 0 | root | BUFx12f, BUFx16f, then a BUFx4 repeater | 1 | 95.45 + 95.40 |
+| clk_func | 1 | tree | BUFx4 | 6 | 26.52 to 26.53 |
+| clk_func | 2 | repeater | BUFx4 | 6 | 97.58 to 97.66 |
+| clk_func | 3 | repeater | BUFx4 | 6 | 97.68 to 97.69 |
+| clk_div2 | 0 | root | BUFx8, BUFx16f, then a BUFx4 repeater | 1 | 112.53 + 112.24 |
+| clk_div2 | 1 | tree | BUFx12f | 3 | 113.30 |
+
+clk_func has one branch point, `sinope_clk_func_l1_0` at (175.66, 137.97) in
+H1, which drives all six FFT ports through two repeater levels. Every branch
+is 221.9 um long, the length to the top row through V1 and V2, so the four
+branches to ports in H1, 110 to 130 um away, each carry 90 to 110 um of
+detour, folded mostly into V1 and V2 below H1. clk_div2 branches at (128.57,
+183.60) in V1, beside the middle row. The fit predicted a spread of 0.26 ps
+with targets of 520.5 ps at SS and 306.2 ps at FF (func), root stages within
+0.05 and 0.29 ps, and no unbalanced path.
+
+![chip_grid trunk as planned](trunk-arrangement2.png)
+
+The picture shows the placement after replay and the stock repair
+(`4_1_cts.odb`), the trunk cells in green, and the plan's wires in red,
+because no trunk wire was routed. It was drawn with `flow/trunk/picture.tcl`
+and `flow/trunk/picture.py`, with the plan's segments added to the box list.
+
+### Not run
+
+Because the trunk flow stopped at guide, these did not run, and each counts
+as failed:
+
+| Step | Result |
+|---|---|
+| Detailed routing, trim and extraction of the trunk | not reached |
+| `make judge-routed-grid` | `stage judge-trunk-routed-chip_grid: missing input build/trunk/chip_grid/routed` |
+| `make judge-trunk-grid` | `stage judge-trunk-chip_grid: missing input build/trunk/chip_grid/final` |
+| `make signoff-trunk-grid` | `signoff: error: missing build/trunk/chip_grid/final/top.odb` |
+| The tool's report and its level spreads | not written, the report reads the routed database |
+| Trim time and `final/runtime.txt` | not written |
+
+No judged figure exists for the trunk before or after trim, so none of the
+bars is shown met or missed on arrangement two. The trunk build up to the
+failure took 252 s in its recorded steps.
+
 ## Failures on the way
 
 | Failure | Cause | Fix |
 |---|---|---|
 | The control ports' constraint named `VDD` and `VSS` | `grid_io.tcl` took every port that was not a lane port, supplies included | take only signal ports; the placer had ignored the supplies, and the start's DEF did not change |
 | Flow's hold repair left 66 link endpoints at -154 ps (`RSZ-0064`) | both corners in one session, as on arrangement one | none needed: the judge, one corner a session, finds no cross-partition hold violation |
+| Trunk flow stopped at guide | the final stage of `u_fft3` was built without its detour margin, see above | none, the tool is left as it is |
