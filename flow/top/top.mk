@@ -7,7 +7,7 @@
 TOP_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
 .PHONY: top-small top baseline-small baseline baseline2 arrangement1 link-test
-.PHONY: top-grid baseline-grid baseline2-grid arrangement2
+.PHONY: top-grid baseline-grid baseline2-grid arrangement2 trunk-grid
 
 # Inputs of a placed start
 top_partitions = $(if $(filter chip_small,$(1)),fft_small fec_small,fft_part fec_part)
@@ -62,6 +62,12 @@ baseline2-grid: top-grid
 	$(call top_baseline_rule,chip_grid,run2)
 
 arrangement2: top-grid baseline-grid baseline2-grid
+
+# Trunk of arrangement two
+# The rule lives here, because flow/trunk is an input of every trunk build and
+# a target added there would make chip_top's and chip_small's trunks run again.
+trunk-grid: top-grid planner
+	$(call trunk_rule,chip_grid)
 
 link-test:
 	tests/run_link_test.sh

@@ -10,7 +10,7 @@ TRUNK_CORES ?= 3
 # cores, so its trunk takes most of what is left of fifteen.
 TRUNK_CORES_chip_small ?= 6
 
-.PHONY: trunk trunk-small trunk-drop trunk-grid
+.PHONY: trunk trunk-small trunk-drop
 
 trunk_inputs = -i build/top/$(1)/start/start.odb -i build/top/$(1)/start/start.sdc \
   -i constraints/$(1).func.sdc -i constraints/$(1).test.sdc \
@@ -27,9 +27,6 @@ trunk: top planner
 
 trunk-small: top-small planner
 	$(call trunk_rule,chip_small)
-
-trunk-grid: top-grid planner
-	$(call trunk_rule,chip_grid)
 
 # The trunk of arrangement one replayed and trimmed again after the netlist
 # drop of fec_part (make partition-drop)
