@@ -807,7 +807,8 @@ high as three rows of the taller partition and four horizontal channels:
 
 With the 4 um margin all round, the die is 353 by 370 um.
 ``flow/top/chip_grid.mk`` computes the core from the abstracts as
-``common.mk`` does for arrangement one.
+``common.mk`` does for arrangement one. The sizes, the start and the
+baselines of each run are recorded in ``runs/arrangement2.md``.
 
 ``flow/top/grid_io.tcl`` places each group of a lane's ports (input stream,
 output stream or off-chip link) on the die edge nearest the partition pins
