@@ -7,8 +7,9 @@ A second review of the plan added rows R12 and R13, and a review of the
 changed length matching and skew bar added R14 to R19. R20 comes from
 comparing the plan's predictions with the routed trunk of arrangement one.
 R21 to R25 come from the second version of the test chips and the change of
-plan that came with it, and the rows from R26 on from the review of that
-changed plan. Each row gives the
+plan that came with it, and R26 to R33 from the review of that changed plan.
+R34 to R37 come from comparing the routed trunks of both chips with their
+plans once more, and were reviewed after the code was written. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. A covering test named here is in the repository. Where a
 run is named, its record is in runs/.
@@ -338,19 +339,21 @@ run is named, its record is in runs/.
        no change records, so a tree level routed 6% long, which fails the
        structure bar, is never guided again.
      - serious
-     - Open. Guiding again should follow the level spread whatever the refit
-       decides.
-     - The judged level spread on both chips.
+     - Trim guides a level again by its routed spread, whatever the refit
+       decides, and a kept trunk then writes guide records alone.
+     - ``unit.refit.reguides_kept_trunk``, and the judged level spread on
+       both chips.
    * - R29
      - A branch more than 2% off is guided again alone, and the router can
        cut its detour on the reroute, which trim does not measure; on the
        reduced chip the router's own pin jogs put both level-1 branches more
        than 2% off with a spread of 4.55% that passes.
      - minor
-     - Open. The trigger should be the level's spread against a limit below
-       5%, with every branch of the level guided together and the routed
-       lengths measured again.
-     - The judged level spread on both chips.
+     - The trigger is the level's routed spread over 4%, and every branch of
+       that level more than 2% off is guided again. The rerouted lengths are
+       still not measured again by trim; the judge measures them.
+     - ``unit.refit.reguides_shared_level`` and
+       ``leaves_level_within_spread_limit``.
    * - R30
      - The root fit can raise the target by up to 180 ps at SS, so a trim
        after the last hold repair can take the insertion delay from 700 to
@@ -386,3 +389,45 @@ run is named, its record is in runs/.
        1 ps. A top whose divider is far from its buffer still needs a model
        of the lower layers.
      - The clock group placement on both chips.
+   * - R34
+     - The stage table's wire is a lone wire, and routed trunk wires lie
+       beside other trunk wires and power straps. On the release run of
+       arrangement one, root routes beside the level-1 nets coupled up to
+       5 fF a net at double spacing, and the ports arrived 17 to 25 ps later
+       at SS than planned; without that coupling the same chip reads within
+       0 to 5 ps of the plan. On the reduced chip a root route laid on a row
+       of M6 straps measured 0.110 fF/um, 23% over the table.
+     - serious
+     - Extract writes the straps of the trunk layers, and root routes and
+       final-stage wires keep a gcell clear of other trunk wires and straps
+       where their planned steps allow. Tree levels are not held apart.
+     - ``unit.runs``, ``before_trim`` on the reduced chip, and the runs in
+       runs/trunk-small.md and runs/trunk-arrangement1.md.
+   * - R35
+     - A long unrepeated root route ends at a steep slew, so a capacitance
+       error on it moves the cell it drives as well: 166 um planned to end at
+       44 ps ended at 58 ps on the reduced chip, and the BUFx4 it drives ran
+       3 ps slower.
+     - serious
+     - A root route's repeaters hold its slew to half the slew limit.
+     - ``unit.plan.root_route_repeaters`` and ``unit.root.route_half_slew``.
+   * - R36
+     - The root fit chose detours from a list with steps of up to 64
+       gcells, so the divided clock's root on the reduced chip kept a 5.5 ps
+       error and the plan predicted 5.7 ps of skew before any routing.
+     - minor
+     - The six best chains are scored again at every even detour between
+       their best coarse neighbours.
+     - ``unit.root.detour_off_list``.
+   * - R37
+     - The fit chooses a detour before the root cells stand. When the
+       channel then has no room for it, the build dropped the detour to none
+       with a warning, and one reduced-chip plan then left its four ports
+       18 to 19 ps from the target and out of range. Odd detours can never be built, since every path
+       between two gcells has the same parity.
+     - serious
+     - Detours are even. A detour with no room caps that clock's detours at
+       the longest found by halving, and the roots are fitted and built
+       again.
+     - ``unit.root.detour_capped``.
+

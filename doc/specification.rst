@@ -558,7 +558,9 @@ has the same parity, so a detour adds an even number of steps. The root route is
 differs from clock to clock, so a routed capacitance above the stage table's
 moves one clock against the other, and more so at a steep slew, because the
 cell it drives then runs slower. Its repeaters therefore hold its output slew
-to half the slew limit. On the reduced chip a 166 um root route planned to
+to half the slew limit, with the fewest repeaters that do so and then the
+least area, since the least area alone put a BUFx4 every 55 um on
+arrangement one and raised its insertion delay by about 112 ps at SS. On the reduced chip a 166 um root route planned to
 end at 44 ps ended at 58 ps when routed at 1.17 times the table's
 capacitance. A detour for which the channel has no room once the root cells
 stand caps that clock's detours at the longest that fits, found by halving
@@ -693,14 +695,17 @@ timed at those smallest values, which only adds delay.
 
 ``refit`` keeps every root and final stage whose replacement would gain less
 than 0.5 ps. It guides a branch again when the branch belongs to a tree or
-repeater level of two or more branches and its routed length is more than 2%
-off its planned length, because the level spread counts against the
-structure bar there. A root link or a final-stage wire is the only branch of
+repeater level of two or more branches whose routed spread is over 4%, and
+its routed length is more than 2% off its planned length, because the level
+spread counts against the structure bar there. It does so also when it keeps
+the trunk as built, whose change list then holds those guide records and no
+cell record. A root link or a final-stage wire is the only branch of
 its level, its routed length is already in the measured arrivals that the
 refit starts from, and it is never guided again. When a refit can build no new final stage for a port,
 it keeps the port's present stage as routed and warns, because dropping the
 stage would leave the port on its root net. The refit keeps the whole plan,
-and writes a change list with only its ``design`` record, unless its
+and writes a change list with only its ``design`` record and any guide
+records of the rule above, unless its
 predicted spread of instance latencies, taken against each corner's skew
 bar, is narrower than the measured one by a margin. The margin is 10% of the
 bar when the measured spread already meets the bar, since a refit costs a

@@ -148,6 +148,25 @@ starts with ``PREFIX``.
        that length, and a third port nearer the node than its level has its
        leaf moved out to the level's length, exactly that much past its port,
        with every level-1 branch a shortest path.
+   * - ``refit``
+     - Refits of a small plan to measurements built from its predictions:
+       a trunk within the bar is kept unless a refit gains 10% of it, a
+       trunk outside the bar is refitted for any gain over 0.5 ps, a level
+       whose routed spread passes 4% is guided again also when the trunk is
+       kept, a branch 3% long in a level within 4% is left, and root links
+       and final-stage wires are never guided again.
+   * - ``runs``
+     - A* with a run map: a route along an east-west run, or one on the next
+       row, moves two rows off when that pays, north-south runs act alike, a
+       crossing keeps its shortest length, no map or an empty one changes
+       nothing, and a map of the wrong size is refused. On a two-clock plan
+       one root route keeps clear of the other.
+   * - ``root``
+     - A root route that only the half slew limit makes too long gets a
+       repeater, and every built piece ends within half the limit. A plan
+       can take a detour off the coarse list, built as fitted. A root in a
+       dead-end channel has its detour capped and fitted again, with no
+       detour dropped to zero.
 
 Synthetic problems
 ------------------
@@ -456,3 +475,14 @@ Review findings and their tests
    * - R20
      - ``wire_rc`` in ``tests/reduced/run.sh``
        (``tests/reduced/wire_rc.py``)
+   * - R25, R34
+     - ``before_trim`` in ``tests/reduced/run.sh``, and ``unit.runs``
+   * - R28, R29
+     - ``unit.refit.reguides_kept_trunk``, ``reguides_shared_level`` and
+       ``leaves_level_within_spread_limit``
+   * - R35
+     - ``unit.plan.root_route_repeaters`` and ``unit.root.route_half_slew``
+   * - R36
+     - ``unit.root.detour_off_list``
+   * - R37
+     - ``unit.root.detour_capped``

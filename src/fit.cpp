@@ -771,25 +771,53 @@ bool Planner::build_root(ClockPlan& clock) {
   }
   int shortest = static_cast<int>(shortest_route->size()) - 1;
   auto route = clear_route(previous_gcell, top_gcell, shortest + clock.extra, false);
-  NetPaths detour;
-  detour.branches.push_back(*route);
   std::vector<Gcell> pins = footprint(names.back());
   for (const Gcell& cell : footprint(clock.top)) pins.push_back(cell);
-  if (!stretch(graph_, detour, 0, previous_gcell, shortest + clock.extra, {}, pins)) {
+
+  // Lays the route with a detour, and checks that the guides of each piece
+  // between repeaters leave the router no way round it, with a repeater's
+  // pin anywhere in the gcells round its cut
+  auto laid = [&](int extra, NetPaths& out) {
+    out.branches.assign(1, *route);
+    if (!stretch(graph_, out, 0, previous_gcell, shortest + extra, {}, pins)) return false;
+    const std::vector<Gcell>& path = out.branches.front();
+    int repeaters = route_design(clock, extra).repeaters;
+    int steps = static_cast<int>(path.size()) - 1;
+    size_t start = 0;
+    for (int j = 1; j <= repeaters + 1; ++j) {
+      size_t cut = j > repeaters ? path.size() - 1
+                                 : std::min<size_t>(std::lround(double(j) * steps / (repeaters + 1)), path.size() - 1);
+      std::vector<Gcell> piece(path.begin() + start, path.begin() + cut + 1);
+      std::vector<Gcell> ends = j == 1 ? footprint(names.back()) : std::vector<Gcell>{};
+      if (j > repeaters)
+        for (const Gcell& cell : footprint(clock.top)) ends.push_back(cell);
+      for (size_t at : {start, cut})
+        if ((at == start && j > 1) || (at == cut && j <= repeaters))
+          for (int dx = -1; dx <= 1; ++dx)
+            for (int dy = -1; dy <= 1; ++dy) ends.push_back({path[at].column + dx, path[at].row + dy});
+      int piece_steps = static_cast<int>(piece.size()) - 1;
+      if (piece_steps - guided_steps(piece, ends) > 0.05 * piece_steps) return false;
+      start = cut;
+    }
+    return true;
+  };
+  NetPaths detour;
+  if (!laid(clock.extra, detour)) {
     // The fit is made before the root cells stand, so it can ask for more
-    // than the channel holds; the longest detour that fits caps the next fit
+    // than the channel holds, or for a detour whose guides would let the
+    // router cut it; the longest detour that is laid clean caps the next fit
     int low = 0, high = clock.extra;
     while (high - low > 2) {
       int middle = (low + high) / 4 * 2;
       NetPaths trial;
-      trial.branches.push_back(*route);
-      (stretch(graph_, trial, 0, previous_gcell, shortest + middle, {}, pins) ? low : high) = middle;
+      (laid(middle, trial) ? low : high) = middle;
     }
     clock.max_extra = low;
     detour_capped_ = true;
     faults_.push_back(clock_name + ": no room for the root route's detour of " + std::to_string(clock.extra) +
                       " steps, " + std::to_string(low) + " fit");
     clock.extra = 0;
+    detour.branches.assign(1, *route);
   }
   route = detour.branches.front();
   const LevelDesign& design = route_design(clock, clock.extra);

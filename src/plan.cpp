@@ -753,7 +753,8 @@ double Planner::reach(const std::string& cell, int fanout, const std::string& lo
 // every stage's output slew within the bound, the slew limit by default. The
 // first piece, driven at the level's fan-out, may be shorter than the pieces
 // behind the repeaters, which share the rest of the branch equally
-LevelDesign Planner::level_cell(int fanout, double length, const std::string& load_master, double slew_bound) const {
+LevelDesign Planner::level_cell(int fanout, double length, const std::string& load_master, double slew_bound,
+                                bool fewest) const {
   if (slew_bound <= 0) slew_bound = options_.slew_limit;
   LevelDesign best;
   double best_area = infinity;
@@ -779,6 +780,10 @@ LevelDesign Planner::level_cell(int fanout, double length, const std::string& lo
     }
     if (count < 0) continue;
     double area = (1 + fanout * count) * cell_info(cell).area;
+    if (fewest && best.repeaters >= 0 && count != best.repeaters) {
+      if (count < best.repeaters) best_area = infinity;
+      else continue;
+    }
     if (area < best_area - 1e-9) {
       best_area = area;
       best = {cell, count, fractions};
@@ -1434,13 +1439,15 @@ void Planner::root_geometry(ClockPlan& clock) {
 // routed capacitance above the stage table's moves one clock against the
 // other. Its slew is held to half the limit, because the cell it drives runs
 // slower with a steeper slew, and a 166 um route ending at 44 ps grew to
-// 58 ps when routed at 1.17 times the table's capacitance.
+// 58 ps when routed at 1.17 times the table's capacitance. It takes the
+// fewest repeaters that do so, since the least area put a BUFx4 every 55 um
+// on arrangement one and raised its insertion delay by 112 ps at SS.
 const LevelDesign& Planner::route_design(ClockPlan& clock, int extra) const {
   auto found = clock.routes.find(extra);
   if (found == clock.routes.end())
     found = clock.routes
                 .emplace(extra, level_cell(1, clock.route + extra * pitch_, result_.nodes[node_index_.at(clock.top)].cell,
-                                           root_route_slew * options_.slew_limit))
+                                           root_route_slew * options_.slew_limit, true))
                 .first;
   return found->second;
 }

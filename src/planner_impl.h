@@ -160,7 +160,8 @@ class Planner {
   bool place_leaves(ClockPlan& clock);
   bool build_tree(ClockPlan& clock);
   double reach(const std::string& cell, int fanout, const std::string& load_master, double slew_bound) const;
-  LevelDesign level_cell(int fanout, double length, const std::string& load_master, double slew_bound = 0) const;
+  LevelDesign level_cell(int fanout, double length, const std::string& load_master, double slew_bound = 0,
+                         bool fewest = false) const;
   bool build_root(ClockPlan& clock);
   bool build_final(ClockPlan& clock, PortPlan& port);
   void root_geometry(ClockPlan& clock);

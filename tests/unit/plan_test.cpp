@@ -603,9 +603,10 @@ TEST_CASE("plan.root_route_repeaters") {
       CHECK_MSG(piece <= std::min(middle, last) + 1e-6,
                 level.clock + ": root route pieces of " + std::to_string(piece) + " um exceed the reach of " + cell);
 
-      // fewest repeaters of each cell for this length, and the least area
+      // fewest repeaters of any cell for this length, then the least area
       auto area = [&](const std::string& master) { return models.front().cell(master)->area; };
       double least = 1e30;
+      int least_count = 1 << 30;
       std::string best;
       for (const CellInfo& info : tables.front().cells) {
         if (!models.front().grid(info.master, 1)) continue;
@@ -616,12 +617,14 @@ TEST_CASE("plan.root_route_repeaters") {
           double rest = (level.length - head) / trial;
           if (rest <= inner && rest <= outer) fewest = trial;
         }
-        if (fewest >= 0 && (1 + fewest) * area(info.master) < least - 1e-9)
-          least = (1 + fewest) * area(info.master), best = info.master;
+        if (fewest < 0) continue;
+        if (fewest < least_count || (fewest == least_count && (1 + fewest) * area(info.master) < least - 1e-9))
+          least = (1 + fewest) * area(info.master), least_count = fewest, best = info.master;
       }
-      CHECK_MSG((1 + count) * area(cell) <= least + 1e-9,
+      CHECK_MSG(count == least_count && (1 + count) * area(cell) <= least + 1e-9,
                 level.clock + ": root route of " + std::to_string(level.length) + " um takes " +
-                    std::to_string(count) + " repeaters of " + cell + " where " + best + " needs less area");
+                    std::to_string(count) + " repeaters of " + cell + " where " + std::to_string(least_count) +
+                    " of " + best + " do with the least area");
     }
   }
   CHECK_MSG(routes > 0, "no root route with repeaters in the problems, so nothing was checked");

@@ -169,7 +169,7 @@ TEST_CASE("root.route_half_slew") {
   }
 }
 
-// Two clocks with roots 2.1 um apart, clk2 above clk, each to two ports far
+// Two clocks with roots 4 um apart, clk2 above clk, each to two ports far
 // right. The fit scores detours on the coarse list first and then every
 // step around the best, so a plan can build a detour off the list. The
 // detour that each route is built with must be the one the fit chose, and
@@ -177,7 +177,7 @@ TEST_CASE("root.route_half_slew") {
 // reports, within 0.5 ps: the fit times each final stage from its gcell
 // steps and the plan times it as built, a few tenths of a ps apart.
 TEST_CASE("root.detour_off_list") {
-  Problem problem = two_clock_problem(58.9, 61.0);
+  Problem problem = two_clock_problem(57.0, 61.0);
   std::vector<StageTable> tables = synthesize({}).second;
   PlanOptions options;
   std::cout << "unit: planning two clocks with clk2 above clk" << std::endl;
