@@ -777,11 +777,12 @@ bool Planner::build_root(ClockPlan& clock) {
   // Lays the route with a detour, and checks that the guides of each piece
   // between repeaters leave the router no way round it, with a repeater's
   // pin anywhere in the gcells round its cut
-  auto laid = [&](int extra, NetPaths& out) {
-    out.branches.assign(1, *route);
+  auto laid_on = [&](const std::vector<Gcell>& base, int extra, NetPaths& out) {
+    out.branches.assign(1, base);
     if (!stretch(graph_, out, 0, previous_gcell, shortest + extra, {}, pins)) return false;
     const std::vector<Gcell>& path = out.branches.front();
-    int repeaters = route_design(clock, extra).repeaters;
+    const LevelDesign& design = route_design(clock, extra);
+    int repeaters = design.repeaters;
     int steps = static_cast<int>(path.size()) - 1;
     size_t start = 0;
     for (int j = 1; j <= repeaters + 1; ++j) {
@@ -797,9 +798,19 @@ bool Planner::build_root(ClockPlan& clock) {
             for (int dy = -1; dy <= 1; ++dy) ends.push_back({path[at].column + dx, path[at].row + dy});
       int piece_steps = static_cast<int>(piece.size()) - 1;
       if (piece_steps - guided_steps(piece, ends) > 0.05 * piece_steps) return false;
+      if (j <= repeaters) {
+        const CellInfo& info = cell_info(design.cell);
+        bool sited = !stub_sites(design.cell, path[cut]).empty() ||
+                     sites_.find(graph_.centre(path[cut]), std::max(info.width, reserve_width_), info.height, 3 * pitch_);
+        if (!sited) return false;
+      }
       start = cut;
     }
     return true;
+  };
+  // the clean route first, then the shortest, which the stock plan took
+  auto laid = [&](int extra, NetPaths& out) {
+    return laid_on(*route, extra, out) || laid_on(*shortest_route, extra, out);
   };
   NetPaths detour;
   if (!laid(clock.extra, detour)) {
@@ -817,7 +828,7 @@ bool Planner::build_root(ClockPlan& clock) {
     faults_.push_back(clock_name + ": no room for the root route's detour of " + std::to_string(clock.extra) +
                       " steps, " + std::to_string(low) + " fit");
     clock.extra = 0;
-    detour.branches.assign(1, *route);
+    if (!laid(0, detour)) detour.branches.assign(1, *route);
   }
   route = detour.branches.front();
   const LevelDesign& design = route_design(clock, clock.extra);
