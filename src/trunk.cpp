@@ -138,8 +138,14 @@ std::vector<PathStage> Timer::path(const PlanIndex& index, const std::string& cl
 
 PortTiming Timer::time(const std::vector<PathStage>& stages, const PlanIndex& index, const std::string& clock,
                        size_t mode, size_t corner) const {
-  const RootArrival& start = root(clock, mode, corner);
-  PortTiming timing{start.arrival, start.slew, false};
+  // the root pin's arrival with the first root cell and its wire as load,
+  // as the fit takes it; the bare arrival put the divided clock's ports
+  // 6 ps early against the fit on the reduced chip
+  double first_load = 0;
+  if (!stages.empty() && stages.front().driver.empty())
+    first_load = load_capacitance(index, stages.front().load, corner) + wire_capacitance(stages.front().length, corner);
+  auto [arrival, slew] = root_loaded(clock, mode, corner, first_load);
+  PortTiming timing{arrival, slew, false};
   for (const PathStage& step : stages) {
     double load = load_capacitance(index, step.load, corner);
     if (step.driver.empty()) {
