@@ -1506,7 +1506,7 @@ PlanResult Planner::refit(const Plan& old_plan, const Measurements& measurements
     root_geometry(clock);
     for (const PlanLevel& level : old_plan.levels)
       if (level.clock == clock.clock->name && level.kind == "root")
-        clock.extra = std::max(0, static_cast<int>(std::lround((level.length - clock.route) / pitch_)));
+        clock.extra = std::max(0, 2 * static_cast<int>(std::lround((level.length - clock.route) / pitch_ / 2)));
   }
 
   build_all(clocks, true);

@@ -59,9 +59,9 @@ def records(path, header, layout):
 
 def read_problem(path):
     layout = {"design": 1, "die": 4, "core": 4, "rows": 4, "gcell": 1, "corner": 1,
-              "mode": 1, "obstacle": 6, "clock": 5, "root_arrival": -5, "sink": 9,
+              "mode": 1, "obstacle": 6, "strap": 5, "clock": 5, "root_arrival": -5, "sink": 9,
               "sink_arc": 6, "sink_skew": 4, "tap": 7, "dont_touch": 1}
-    problem = {"corners": [], "modes": [], "obstacles": [], "clocks": {}, "sinks": {},
+    problem = {"corners": [], "modes": [], "obstacles": [], "straps": [], "clocks": {}, "sinks": {},
                "arcs": {}, "skews": {}, "taps": [], "dont_touch": set()}
     for line, keyword, f in records(path, "sinope-problem", layout):
         n = lambda i: number(f[i], path, line)
@@ -78,6 +78,8 @@ def read_problem(path):
             problem[keyword + "s"].append(f[0])
         elif keyword == "obstacle":
             problem["obstacles"].append((f[0], f[1], (n(2), n(3), n(4), n(5))))
+        elif keyword == "strap":
+            problem["straps"].append((f[0], (n(1), n(2), n(3), n(4))))
         elif keyword == "clock":
             problem["clocks"][f[0]] = {"root_pin": f[1], "root_net": f[2], "root": (n(3), n(4))}
         elif keyword == "sink":
