@@ -9,7 +9,8 @@ comparing the plan's predictions with the routed trunk of arrangement one.
 R21 to R25 come from the second version of the test chips and the change of
 plan that came with it, and R26 to R33 from the review of that changed plan.
 R34 to R37 come from comparing the routed trunks of both chips with their
-plans once more, and were reviewed after the code was written. Each row gives the
+plans once more. That change of plan was reviewed with concrete cases after
+its code was written, not before, and the review added R38 to R42. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. A covering test named here is in the repository. Where a
 run is named, its record is in runs/.
@@ -165,7 +166,10 @@ run is named, its record is in runs/.
      - The minimum level length is now 27.4 um, within whose 5% the 1.22 um
        seen fits. Two branches of different drivers can still differ by
        more; planning to the router's access points, or removing the planned
-       stubs that run back to a gcell's centre, is open.
+       stubs that run back to a gcell's centre, is open. On arrangement two
+       six branches of one driver, planned at 26.5 um (the minimum is
+       counted in gcell steps), routed 26.07 to 27.73 um after trim guided
+       them again, a spread of 6.37% that misses the bar.
      - The judged level spread of the reduced chip and of arrangement one.
    * - R15
      - A level whose natural length is 12 gcells is raised to the 32-gcell
@@ -431,3 +435,62 @@ run is named, its record is in runs/.
        again.
      - ``unit.root.detour_capped``.
 
+   * - R38
+     - Only the A* base path of a root route or final wire keeps clear of
+       straps and trunk wires; the detour legs added after it do not. On
+       arrangement one, clk_func's root route took a 146-step detour whose
+       leg ran 42.75 um in M7 in the 0.352 um gap between a VDD and a VSS
+       strap, while clean columns lay 2 to 8 gcells east.
+     - serious
+     - Open. Detour legs should take the run map as the base path does.
+     - The routed port arrivals against the plan on both chips.
+   * - R39
+     - When the clean route is longer than the planned steps, the shortest
+       path is taken, blind to straps: with both ends in one strap band 300
+       steps apart and a planned detour of 2, every step runs along the
+       strap pair, where a clean route of 304 steps runs along none.
+     - minor
+     - Open. The clean route should be taken and the detour shortened by its
+       excess.
+     - None yet.
+   * - R40
+     - The detour cap's halving starts at none, so a clean route already k
+       steps longer than the shortest path caps any request below k to
+       none. Every round fits every clock again, so a clock that built
+       cleanly can lose its detour to another clock's cap, and the last
+       round builds a capped clock with no detour rather than the cap.
+     - minor
+     - Open. The halving should start at k, and the last round should build
+       with the cap.
+     - ``unit.root.detour_capped`` covers the cap itself.
+   * - R41
+     - Tree levels are not held clear of other clocks' trees or of straps.
+       On arrangement one, a level-2 branch of clk_div2 shares a gcell row
+       with one of clk_func for 40.6 um, and two clk_div2 branches of one
+       level run 67 um beside an M6 strap pair while their siblings run
+       beside none, about 1.2 ps between FEC ports before trim. Clocks
+       balanced to arrive together also see crosstalk that static timing
+       does not.
+     - minor
+     - Open. Tree levels should be routed with the run map at the same
+       number of steps.
+     - The routed level spreads and port arrivals on both chips.
+   * - R42
+     - The 4% reguide trigger lies below the router's own pin jogs on a
+       short level: 1.22 um on a 27.4 um level is 4.45%, and guiding it
+       again gives the same guides and the same jogs, at the cost of a
+       detailed reroute.
+     - minor
+     - Open. The trigger should exclude deviations within the pin reach.
+     - The trim logs of both chips.
+   * - R43
+     - A final stage that cannot be built as the fit chose it is built with
+       another option, and the plan's prediction then moves without a
+       warning. On arrangement one at ``2ce2586`` the fit predicted a spread
+       of 0.38 ps and the built plan left two FEC ports 14 to 21 ps from the
+       target, listed as ``final_out_of_range``.
+     - minor
+     - Open. The fit should learn which options cannot be built, or the
+       roots be fitted again to the stages as built.
+     - The plan's unbalanced list, and the judged skew (15.75 ps against
+       44.01 on that run).

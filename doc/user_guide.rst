@@ -86,8 +86,16 @@ chips, most of it in fitting the root stages at several targets. Look at its
 fit lines: the target latency of each mode and corner, the root stage of each
 clock and its largest error, and any ``unbalanced`` line. A warning that a
 port's final stage detours come within a gcell of its pins means that the
-stage could only be built without the planner's margin, and guide may then
-refuse its guides.
+stage could only be built without the planner's margin. Guide then warns
+that its guides give a shorter way and leaves the wire to trim, which times
+it as routed. A warning that a root route's detour had no room means that
+the detour was capped and the root stages were fitted again.
+
+Extract writes the power straps of the trunk layers into the problem, and
+the planner keeps root routes and final-stage wires a gcell clear of them
+and of the trunk's other wires where their planned lengths allow. A wire
+routed beside a strap or another trunk wire takes more capacitance than the
+stage table's lone wire, and its ports then arrive late before trim.
 
 Replay applies the change list to a copy of the placed database. It checks
 every record first and prints each failed record with its line and reason.

@@ -42,7 +42,8 @@ The run of `0c4fa49` on five cores of a busy machine took 3021 s (335
 passed, 6 failed). A fresh clone of `78d194d` took 1799 s on 15 cores, with
 `make test` running beside it for its first 9 minutes: 339 passed and 2
 failed, the two being the reduced chip's skew before trim at SS in both
-modes (Known issues, runs/ci.md). Most of the time goes
+modes. A fresh clone of `d746bc5` took 1641 s on 15 cores with an empty HOME
+and build folder: 353 passed, none failed (runs/ci.md). Most of the time goes
 to hardening the two small partitions and routing the reduced chip.
 
 Full-size runs, outside CI:
@@ -74,9 +75,10 @@ judged in fresh sta processes on the routed and extracted flat chip, with
 5% derates, at SS and FF, in both modes. The figures below come from one run
 of `make release-arrangement1` on a fresh clone of that commit with an empty
 build folder (runs/release-arrangement1.md), the first run of the tool on
-the second version of the test chip. The commits after `1f141f5` change the
-report's root-chain count, the tests, CI and the documents, not the flow or
-the planner.
+the second version of the test chip. The commits from `1f141f5` to
+`32c2211` change the report's root-chain count, the tests, CI and the
+documents, not the flow or the planner; the later ones change the planner,
+as the next section says, and the release run was not repeated with them.
 
 | Bar (arrangement one) | Baseline (run1 = run2) | sinope, before trim | sinope, after trim | State |
 |---|---|---|---|---|
@@ -100,10 +102,27 @@ version to 622.6 ps on clk_func and 632.2 ps on clk_div2, with root chains of
 grew from 25.87 to 44.02 ps at SS because the rehardened FEC's internal skew
 grew to 44.06 ps.
 
-On the reduced chip's second version the trunk meets every bar after trim
-(6.91 ps at SS against 20.44, 5.85 ps at FF against 14.83, stock tree 349.46
-and 188.99 ps), but before trim it misses the SS bar: 23.69 ps against 20.44
-(runs/trunk-small.md).
+### Since release 1.0
+
+The planner now keeps root routes and final-stage wires clear of other
+trunk wires and of the power straps, repeats root routes to half the slew
+limit, fits root detours finer and times every plan from the loaded root
+arrival (runs/wire-environment.md). The figures below come from runs of
+commit `2ce2586` on the placed starts and baselines of this version; they
+were not made from a clean checkout.
+
+| Chip | Skew before trim, SS / FF | Skew after trim, SS / FF | Bars SS / FF | Ports against the plan at SS, before trim | Other bars |
+|---|---|---|---|---|---|
+| Reduced | 14.24 / 1.43 ps | 8.14 / 7.93 ps | 20.44 / 14.84 ps | -3.6 to +3.8 ps | met |
+| Arrangement one | 15.75 / 10.68 ps | kept as routed | 44.01 / 32.39 ps | +6.0 to +8.5 ps | met; two ports listed out of range by the plan (R43) |
+| Arrangement two | 20.76 / 13.30 ps | 4.89 / 3.00 ps | 43.90 / 32.37 ps | -3.4 to +10.3 ps | level spread of clk_func missed, 6.37% (R14); others met |
+
+On `1f141f5` the reduced chip missed the SS bar before trim (23.69 ps), and
+arrangement one's ports arrived 17 to 25 ps later than planned. Arrangement
+two's trunk build took 384 s and its trim 886 s; arrangement one's 203 s and
+59 s. Signoff's placement, routing and equivalence checks pass on
+arrangement two's trimmed trunk; they were not run again on arrangement
+one's.
 
 The netlist drop (`make partition-drop`, `make trunk-drop`) was rehearsed on
 the first version of arrangement one only (runs/drop-arrangement1.md,
@@ -116,8 +135,10 @@ arrangement one with the stock baseline; the planner, the Tcl layer and the
 trunk flow through trim; the judge, the structure audit and the signoff
 scripts; unit, synthetic and Tcl tests; CI and the planted-fault runner; the
 netlist drop flow; the release target. Arrangement two has its placed start
-and two stock baselines, judged, and the first run of the tool on it stopped
-at the guide check (runs/arrangement2.md).
+and two stock baselines, judged; the first run of the tool on it stopped at
+the guide check, and the second, with the tool changed, meets every bar but
+one level's spread (runs/arrangement2.md). Its netlist drop and its one-target
+run from a clean checkout are not built.
 
 ## Known issues
 
@@ -125,11 +146,11 @@ Each item is open, with its reason.
 
 | Item | Reason |
 |---|---|
-| CI takes about 29 minutes on an idle machine (estimated) against the twenty-minute aim | The reduced chip is the longest chain: hardening its two partitions from RTL takes about 9 minutes side by side, mostly detailed routing, the placed top 3 minutes, the trunk's build, route and trim about 12 minutes, and the shifted partition's test 4 minutes after it. Running the reduced chip's tests on the part of its build they read, the code faults six at a time and the synthetic problems side by side took it from about 36 minutes (runs/ci.md). Small partitions at a lower utilization and clock were not tried. |
-| The reduced chip's routed trunk misses the SS skew bar before trim | `reduced.before_trim` fails at SS in both modes: 23.69 ps against 20.44 (runs/trunk-small.md), after two fixes (the divider's nets timed with the stage table's wire model, and the root timed with its first cell's load), which took it from 24.62 ps. Routed trunk wires measure 1.14 times the stage table's capacitance, and the divided clock's 166 um root route ends 15 ps steeper than planned, so the FEC ports arrive 16 ps late at SS (R25). Trim refits it to 6.91 ps. On arrangement one the routed trunk meets the bar before trim, but its ports arrive 16.8 to 26.9 ps later at SS than planned and 12.4 to 17.7 ps at FF, not within a few ps: the common part moves no skew, and the 10 ps between ports left 25.7% of the bar. |
-| Open faults of the changed plan | The root probe loads both roots at once and mixes the two clocks' first-cell loads through the shared mux (R26); trim applies a refit without timing the rerouted trunk (R27); a kept trunk writes no reguide records (R28); a lone branch is reguided and not measured again (R29); the root fit can raise the insertion delay after the last hold repair (R30). Each is shown with its case in doc/design_review.rst. |
+| CI takes about 27 minutes (1641 s for `d746bc5`) against the twenty-minute aim | The reduced chip is the longest chain: hardening its two partitions from RTL takes about 9 minutes side by side, mostly detailed routing, the placed top 3 minutes, the trunk's build, route and trim about 12 minutes, and the shifted partition's test 4 minutes after it. Running the reduced chip's tests on the part of its build they read, the code faults six at a time and the synthetic problems side by side took it from about 36 minutes (runs/ci.md). Small partitions at a lower utilization and clock were not tried. |
+| Ports before trim are not yet within a few ps of the plan on every chip | Arrangement one's ports arrive 6.0 to 8.5 ps later at SS than planned, arrangement two's FECs up to 10.3 ps. Detour legs and tree levels still run beside straps and other trunk wires (R38, R41), the lower-layer nets round the divider route about 1.6 ps slower than placed (R33), and the stage table's wire is the mean of M6 and M7. The reduced chip, which missed the SS bar before trim on `1f141f5` (23.69 ps), meets it at `2ce2586` (14.24 ps), and `reduced.before_trim` passes. |
+| Open faults of the changed plan | The root probe mixes the two clocks' first-cell loads through the shared mux (R26); trim applies a refit without timing the rerouted trunk (R27); the root fit can raise the insertion delay after the last hold repair (R30); detour legs ignore straps and other trunk wires (R38); a clean route longer than planned falls back to the shortest, blind to straps (R39); the detour cap's halving starts at none and refits every clock (R40); tree levels are not held apart (R41); the 4% reguide trigger lies below the router's pin jogs on a short level (R42); a final stage built with another option than fitted moves the plan without a warning (R43). R28 and R29 are fixed. Each is shown with its case in doc/design_review.rst; R34 to R43 were reviewed after their code was written. |
 | Detours can still be cut by the router | A branch more than 40 gcells short of its level, or one whose load finds no free gcell at the level length, keeps a detour, and the detailed router cut a detour 8 gcells deep on the reduced chip (design review R15). On both test chips every such branch is now sited instead. Root and final-stage detours are cut too; trim measures them and refits. |
-| Router access points and levels with several drivers | The router skips the planned stubs that run back to a gcell's centre and adds jogs at pins, up to 0.6 um a branch on the reduced chip. Levels are at least 27.4 um long, so two branches of one driver (both test chips) stay within the bar, but branches of different drivers can differ by more (R14). |
+| Router access points and one driver's many branches (R14) | On arrangement two, `sinope_clk_func_l1_0` drives six branches planned at 26.5 um, and the router's pin jogs put them at 26.07 to 27.73 um after trim guided them again: 6.37% against the 5% bar. The minimum level length of 27.4 um is counted in gcell steps, so the pin-to-pin length can fall below it. Planning to the router's access points is not built. Arrangement one's shared levels read 2.18% and 1.42%. |
 | The slew window is not charged to the skew | The window can widen to 25 ps (R16). On the release run the ports' slews spanned 13.4 ps at SS and 3.5 ps at FF, and the FEC copies' latencies follow their port slew by 0.38 and 0.23 ps per ps; slew, the arcs' midrange and the derate together leave at most 1.6 ps at SS and 2.8 ps at FF that the plan does not see, 4% and 9% of the bars (runs/release-arrangement1.md). No fix was made for that bound. |
 | Root chains | Shorter since the clock-generation group sits at the clock ports: 6 cells on clk_func and 4 on clk_div2 on arrangement one, against 12 and 9 before. The functional clock's root still matches the divider's clock-to-output and buffer, about 130 ps at SS on the reduced chip. |
 | The SRAM views have one corner | The fakeram Liberty is typical only, so flat timing inside the partitions at FF reads the SRAMs' clock-to-output and hold at typical values with the corner derate alone. The 274 other hold violations at FF with the trunk (720 with the stock tree) lie there. |
@@ -141,4 +162,4 @@ Each item is open, with its reason.
 | Board interface figures are assumptions | The data ports' launch and capture figures, and the board's half-rate clock in phase with `clk_div2`, are assumed (doc/test_chip.rst). Hold at the inputs holds to an insertion delay of about 840 ps plus 0.9 times the input path at SS. |
 | The baseline's repair after the tree runs with its buffer cap lifted | The stock `repair_timing` stopped at its 20% cap (RSZ-0060) on the link's hold. The same step runs with `-max_buffer_percent 100`, which makes the baseline stronger, never weaker. |
 | Antenna check | Not applicable: the ASAP7 technology LEF has no antenna rules. |
-| Arrangement two's trunk is not built | The first run of the tool (commit `32c2211`) stopped at the guide check: the final stage of `u_fft3` was built without its detour margin, and its guides would let the router cut a 26-gcell detour to 2 gcells (runs/arrangement2.md). No trunk was routed, so no bar is judged on arrangement two. The stock baseline misses the skew bar by a factor of 17 at SS (762.76 ps against 43.82). |
+| Arrangement two is not finished | Its trunk meets every bar but clk_func's level spread (above). Its netlist drop, the drop's baselines and signoff, the test in which a drop renames or removes what a record needs, and one make target each for arrangement two and its drop from a clean checkout are not built. The figures come from runs on a start and baselines built in a used build folder. The stock baseline misses the skew bar by a factor of 17 at SS (762.76 ps against 43.82). |

@@ -248,12 +248,8 @@ detour, folded mostly into V1 and V2 below H1. clk_div2 branches at (128.57,
 with targets of 520.5 ps at SS and 306.2 ps at FF (func), root stages within
 0.05 and 0.29 ps, and no unbalanced path.
 
-![chip_grid trunk as planned](trunk-arrangement2.png)
-
-The picture shows the placement after replay and the stock repair
-(`4_1_cts.odb`), the trunk cells in green, and the plan's wires in red,
-because no trunk wire was routed. It was drawn with `flow/trunk/picture.tcl`
-and `flow/trunk/picture.py`, with the plan's segments added to the box list.
+The first run's picture of the planned trunk was replaced by the second
+run's routed one, below.
 
 ### Not run
 
@@ -272,6 +268,69 @@ as failed:
 No judged figure exists for the trunk before or after trim, so none of the
 bars is shown met or missed on arrangement two. The trunk build up to the
 failure took 252 s in its recorded steps.
+
+## Second run, with the tool changed for it
+
+The tool was then changed for the causes found on the reduced chip and on
+this run (runs/wire-environment.md): a final-stage wire whose guides allow a
+shortcut is now left to trim with a warning, since trim times it as routed,
+and a root route is laid only where it has no shortcut and its repeaters
+find a site. `make trunk-grid TRUNK_CORES=5`, `judge-routed-grid` and
+`judge-trunk-grid` ran on the same frozen start and baselines with the tool
+of commit `2ce2586`, beside other runs on the machine.
+
+| Bar | Baseline (run1 = run2) | Before trim | After trim | Bar value |
+|---|---|---|---|---|
+| Skew, SS, func and test | 762.76 ps | 20.76 ps | 4.89 ps | 43.90 ps, met |
+| Skew, FF, func and test | 486.46 ps | 13.30 ps | 3.00 ps | 32.37 ps, met |
+| Same cells and levels to the last shared level | met | met (3 and 3) | met (3 and 3) | |
+| Level spread, clk_func level 4 (six branches of one driver) | | 6.76% | 6.37% | 5%, missed |
+| Level spread, clk_div2 | | 0.06% | 0.06% | 5%, met |
+| Hold, slew, cap on trunk and cross paths | 0 | 0 | 0 | met |
+| Setup TNS on cross paths | 0 | | 0 | met |
+| Other violations | 1010 hold at FF | | 228 hold at FF | met, noise 0 |
+| Added cell area | | | -213.2 um2 against the baseline | 466.8 um2, met |
+| Trunk build, trim | | 384 s | 886 s | 1200 s for the build, met |
+
+```
+level clk_func 4 BUFx4_ASAP7_75t_L 6 26.066 27.726 6.37
+level clk_div2 4 BUFx16f_ASAP7_75t_L 3 113.54 113.612 0.06
+bar spread clk_func 6.37 5 missed
+```
+
+Before trim the ports arrived within -3.4 to +0.6 ps of the plan on the
+FFTs and +4.3 to +10.3 ps on the FECs at SS; after trim the report reads
+every port within 1.6 to 3.8 ps of the refitted plan, and the insertion
+delay from the sources is 506 ps on both clocks at SS and 303 ps at FF, with
+root chains of two cells (BUFx12f, BUFx16f) on each clock.
+
+The missed spread is the case of design review R14. `sinope_clk_func_l1_0`
+drives all six FFT branches with a 26.5 um level, and the router's own pin
+jogs put them between 25.96 and 27.71 um. Trim guided the three branches
+more than 2% off again, and the router gave 26.07 to 27.73 um. The level is
+below the 27.4 um minimum that the specification derives for one driver's
+branches, because that minimum is counted in gcells between centres and the
+stubs at the pins are shorter. The router also cut the detours of the
+repeater pieces below it (88.8, 86.4 and 91.5 um against 97.6 um, R15);
+the judge counts those pieces with the final stage. The tool's report lists
+both levels over 5%.
+
+![chip_grid routed trunk after trim](trunk-arrangement2.png)
+
+The picture shows the routed trunk after trim in red over the partitions in
+grey (`flow/trunk/picture.tcl` and `picture.py` on
+`build/trunk/chip_grid/final/top.odb` with `plan.trimmed`). The root routes
+leave the clock group at the left end of H1, and the six FFT branches fan
+out from H1 through V1 and V2.
+
+`judge/signoff.sh chip_grid trunk build/trunk/chip_grid/final placement
+routing equiv` passed all three checks on the trimmed trunk in 241 s:
+
+```
+check placement pass
+check routing pass | note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+check equiv pass
+```
 
 ## Failures on the way
 

@@ -16,6 +16,8 @@ repository with nothing cached.
 | `9cdf80c` | 2260 s | 324 passed, 0 failed | |
 | `d843912` | 2056 s | 324 passed, 0 failed | |
 | `78d194d` | 1799 s | 339 passed, 2 failed | The reduced chip's routed trunk misses the SS skew bar before trim, 23.69 ps against 20.44, in both modes (`reduced.before_trim`, a listed miss) |
+| `2ce2586` | 1756 s | 333 passed, 2 failed | The plan checker's problem reader did not know the new `strap` records (`reduced.plan.read`, `reduced.shifted.plan.read`); `reduced.before_trim` passed. Run beside two full-size trunk runs |
+| `d746bc5` | 1641 s | 353 passed, 0 failed | |
 
 ## Time
 
