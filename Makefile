@@ -5,7 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all planner test ci release-arrangement1
+.PHONY: all planner test ci release-arrangement1 release-arrangement2 release-drop1 release-drop2
 
 all: planner
 
@@ -20,7 +20,17 @@ planner:
 	cmake -S . -B build/planner -DCMAKE_BUILD_TYPE=Release >/dev/null
 	cmake --build build/planner -j $(NUM_CORES)
 
-# Arrangement one from RTL to judged and signed-off trunk, with the baseline
-# twice; run it on an empty build folder
+# An arrangement from RTL to judged and signed-off trunk, with the baseline
+# twice, and the same followed by the netlist drop of fec_part; run each on
+# an empty build folder
 release-arrangement1:
-	flow/release.sh
+	flow/release.sh chip_top
+
+release-arrangement2:
+	flow/release.sh chip_grid
+
+release-drop1:
+	flow/release.sh chip_top drop
+
+release-drop2:
+	flow/release.sh chip_grid drop

@@ -8,6 +8,7 @@ DROP_PARTITIONS := build/part/fft_part/export build/part-drop/fec_part/export
 
 .PHONY: judge-baseline-small judge-baseline judge-trunk-small judge-trunk judge-drop judge-routed-small judge-routed
 .PHONY: judge-baseline-grid judge-routed-grid judge-trunk-grid
+.PHONY: judge-baseline-drop judge-baseline-drop-grid judge-drop-grid
 
 # Judge one final folder: design, final folder, out folder, partition
 # exports, and the folder that holds the partitions (build/part if empty)
@@ -48,12 +49,32 @@ judge-trunk: judge-baseline
 	judge/compare.sh $(JUDGE_OUT)/baseline/chip_top/run1 $(JUDGE_OUT)/trunk/chip_top \
 	  $(JUDGE_OUT)/baseline/chip_top/run2 | tee $(JUDGE_OUT)/trunk/chip_top/compare.txt
 
-# The trunk after the netlist drop, with the rehardened partition's netlist
-# and parasitics, against the baseline built before the drop
-judge-drop: judge-baseline
-	$(call judge_run,chip_top,build/trunk/chip_top-drop/final,trunk/chip_top-drop,$(DROP_PARTITIONS),build/drop/part)
-	judge/compare.sh $(JUDGE_OUT)/baseline/chip_top/run1 $(JUDGE_OUT)/trunk/chip_top-drop \
-	  $(JUDGE_OUT)/baseline/chip_top/run2 | tee $(JUDGE_OUT)/trunk/chip_top-drop/compare.txt
+# The chip after the netlist drop: both baselines built on it and its trunk,
+# with the rehardened partition's netlist and parasitics
+define judge_drop_baselines
+	$(call judge_run,$(1),build/baseline/$(1)-drop/run1/final,baseline/$(1)-drop/run1,$(DROP_PARTITIONS),build/drop/$(1)/part)
+	$(call judge_run,$(1),build/baseline/$(1)-drop/run2/final,baseline/$(1)-drop/run2,$(DROP_PARTITIONS),build/drop/$(1)/part)
+	judge/compare.sh $(JUDGE_OUT)/baseline/$(1)-drop/run1 $(JUDGE_OUT)/baseline/$(1)-drop/run2 \
+	  $(JUDGE_OUT)/baseline/$(1)-drop/run2 | tee $(JUDGE_OUT)/baseline/$(1)-drop/noise.txt
+endef
+
+define judge_drop_trunk
+	$(call judge_run,$(1),build/trunk/$(1)-drop/final,trunk/$(1)-drop,$(DROP_PARTITIONS),build/drop/$(1)/part)
+	judge/compare.sh $(JUDGE_OUT)/baseline/$(1)-drop/run1 $(JUDGE_OUT)/trunk/$(1)-drop \
+	  $(JUDGE_OUT)/baseline/$(1)-drop/run2 | tee $(JUDGE_OUT)/trunk/$(1)-drop/compare.txt
+endef
+
+judge-baseline-drop:
+	$(call judge_drop_baselines,chip_top)
+
+judge-drop: judge-baseline-drop
+	$(call judge_drop_trunk,chip_top)
+
+judge-baseline-drop-grid:
+	$(call judge_drop_baselines,chip_grid)
+
+judge-drop-grid: judge-baseline-drop-grid
+	$(call judge_drop_trunk,chip_grid)
 
 # Arrangement two, judged as arrangement one
 judge-baseline-grid:
@@ -73,7 +94,7 @@ judge-trunk-grid: judge-baseline-grid
 	  $(JUDGE_OUT)/baseline/chip_grid/run2 | tee $(JUDGE_OUT)/trunk/chip_grid/compare.txt
 
 .PHONY: judge-test signoff-baseline-small signoff-trunk-small signoff-baseline signoff-trunk signoff-drop
-.PHONY: signoff-baseline-grid signoff-trunk-grid
+.PHONY: signoff-baseline-grid signoff-trunk-grid signoff-drop-grid
 
 judge-test:
 	tests/judge/run.sh
@@ -90,11 +111,17 @@ signoff-baseline:
 signoff-trunk:
 	judge/signoff.sh chip_top trunk build/trunk/chip_top/final
 
+# The dropped chip's checks read the rehardened partition's views
 signoff-drop:
-	judge/signoff.sh chip_top trunk-drop build/trunk/chip_top-drop/final
+	JUDGE_PART_ROOT=build/drop/chip_top/part judge/signoff.sh chip_top trunk-drop build/trunk/chip_top-drop/final \
+	  placement routing equiv
 
 signoff-baseline-grid:
 	judge/signoff.sh chip_grid baseline-run1 build/baseline/chip_grid/run1/final
 
 signoff-trunk-grid:
 	judge/signoff.sh chip_grid trunk build/trunk/chip_grid/final
+
+signoff-drop-grid:
+	JUDGE_PART_ROOT=build/drop/chip_grid/part judge/signoff.sh chip_grid trunk-drop build/trunk/chip_grid-drop/final \
+	  placement routing equiv

@@ -8,6 +8,7 @@ TOP_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
 .PHONY: top-small top baseline-small baseline baseline2 arrangement1 link-test
 .PHONY: top-grid baseline-grid baseline2-grid arrangement2 trunk-grid
+.PHONY: baseline-drop baseline2-drop baseline-drop-grid baseline2-drop-grid trunk-drop-grid
 
 # Inputs of a placed start
 top_partitions = $(if $(filter chip_small,$(1)),fft_small fec_small,fft_part fec_part)
@@ -33,6 +34,23 @@ define top_baseline_rule
 	  -i $(TOP_DIR)/cts.mk -i $(TOP_DIR)/cts.tcl -i $(TOP_DIR)/route.mk -i $(TOP_DIR)/final_report.tcl \
 	  $(call top_views,$(1)) -o build/baseline/$(1)/$(2)/final/top.odb \
 	  -- env NUM_CORES=$(NUM_CORES) $(TOP_DIR)/baseline.sh $(1) $(2)
+endef
+
+# Netlist drop: fec_part hardened again (make partition-drop) and brought
+# into the same start
+DROP_PARTITION := fec_part
+drop_views = build/drop/$(1)/part
+drop_inputs = -i $(TOP_DIR)/drop_views.sh \
+  $(foreach kind,lef ss.lib ff.lib gds,-i build/part-drop/$(DROP_PARTITION)/export/$(DROP_PARTITION).$(kind))
+
+# Stock clock tree, routing and extraction of a start after the drop
+define top_drop_baseline_rule
+	$(TOP_DIR)/drop_views.sh $(1) $(DROP_PARTITION)
+	scripts/stage top-$(1)-drop-baseline-$(2) -i $(call top_start,$(1)) -i build/top/$(1)/start/start.sdc \
+	  -i $(TOP_DIR)/common.mk -i $(TOP_DIR)/$(1).mk -i $(TOP_DIR)/baseline.sh \
+	  -i $(TOP_DIR)/cts.mk -i $(TOP_DIR)/cts.tcl -i $(TOP_DIR)/route.mk -i $(TOP_DIR)/final_report.tcl \
+	  $(call top_views,$(1)) $(drop_inputs) -o build/baseline/$(1)-drop/$(2)/final/top.odb \
+	  -- env NUM_CORES=$(NUM_CORES) $(TOP_DIR)/baseline.sh $(1) $(2) $(call drop_views,$(1))
 endef
 
 top-small:
@@ -63,11 +81,26 @@ baseline2-grid: top-grid
 
 arrangement2: top-grid baseline-grid baseline2-grid
 
+baseline-drop: top partition-drop
+	$(call top_drop_baseline_rule,chip_top,run1)
+
+baseline2-drop: top partition-drop
+	$(call top_drop_baseline_rule,chip_top,run2)
+
+baseline-drop-grid: top-grid partition-drop
+	$(call top_drop_baseline_rule,chip_grid,run1)
+
+baseline2-drop-grid: top-grid partition-drop
+	$(call top_drop_baseline_rule,chip_grid,run2)
+
 # Trunk of arrangement two
 # The rule lives here, because flow/trunk is an input of every trunk build and
 # a target added there would make chip_top's and chip_small's trunks run again.
 trunk-grid: top-grid planner
 	$(call trunk_rule,chip_grid)
+
+trunk-drop-grid: trunk-grid partition-drop
+	$(call trunk_drop_rule,chip_grid)
 
 link-test:
 	tests/run_link_test.sh

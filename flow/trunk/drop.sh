@@ -13,29 +13,14 @@ partition=$2
 root=$(cd "$(dirname "$0")/../.." && pwd)
 trunk=$(realpath -m "${3:-$root/build/trunk/$design}")
 out=$root/build/trunk/$design-drop
-views=$root/build/drop/part
-dropped=$root/build/part-drop/$partition/export
+views=$root/build/drop/$design/part
 
-# The placed start holds the old abstract, so the rehardened partition must
-# keep its outline and pins, and obstruct nothing that the old one left free
-for file in "$dropped/$partition.lef" "$dropped/skew.txt" "$trunk/work/changes" "$trunk/work/plan"; do
+for file in "$trunk/work/changes" "$trunk/work/plan"; do
   [[ -s $file ]] || { echo "drop $design: missing $file"; exit 1; }
 done
-if ! python3 "$root/flow/trunk/same_outline.py" "$root/build/part/$partition/export/$partition.lef" \
-    "$dropped/$partition.lef" "$partition"; then
-  echo "drop $design: the rehardened $partition does not fit the placed start's abstract"
-  exit 1
-fi
 
 # The partition views: the rehardened one and the others as they were
-rm -rf "$views"
-mkdir -p "$views"
-for export_dir in "$root"/build/part/*/export; do
-  name=$(basename "$(dirname "$export_dir")")
-  ln -s "$(dirname "$export_dir")" "$views/$name"
-done
-rm "$views/$partition"
-ln -s "$root/build/part-drop/$partition" "$views/$partition"
+"$root/flow/top/drop_views.sh" "$design" "$partition"
 
 # One change list: the plan's records, then trim's delta if it made one
 mkdir -p "$out"

@@ -28,10 +28,14 @@ trunk: top planner
 trunk-small: top-small planner
 	$(call trunk_rule,chip_small)
 
-# The trunk of arrangement one replayed and trimmed again after the netlist
-# drop of fec_part (make partition-drop)
+# A trunk replayed and trimmed again after the netlist drop of
+# $(DROP_PARTITION) (make partition-drop)
+define trunk_drop_rule
+	scripts/stage trunk-$(1)-drop $(call trunk_inputs,$(1)) -i build/trunk/$(1)/work/changes \
+	  -i build/trunk/$(1)/final/top.odb $(drop_inputs) -i build/part-drop/$(DROP_PARTITION)/export/skew.txt \
+	  -o build/trunk/$(1)-drop/final/top.odb \
+	  -- env NUM_CORES=$(or $(TRUNK_CORES_$(1)),$(TRUNK_CORES)) $(TRUNK_DIR)/drop.sh $(1) $(DROP_PARTITION)
+endef
+
 trunk-drop: trunk partition-drop
-	scripts/stage trunk-chip_top-drop $(call trunk_inputs,chip_top) -i build/trunk/chip_top/work/changes \
-	  -i build/trunk/chip_top/final/top.odb -i build/part-drop/fec_part/export \
-	  -o build/trunk/chip_top-drop/final/top.odb \
-	  -- env NUM_CORES=$(TRUNK_CORES) $(TRUNK_DIR)/drop.sh chip_top fec_part
+	$(call trunk_drop_rule,chip_top)
