@@ -419,7 +419,10 @@ proc changes::apply {path records} {
         $net setSigType CLOCK
       }
       remove_net {
-        odb::dbNet_destroy [$::block findNet [lindex $fields 0]]
+        # a net that a later list removes takes no trunk rule
+        set name [lindex $fields 0]
+        odb::dbNet_destroy [$::block findNet $name]
+        set rules [lsearch -all -inline -not -exact $rules $name]
       }
       connect {
         lassign $fields net inst pin
@@ -430,7 +433,9 @@ proc changes::apply {path records} {
         [[$::block findInst $inst] findITerm $pin] disconnect
       }
       set_ndr {
-        lappend rules [lindex $fields 0]
+        if {[lindex $fields 0] ni $rules} {
+          lappend rules [lindex $fields 0]
+        }
       }
       default {
         continue
