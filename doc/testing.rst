@@ -57,7 +57,7 @@ that they read.
      - the judge's negative tests, then the divided clock
    * - shift
      - ``reduced.trunk``
-     - the shifted partition
+     - the shifted partition, then the renamed drop
    * - flow
      - ``reduced.start``
      - the constraints, the planted faults in the constraints
@@ -324,6 +324,19 @@ placed start with them, and trims the routed chip. The arcs must move by
 exactly the shift, trim must write a delta with ``remove_inst``,
 ``swap_master`` or ``remove_guides`` records that touch only the tool's own
 objects and apply it, and the refitted plan must pass the plan checker.
+
+``tests/reduced/renamed_drop.sh`` replays the trunk's change list on copies
+of the placed start in which a netlist drop has renamed or removed what a
+record needs. It takes the names from the change list's ``connect`` records,
+renames the first partition instance and root net that they name, and
+removes the last ones (``tests/reduced/drop_copy.tcl``). Each replay must
+stop with status 1 and print a ``sinope error:`` line that gives the line of
+every record needing the object and names the object. The database file must
+keep its checksum, no file may appear beside it, and the DEF written from it
+after the replay must equal the one written before. The same list must
+replay on an undropped copy and place every new cell ``FIXED``, and so must
+the list followed by trim's delta, joined as ``flow/trunk/drop.sh`` joins
+them. The test takes about ten seconds.
 
 FFT to FEC chain
 ----------------

@@ -10,7 +10,7 @@ FAST_GROUP := unit=tests/unit/run.sh;synthetic=tests/synthetic/run.sh;tcl=tests/
 # faults in the constraints read the start too.
 CHIP_GROUP := reduced=tests/reduced/run.sh
 JUDGE_GROUP := wait=reduced.baseline;judge_negative=tests/judge/run.sh;wait=reduced.trunk;divided_clock=tests/reduced/divided_clock.sh
-SHIFT_GROUP := wait=reduced.trunk;shifted_partition=tests/reduced/shifted_partition.sh
+SHIFT_GROUP := wait=reduced.trunk;shifted_partition=tests/reduced/shifted_partition.sh;renamed_drop=tests/reduced/renamed_drop.sh
 FLOW_GROUP := wait=reduced.start;constraints=tests/reduced/constraints.sh;faults_flow=faults/run+--except+unit+synthetic+tcl
 CHIP_GROUPS := '$(CHIP_GROUP)' '$(JUDGE_GROUP)' '$(SHIFT_GROUP)' '$(FLOW_GROUP)'
 
