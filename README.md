@@ -154,7 +154,6 @@ Each item is open, with its reason.
 | The slew window is not charged to the skew | The window can widen to 25 ps (R16). On the release run the ports' slews spanned 13.4 ps at SS and 3.5 ps at FF, and the FEC copies' latencies follow their port slew by 0.38 and 0.23 ps per ps; slew, the arcs' midrange and the derate together leave at most 1.6 ps at SS and 2.8 ps at FF that the plan does not see, 4% and 9% of the bars (runs/release-arrangement1.md). No fix was made for that bound. |
 | Root chains | Shorter since the clock-generation group sits at the clock ports: 6 cells on clk_func and 4 on clk_div2 on arrangement one, against 12 and 9 before. The functional clock's root still matches the divider's clock-to-output and buffer, about 130 ps at SS on the reduced chip. |
 | The SRAM views have one corner | The fakeram Liberty is typical only, so flat timing inside the partitions at FF reads the SRAMs' clock-to-output and hold at typical values with the corner derate alone. The 274 other hold violations at FF with the trunk (720 with the stock tree) lie there. |
-| The old change list with trim's delta does not replay on the reduced chip | `reduced.drop_rename.control_with_delta` fails. Every record passes its checks and legalization runs, then replay stops with `sinope error: invalid command name "NULL"`, naming no record. The plan's `set_ndr` records name four nets that the delta removes, and the rule is assigned by net name after the journal closes. The database file is left as it was. |
 | Netlist drop on the second version | The drop flow was rehearsed on the first version of arrangement one only, with one baseline run after the drop and no signoff checks. |
 | The report of `1f141f5` counts every root chain as one cell | Fixed in `e23305c`; the release run's chains were counted again from its plan with the fixed report. |
 | Planted-fault procedure | Of ten faults, nine count and F01 is shown equivalent: F01 became unreachable once `gcell_at` stopped rounding a pin on a gcell's edge into the gcell to its left. F08 was equivalent while the ready outputs had a max-delay bound; its line was rewritten with the board interface and it is caught by `constraints.func.io_delays` again, as is F09. F01 and F06 were missed at first and caught by unit cases added then, F10 by the synthetic `balanced` check. The fault table was committed after its first runs, not before. |
