@@ -32,6 +32,12 @@ constexpr int max_siting_steps = 40;
 // stay within the 5% spread bar
 const double min_level_length = 27.4;
 
+// Loads of one net whose pins lie close together can be joined pin to pin
+// by the router outside the guides, so one branch's path runs through the
+// other's pin; 4 gcells leave a free gcell between two pin accesses that
+// each reach a gcell beyond their own
+constexpr int load_clearance = 4;
+
 int chebyshev(Gcell a, Gcell b) { return std::max(std::abs(a.column - b.column), std::abs(a.row - b.row)); }
 int manhattan(Gcell a, Gcell b) { return std::abs(a.column - b.column) + std::abs(a.row - b.row); }
 
@@ -224,10 +230,15 @@ std::vector<std::pair<double, Point>> Planner::stub_sites(const std::string& mas
 // keeping its number of steps. The first piece belongs to the driver's net,
 // so it keeps clear of its siblings' first pieces
 std::optional<std::vector<Gcell>> Planner::reroute_cut(const std::vector<Gcell>& path, size_t from, size_t cut,
-                                                       const NetPaths* siblings, const std::string& master) const {
+                                                       const NetPaths* siblings, const std::string& master,
+                                                       const std::vector<Gcell>* clear_of) const {
   const int radius = 6;
   int ahead = static_cast<int>(cut - from), behind = static_cast<int>(path.size() - 1 - cut);
   Gcell start = path[from], end = path.back(), anchor = path[cut];
+  // a cut moved for clearance stays at a shortest path's length from the
+  // start, so that the piece ahead of it has no detour for the router to cut
+  std::vector<int> from_start;
+  if (clear_of) from_start = step_map(graph_, start);
   std::vector<std::pair<int, Gcell>> ranked;
   for (int dy = -radius; dy <= radius; ++dy)
     for (int dx = -radius; dx <= radius; ++dx) {
@@ -235,6 +246,13 @@ std::optional<std::vector<Gcell>> Planner::reroute_cut(const std::vector<Gcell>&
       if (distance == 0 || distance % 2 || distance > radius) continue;
       Gcell cell{anchor.column + dx, anchor.row + dy};
       if (!graph_.is_free(cell) || manhattan(cell, start) > ahead || manhattan(cell, end) > behind) continue;
+      if (clear_of) {
+        if (from_start[cell.row * graph_.columns() + cell.column] != ahead) continue;
+        bool clear = true;
+        for (const Gcell& other : *clear_of)
+          if (chebyshev(cell, other) < load_clearance) clear = false;
+        if (!clear) continue;
+      }
       ranked.push_back({distance, cell});
     }
   std::stable_sort(ranked.begin(), ranked.end(),
@@ -255,6 +273,7 @@ std::optional<std::vector<Gcell>> Planner::reroute_cut(const std::vector<Gcell>&
       for (size_t b = 0; b < own; ++b)
         for (const Gcell& each : with.branches[b])
           if (!mine.count({each.column, each.row})) keep_out.push_back(each);
+      if (clear_of && static_cast<int>(routed->size()) - 1 != ahead) continue;
       way_in = lengthen(graph_, *routed, ahead, split_indices(with)[own], keep_out);
     } else {
       auto routed = graph_.route(start, cell);
@@ -786,7 +805,7 @@ LevelDesign Planner::level_cell(int fanout, double length, const std::string& lo
     }
     if (area < best_area - 1e-9) {
       best_area = area;
-      best = {cell, count, fractions};
+      best = {cell, count, fractions, true, first, std::min(middle, last)};
     }
   }
   if (best.repeaters < 0) {
@@ -1155,6 +1174,7 @@ bool Planner::build_tree(ClockPlan& clock) {
   std::map<int, std::string> level_master;
   std::map<int, int> level_repeaters;
   std::map<int, std::vector<double>> level_fractions;
+  std::map<int, std::pair<double, double>> level_reach;
   std::string load_master = strongest_;
   for (int level = depth; level >= 1; --level) {
     double length = 0;
@@ -1166,6 +1186,7 @@ bool Planner::build_tree(ClockPlan& clock) {
     level_master[level] = design.cell;
     level_repeaters[level] = design.repeaters;
     level_fractions[level] = design.fractions;
+    level_reach[level] = {design.head_reach, design.piece_reach};
     load_master = design.cell;
   }
 
@@ -1190,26 +1211,57 @@ bool Planner::build_tree(ClockPlan& clock) {
     const std::string& master = level_master[level];
     int repeaters = level_repeaters[level];
 
-    // shift each cut along the branches, the same for all, to gcells where
-    // every branch has a site, so that few branches need a new way round
+    // Whether the first cut of branch w, at gcell `pin`, keeps clear of the
+    // first pieces of the other branches of its net, and they of its own
+    auto apart = [&](const std::vector<Wire>& wires, size_t w, size_t cut, Gcell pin) {
+      for (size_t other = 0; other < wires.size(); ++other) {
+        if (other == w || wires[other].driver != wires[w].driver) continue;
+        const std::vector<Gcell>& path = wires[other].path;
+        size_t end = std::min(cut, path.size() - 1);
+        for (size_t k = 0; k <= end; ++k)
+          if (chebyshev(path[k], pin) < load_clearance) return false;
+        for (size_t k = 0; k <= std::min(cut, wires[w].path.size() - 1); ++k)
+          if (chebyshev(wires[w].path[k], path[end]) < load_clearance) return false;
+      }
+      return true;
+    };
+
+    // longest piece in steps: as planned, or as far as its cell reaches
+    std::vector<int> planned_cuts;
+    for (int j = 1; j <= repeaters; ++j)
+      planned_cuts.push_back(static_cast<int>(std::lround(level_fractions[level][j - 1] * steps)));
+    auto piece_bound = [&](int j) {
+      int planned_steps = (j < repeaters ? planned_cuts[j] : steps) - (j == 0 ? 0 : planned_cuts[j - 1]);
+      double reach = j == 0 ? level_reach[level].first : level_reach[level].second;
+      return std::max(planned_steps, static_cast<int>(reach / pitch_) - 1);
+    };
+
+    // Shift each cut along the branches, the same for all, to gcells where
+    // every branch has a site, so that few branches need a new way round.
+    // The first pass also keeps one net's loads apart, and no shift makes a
+    // piece longer than its cell reaches
     std::vector<int> cuts;
     int slack = std::max(1, steps / (2 * (repeaters + 1)));
     for (int j = 1; j <= repeaters; ++j) {
-      int cut = static_cast<int>(std::lround(level_fractions[level][j - 1] * steps));
+      int cut = planned_cuts[j - 1];
       int chosen = cut;
       bool found = false;
-      for (int pass = 0; pass < 2 && !found; ++pass)
+      for (int pass = 0; pass < 3 && !found; ++pass)
         for (int k = 0; k <= slack && !found; ++k)
           for (int shift : {k, -k}) {
             int at = cut + shift;
-            if (found || at <= (cuts.empty() ? 0 : cuts.back()) || at >= steps) continue;
+            int previous = cuts.empty() ? 0 : cuts.back();
+            if (found || at <= previous || at >= steps) continue;
+            if (at - previous > piece_bound(j - 1) || (j < repeaters ? planned_cuts[j] : steps) - at > piece_bound(j))
+              continue;
             bool every = true;
             std::set<std::pair<int, int>> taken;
-            for (const Wire& wire : trial) {
+            for (size_t w = 0; w < trial.size() && every; ++w) {
+              const Wire& wire = trial[w];
               if (at >= static_cast<int>(wire.path.size()) || !has_site(master, wire.path[at])) every = false;
               // a shared trunk may take several repeaters, but only when no cut clear of it exists
-              if (every && pass == 0 && !taken.insert({wire.path[at].column, wire.path[at].row}).second) every = false;
-              if (!every) break;
+              if (every && pass < 2 && !taken.insert({wire.path[at].column, wire.path[at].row}).second) every = false;
+              if (every && pass == 0 && j == 1 && !apart(trial, w, at, wire.path[at])) every = false;
             }
             if (every) chosen = at, found = true;
           }
@@ -1218,6 +1270,13 @@ bool Planner::build_tree(ClockPlan& clock) {
 
     std::map<std::string, int> branch_number;
     std::vector<Wire>& level_wires = trial;
+    // first repeaters left near a sibling, judged once every branch is laid
+    struct Crowded {
+      size_t wire;
+      std::string repeater;
+      Gcell pin;
+    };
+    std::vector<Crowded> crowded;
     for (size_t w = 0; w < level_wires.size(); ++w) {
       Wire& wire = level_wires[w];
       int number = branch_number[wire.driver]++;
@@ -1243,6 +1302,48 @@ bool Planner::build_tree(ClockPlan& clock) {
           if (detour) {
             wire.path = *detour;
             site = place(master, wire.path[cut]);
+          }
+        }
+
+        // Route a first repeater whose pin lies near another branch of its
+        // net another way, at the same steps from the driver and clear of
+        // them; keep it where it is, with a warning, when no such way exists
+        auto pin_gcell = [&](Point at) {
+          const CellInfo& info = cell_info(master);
+          return graph_.gcell_at({at.x + info.width / 2, at.y + info.height / 2});
+        };
+        if (j == 0 && site && !apart(level_wires, w, cut, pin_gcell(*site))) {
+          NetPaths siblings;
+          std::vector<Gcell> keep;
+          for (size_t other = 0; other < level_wires.size(); ++other)
+            if (other != w && level_wires[other].driver == wire.driver) {
+              const std::vector<Gcell>& path = level_wires[other].path;
+              size_t end = std::min<size_t>(cuts[0], path.size() - 1);
+              siblings.branches.emplace_back(path.begin(), path.begin() + end + 1);
+              keep.insert(keep.end(), path.begin(), path.begin() + end + 1);
+            }
+          double height = cell_info(master).height;
+          sites_.release(*site, reserve_width_, height);
+          bool moved = false;
+          auto detour = reroute_cut(wire.path, start, cut, &siblings, master, &keep);
+          if (detour) {
+            Wire rerouted = wire;
+            rerouted.path = *detour;
+            std::vector<Wire> with = level_wires;
+            with[w] = rerouted;
+            auto other_site = place(master, rerouted.path[cut]);
+            if (other_site && apart(with, w, cut, pin_gcell(*other_site))) {
+              wire.path = rerouted.path;
+              site = other_site;
+              moved = true;
+              say(repeater + ": routed another way to keep clear of its net's other branches");
+            } else if (other_site) {
+              sites_.release(*other_site, reserve_width_, height);
+            }
+          }
+          if (!moved) {
+            sites_.occupy(*site, reserve_width_, height);
+            crowded.push_back({w, repeater, pin_gcell(*site)});
           }
         }
 
@@ -1294,6 +1395,10 @@ bool Planner::build_tree(ClockPlan& clock) {
                  load_pin(wire.load), piece);
       node(wire.load)->parent = previous;
     }
+    for (const Crowded& each : crowded)
+      if (!apart(level_wires, each.wire, std::min<size_t>(cuts[0], level_wires[each.wire].path.size() - 1), each.pin))
+        faults_.push_back(each.repeater + ": its pin lies within " + std::to_string(load_clearance) +
+                          " gcells of another branch of its net, which the router may join to it");
     return 0;
   };
 
@@ -1360,6 +1465,7 @@ bool Planner::build_tree(ClockPlan& clock) {
         wires[level] = longer;
         steps += 2;
         level_fractions[level] = design.fractions;
+        level_reach[level] = {design.head_reach, design.piece_reach};
         say(clock_name + ": tree level " + std::to_string(level) + " lengthened by two gcells to give a repeater a site");
       } else {
         growth = max_growth - 1;

@@ -36,6 +36,8 @@ struct LevelDesign {
   int repeaters = -1;
   std::vector<double> fractions;  // of the branch length, one a repeater
   bool fits = true;
+  double head_reach = 0;   // longest first piece, driven at the level's fan-out (um)
+  double piece_reach = 0;  // longest piece behind a repeater (um)
 };
 
 // Balanced port and its final stage
@@ -145,7 +147,8 @@ class Planner {
   bool has_site(const std::string& master, Gcell gcell) const;
   std::vector<std::pair<double, Point>> stub_sites(const std::string& master, Gcell gcell) const;
   std::optional<std::vector<Gcell>> reroute_cut(const std::vector<Gcell>& path, size_t from, size_t cut,
-                                                const NetPaths* siblings, const std::string& master) const;
+                                                const NetPaths* siblings, const std::string& master,
+                                                const std::vector<Gcell>* clear_of = nullptr) const;
   void settle(const std::string& clock, size_t first_branch, int final_level);
   std::vector<int> leaving(size_t branch) const;
   double wire_length(Point from, Point to, const std::vector<Gcell>& path, const std::vector<int>& leaving) const;

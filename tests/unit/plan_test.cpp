@@ -179,7 +179,7 @@ std::set<std::string> out_of_range(const Plan& plan, std::map<std::string, doubl
 
 }  // namespace
 
-// The same nine partitions, now with sink_skew records. At FF every sink
+// Nine partitions with sink_skew records. At FF every sink
 // gives 24 ps against arcs 10 ps wide, so the bar is 24 ps (limit 6 ps). At
 // SS every sink gives 5 ps but u_part0, whose arcs span 30 ps, so the bar is
 // 30 ps (limit 7.5 ps). Arcs alone would give 38 and 10 ps, and sink_skew
@@ -187,7 +187,10 @@ std::set<std::string> out_of_range(const Plan& plan, std::map<std::string, doubl
 TEST_CASE("plan.final_out_of_range_sink_skew") {
   SynthOptions options;
   options.instances = 9;
-  options.seed = 2;
+  // Seed 2 no longer leaves a port between the limits since one net's loads
+  // are kept apart; seed 4 leaves three against the arcs and two against
+  // sink_skew alone
+  options.seed = 4;
   options.blockages = 0;
   auto [problem, tables] = synthesize(options);
 
