@@ -82,9 +82,12 @@ signoff_checks() {
 # Build the planner and harden the partitions from RTL
 stage planner planner
 if [[ -n $drop ]]; then
+  # The drop's trunk and baselines make partition-drop first, with its own
+  # core count, so it runs with that count here too; a stamp made with
+  # another count would harden it again under them.
   third=$(( cores / 3 ))
   side_by_side "partition_fft:partition-fft_part PARTITION_CORES=$third" \
-    "partition_fec:partition-fec_part PARTITION_CORES=$third" "partition_drop:partition-drop DROP_CORES=$third"
+    "partition_fec:partition-fec_part PARTITION_CORES=$third" "partition_drop:partition-drop"
 else
   half=$(( cores / 2 ))
   side_by_side "partition_fft:partition-fft_part PARTITION_CORES=$half" \
