@@ -475,7 +475,32 @@ the cut and the rest of the branch each keeping its number of steps. When no
 such way exists, every branch of the level is lengthened by two gcells, the
 short branch taking its detour past its last repeater, and the cuts are laid
 out again. After three tries the repeater is placed beside its branch and the
-planner warns that the level's pieces differ.
+planner warns that the level's pieces differ. No shift of a cut makes a
+piece longer than it was planned or than its cell reaches within the slew
+limit, at the level's fan-out for the first piece and at fan-out one behind a
+repeater, because nothing checks the pieces' slews after they are laid out.
+
+The pieces ahead of a level's first cut belong to the net of the level's
+driver, and their loads are the first repeaters. Where two of them stand
+close together, the detailed router can join one to the other through the
+pin accesses on the lower layers, outside the guides, so that one branch is
+routed through its neighbour's pin. On arrangement two, two first repeaters
+of one driver stood 0.54 um apart in x and in y, and that branch was routed
+1.2 um longer than planned, a spread of 6.37% on its level. Each first
+repeater's pin gcell therefore keeps at least 4 gcells (Chebyshev distance)
+from every gcell of the first piece of every other branch of its net, and
+each of those pieces' end keeps as far from its own piece. That leaves a free
+gcell between two pin accesses that each reach a gcell beyond their own. The
+common shift of the first cut prefers shifts where every branch keeps that
+clearance. A branch whose first repeater still lacks it is routed another
+way, through a gcell with a free site within 6 steps of the cut, at exactly
+the cut's number of steps from the driver and clear of the other first
+pieces, so that the piece ahead stays a shortest path that the router cannot
+cut. The branches are laid out in order, so a later branch that moves clears
+an earlier one too. A first repeater that is still within 4 gcells of
+another branch of its net once the level is laid out is kept, with a
+warning. Loads of a level without repeaters are not held to this clearance
+beyond the siting rule above.
 
 Once the cells are placed, each cell is moved within its gcell, from the root
 down, so that every branch of a level has the same length along its planned
@@ -959,9 +984,11 @@ not the problem's ``gcell``. Inside the journal it removes the guides of
 every net of the plan's branches, applies the change list's guide records,
 and writes a guide along each segment, over whole gcells on the segment's
 layer, and a stack on every layer from each pin's lowest layer to the upper
-trunk layer. A stack covers the gcells within two of the pin's gcell and
-reaches the nearest planned gcell, because a supply strap beside a partition
-edge can fill the pin's own gcell on a trunk layer. Guide then reads the
+trunk layer. A stack covers the pin's own gcell and reaches the nearest
+planned gcell, because a supply strap beside a partition edge can fill the
+pin's own gcell on a trunk layer. A wider stack joined a partition pin to its
+final stage's cell a few gcells away and let the router cut out the whole
+final stage detour. Guide then reads the
 guides back and checks them.
 
 .. list-table:: Guide check
