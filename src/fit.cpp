@@ -774,6 +774,14 @@ bool Planner::build_root(ClockPlan& clock) {
   std::vector<Gcell> pins = footprint(names.back());
   for (const Gcell& cell : footprint(clock.top)) pins.push_back(cell);
 
+  // Whether a path keeps its legs apart, which guide requires
+  auto legs_apart = [](const std::vector<Gcell>& path) {
+    for (size_t a = 0; a < path.size(); ++a)
+      for (size_t b = a + 2; b < path.size(); ++b)
+        if (std::abs(path[a].column - path[b].column) + std::abs(path[a].row - path[b].row) == 1) return false;
+    return true;
+  };
+
   // Lays the route with a detour, and checks that the guides of each piece
   // between repeaters leave the router no way round it, with a repeater's
   // pin anywhere in the gcells round its cut
@@ -785,6 +793,7 @@ bool Planner::build_root(ClockPlan& clock) {
     int repeaters = design.repeaters;
     int steps = static_cast<int>(path.size()) - 1;
     size_t start = 0;
+    bool start_sited = true;
     for (int j = 1; j <= repeaters + 1; ++j) {
       size_t cut = j > repeaters ? path.size() - 1
                                  : std::min<size_t>(std::lround(double(j) * steps / (repeaters + 1)), path.size() - 1);
@@ -798,11 +807,43 @@ bool Planner::build_root(ClockPlan& clock) {
             for (int dy = -1; dy <= 1; ++dy) ends.push_back({path[at].column + dx, path[at].row + dy});
       int piece_steps = static_cast<int>(piece.size()) - 1;
       if (piece_steps - guided_steps(piece, ends) > 0.05 * piece_steps) return false;
+      if (!legs_apart(piece)) return false;
+      // A repeater's pin can lie a gcell to either side of its cut, because
+      // the wider cells' pins lie off their centres, and guide then joins
+      // the pin's gcell to the piece; it must not come beside the piece's
+      // legs further along
+      auto beside = [&](Gcell pin, size_t from, size_t to) {
+        if (std::find(piece.begin(), piece.end(), pin) != piece.end()) return false;
+        for (size_t k = from; k < to && k < piece.size(); ++k)
+          if (std::abs(piece[k].column - pin.column) + std::abs(piece[k].row - pin.row) == 1) return true;
+        return false;
+      };
+      for (int side : {-1, 1}) {
+        Gcell end{piece.back().column + side, piece.back().row};
+        Gcell first{piece.front().column + side, piece.front().row};
+        if (j <= repeaters && piece.size() > 1 && beside(end, 0, piece.size() - 1)) return false;
+        if (j > 1 && beside(first, 1, piece.size())) return false;
+      }
+      // A repeater placed off its cut, up to 3 gcells away, takes a stub
+      // that guide joins to the piece, so no fold of the piece may come
+      // within reach of that stub
+      auto folded = [&](Gcell at, bool end) {
+        for (size_t k = 0; k < piece.size(); ++k) {
+          bool far_along = end ? k + 6 <= piece.size() : k >= 6;
+          if (far_along && std::max(std::abs(piece[k].column - at.column), std::abs(piece[k].row - at.row)) <= 5) return true;
+        }
+        return false;
+      };
+      if (j > 1 && !start_sited && folded(piece.front(), false)) return false;
+      start_sited = true;
       if (j <= repeaters) {
         const CellInfo& info = cell_info(design.cell);
-        bool sited = !stub_sites(design.cell, path[cut]).empty() ||
+        bool own = !stub_sites(design.cell, path[cut]).empty();
+        bool sited = own ||
                      sites_.find(graph_.centre(path[cut]), std::max(info.width, reserve_width_), info.height, 3 * pitch_);
         if (!sited) return false;
+        if (!own && folded(piece.back(), true)) return false;
+        start_sited = own;
       }
       start = cut;
     }
@@ -828,7 +869,8 @@ bool Planner::build_root(ClockPlan& clock) {
     faults_.push_back(clock_name + ": no room for the root route's detour of " + std::to_string(clock.extra) +
                       " steps, " + std::to_string(low) + " fit");
     clock.extra = 0;
-    if (!laid(0, detour)) detour.branches.assign(1, *route);
+    // a shortest path never has legs side by side, the clean route can
+    if (!laid(0, detour)) detour.branches.assign(1, legs_apart(*route) ? *route : *shortest_route);
   }
   route = detour.branches.front();
   const LevelDesign& design = route_design(clock, clock.extra);

@@ -507,7 +507,12 @@ proc write_guides {plan_path plan changes_path changes problem_path {only {}}} {
       foreach key $path {
         foreach next [neighbours [split $key ,]] {
           if {[dict exists $index $next] && abs([dict get $index $next] - $position) >= 2} {
-            sinope::fault "branch of $net to $load has legs side by side at gcells $key and $next"
+            set text "branch of $net to $load has legs side by side at gcells $key and $next"
+            if {[dict exists $final_nets $net]} {
+              sinope::say "warning: $text; left to trim"
+            } else {
+              sinope::fault $text
+            }
             break
           }
         }
