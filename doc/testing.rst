@@ -167,6 +167,16 @@ starts with ``PREFIX``.
        can take a detour off the coarse list, built as fitted. A root in a
        dead-end channel has its detour capped and fitted again, with no
        detour dropped to zero.
+   * - ``clearance``
+     - One node drives four branches along a horizontal channel of 23, 15
+       and 4 gcells. In the widest, every first repeater keeps 4 gcells
+       from the other first pieces of its net, one of them by a move, and
+       the moved piece is a shortest path with the level's lengths exact.
+       In the narrowest, every first repeater that lacks the clearance is
+       warned about, no way round exists, and the plan stays legal and
+       matched. A first repeater left near another branch in a net where
+       none was moved must have had no clear way within 6 steps of its cut,
+       and every piece stays within its cell's reach.
 
 Synthetic problems
 ------------------
