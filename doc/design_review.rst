@@ -10,7 +10,10 @@ R21 to R25 come from the second version of the test chips and the change of
 plan that came with it, and R26 to R33 from the review of that changed plan.
 R34 to R37 come from comparing the routed trunks of both chips with their
 plans once more. That change of plan was reviewed with concrete cases after
-its code was written, not before, and the review added R38 to R42. Each row gives the
+its code was written, not before, and the review added R38 to R43. The
+clearance of one net's first repeaters, the fix for arrangement two's case of
+R14, was reviewed before its code was written, and that review added R44 to
+R47. R48 comes from running a listing test on other seeds. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. A covering test named here is in the repository. Where a
 run is named, its record is in runs/.
@@ -161,16 +164,21 @@ run is named, its record is in runs/.
        drivers can then differ by 1.6 um, 9.2% of a 32-gcell (18.2 um) level,
        where the minimum length assumed 0.8 um. The CI run of ``9c08395``
        then routed the reduced chip's two level-1 branches of one driver
-       0.62 um long and 0.60 um short of plan (6.7%).
+       0.62 um long and 0.60 um short of plan (6.7%). On arrangement two at
+       ``2ce2586``, two first repeaters of clk_func's six-way level stood
+       0.54 um apart in x and y on one shared run; the router reached one
+       through the other's pin and made that branch 1.2 um long, a spread of
+       6.37% that trim's second guiding did not change.
      - serious
-     - The minimum level length is now 27.4 um, within whose 5% the 1.22 um
-       seen fits. Two branches of different drivers can still differ by
-       more; planning to the router's access points, or removing the planned
-       stubs that run back to a gcell's centre, is open. On arrangement two
-       six branches of one driver, planned at 26.5 um (the minimum is
-       counted in gcell steps), routed 26.07 to 27.73 um after trim guided
-       them again, a spread of 6.37% that misses the bar.
-     - The judged level spread of the reduced chip and of arrangement one.
+     - The minimum level length is 27.4 um, within whose 5% the 1.22 um seen
+       fits. Each first repeater's pin keeps 4 gcells from the first pieces
+       of the other branches of its net, by a shift of the common cut or by
+       another way at the cut's steps from the driver. Two branches of
+       different drivers can still differ by up to 1.6 um (5.8% of 27.4 um,
+       6.0% over the shorter branch); planning to the router's access points
+       is not done.
+     - ``unit.clearance``, the judged level spread of the reduced chip, of
+       arrangement two and of arrangement one.
    * - R15
      - A level whose natural length is 12 gcells is raised to the 32-gcell
        minimum, so every branch is 20 gcells short, past the 14-gcell siting
@@ -494,3 +502,62 @@ run is named, its record is in runs/.
        roots be fitted again to the stages as built.
      - The plan's unbalanced list, and the judged skew (15.75 ps against
        44.01 on that run).
+   * - R44
+     - The shift of the common cuts could move the first cut forward past
+       the reach of the level's cell at its fan-out. On arrangement two the
+       first piece of clk_func's level already sits at the reach of BUFx4 at
+       fan-out 6 (26.4 um); a shift of two gcells that gave the clearance
+       would make it 27.67 um, 61.4 to 62.1 ps of slew at SS against the
+       60 ps limit, and nothing checks the slews after lay-out.
+     - serious
+     - No shift makes a piece longer than planned or than its cell reaches,
+       at the level's fan-out for the first piece and at fan-out one behind
+       a repeater.
+     - ``unit.clearance``, and the judged slews on the trunk of arrangement
+       two.
+   * - R45
+     - A first cut moved for clearance could take a gcell nearer the driver
+       than the cut, whose piece then needs a detour. With the three
+       shortest-path candidates of clk_func's b4 without a free site, the
+       rule would take a gcell 44 steps from the driver for a 46-step piece;
+       a router cut of that 1.14 um detour alone is 4.3% of the level, and
+       6.9% with the other branches' jogs, under the guide check's 5%.
+     - serious
+     - The moved cut lies at exactly the cut's number of steps from the
+       driver, so the piece ahead stays a shortest path. Where no such gcell
+       has a free site, the repeater stays with a warning rather than
+       growing the level, because growth adds detours too.
+     - ``unit.clearance``.
+   * - R46
+     - A clearance of 3 gcells does not keep two pin accesses apart. The
+       specification gave a guide stack over the gcells within two of a
+       pin's gcell, while guide uses a reach of none. Pins in gcells 3 apart
+       can also lie 1.14 um apart, not 1.7 um, and with accesses that reach
+       a gcell beyond their own, 3 gcells leave the two reaches touching.
+     - serious
+     - The clearance is 4 gcells between pin gcells, which leaves a free
+       gcell between two accesses reaching a gcell beyond their own. The
+       specification now gives the stack as the pin's own gcell.
+     - ``unit.clearance``, and the routed level spread of arrangement two.
+   * - R47
+     - The proposed minimum of 27.97 um for every piece is shorter than the
+       50 steps it imposes (at least 28.5 um from pin to pin), so a cell
+       reaching 28.2 um passes the test and breaks the slew limit at 50
+       steps, and a level of 148 steps with two repeaters has no legal cuts.
+     - minor
+     - The minimum for every piece was dropped from the change. Clearance
+       alone fixes the observed case, and a first piece stays limited by
+       its cell's reach.
+     - None needed, the rule is not in the planner.
+   * - R48
+     - On the nine-partition synthetic problem with seed 7, sink_skew
+       records and three ports 30 ps slower at SS, the plan leaves u_part7
+       beyond its corner's limit (a quarter of the bar) without listing it
+       ``final_out_of_range``. The same happens at ``4a800c5``, before the
+       clearance rule.
+     - minor
+     - Open. The cause was not found; the listing and the predictions it
+       reads may come from different stages of the fit, as in R43.
+     - None in the repository. It was found by running the case
+       ``plan.final_out_of_range_sink_skew`` with seed 7.
+

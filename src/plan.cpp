@@ -258,11 +258,28 @@ std::optional<std::vector<Gcell>> Planner::reroute_cut(const std::vector<Gcell>&
   std::stable_sort(ranked.begin(), ranked.end(),
                    [](const auto& a, const auto& b) { return a.first < b.first; });
 
+  // the way in to a cut moved for clearance keeps as far from the other
+  // pieces' ends
+  std::optional<ChannelGraph> clear_graph;
+  if (clear_of && siblings) {
+    std::vector<char> near(static_cast<size_t>(graph_.columns()) * graph_.rows(), 0);
+    for (const std::vector<Gcell>& branch : siblings->branches)
+      for (int dy = 1 - load_clearance; dy < load_clearance; ++dy)
+        for (int dx = 1 - load_clearance; dx < load_clearance; ++dx) {
+          int column = branch.back().column + dx, row = branch.back().row + dy;
+          if (column >= 0 && row >= 0 && column < graph_.columns() && row < graph_.rows())
+            near[static_cast<size_t>(row) * graph_.columns() + column] = 1;
+        }
+    ChannelGraph marked = graph_;
+    marked.set_penalty(near);
+    clear_graph = marked.without_penalized();
+  }
+
   for (const auto& [distance, cell] : ranked) {
     if (!has_site(master, cell)) continue;
     std::optional<std::vector<Gcell>> way_in;
     if (siblings && !siblings->branches.empty()) {
-      auto routed = route_from_tree(graph_, *siblings, path.front(), cell);
+      auto routed = route_from_tree(clear_graph ? *clear_graph : graph_, *siblings, path.front(), cell);
       if (!routed) continue;
       NetPaths with = *siblings;
       with.branches.push_back(*routed);
@@ -274,7 +291,7 @@ std::optional<std::vector<Gcell>> Planner::reroute_cut(const std::vector<Gcell>&
         for (const Gcell& each : with.branches[b])
           if (!mine.count({each.column, each.row})) keep_out.push_back(each);
       if (clear_of && static_cast<int>(routed->size()) - 1 != ahead) continue;
-      way_in = lengthen(graph_, *routed, ahead, split_indices(with)[own], keep_out);
+      way_in = lengthen(clear_graph ? *clear_graph : graph_, *routed, ahead, split_indices(with)[own], keep_out);
     } else {
       auto routed = graph_.route(start, cell);
       if (routed) way_in = lengthen(graph_, *routed, ahead, 0, {});
@@ -778,10 +795,12 @@ LevelDesign Planner::level_cell(int fanout, double length, const std::string& lo
   LevelDesign best;
   double best_area = infinity;
   for (const std::string& cell : cells_) {
-    double alone = reach(cell, fanout, load_master, slew_bound);
-    double first = reach(cell, fanout, cell, slew_bound);
-    double middle = reach(cell, 1, cell, slew_bound);
-    double last = reach(cell, 1, load_master, slew_bound);
+    // a gcell off each reach for the stubs to the pins, which the cuts
+    // leave out of the branch's steps
+    double alone = reach(cell, fanout, load_master, slew_bound) - pitch_;
+    double first = reach(cell, fanout, cell, slew_bound) - pitch_;
+    double middle = reach(cell, 1, cell, slew_bound) - pitch_;
+    double last = reach(cell, 1, load_master, slew_bound) - pitch_;
     int count = -1;
     std::vector<double> fractions;
     if (length <= alone) {

@@ -162,5 +162,4 @@ Each item is open, with its reason.
 | Board interface figures are assumptions | The data ports' launch and capture figures, and the board's half-rate clock in phase with `clk_div2`, are assumed (doc/test_chip.rst). Hold at the inputs holds to an insertion delay of about 840 ps plus 0.9 times the input path at SS. |
 | The baseline's repair after the tree runs with its buffer cap lifted | The stock `repair_timing` stopped at its 20% cap (RSZ-0060) on the link's hold. The same step runs with `-max_buffer_percent 100`, which makes the baseline stronger, never weaker. |
 | Antenna check | Not applicable: the ASAP7 technology LEF has no antenna rules. |
-| Two `unit.clearance` cases fail | `way_taken_when_clear`: in a channel 15 gcells tall, `sinope_clk_l1_0_b1_rep1` is kept 3 gcells from its sibling's first piece with a warning, though climbing one row at the node and running along row 17 to (50,17) keeps 4 gcells from both other pieces and their ends. The new way is checked against the cut gcell alone, and the first way found to it runs along the old row past the sibling's end, so the branch is not moved. `pieces_within_reach`: every first piece at fan-out 4 is 24.03 to 24.08 um, against 23.82 um that its BUFx4 reaches (60.37 to 60.46 ps driven at the 60 ps limit), because the first fraction is planned at exactly the reach on the uncut branch and the cut adds the stub to the repeater's pin. |
 | Arrangement two is not finished | Its trunk meets every bar but clk_func's level spread (above). Its netlist drop, the drop's baselines and signoff, and one make target each for arrangement two and its drop from a clean checkout are not built. The figures come from runs on a start and baselines built in a used build folder. The stock baseline misses the skew bar by a factor of 17 at SS (762.76 ps against 43.82). |
