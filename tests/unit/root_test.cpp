@@ -177,7 +177,9 @@ TEST_CASE("root.route_half_slew") {
 // reports, within 0.5 ps: the fit times each final stage from its gcell
 // steps and the plan times it as built, a few tenths of a ps apart.
 TEST_CASE("root.detour_off_list") {
-  Problem problem = two_clock_problem(57.0, 61.0);
+  // at 57 and 61 um both detours fell on the coarse list once the reaches
+  // left a gcell for the stubs
+  Problem problem = two_clock_problem(56.0, 60.0);
   std::vector<StageTable> tables = synthesize({}).second;
   PlanOptions options;
   std::cout << "unit: planning two clocks with clk2 above clk" << std::endl;
