@@ -87,9 +87,15 @@ fit lines: the target latency of each mode and corner, the root stage of each
 clock and its largest error, and any ``unbalanced`` line. A warning that a
 port's final stage detours come within a gcell of its pins means that the
 stage could only be built without the planner's margin. Guide then warns
-that its guides give a shorter way and leaves the wire to trim, which times
-it as routed. A warning that a root route's detour had no room means that
-the detour was capped and the root stages were fitted again.
+that its guides give a shorter way, or that its legs lie side by side, and
+leaves the wire to trim, which times it as routed. A warning that a root
+route's detour had no room means that the detour was capped and the root
+stages were fitted again. A warning that a repeater's pin lies within 4
+gcells of another branch of its net means that two first repeaters of one
+driver could not be held apart, and the router may join one to the other
+through its pin; check that level's spread in the report after routing. A
+line saying that a repeater was routed another way to keep clear of its
+net's other branches is normal.
 
 Extract writes the power straps of the trunk layers into the problem, and
 the planner keeps root routes and final-stage wires a gcell clear of them
