@@ -1344,21 +1344,65 @@ bool Planner::build_tree(ClockPlan& clock) {
           double height = cell_info(master).height;
           sites_.release(*site, reserve_width_, height);
           bool moved = false;
+
+          // Fork off a sibling's first piece a few gcells before its end and
+          // step straight across, so that the two loads hang off one shared
+          // run by legs of equal length. The router's own tree is then the
+          // planned one; two first pieces run side by side to ends a few
+          // gcells apart, and the router joined one load to the other's.
+          std::vector<std::vector<Gcell>> candidates;
+          for (const std::vector<Gcell>& sibling : siblings.branches) {
+            if (sibling.size() != cut + 1) continue;
+            for (int depth = load_clearance; depth <= load_clearance + 4; ++depth) {
+              if (static_cast<int>(cut) <= depth) break;
+              size_t fork = cut - depth;
+              int along_column = sibling[fork + 1].column - sibling[fork].column;
+              int along_row = sibling[fork + 1].row - sibling[fork].row;
+              for (int sign : {1, -1}) {
+                std::vector<Gcell> piece(sibling.begin(), sibling.begin() + fork + 1);
+                bool free = true;
+                for (int step = 1; step <= depth && free; ++step) {
+                  Gcell next{sibling[fork].column - sign * along_row * step, sibling[fork].row + sign * along_column * step};
+                  free = graph_.is_free(next);
+                  piece.push_back(next);
+                }
+                // only forks beside this branch's own cut, where it was going
+                if (!free || !has_site(master, piece.back()) ||
+                    chebyshev(piece.back(), wire.path[cut]) > 2 * load_clearance + 2)
+                  continue;
+                auto rest = graph_.route(piece.back(), wire.path.back());
+                int behind = static_cast<int>(wire.path.size() - 1 - cut);
+                if (!rest) continue;
+                auto way_out = lengthen(graph_, *rest, behind, 0, {});
+                if (!way_out) continue;
+                piece.insert(piece.end(), way_out->begin() + 1, way_out->end());
+                if (piece.size() == wire.path.size()) candidates.push_back(piece);
+              }
+            }
+          }
           auto detour = reroute_cut(wire.path, start, cut, &siblings, master, &keep);
-          if (detour) {
+          if (detour) candidates.push_back(*detour);
+
+          for (const std::vector<Gcell>& candidate : candidates) {
             Wire rerouted = wire;
-            rerouted.path = *detour;
+            rerouted.path = candidate;
             std::vector<Wire> with = level_wires;
             with[w] = rerouted;
+            NetPaths firsts;
+            for (const Wire& each : with)
+              if (each.driver == wire.driver)
+                firsts.branches.emplace_back(each.path.begin(),
+                                             each.path.begin() + std::min<size_t>(cut, each.path.size() - 1) + 1);
+            if (!separation_faults(firsts).empty()) continue;
             auto other_site = place(master, rerouted.path[cut]);
             if (other_site && apart(with, w, cut, pin_gcell(*other_site))) {
               wire.path = rerouted.path;
               site = other_site;
               moved = true;
               say(repeater + ": routed another way to keep clear of its net's other branches");
-            } else if (other_site) {
-              sites_.release(*other_site, reserve_width_, height);
+              break;
             }
+            if (other_site) sites_.release(*other_site, reserve_width_, height);
           }
           if (!moved) {
             sites_.occupy(*site, reserve_width_, height);
