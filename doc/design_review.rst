@@ -172,8 +172,11 @@ run is named, its record is in runs/.
      - serious
      - The minimum level length is 27.4 um, within whose 5% the 1.22 um seen
        fits. Each first repeater's pin keeps 4 gcells from the first pieces
-       of the other branches of its net, by a shift of the common cut or by
-       another way at the cut's steps from the driver. Two branches of
+       of the other branches of its net, by a shift of the common cut, by a
+       fork off the sibling's run 4 to 8 gcells before the cut, or by
+       another way at the cut's steps from the driver. A parallel run alone
+       was tried first: at ``1fdecba`` the router joined the moved load to
+       its sibling's, 4 gcells off, and routed it 4.6 um long (18.9%). Two branches of
        different drivers can still differ by up to 1.6 um (5.8% of 27.4 um,
        6.0% over the shorter branch); planning to the router's access points
        is not done.

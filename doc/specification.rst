@@ -492,12 +492,20 @@ from every gcell of the first piece of every other branch of its net, and
 each of those pieces' end keeps as far from its own piece. That leaves a free
 gcell between two pin accesses that each reach a gcell beyond their own. The
 common shift of the first cut prefers shifts where every branch keeps that
-clearance. A branch whose first repeater still lacks it is routed another
-way, through a gcell with a free site within 6 steps of the cut, at exactly
-the cut's number of steps from the driver and clear of the other first
-pieces, so that the piece ahead stays a shortest path that the router cannot
-cut. The branches are laid out in order, so a later branch that moves clears
-an earlier one too. A first repeater that is still within 4 gcells of
+clearance. A branch whose first repeater still lacks it forks off the run
+of the sibling it crowds, 4 to 8 gcells before the cut, and steps straight
+across by as many gcells, so that both loads hang off one shared run by legs
+of equal length. The detailed router builds the least wire that joins a
+net's pins, and that tree is then the planned one. On arrangement two a
+first piece moved to a parallel run, 25 um beside its sibling's to an end 4
+gcells off, was joined to the sibling's load instead and routed 4.6 um long.
+Where no fork has room, the branch is routed another way, through a gcell
+with a free site within 6 steps of the cut, at exactly the cut's number of
+steps from the driver and with its way in clear of the other pieces' ends,
+so that the piece ahead stays a shortest path that the router cannot cut.
+Either way the first pieces of the net must keep the separation rule. The
+branches are laid out in order, so a later branch that moves clears an
+earlier one too. A first repeater that is still within 4 gcells of
 another branch of its net once the level is laid out is kept, with a
 warning. Loads of a level without repeaters are not held to this clearance
 beyond the siting rule above.
