@@ -274,13 +274,28 @@ proc write_guides {plan_path plan changes_path changes problem_path {only {}}} {
   }
   sinope::stop_on_faults
 
+  # A joined list of a plan and trim's delta guides nets that the delta
+  # later removes; their guides end with the net
+  set removed_at [dict create]
+  set position 0
+  foreach record $changes {
+    lassign $record line keyword fields
+    if {$keyword eq "remove_net"} {
+      dict set removed_at [lindex $fields 0] $position
+    }
+    incr position
+  }
+
   # check the guide records
   set guide_records {}
+  set position -1
   foreach record $changes {
+    incr position
     lassign $record line keyword fields
     if {$keyword ni {add_guide remove_guides}} { continue }
     set net [lindex $fields 0]
     if {[llength $only] > 0 && $net ni $only} { continue }
+    if {[dict exists $removed_at $net] && $position < [dict get $removed_at $net]} { continue }
     if {[$::block findNet $net] eq "NULL"} {
       sinope::fault "$changes_path:$line: $keyword [join $fields]: net $net does not exist"
     } elseif {![sinope::is_own $net] && ![dict exists $root_nets $net]} {

@@ -339,3 +339,65 @@ check equiv pass
 | The control ports' constraint named `VDD` and `VSS` | `grid_io.tcl` took every port that was not a lane port, supplies included | take only signal ports; the placer had ignored the supplies, and the start's DEF did not change |
 | Flow's hold repair left 66 link endpoints at -154 ps (`RSZ-0064`) | both corners in one session, as on arrangement one | none needed: the judge, one corner a session, finds no cross-partition hold violation |
 | Trunk flow stopped at guide | the final stage of `u_fft3` was built without its detour margin, see above | none, the tool is left as it is |
+
+## Third run: one net's first repeaters kept apart
+
+The second run's missed spread came from the router, not from the plan. The
+six branches of `sinope_clk_func_l1_0_net` were planned at 26.52 to 26.53 um,
+and three of them head west along H1 and three east. `b0` and `b4` shared the
+same gcell row for their whole first piece, so their first repeaters stood on
+rows 0.54 um apart at the same x. The routed net of the second run shows the
+router reaching `b4`'s pin on M2 and going on from there to `b0`'s:
+
+```
+PATH M2  POINT 149913 137619  POINT 150036 137619   (from b4's pin, west)
+PATH M3  POINT 149913 137619  POINT 149913 138159   (up to b0's row)
+PATH M2  POINT 149625 138159  POINT 149769 138159   (into b0's pin)
+```
+
+`b0` measured 27.73 um, 1.2 um over the plan, and the other five 26.07 to
+26.65 um. The fix keeps each first repeater's pin 4 gcells from the first
+pieces of its net's other branches (doc/specification.rst, repeaters). It was
+reviewed with concrete cases before its code was written; the review's faults
+are R44 to R47 in doc/design_review.rst. Three runs on the frozen start of
+`build/part` followed, and the last run came from a clean checkout.
+
+| Commit | Where | Result |
+|---|---|---|
+| `1cee1b5` | grid build, same start as the second run | Stopped at guide: `branch of sinope_clk_div2_root_route to sinope_clk_div2_root_rep1/A has legs side by side at gcells 118,241 and 119,241`, and the same on two final-stage wires |
+| `1fdecba` | grid build | Guide passed, build 374 s. Before trim `b1` measured 30.59 um against 25.98 (18.9%); run stopped during trim once the cause was known |
+| `d7f9350` | fresh clone, `make release-drop2` | Level spread 3.2% in the tool's report and within the bar in the judge's (runs/release-arrangement2.md) |
+
+At `1cee1b5` the plan moved `b4` and `b5` as intended, which changed the
+trunk's other wires. One root repeater of clk_div2 found no site at its cut,
+was placed three gcells off it, and its stub ran back beside the route's own
+detour, which guide refuses. Two final stages built without their margin had
+legs side by side too. `2bf931a` lays a root route only where no fold comes
+beside a repeater's stub and leaves a final wire's side-by-side legs to trim
+with a warning, as a final-stage shortcut already was.
+
+At `1fdecba` the moved first piece of `b5` ran parallel to `b1`'s for 25 um,
+four rows below, to an end four gcells from `b1`'s. The router built the
+least wire that joins the pins: it ran to `b5`'s load and jumped from there to
+`b1`'s, so `b1` measured 30.59 um:
+
+```
+sinope trim: refit: sinope_clk_func_l1_0_net to sinope_clk_func_l1_0_b1_rep1 routed 30.590 um against 25.982 um in a level spread over 18.9%, guided again
+```
+
+`d7f9350` forks the crowded branch off its sibling's run 4 to 8 gcells before
+the cut and steps straight across by as many gcells. Both loads then hang off
+one shared run by legs of equal length, which is the router's own least tree:
+
+```
+segment sinope_clk_func_l1_0_net M6 152.475 138.225 175.845 138.225
+segment sinope_clk_func_l1_0_net M7 152.475 135.945 152.475 138.225
+segment sinope_clk_func_l1_0_net M6 175.845 138.225 199.215 138.225
+segment sinope_clk_func_l1_0_net M7 199.215 135.945 199.215 138.225
+```
+
+The unit cases of `unit.clearance` were written from the specification by
+someone who did not write the code. They found two faults in `2bf931a`, a
+way in that ran past a sibling's end and first pieces 0.2 um over their
+cell's reach with the stub to the pin. Both were fixed in `c836e58`, before
+the runs at `1fdecba` and `d7f9350`.
