@@ -315,13 +315,8 @@ repeater pieces below it (88.8, 86.4 and 91.5 um against 97.6 um, R15);
 the judge counts those pieces with the final stage. The tool's report lists
 both levels over 5%.
 
-![chip_grid routed trunk after trim](trunk-arrangement2.png)
-
-The picture shows the routed trunk after trim in red over the partitions in
-grey (`flow/trunk/picture.tcl` and `picture.py` on
-`build/trunk/chip_grid/final/top.odb` with `plan.trimmed`). The root routes
-leave the clock group at the left end of H1, and the six FFT branches fan
-out from H1 through V1 and V2.
+The second run's picture was replaced by that of the release run at
+`d7f9350` (runs/release-arrangement2.md).
 
 `judge/signoff.sh chip_grid trunk build/trunk/chip_grid/final placement
 routing equiv` passed all three checks on the trimmed trunk in 241 s:
