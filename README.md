@@ -152,8 +152,12 @@ and baselines, with the trunk of `1fdecba`, whose plan equals that of
 `d7f9350` on this chip record for record: skew 19.13 / 12.27 ps against
 44.00 / 32.39 ps, kept as routed, level spreads 1.29% and 1.88%, 265 other
 hold violations at FF against the baseline's 720, and every bar met. Its
-netlist drop with the same rehardened `fec_part`, judged against two
-baselines built on the dropped chip, is in runs/drop-arrangement1.md.
+netlist drop with the same rehardened `fec_part` measures 10.83 / 4.23 ps
+against 46.90 / 36.37 ps after trim, judged against two baselines built on
+the dropped chip (666.14 / 386.00 ps, noise 0), with level spreads of 1.96%
+and 1.88%, 171 other hold violations at FF against 490 and every bar met
+(runs/drop-arrangement1.md). These runs used release 1.0's partitions and
+start in a used build folder, not a clean checkout.
 
 What is built: both partitions with their smoke testbenches, abstracts per
 corner and the abstract check; the link test with each reset alone and the

@@ -76,3 +76,40 @@ Every bar is met after the drop, with 61% of the SS bar used. The trunk's
 top cells grew from 104.6 to 140.8 um2 with the longer root chains. Signoff's
 placement, routing and equivalence checks were not run on the dropped chip
 for lack of time; the trunk flow's detailed routing left no violation.
+
+## Second version, with the clearance planner
+
+The drop was run again on the second version of arrangement one, with the
+same rehardened `fec_part` as arrangement two's drop (built by
+`make release-drop2`, runs/release-arrangement2.md): 84.19 ps later at SS and
+42.35 ps at FF than release 1.0's `fec_part`, internal skew 46.89 and
+36.37 ps. The trunk was the one of `1fdecba` on release 1.0's start, whose
+plan equals that of `d7f9350` record for record; it measured 19.13 / 12.27 ps
+against 44.00 / 32.39 ps and was kept by trim. `make -o trunk -o
+partition-drop trunk-drop` replayed it at `9eda9b4`, whose only change for
+this run is that `flow/trunk/drop.sh` no longer stops on a trim delta of
+headers alone, as the kept trunk's is. The first attempt, at `1fdecba`,
+stopped there within a second. The replayed trunk then measured twice the
+bar, and trim refitted it:
+
+```
+sinope trim: refit: predicted spread 11.6% of the skew bar against 207.8% measured
+```
+
+The stock baseline was built twice on the dropped chip
+(`make baseline-drop baseline2-drop`); run1 was killed once by the
+out-of-memory killer beside the session's other flows and built again.
+`make judge-drop` judged both baselines and the trunk.
+
+| Figure (judged, flat, 5% derates) | Baseline after the drop (run1 = run2) | Trunk after the drop | Bar |
+|---|---|---|---|
+| Skew func/test SS (ps) | 666.14 | 10.83 | 46.90 |
+| Skew func/test FF (ps) | 386.00 | 4.23 | 36.37 |
+| Structure, level spread clk_func / clk_div2 | | met, 1.96% / 1.88% | 5% |
+| Hold, slew and cap on trunk and cross paths | 0 | 0 | 0 |
+| Setup TNS on cross paths | 0 | 0 | no worse |
+| Other hold endpoints at FF | 490 | 171 | no worse, noise 0 |
+| Added cell area | | -265.0 um2 | 420.5 um2 |
+| Trunk build / trim | | 160 s / 743 s | 1200 s for the build |
+
+Every bar is met after the drop, with 23% of the SS bar used.
