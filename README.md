@@ -43,7 +43,9 @@ passed, 6 failed). A fresh clone of `78d194d` took 1799 s on 15 cores, with
 `make test` running beside it for its first 9 minutes: 339 passed and 2
 failed, the two being the reduced chip's skew before trim at SS in both
 modes. A fresh clone of `d746bc5` took 1641 s on 15 cores with an empty HOME
-and build folder: 353 passed, none failed (runs/ci.md). Most of the time goes
+and build folder: 353 passed, none failed. A fresh clone of `1cd6764`, whose
+code is that of this README's commit, took 2017 s beside full-size runs:
+366 passed, none failed (runs/ci.md). Most of the time goes
 to hardening the two small partitions and routing the reduced chip.
 
 Full-size runs, outside CI:
@@ -128,16 +130,16 @@ arrives 84.19 ps later at SS and 42.35 ps later at FF.
 
 | Bar (arrangement two) | Baseline (run1 = run2) | sinope before trim | sinope after trim | After the drop (baseline on the dropped chip, run1 = run2) | sinope after the drop | State |
 |---|---|---|---|---|---|---|
-| Cross-partition skew, SS, func and test | 762.76 ps | 27.23 ps | 10.25 ps (bar 44.04) | DROP_BASE_SS | DROP_SS | met |
-| Cross-partition skew, FF, func and test | 486.46 ps | 16.63 ps | 4.67 ps (bar 32.46) | DROP_BASE_FF | DROP_FF | met |
-| Same cell and level count to the last shared level | met | | 4 levels on each clock | | DROP_STRUCT | met |
-| Routed level length spread within 5% | 186% and 204% (port level) | | 3.15% on clk_func, 0.06% on clk_div2 | | DROP_SPREAD | met |
-| Hold, slew and capacitance on trunk and cross-partition paths | 0 | | 0 | 0 | DROP_ZERO | met |
-| Setup TNS on cross-partition paths | 0 | | 0 | 0 | DROP_TNS | met |
-| Other violations within the noise of a rerun | 1010 hold at FF | | 232 hold at FF | DROP_BASE_OTHER | DROP_OTHER | met (noise 0) |
-| Added cell area within 2% (466.8 um2) | | | -208.4 um2 | | DROP_AREA | met |
-| Trunk build within twenty minutes, trim timed apart | | | 295 s, trim 1123 s | | DROP_TIME | met |
-| Placement, routing and equivalence by signoff | pass | | SIGNOFF_TRUNK | | SIGNOFF_DROP | |
+| Cross-partition skew, SS, func and test | 762.76 ps | 27.23 ps | 10.25 ps (bar 44.04) | 790.23 ps | 7.67 ps (bar 46.89) | met |
+| Cross-partition skew, FF, func and test | 486.46 ps | 16.63 ps | 4.67 ps (bar 32.46) | 470.06 ps | 2.93 ps (bar 36.37) | met |
+| Same cell and level count to the last shared level | met | | 4 levels on each clock | | 7 levels on clk_func, 5 on clk_div2 | met |
+| Routed level length spread within 5% | 186% and 204% (port level) | | 3.15% on clk_func, 0.06% on clk_div2 | | 3.15% / 0.06% | met |
+| Hold, slew and capacitance on trunk and cross-partition paths | 0 | | 0 | 0 | 0 | met |
+| Setup TNS on cross-partition paths | 0 | | 0 | 0 | 0 | met |
+| Other violations within the noise of a rerun | 1010 hold at FF | | 232 hold at FF | 747 hold at FF | 178 hold at FF | met (noise 0) |
+| Added cell area within 2% (466.8 um2) | | | -208.4 um2 | | -211.8 um2 (bar 467.1) | met |
+| Trunk build within twenty minutes, trim timed apart | | | 295 s, trim 1123 s | | 135 s, trim 1026 s | met |
+| Placement, routing and equivalence by signoff | pass | | pass | | pass | met |
 
 The judge of the routed trunk before trim stopped at FF: it found 208
 endpoints with hold violations where sta counted 207, and it refuses a count
@@ -175,7 +177,7 @@ Each item is open, with its reason.
 
 | Item | Reason |
 |---|---|
-| CI takes 27 to 35 minutes against the twenty-minute aim | A fresh clone of `d746bc5` took 1641 s and one of `7e04be6` 2127 s beside the session's full-size runs (runs/ci.md). The reduced chip is the longest chain: hardening its two partitions from RTL takes about 9 minutes side by side, mostly detailed routing, the placed top 3 minutes, the trunk's build, route and trim about 12 minutes, and the shifted partition's test 4 minutes after it. Small partitions at a lower utilization and clock were not tried. |
+| CI takes 27 to 35 minutes against the twenty-minute aim | A fresh clone of `d746bc5` took 1641 s, and ones of `7e04be6` and `1cd6764` 2127 s and 2017 s beside full-size runs (runs/ci.md). The reduced chip is the longest chain: hardening its two partitions from RTL takes about 9 minutes side by side, mostly detailed routing, the placed top 3 minutes, the trunk's build, route and trim about 12 minutes, and the shifted partition's test 4 minutes after it. Small partitions at a lower utilization and clock were not tried. |
 | Ports before trim are not yet within a few ps of the plan on every chip | Arrangement one's ports arrive 6.0 to 8.5 ps later at SS than planned, arrangement two's FECs up to 10.3 ps. Detour legs and tree levels still run beside straps and other trunk wires (R38, R41), the lower-layer nets round the divider route about 1.6 ps slower than placed (R33), and the stage table's wire is the mean of M6 and M7. The reduced chip, which missed the SS bar before trim on `1f141f5` (23.69 ps), meets it at `2ce2586` (14.24 ps), and `reduced.before_trim` passes. |
 | Open faults of the changed plan | The root probe mixes the two clocks' first-cell loads through the shared mux (R26); trim applies a refit without timing the rerouted trunk (R27); the root fit can raise the insertion delay after the last hold repair (R30); detour legs ignore straps and other trunk wires (R38); a clean route longer than planned falls back to the shortest, blind to straps (R39); the detour cap's halving starts at none and refits every clock (R40); tree levels are not held apart (R41); the 4% reguide trigger lies below the router's pin jogs on a short level (R42); a final stage built with another option than fitted moves the plan without a warning (R43); a port beyond its limit is not listed on one synthetic seed (R48). Each is shown with its case in doc/design_review.rst. R34 to R43 were reviewed after their code was written, R44 to R47 before. |
 | Detours can still be cut by the router | A branch more than 40 gcells short of its level, or one whose load finds no free gcell at the level length, keeps a detour, and the detailed router cut a detour 8 gcells deep on the reduced chip (design review R15). Root, final-stage and repeater-piece detours are cut too: on arrangement two two of the six first repeater pieces of clk_func, each 98 um with a long detour, routed 84.9 and 94.2 um. Trim measures them and refits, and the judge counts those pieces with the final stage, but the tool's report lists that level at 15.8%. |

@@ -18,6 +18,7 @@ repository with nothing cached.
 | `78d194d` | 1799 s | 339 passed, 2 failed | The reduced chip's routed trunk misses the SS skew bar before trim, 23.69 ps against 20.44, in both modes (`reduced.before_trim`, a listed miss) |
 | `2ce2586` | 1756 s | 333 passed, 2 failed | The plan checker's problem reader did not know the new `strap` records (`reduced.plan.read`, `reduced.shifted.plan.read`); `reduced.before_trim` passed. Run beside two full-size trunk runs |
 | `d746bc5` | 1641 s | 353 passed, 0 failed | |
+| `1cd6764` | 2017 s | 366 passed, 0 failed | Beside arrangement two's drop and arrangement one's drop judges |
 | `7e04be6` | 2127 s | 366 passed, 0 failed | Run with an empty HOME beside two full-size baselines on the dropped chips, the arrangement two release's baselines and trunk, and arrangement one's trunk and judges; the planted faults in the code took 2127 s of it |
 
 ## Time

@@ -112,4 +112,16 @@ out-of-memory killer beside the session's other flows and built again.
 | Added cell area | | -265.0 um2 | 420.5 um2 |
 | Trunk build / trim | | 160 s / 743 s | 1200 s for the build |
 
-Every bar is met after the drop, with 23% of the SS bar used.
+Every bar is met after the drop, with 23% of the SS bar used. `make
+signoff-drop` passed placement, routing and equivalence on the dropped chip.
+Its first attempt failed the equivalence check only, because the used build
+folder lacked the top's synthesized netlist
+(`build/top/orfs/results/asap7/chip_top/base/1_2_yosys.v`); that file was
+copied from release 1.0's clean-checkout build, from which this start came,
+and the checks were run again:
+
+```
+placement pass
+routing pass | note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+equiv pass
+```

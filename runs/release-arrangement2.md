@@ -95,3 +95,54 @@ The picture shows the routed trunk after trim in red over the partitions in
 grey (`flow/trunk/picture.tcl` and `picture.py` on the final database with
 `plan.trimmed`). The root routes leave the clock group at the left end of
 H1, and the six FFT branches fan out from H1 through V1 and V2.
+
+## Netlist drop
+
+The rehardened `fec_part` keeps its outline and pins and arrives later at
+every register and SRAM:
+
+| Figure (`skew.txt`) | `fec_part` | After the drop |
+|---|---|---|
+| Midrange clock arrival SS / FF (ps) | 155.91 / 104.34 | 240.10 / 146.69 |
+| Internal skew SS / FF (ps) | 44.06 / 32.36 | 46.89 / 36.37 |
+
+`flow/trunk/drop.sh chip_grid fec_part` joined the trunk's plan and trim
+delta into 853 records and replayed them on the start with the new views.
+The first attempt, at `d7f9350`, stopped at guide, because the joined list
+guides `sinope_clk_div2_root_link1`, which the delta removes:
+
+```
+sinope error: .../chip_grid-drop/work/changes:309: remove_guides sinope_clk_div2_root_link1: net sinope_clk_div2_root_link1 does not exist
+```
+
+From `1aec7d8` guide drops a joined list's guides of a net that a later
+record removes. Routed, the replayed trunk measured 151.8% of the bar, and
+trim refitted it to a predicted 8.3%. Build 135 s, trim 1026 s.
+
+| Bar | Baseline on the dropped chip (run1 = run2) | Trunk after the drop | Bar value |
+|---|---|---|---|
+| Skew SS, func and test (ps) | 790.23 | 7.67 | 46.89, met |
+| Skew FF, func and test (ps) | 470.06 | 2.93 | 36.37, met |
+| Same cells and levels to the last shared level | | 7 levels on clk_func, 5 on clk_div2 | met |
+| Level spread clk_func / clk_div2 | 186.28% / 204.28% | 3.15% / 0.06% | 5%, met |
+| Hold, slew, cap on trunk and cross paths | 0 | 0 | met |
+| Setup TNS on cross paths | 0 | 0 | met |
+| Other violations | 747 hold at FF | 178 hold at FF | met, noise 0 |
+| Added cell area | | -211.8 um2 | 467.1 um2, met |
+
+`make signoff-drop-grid` passed placement, routing and equivalence on the
+dropped chip, with the rehardened partition's views:
+
+```
+check placement pass
+check routing pass | note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+check equiv pass
+```
+
+## Not run
+
+The release script's closing steps (the figures file and the pictures) did
+not run in any invocation, because each stopped earlier; the picture above
+was drawn by hand with the script's own commands. `judge-routed-grid` has no
+passing run (above). Antenna and DRC checks were not run: the kit's LEF has
+no antenna rules, and the routing check covers the router's rules.
