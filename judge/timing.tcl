@@ -289,13 +289,12 @@ foreach {check delay} {setup max hold min} {
   set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 \
               -endpoint_path_count 1 -slack_max 0]
   foreach end $ends {
-    if {[get_property $end slack] < 0} {
+    if {[slack_violates [get_property $end slack]]} {
       dict set violating $check [get_full_name [get_property $end endpoint]] 1
     }
   }
-  if {[dict size [dict get $violating $check]] != [sta::endpoint_violation_count $delay]} {
-    fail "$check violations found ([dict size [dict get $violating $check]]) disagree with sta's count"
-  }
+  check_violation_count $check [dict size [dict get $violating $check]] \
+    [sta::endpoint_violation_count $delay]
 }
 
 # Collect the partition input pins
@@ -340,7 +339,7 @@ foreach {check delay} {setup max hold min} {
     if {$slack < $wns} {
       set wns $slack
     }
-    if {$slack < 0} {
+    if {[slack_violates $slack]} {
       set tns [expr {$tns + $slack}]
       incr violations
       dict set cross_endpoints $check $endpoint 1
@@ -524,7 +523,7 @@ foreach {check delay} {setup max hold min} {
     if {$slack < $wns} {
       set wns $slack
     }
-    if {$slack < 0} {
+    if {[slack_violates $slack]} {
       incr violations
     }
   }

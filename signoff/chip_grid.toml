@@ -2,7 +2,7 @@
 name = "chip_grid-$run-$check"
 kind = "block"
 kit = "asap7"
-cells = 144000
+cells = 180963
 design = "signoff/chip_grid.json"
 
 [vars]

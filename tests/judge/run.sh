@@ -131,6 +131,32 @@ else
   pass "compare fails on a cut-short judge report"
 fi
 
+# Count violations as sta does, and refuse a count that differs from sta's
+echo "== violation count"
+cat > "$work/count.tcl" <<'EOF'
+set judge_label judge
+source judge/checks.tcl
+foreach {slack expected} {-3.371275 1 -0.001 1 -0.000333 0 0 0 0.25 0} {
+  puts "slack $slack [slack_violates $slack] $expected"
+}
+check_violation_count hold 207 207
+puts "equal counts accepted"
+check_violation_count hold 208 207
+puts "unequal counts accepted"
+EOF
+tclsh "$work/count.tcl" > "$work/count.log" 2>&1
+status=$?
+wrong=$(awk '$1 == "slack" && $3 != $4' "$work/count.log")
+[[ -z $wrong ]] && grep -q "^slack" "$work/count.log" \
+  && pass "judge counts a slack within 1e-15 s of zero as met, as sta does" \
+  || fail "slack rule" "$(cat "$work/count.log")"
+if [[ $status -ne 0 ]] && grep -q "equal counts accepted" "$work/count.log" \
+   && grep -q "hold violations found (208) disagree with sta's count (207)" "$work/count.log"; then
+  pass "judge refuses a violation count that differs from sta's"
+else
+  fail "count refusal" "status $status, see $work/count.log"
+fi
+
 # Judge the chip once, then break its inputs one at a time
 echo "== flat timing on $design"
 export JUDGE_MODES=func JUDGE_CORNERS=ss
