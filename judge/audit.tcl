@@ -11,6 +11,16 @@ proc um {dbu} {
   return [format %.3f [expr {double($dbu) / $::dbu}]]
 }
 
+# Print a level spread in percent. Four decimals where two would round a
+# spread over the 5% limit down to it.
+proc spread_text {percent} {
+  set text [format %.2f $percent]
+  if {$percent > 5.0 && $text <= 5.0} {
+    set text [format %.4f $percent]
+  }
+  return $text
+}
+
 proc master_name {iterm} {
   return [[[$iterm getInst] getMaster] getName]
 }
@@ -540,9 +550,10 @@ dict for {root ports} $roots {
         set worst_spread inf
       }
     } else {
-      set spread [format %.2f [expr {100.0 * ($longest - $shortest) / $shortest}]]
-      if {$worst_spread ne "inf" && $spread > $worst_spread} {
-        set worst_spread $spread
+      set exact [expr {100.0 * ($longest - $shortest) / $shortest}]
+      set spread [spread_text $exact]
+      if {$worst_spread ne "inf" && $exact > $worst_spread} {
+        set worst_spread $exact
       }
     }
     record level $label $index [join [dict keys $cells] ,] [llength $branches] \
@@ -574,7 +585,7 @@ dict for {root ports} $roots {
   record structure $label [llength $ports] [expr {$same_depth ? $depth : "-"}] \
     [expr {$same_depth ? "yes" : "no"}] [expr {$same_cells ? "yes" : "no"}] $structure
   if {$worst_spread ne "inf"} {
-    set worst_spread [format %.2f $worst_spread]
+    set worst_spread [spread_text $worst_spread]
   }
   record spread $label $worst_spread $spread_verdict
 }

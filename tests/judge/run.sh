@@ -32,7 +32,7 @@ run_audit() {
 
 # Audit a symmetric trunk and three broken copies of it
 echo "== structure audit on a routed trunk case"
-for variant in good mixed long deep; do
+for variant in good mixed long edge deep; do
   case=$work/case_$variant
   if ! CASE_OUT=$case CASE_VARIANT=$variant openroad -no_init -no_splash -exit \
        $here/trunk_case.tcl > "$work/case_$variant.log" 2>&1; then
@@ -66,6 +66,11 @@ for variant in good mixed long deep; do
     long)
       [[ $spread == missed && $structure == met ]] && pass "audit rejects a level spread over 5%" \
         || fail "audit long" "structure $structure, spread $spread"
+      ;;
+    edge)
+      [[ $spread == missed && $structure == met ]] && grep -q "^spread clk 5.0017 missed" "$report" \
+        && pass "audit rejects a level spread of 5.0017%, which rounds to 5.00%" \
+        || fail "audit edge" "structure $structure, spread $spread: $(grep '^spread' "$report")"
       ;;
     deep)
       [[ $structure == missed && $(field "$report" 5 structure clk) == no ]] \

@@ -28,7 +28,8 @@ close $stream
 
 # Place a port, one buffer, two buffers, four final buffers and four
 # partitions, in um. Each variant breaks one thing: a level of two cells
-# (mixed), a long level-2 branch (long) or an extra level (deep).
+# (mixed), a long level-2 branch (long), a level-2 branch just over the
+# spread limit (edge) or an extra level (deep).
 set level2_master BUFx4_ASAP7_75t_R
 if {$variant eq "mixed"} {
   set level2_master BUFx4_ASAP7_75t_L
@@ -154,9 +155,11 @@ if {$variant eq "deep"} {
 } else {
   lassign [centre u_l2b/A] bx by
   set second [list [list 30000 $yy] [list 30000 $by] [list $bx $by]]
-  if {$variant eq "long"} {
-    set second [list [list 30000 $yy] [list 30000 $by] [list 35000 $by] [list 35000 [expr {$by + 6000}]] \
-                  [list 45000 [expr {$by + 6000}]] [list 45000 $by] [list $bx $by]]
+  # The edge jog makes the branch 5.0017% longer, which rounds to 5.00%
+  if {$variant in {long edge}} {
+    set jog [expr {$variant eq "long" ? 6000 : 1873}]
+    set second [list [list 30000 $yy] [list 30000 $by] [list 35000 $by] [list 35000 [expr {$by + $jog}]] \
+                  [list 45000 [expr {$by + $jog}]] [list 45000 $by] [list $bx $by]]
   }
   route n_l1 u_l1/Y [list [list u_l2a/A $first 0] [list u_l2b/A $second [expr {30000 - $yx}]]]
 }
