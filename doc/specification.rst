@@ -154,8 +154,8 @@ Trunk problem
        ``place_blockage``, ``halo`` and ``fixed_cell`` only forbid cell sites.
    * - ``strap``
      - layer, x0 y0 x1 y1 of a power or ground wire on a trunk layer
-       (optional). Straps neither block gcells nor forbid sites; root routes
-       and final stage wires keep clear of them
+       (optional). Straps neither block gcells nor forbid sites, and trunk
+       wires keep clear of them where they can
    * - ``clock``
      - clock name, root pin (driver of the root net), root net, x y of the root
        pin
@@ -441,21 +441,52 @@ boxes would abut. The router follows the union
 of a net's guide boxes, so a branch that touched another branch of its net
 could be short-cut along it. ``trim`` follows the same rule.
 
-Root routes and final stage wires are laid after the tree levels, and each
-keeps a free gcell from the trunk's wires already planned and from the power
-straps on the trunk layers where it can. Their A* search charges 0.4 of a
-step for every step taken along another trunk wire's or a strap's straight
-run, in the same gcell or the next one across, and the route that results is
-taken when it is no longer than the wire's planned steps, otherwise the
-shortest path is. A root route ignores the final stages, which a plan lays
-after it, so that a refit lays it as the plan did; a refit knows the tree
-levels it keeps by their segments. The stage table's wire is a lone wire,
-and a trunk wire routed beside another takes capacitance that the table does
-not hold. On the release run of arrangement one, root routes beside the
-level-1 nets took up to 5 fF a net at the rule's double spacing, which made
-the ports 17 to 25 ps later at SS than planned. On the reduced chip a root
-route laid on a row of M6 straps measured 0.110 fF/um, 23% over the table.
-Tree levels are not held apart from other clocks' trees or from straps.
+The stage table's wire is a lone wire, and a trunk wire routed beside
+another takes capacitance that the table does not hold. On the release run of
+arrangement one, root routes beside the level-1 nets took up to 5 fF a net at
+the rule's double spacing, which made the ports 17 to 25 ps later at SS than
+planned. On the reduced chip a root route laid on a row of M6 straps measured
+0.110 fF/um, 23% over the table. Every trunk wire therefore keeps a free
+gcell from the wires planned before it and from the power straps on the
+trunk layers where it can. A step is charged when it runs in the direction
+of another wire's or a strap's straight run, in the same gcell or the next
+one across. The run map that holds those runs has the straps and every
+branch planned so far, except the wire's own net, whose branches the
+separation rule keeps apart. A root route's map leaves out the final stages,
+which a plan lays after it, so that a refit lays it as the plan did, and a
+refit knows the tree levels it keeps by their segments.
+
+The branches of a tree level are routed as above, and among the ways of the
+fewest steps from the net's tree the one with the fewest charged steps is
+taken, then the one with the fewest gcells without a free site. The charge
+never lengthens a tree branch, so the level's lengths stay matched. Clocks
+are planned in the order of the problem's clock records, so the first clock's
+levels see only the straps.
+
+A root route or final stage wire of P planned steps is searched by A* with
+each charged step costing 1.4 steps. If the route found, of C steps, has
+no more than P, it is taken and the remaining P - C steps are laid on it as
+a detour. If C exceeds P by 4 steps or less, it is taken with no detour and
+the wire is that much longer than planned, because 2.3 um more adds about
+0.2 fF at the table's 0.089 fF/um, while a wire on a row of straps takes 23%
+more capacitance over its whole length. The plan's predictions use the wire
+as built. Otherwise a final stage wire takes the shortest path with its detour,
+and a root route raises its clock's least detour to C less the shortest
+path's steps, and the root stages are fitted and built again, as for a
+capped detour (see Root and final stages).
+
+A detour is laid as loops of U shape beside the path. Each loop stands on a
+straight run of 2 to 4 steps past the point where the branch leaves its
+net's tree, on either side, and is as deep as the steps still missing allow,
+keeping a free gcell from the rest of the path and from the gcells the wire
+keeps clear of. Its charge is the number of charged steps among its own.
+The loop taken is the one of fewest charged steps per step it adds, then the
+deepest, then the narrowest, then the one nearest the driver, and loops are
+added until the wire has its steps. When the loops so chosen leave no room
+for the rest, the detour is laid again on the same path taking the deepest
+loop first and ignoring the charge. When loops cannot give the steps at all,
+the wire leaves its tree at the same gcell for a waypoint and comes back,
+each way taking the fewest steps and among those the fewest charged ones.
 
 A cell's pins can lie in any gcell under the cell, up to a gcell from the
 gcell of its centre, and guide stacks a pin from its own gcell. A detour of a
@@ -570,7 +601,14 @@ of a split stage are driven by cells of different strength, and their delays
 grow in different ratios of slow to fast, so together they reach the points
 that lie between those of whole cells. A chosen wire is its shortest path
 plus a detour of up to 78 steps, in steps of two, and each wire of a split
-takes up to 30.
+takes up to 30. No wire is offered more detour than its channel holds.
+Before the fit, the longest detour of each wire of a port's forms (leaf to
+port, leaf to tail cell, leaf to middle cell and middle to tail cell) is found
+once from the geometry, by laying it from its shortest path with the margin
+round the pins at both ends and without the run map, and the fit and the
+choice of stages offer no option beyond it. In a channel two gcells wide a
+loop adds 2 steps for every 4 gcells of straight run, so a wire of 5 steps
+along it has no room for a detour, and the fit had offered 78 steps.
 
 The abstract's arcs have no slew axis, so every port is held to a common slew
 window at each corner. The window's width at a corner is a tenth of the skew
@@ -595,12 +633,21 @@ to half the slew limit, with the fewest repeaters that do so and then the
 least area, since the least area alone put a BUFx4 every 55 um on
 arrangement one and raised its insertion delay by about 112 ps at SS. On the reduced chip a 166 um root route planned to
 end at 44 ps ended at 58 ps when routed at 1.17 times the table's
-capacitance. A detour for which the channel has no room once the root cells
-stand caps that clock's detours at the longest that fits, found by halving
-between none and the one asked for, and the root stages are fitted and built
-again, at most twice. The root stages are built in the order of the
-problem's clock records, so a later clock's root route keeps clear of an
-earlier one's.
+capacitance.
+
+The fit is made before the root cells stand, so a root route can find no
+room for the detour it asks, or a clean route longer than it asks. A detour
+with no room caps that clock's detours at the longest that fits. The
+halving runs in even steps from the clean route's excess over the shortest
+path, which is the least detour laid on the clean route, up to the detour
+asked for, and from none when even that excess cannot be laid. A clean route
+longer than asked raises the clock's least detour as above. The root stages
+are then fitted again, with no detour below a clock's least detour or above
+its cap, the least detour being scored in place of the listed detours below
+it, and built again, at most twice. In the last round a capped clock is
+built with its cap. The root stages are built in the order of the problem's
+clock records, so a later clock's root route keeps clear of an earlier
+one's.
 
 The root stages are fitted three times: to the final stages whose slews lie
 within half a window of the ports' typical tail stage, to the tail and split
@@ -621,7 +668,10 @@ times, and after that the stages are chosen without one. A port none of
 whose stages inside the window can be built (its detours find no room) is
 built with the best stage outside it, with a warning, because a port out of
 the window costs only slew matching while a port left unbuilt stays on the
-root net. A port is reported
+root net. Each of these tries takes the stages in order of their largest
+error, 64 at most. A port that none of them builds then tries, in the same
+order, the stages whose wires all take their shortest paths, and is reported
+``no_site`` only when none of those can be built either. A port is reported
 as ``final_out_of_range`` when its largest distance from the target, over
 every mode and corner, exceeds the limit of the corner where it occurs. A
 corner's limit is a quarter of its skew bar, and at least 1 ps.
