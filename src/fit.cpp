@@ -424,8 +424,14 @@ RootFit Planner::fit_root(ClockPlan& clock, const std::vector<std::string>& pres
       time_head(cells);
       double best_here = infinity;
       int best_extra = 0;
-      for (int extra : coarse_detours) {
-        if (extra > clock.max_extra) break;
+      // the least detour is scored in place of the listed ones below it
+      int least = std::min(clock.min_extra, clock.max_extra);
+      bool least_scored = false;
+      for (int listed : coarse_detours) {
+        if (listed > clock.max_extra) break;
+        if (listed < least && least_scored) continue;
+        least_scored = least_scored || listed < least;
+        int extra = std::max(listed, least);
         double each = score(cells, extra, std::max(fit.score, runner_up) + 1e-6, arrival);
         if (each < best_here) best_here = each, best_extra = extra;
         try_fit(cells, extra, area, each);
@@ -448,14 +454,14 @@ RootFit Planner::fit_root(ClockPlan& clock, const std::vector<std::string>& pres
             [](const Candidate& a, const Candidate& b) { return a.score < b.score; });
   if (candidates.size() > fine_candidates) candidates.resize(fine_candidates);
   for (const Candidate& candidate : candidates) {
-    auto at = std::find(std::begin(coarse_detours), std::end(coarse_detours), candidate.extra);
+    auto at = std::lower_bound(std::begin(coarse_detours), std::end(coarse_detours) - 1, candidate.extra);
     int low = at == std::begin(coarse_detours) ? 0 : *(at - 1);
     int high = at + 1 == std::end(coarse_detours) ? candidate.extra : *(at + 1);
     time_head(candidate.cells);
     // every path between two gcells has the same parity, so a detour adds
     // an even number of steps
     for (int extra = low + 2; extra < high && extra <= clock.max_extra; extra += 2) {
-      if (extra == candidate.extra) continue;
+      if (extra == candidate.extra || extra < std::min(clock.min_extra, clock.max_extra)) continue;
       double each = score(candidate.cells, extra, fit.score + 1e-6, arrival);
       try_fit(candidate.cells, extra, candidate.area, each);
     }
@@ -770,7 +776,21 @@ bool Planner::build_root(ClockPlan& clock) {
     return false;
   }
   int shortest = static_cast<int>(shortest_route->size()) - 1;
-  auto route = clear_route(previous_gcell, top_gcell, shortest + clock.extra, false);
+  // A clean route up to 4 steps (2.3 um, about 0.2 fF) over the planned one
+  // is taken, since the final stages are fitted after it
+  auto route = clear_route(previous_gcell, top_gcell, shortest + clock.extra, false, 4);
+  auto clean = graph_.route(previous_gcell, top_gcell, {}, &trunk_runs(false));
+  int excess = clean ? static_cast<int>(clean->size()) - 1 - shortest : 0;
+  if (excess > clock.extra + 4) {
+    if (last_round_) {
+      faults_.push_back(clock_name + ": the root route's clean route is " + std::to_string(excess) +
+                        " steps over the shortest path, it is built on the shortest path with a detour of " +
+                        std::to_string(clock.extra));
+    } else {
+      clock.min_extra = std::max(clock.min_extra, excess);
+      detour_capped_ = true;
+    }
+  }
   std::vector<Gcell> pins = footprint(names.back());
   for (const Gcell& cell : footprint(clock.top)) pins.push_back(cell);
 
@@ -853,25 +873,35 @@ bool Planner::build_root(ClockPlan& clock) {
   auto laid = [&](int extra, NetPaths& out) {
     return laid_on(*route, extra, out) || laid_on(*shortest_route, extra, out);
   };
+  // the clean route up to 4 steps longer is built as it is, and the plan
+  // predicts the route as built
+  int over = static_cast<int>(route->size()) - 1 - shortest;
   NetPaths detour;
-  if (!laid(clock.extra, detour)) {
+  bool built = over > clock.extra ? laid_on(*route, over, detour) || laid_on(*shortest_route, clock.extra, detour)
+                                  : laid(clock.extra, detour);
+  if (!built) {
     // The fit is made before the root cells stand, so it can ask for more
     // than the channel holds, or for a detour whose guides would let the
-    // router cut it; the longest detour that is laid clean caps the next fit
+    // router cut it; the longest detour that is laid clean caps the next fit.
+    // The halving starts from the clean route's excess when that is laid.
     int low = 0, high = clock.extra;
+    NetPaths trial;
+    if (clean && excess > 0 && excess < high && laid_on(*clean, excess, trial)) low = excess;
     while (high - low > 2) {
       int middle = (low + high) / 4 * 2;
-      NetPaths trial;
       (laid(middle, trial) ? low : high) = middle;
     }
     clock.max_extra = low;
     detour_capped_ = true;
     faults_.push_back(clock_name + ": no room for the root route's detour of " + std::to_string(clock.extra) +
                       " steps, " + std::to_string(low) + " fit");
-    clock.extra = 0;
+    // the cap is built, so the last round keeps the detour that fits
+    bool done = low == excess && clean && laid_on(*clean, low, detour);
     // a shortest path never has legs side by side, the clean route can
-    if (!laid(0, detour)) detour.branches.assign(1, legs_apart(*route) ? *route : *shortest_route);
+    if (!done && !laid(low, detour) && !laid(0, detour))
+      detour.branches.assign(1, legs_apart(*route) ? *route : *shortest_route);
   }
+  clock.extra = static_cast<int>(detour.branches.front().size()) - 1 - shortest;
   route = detour.branches.front();
   const LevelDesign& design = route_design(clock, clock.extra);
   int steps = static_cast<int>(route->size()) - 1;
@@ -956,7 +986,7 @@ bool Planner::build_final(ClockPlan& clock, PortPlan& port) {
     if ((steps - shortest) % 2) ++steps;
     NetPaths wire;
     wire.branches.push_back(*path);
-    if (!stretch(graph_, wire, 0, from, std::max(steps, shortest), {}, pins)) return std::nullopt;
+    if (!stretch(graph_, wire, 0, from, std::max(steps, shortest), {}, pins, &trunk_runs(true))) return std::nullopt;
     if (!clear_of_pins(wire.branches.front(), pins)) return std::nullopt;
     return wire.branches.front();
   };
@@ -1012,7 +1042,8 @@ bool Planner::build_final(ClockPlan& clock, PortPlan& port) {
       std::vector<Gcell> pins = pin_clearance_ ? footprint(previous) : std::vector<Gcell>{};
       if (pin_clearance_)
         for (const Gcell& each : footprint(cell)) pins.push_back(each);
-      if (!stretch(graph_, wire, 0, previous_gcell, std::max(want, shortest), {}, pins)) return fail();
+      if (!stretch(graph_, wire, 0, previous_gcell, std::max(want, shortest), {}, pins, &trunk_runs(true)))
+        return fail();
       path = wire.branches.front();
       if (!clear_of_pins(*path, pins)) return fail();
     }
@@ -1033,7 +1064,8 @@ bool Planner::build_final(ClockPlan& clock, PortPlan& port) {
     NetPaths wire;
     wire.branches.push_back(*path);
     std::vector<Gcell> pins = pin_clearance_ ? footprint(previous) : std::vector<Gcell>{};
-    if (!stretch(graph_, wire, 0, previous_gcell, std::max(want, shortest), {}, pins)) return fail();
+    if (!stretch(graph_, wire, 0, previous_gcell, std::max(want, shortest), {}, pins, &trunk_runs(true)))
+      return fail();
     path = wire.branches.front();
     if (!clear_of_pins(*path, pins)) return fail();
   }
@@ -1106,6 +1138,7 @@ void Planner::build_all(std::vector<ClockPlan>& clocks, bool refitting) {
   const std::vector<ClockPlan> unbuilt = clocks;
   for (int round = 0; round < 3; ++round) {
     detour_capped_ = false;
+    last_round_ = round == 2;
     fit_roots(clocks, refitting);
     bool every = true;
     for (ClockPlan& clock : clocks) {
@@ -1119,7 +1152,10 @@ void Planner::build_all(std::vector<ClockPlan>& clocks, bool refitting) {
     rollback(nodes, branches, levels);
     faults_.resize(faults);
     std::vector<ClockPlan> again = unbuilt;
-    for (size_t k = 0; k < clocks.size(); ++k) again[k].max_extra = clocks[k].max_extra;
+    for (size_t k = 0; k < clocks.size(); ++k) {
+      again[k].max_extra = clocks[k].max_extra;
+      again[k].min_extra = clocks[k].min_extra;
+    }
     clocks = again;
   }
   std::vector<ClockPlan> built;
@@ -1173,6 +1209,30 @@ void Planner::build_all(std::vector<ClockPlan>& clocks, bool refitting) {
         }
         if (done && relaxed == 1) faults_.push_back(port.name + ": final stage detours come within a gcell of its pins");
         if (done && relaxed == 2) faults_.push_back(port.name + ": final stage built outside the port slew window");
+      }
+      // Last, the stages whose wires all take their shortest paths, least
+      // error first, which the tries can rank past their attempts
+      if (!done) {
+        std::vector<std::pair<double, size_t>> plain;
+        for (size_t i = 0; i < table.options.size(); ++i) {
+          const FinalOption& each = table.options[i];
+          bool shortest = each.middle_steps >= 0 ? each.middle_steps == port.middle_in && each.wire_steps == port.middle_out
+                          : each.tail        ? each.wire_steps == port.tail_min
+                                             : each.wire_steps == port.min_steps;
+          if (!shortest) continue;
+          double worst = 0;
+          for (size_t s = 0; s < scenarios_; ++s) worst = std::max(worst, std::fabs(table.latency[i][s] - target_[s]));
+          plain.push_back({worst, i});
+        }
+        std::stable_sort(plain.begin(), plain.end());
+        for (const auto& [worst, i] : plain) {
+          port.option = table.options[i];
+          if (build_final(clock, port)) {
+            done = true;
+            faults_.push_back(port.name + ": final stage built with its wires on their shortest paths");
+            break;
+          }
+        }
       }
       window_low_ = low;
       window_high_ = high;

@@ -8,6 +8,7 @@
 #include <cmath>
 #include <queue>
 #include <set>
+#include <stdexcept>
 #include <unordered_map>
 
 #include "planner.h"
@@ -290,6 +291,7 @@ struct TreeSearch {
   std::vector<char> stage;        // 1 first gcell off the tree, 2 second, 3 later
   std::vector<char> shunned;      // within a gcell of a gcell to avoid
   int only_start = -1;
+  const RunMap* runs = nullptr;
 
   TreeSearch(const ChannelGraph& graph_, const NetPaths& net, Gcell driver, const TreeRouteOptions& options = {})
       : graph(graph_), columns(graph_.columns()) {
@@ -309,6 +311,7 @@ struct TreeSearch {
             shunned[index(around)] = 1;
         }
     if (options.start) only_start = index(*options.start);
+    runs = options.runs;
     depth[index(driver)] = 0;
     for (const auto& branch : net.branches)
       for (size_t i = 0; i < branch.size(); ++i) {
@@ -346,9 +349,9 @@ struct TreeSearch {
     return count;
   }
 
-  // Search leaving the tree by steps, then by penalized gcells; a gcell is
-  // settled once, at the fewest steps, which keeps every branch a shortest
-  // path under the rule
+  // Search leaving the tree by steps, then by penalized gcells, then by
+  // charged steps; a gcell is settled once, at the fewest steps, which keeps
+  // every branch a shortest path under the rule
   bool first_step_allowed(int split, Gcell next) const {
     int previous = tree_parent[split];
     if (crowding(next, split, previous, -1) == 0) return true;
@@ -368,7 +371,11 @@ struct TreeSearch {
     using Key = std::pair<long, int>;
     std::priority_queue<Key, std::vector<Key>, std::greater<Key>> open;
     std::vector<long> best(depth.size(), -1);
-    auto key = [&](int steps_taken, int penalty) { return static_cast<long>(steps_taken) * 100000L + penalty; };
+    const long scale = 100000L;
+    auto key = [&](int steps_taken, long penalty, long charge) {
+      return (static_cast<long>(steps_taken) * scale + penalty) * scale + charge;
+    };
+    auto charge_of = [&](Gcell next, int heading) { return runs && charged_step(graph, *runs, next, heading) ? 1L : 0L; };
     auto offer = [&](int target, int from, int steps_taken, long cost, char kind) {
       if (best[target] >= 0 && best[target] <= cost) return;
       best[target] = cost;
@@ -387,7 +394,7 @@ struct TreeSearch {
         if (shunned[target] && target != goal) continue;
         if (depth[target] >= 0 || !first_step_allowed(static_cast<int>(cell), next)) continue;
         int reach = depth[cell] + 1;
-        offer(target, static_cast<int>(cell), reach, key(reach, graph.penalized(next)), 1);
+        offer(target, static_cast<int>(cell), reach, key(reach, graph.penalized(next), charge_of(next, heading)), 1);
       }
     }
     std::vector<char> settled(depth.size(), 0);
@@ -398,7 +405,7 @@ struct TreeSearch {
       settled[cell] = 1;
       if (cell == goal) return;
       Gcell at = gcell(cell);
-      int penalty = static_cast<int>(cost % 100000L);
+      long penalty = cost / scale % scale, charge = cost % scale;
       for (int heading = 0; heading < 4; ++heading) {
         Gcell next{at.column + step_x[heading], at.row + step_y[heading]};
         if (!graph.is_free(next)) continue;
@@ -407,7 +414,8 @@ struct TreeSearch {
         if (shunned[target] && target != goal) continue;
         int split = stage[cell] == 1 ? parent[cell] : -1;
         if (stage[cell] == 1 ? crowding(next, split, -1, -1) > 0 : near[target] > 0) continue;
-        offer(target, cell, steps[cell] + 1, key(steps[cell] + 1, penalty + graph.penalized(next)),
+        offer(target, cell, steps[cell] + 1,
+              key(steps[cell] + 1, penalty + graph.penalized(next), charge + charge_of(next, heading)),
               stage[cell] == 1 ? 2 : 3);
       }
     }
@@ -465,7 +473,7 @@ std::vector<Gcell> others(const NetPaths& net, size_t index) {
 }  // namespace
 
 bool stretch(const ChannelGraph& graph, NetPaths& net, size_t index, Gcell driver, int steps,
-             const std::vector<Gcell>& avoid, const std::vector<Gcell>& pins) {
+             const std::vector<Gcell>& avoid, const std::vector<Gcell>& pins, const RunMap* runs) {
   std::vector<Gcell>& branch = net.branches[index];
   if (static_cast<int>(branch.size()) - 1 == steps) return true;
   auto keep_out = [&](const NetPaths& paths, size_t which) {
@@ -474,7 +482,7 @@ bool stretch(const ChannelGraph& graph, NetPaths& net, size_t index, Gcell drive
     cells.insert(cells.end(), pins.begin(), pins.end());
     return cells;
   };
-  auto longer = lengthen(graph, branch, steps, split_indices(net)[index], keep_out(net, index));
+  auto longer = lengthen(graph, branch, steps, split_indices(net)[index], keep_out(net, index), runs);
   if (longer) {
     branch = *longer;
     return true;
@@ -491,6 +499,7 @@ bool stretch(const ChannelGraph& graph, NetPaths& net, size_t index, Gcell drive
   TreeRouteOptions from_split;
   from_split.start = branch[split];
   from_split.avoid = avoid;
+  from_split.runs = runs;
   std::vector<int> reach = reach_from_tree(graph, rest, driver, from_split);
   std::vector<int> home = step_map(graph, goal);
   std::vector<std::pair<int, int>> ranked;
@@ -527,12 +536,13 @@ bool stretch(const ChannelGraph& graph, NetPaths& net, size_t index, Gcell drive
     TreeRouteOptions back;
     back.start = waypoint;
     back.avoid = avoid;
+    back.runs = runs;
     auto whole = route_from_tree(graph, with, driver, goal, back);
     if (!whole || static_cast<int>(whole->size()) - 1 > steps) continue;
     NetPaths trial = rest;
     trial.branches.push_back(*whole);
     size_t last = trial.branches.size() - 1;
-    auto finished = lengthen(graph, *whole, steps, split_indices(trial)[last], keep_out(trial, last));
+    auto finished = lengthen(graph, *whole, steps, split_indices(trial)[last], keep_out(trial, last), runs);
     if (!finished) continue;
     branch = *finished;
     return true;
@@ -541,7 +551,8 @@ bool stretch(const ChannelGraph& graph, NetPaths& net, size_t index, Gcell drive
 }
 
 std::pair<NetPaths, std::vector<size_t>> route_matched(const ChannelGraph& graph, Gcell driver,
-                                                       const std::vector<Gcell>& loads, int steps) {
+                                                       const std::vector<Gcell>& loads, int steps,
+                                                       const RunMap* runs) {
   std::vector<size_t> first;  // loads that go ahead of the others
   NetPaths best;
   std::vector<size_t> best_failed(loads.size());
@@ -571,10 +582,11 @@ std::pair<NetPaths, std::vector<size_t>> route_matched(const ChannelGraph& graph
     bool routed = true;
     for (size_t position = 0; position < order.size() && routed; ++position) {
       size_t k = order[position];
-      TreeRouteOptions options;
+      TreeRouteOptions options, plain;
+      options.runs = plain.runs = runs;
       for (size_t later = position + 1; later < order.size(); ++later) options.avoid.push_back(loads[order[later]]);
       auto path = route_from_tree(graph, net, driver, loads[k], options);
-      if (!path) path = route_from_tree(graph, net, driver, loads[k]);
+      if (!path) path = route_from_tree(graph, net, driver, loads[k], plain);
       if (!path) {
         routed = false;
         failed.push_back(k);
@@ -585,7 +597,7 @@ std::pair<NetPaths, std::vector<size_t>> route_matched(const ChannelGraph& graph
 
       // loads put first are matched at once, before the others fence them in
       if (std::find(first.begin(), first.end(), k) != first.end())
-        matched[k] = stretch(graph, net, slot[k], driver, steps, others_of(k));
+        matched[k] = stretch(graph, net, slot[k], driver, steps, others_of(k), {}, runs);
     }
     if (routed) {
       std::vector<size_t> rest;
@@ -593,7 +605,7 @@ std::pair<NetPaths, std::vector<size_t>> route_matched(const ChannelGraph& graph
         if (std::find(first.begin(), first.end(), k) == first.end()) rest.push_back(k);
       std::stable_sort(rest.begin(), rest.end(),
                        [&](size_t a, size_t b) { return net.branches[slot[a]].size() < net.branches[slot[b]].size(); });
-      for (size_t k : rest) matched[k] = stretch(graph, net, slot[k], driver, steps);
+      for (size_t k : rest) matched[k] = stretch(graph, net, slot[k], driver, steps, {}, {}, runs);
       for (size_t k = 0; k < loads.size(); ++k)
         if (!matched[k]) failed.push_back(k);
     }
@@ -746,13 +758,13 @@ double length_along(const std::vector<std::pair<Point, Point>>& pieces, Point fr
 
 // Lengthening by detours
 
-std::optional<std::vector<Gcell>> lengthen(const ChannelGraph& graph, const std::vector<Gcell>& path, int target_steps,
-                                           size_t split, const std::vector<Gcell>& keep_out) {
-  if (path.empty()) return std::nullopt;
-  int current = static_cast<int>(path.size()) - 1;
-  if (target_steps < current || (target_steps - current) % 2 != 0) return std::nullopt;
-  if (target_steps == current) return path;
+namespace {
 
+// One detour laid loop by loop, each loop the best by `better`; empty when
+// the loops so chosen leave no room for the steps
+std::optional<std::vector<Gcell>> lay_loops(const ChannelGraph& graph, const std::vector<Gcell>& path,
+                                            int target_steps, size_t split, const std::vector<Gcell>& keep_out,
+                                            const RunMap* runs) {
   int columns = graph.columns(), rows = graph.rows();
   auto index = [&](Gcell cell) { return cell.row * columns + cell.column; };
   std::vector<char> crowded(static_cast<size_t>(columns) * rows, 0);
@@ -763,6 +775,10 @@ std::optional<std::vector<Gcell>> lengthen(const ChannelGraph& graph, const std:
         if (around.column >= 0 && around.row >= 0 && around.column < columns && around.row < rows)
           crowded[index(around)] = 1;
       }
+  // a step's heading only matters by its axis
+  auto charged = [&](Gcell cell, int dx, int) {
+    return runs && charged_step(graph, *runs, cell, dx != 0 ? 0 : 1) ? 1 : 0;
+  };
 
   std::vector<Gcell> result = path;
   std::vector<int> position(static_cast<size_t>(columns) * rows, -1);
@@ -772,32 +788,34 @@ std::optional<std::vector<Gcell>> lengthen(const ChannelGraph& graph, const std:
     for (size_t i = 0; i < result.size(); ++i) position[index(result[i])] = static_cast<int>(i);
     int n = static_cast<int>(result.size());
 
-    // check one candidate U of width w and depth d on the run starting at i
-    auto fits = [&](int i, int w, int vx, int vy, int d) {
+    // check one gcell of a candidate U of width w and depth d on the run
+    // starting at i; a leg gcell's check does not depend on the depth, so
+    // the legs are checked once as the U deepens
+    auto check = [&](int i, int w, int d, Gcell cell, int at) {
       auto mapped = [&](int j) { return j <= i ? j : j + 2 * d; };
-      auto check = [&](Gcell cell, int at) {
-        if (!graph.is_free(cell) || crowded[index(cell)]) return false;
-        for (int dx = -1; dx <= 1; ++dx)
-          for (int dy = -1; dy <= 1; ++dy) {
-            Gcell around{cell.column + dx, cell.row + dy};
-            if (around.column < 0 || around.row < 0 || around.column >= columns || around.row >= rows) continue;
-            int j = position[index(around)];
-            if (j < 0 || (j > i && j < i + w)) continue;
-            if (dx == 0 && dy == 0) return false;
-            if (std::abs(at - mapped(j)) > 2) return false;
-          }
-        return true;
-      };
-      for (int k = 1; k <= d; ++k)
-        if (!check({result[i].column + k * vx, result[i].row + k * vy}, i + k)) return false;
-      for (int t = 1; t <= w; ++t)
-        if (!check({result[i + t].column + d * vx, result[i + t].row + d * vy}, i + d + t)) return false;
-      for (int k = d - 1; k >= 1; --k)
-        if (!check({result[i + w].column + k * vx, result[i + w].row + k * vy}, i + d + w + (d - k))) return false;
+      if (!graph.is_free(cell) || crowded[index(cell)]) return false;
+      for (int dx = -1; dx <= 1; ++dx)
+        for (int dy = -1; dy <= 1; ++dy) {
+          Gcell around{cell.column + dx, cell.row + dy};
+          if (around.column < 0 || around.row < 0 || around.column >= columns || around.row >= rows) continue;
+          int j = position[index(around)];
+          if (j < 0 || (j > i && j < i + w)) continue;
+          if (dx == 0 && dy == 0) return false;
+          if (std::abs(at - mapped(j)) > 2) return false;
+        }
       return true;
     };
 
-    int best_i = -1, best_w = 0, best_d = 0, best_vx = 0, best_vy = 0;
+    // Loops are ranked by charged steps per added step, then depth, then
+    // width, then nearness to the driver
+    int best_i = -1, best_w = 0, best_d = 0, best_vx = 0, best_vy = 0, best_charge = 0;
+    auto better = [&](int charge, int d, int w) {
+      if (best_d == 0) return true;
+      long left = static_cast<long>(charge) * (2 * best_d), right = static_cast<long>(best_charge) * (2 * d);
+      if (left != right) return left < right;
+      if (d != best_d) return d > best_d;
+      return w < best_w;
+    };
     for (int i = static_cast<int>(split) + 1; i < n; ++i)
       for (int w = 2; w <= 4 && i + w <= n - 1; ++w) {
         int ux = result[i + 1].column - result[i].column, uy = result[i + 1].row - result[i].row;
@@ -808,13 +826,23 @@ std::optional<std::vector<Gcell>> lengthen(const ChannelGraph& graph, const std:
         if (!straight) continue;
         for (int side = -1; side <= 1; side += 2) {
           int vx = -uy * side, vy = ux * side;
-          int depth = 0;
+          int legs = charged(result[i + w], vx, vy);
           for (int d = 1; d <= need; ++d) {
-            if (!fits(i, w, vx, vy, d)) break;
-            depth = d;
-          }
-          if (depth > best_d || (depth == best_d && depth > 0 && w < best_w)) {
-            best_i = i, best_w = w, best_d = depth, best_vx = vx, best_vy = vy;
+            Gcell up{result[i].column + d * vx, result[i].row + d * vy};
+            if (!check(i, w, d, up, i + d)) break;
+            Gcell down{result[i + w].column + (d - 1) * vx, result[i + w].row + (d - 1) * vy};
+            if (d > 1 && !check(i, w, d, down, i + d + w + 1)) break;
+            bool fits = true;
+            int bottom = 0;
+            for (int t = 1; t <= w && fits; ++t) {
+              Gcell cell{result[i + t].column + d * vx, result[i + t].row + d * vy};
+              fits = check(i, w, d, cell, i + d + t);
+              bottom += charged(cell, ux, uy);
+            }
+            if (!fits) break;
+            legs += charged(up, vx, vy) + (d > 1 ? charged(down, vx, vy) : 0);
+            if (better(legs + bottom, d, w))
+              best_i = i, best_w = w, best_d = d, best_vx = vx, best_vy = vy, best_charge = legs + bottom;
           }
         }
       }
@@ -832,6 +860,42 @@ std::optional<std::vector<Gcell>> lengthen(const ChannelGraph& graph, const std:
     result.swap(next);
   }
   return result;
+}
+
+}  // namespace
+
+bool charged_step(const ChannelGraph& graph, const RunMap& runs, Gcell cell, int heading) {
+  int columns = graph.columns(), rows = graph.rows();
+  unsigned char bit = heading % 2 == 0 ? 1 : 2;
+  auto run = [&](int c, int r) {
+    return c >= 0 && r >= 0 && c < columns && r < rows && (runs[static_cast<size_t>(r) * columns + c] & bit);
+  };
+  if (bit == 1) return run(cell.column, cell.row) || run(cell.column, cell.row - 1) || run(cell.column, cell.row + 1);
+  return run(cell.column, cell.row) || run(cell.column - 1, cell.row) || run(cell.column + 1, cell.row);
+}
+
+int charged_steps(const ChannelGraph& graph, const RunMap* runs, const std::vector<Gcell>& path) {
+  if (!runs) return 0;
+  int count = 0;
+  for (size_t k = 1; k < path.size(); ++k) count += charged_step(graph, *runs, path[k], heading(path[k - 1], path[k]));
+  return count;
+}
+
+std::optional<std::vector<Gcell>> lengthen(const ChannelGraph& graph, const std::vector<Gcell>& path, int target_steps,
+                                           size_t split, const std::vector<Gcell>& keep_out, const RunMap* runs) {
+  if (path.empty()) return std::nullopt;
+  int current = static_cast<int>(path.size()) - 1;
+  if (target_steps < current || (target_steps - current) % 2 != 0) return std::nullopt;
+  if (target_steps == current) return path;
+  if (runs && runs->size() != static_cast<size_t>(graph.columns()) * graph.rows())
+    throw std::invalid_argument("run map does not match the channel graph");
+  // Loops of the fewest charged steps can use up the room that a deep loop
+  // needs, so the detour is laid again ignoring the charge
+  if (runs) {
+    auto clean = lay_loops(graph, path, target_steps, split, keep_out, runs);
+    if (clean) return clean;
+  }
+  return lay_loops(graph, path, target_steps, split, keep_out, nullptr);
 }
 
 int guided_steps(const std::vector<Gcell>& path, const std::vector<Gcell>& pins) {

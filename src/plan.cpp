@@ -617,13 +617,45 @@ const std::vector<unsigned char>& Planner::trunk_runs(bool finals) const {
 // coupled up to 5 fF a net, which made its ports 17 to 25 ps late at SS
 // against the plan, and a reduced-chip root route on a row of M6 straps
 // measured 23% over the stage table's capacitance.
-std::optional<std::vector<Gcell>> Planner::clear_route(Gcell from, Gcell to, int most, bool finals) const {
+// A clean route up to `over` steps longer than `most` is taken too.
+std::optional<std::vector<Gcell>> Planner::clear_route(Gcell from, Gcell to, int most, bool finals, int over) const {
   auto shortest = graph_.route(from, to);
   if (!shortest) return shortest;
   auto clear = graph_.route(from, to, {}, &trunk_runs(finals));
-  int limit = std::max(most, static_cast<int>(shortest->size()) - 1);
+  int limit = std::max(most, static_cast<int>(shortest->size()) - 1) + over;
   if (clear && static_cast<int>(clear->size()) - 1 <= limit) return clear;
   return shortest;
+}
+
+// Longest wire from one gcell to another that detours give, up to `most`
+// steps, laid from the shortest path with a gcell's margin round the pins
+int Planner::wire_room(Gcell from, Gcell to, const std::vector<Gcell>& pins, int most) const {
+  auto path = graph_.route(from, to);
+  if (!path) return 0;
+  int shortest = static_cast<int>(path->size()) - 1;
+  auto fits = [&](int k) {
+    NetPaths wire;
+    wire.branches.push_back(*path);
+    return stretch(graph_, wire, 0, from, shortest + 2 * k, {}, pins);
+  };
+  int low = 0, high = std::max(0, (most - shortest) / 2);
+  if (fits(high)) return shortest + 2 * high;
+  while (high - low > 1) {
+    int middle = (low + high) / 2;
+    (fits(middle) ? low : high) = middle;
+  }
+  return shortest + 2 * low;
+}
+
+// Gcells under a cell of the strongest kind at a site
+std::vector<Gcell> Planner::footprint_at(Point site) const {
+  const CellInfo& info = cell_info(strongest_);
+  Gcell low = graph_.gcell_at(site);
+  Gcell high = graph_.gcell_at({site.x + info.width - 1e-3, site.y + info.height - 1e-3});
+  std::vector<Gcell> cells;
+  for (int column = low.column; column <= high.column; ++column)
+    for (int row = low.row; row <= high.row; ++row) cells.push_back({column, row});
+  return cells;
 }
 
 // Ports of one clock that can be balanced
@@ -1109,22 +1141,57 @@ bool Planner::build_tree(ClockPlan& clock) {
 
     // match the real branches of every net, then give each pseudo-sink a
     // branch of the level's length to wherever it reaches
-    for (const std::string& driver : level_nodes[level]) {
-      Gcell from = gcell_of[driver];
-      std::vector<Gcell> targets;
-      for (const std::string& load : loads[driver]) targets.push_back(gcell_of[load]);
-      // Routes keep to gcells with sites where they can, so that the
-      // repeaters land on their branch at the same fractions everywhere
-      auto [matched, failed] = route_matched(site_graph_, from, targets, steps);
-      if (matched.branches.size() != targets.size() || !failed.empty()) {
-        auto [anywhere, missed] = route_matched(graph_, from, targets, steps);
-        if (anywhere.branches.size() == targets.size() &&
-            (matched.branches.size() != targets.size() || missed.size() < failed.size())) {
-          matched = anywhere, failed = missed;
-          say(driver + ": routed through gcells without sites");
+    RunMap level_runs = trunk_runs(true);
+    for (int earlier = 1; earlier < level; ++earlier)
+      for (const Wire& wire : wires[earlier])
+        for (size_t k = 1; k < wire.path.size(); ++k) {
+          unsigned char bit = wire.path[k - 1].row == wire.path[k].row ? 1 : 2;
+          for (const Gcell& cell : {wire.path[k - 1], wire.path[k]})
+            level_runs[static_cast<size_t>(cell.row) * graph_.columns() + cell.column] |= bit;
+        }
+    // The level is matched with and without the charge, and the one whose
+    // branches differ least in charged steps is kept, then the one with
+    // fewer: moving one sibling off a strap and not another makes them
+    // differ where they coupled alike
+    std::map<std::string, NetPaths> charged_nets, plain_nets;
+    std::map<std::string, std::vector<size_t>> charged_failed, plain_failed;
+    for (const RunMap* runs : {static_cast<const RunMap*>(&level_runs), static_cast<const RunMap*>(nullptr)})
+      for (const std::string& driver : level_nodes[level]) {
+        Gcell from = gcell_of[driver];
+        std::vector<Gcell> targets;
+        for (const std::string& load : loads[driver]) targets.push_back(gcell_of[load]);
+        // Routes keep to gcells with sites where they can, so that the
+        // repeaters land on their branch at the same fractions everywhere
+        auto [matched, failed] = route_matched(site_graph_, from, targets, steps, runs);
+        if (matched.branches.size() != targets.size() || !failed.empty()) {
+          auto [anywhere, missed] = route_matched(graph_, from, targets, steps, runs);
+          if (anywhere.branches.size() == targets.size() &&
+              (matched.branches.size() != targets.size() || missed.size() < failed.size())) {
+            matched = anywhere, failed = missed;
+            if (!runs) say(driver + ": routed through gcells without sites");
+          }
+        }
+        (runs ? charged_nets : plain_nets)[driver] = matched;
+        (runs ? charged_failed : plain_failed)[driver] = failed;
+      }
+    auto level_charge = [&](const std::map<std::string, NetPaths>& routed, std::map<std::string, std::vector<size_t>>& missed) {
+      int low = 1 << 30, high = 0, sum = 0;
+      size_t unmatched = 0;
+      for (const auto& [driver, net] : routed) {
+        unmatched += missed[driver].size() + (net.branches.size() != loads[driver].size() ? loads[driver].size() : 0);
+        for (const auto& branch : net.branches) {
+          int each = charged_steps(graph_, &level_runs, branch);
+          low = std::min(low, each), high = std::max(high, each), sum += each;
         }
       }
-      if (matched.branches.size() != targets.size()) {
+      return std::make_tuple(unmatched, std::max(0, high - low), sum);
+    };
+    bool charged = level_charge(charged_nets, charged_failed) < level_charge(plain_nets, plain_failed);
+    if (charged) say(clock_name + ": tree level " + std::to_string(level) + " routed clear of other wires");
+    for (const std::string& driver : level_nodes[level]) {
+      NetPaths& matched = (charged ? charged_nets : plain_nets)[driver];
+      const std::vector<size_t>& failed = (charged ? charged_failed : plain_failed)[driver];
+      if (matched.branches.size() != loads[driver].size()) {
         failure_reason_ = "blocked_channel";
         faults_.push_back(driver + ": no path to every child under the separation rule");
         return false;
@@ -1723,8 +1790,8 @@ std::vector<FinalOption> Planner::final_options(const PortPlan& port, bool split
     // different ratios of slow to fast, so together they reach points
     // between those of whole cells
     if (!splits || chain.size() != 2 || !port.middle_gcell) continue;
-    for (int in = 0; in < max_split_options; ++in)
-      for (int out = 0; out < max_split_options; ++out)
+    for (int in = 0; in < max_split_options && port.middle_in + 2 * in <= port.middle_in_max; ++in)
+      for (int out = 0; out < max_split_options && port.middle_out + 2 * out <= port.middle_out_max; ++out)
         options.push_back({chain, port.middle_out + 2 * out, true, port.middle_in + 2 * in});
   }
   return options;
@@ -1759,8 +1826,12 @@ void Planner::place_tail(PortPlan& port) {
     port.tail_reserved = site;
     port.tail_wire = graph_.length(*wire) + stub(port.sink->pin_position, port.access);
     port.tail_min = static_cast<int>(link->size()) - 1;
-    // detours to the tail are checked when the stage is built
-    port.tail_max = port.tail_min + 2 * (max_wire_options - 1);
+    // In a channel two gcells wide a tail wire has no room for a detour,
+    // and options beyond the room ranked the buildable ones past the
+    // attempts a port is given
+    std::vector<Gcell> pins = footprint(port.leaf);
+    for (const Gcell& each : footprint_at(*site)) pins.push_back(each);
+    port.tail_max = wire_room(port.leaf_gcell, cell, pins, port.tail_min + 2 * (max_wire_options - 1));
     return;
   }
 }
@@ -1800,6 +1871,13 @@ void Planner::place_middle(PortPlan& port) {
     port.middle_reserved = site;
     port.middle_in = static_cast<int>(in->size()) - 1;
     port.middle_out = static_cast<int>(out->size()) - 1;
+    std::vector<Gcell> leaf = footprint(port.leaf), middle = footprint_at(*site);
+    std::vector<Gcell> tail = port.tail_reserved ? footprint_at(*port.tail_reserved) : std::vector<Gcell>{};
+    std::vector<Gcell> pins_in = leaf, pins_out = middle;
+    pins_in.insert(pins_in.end(), middle.begin(), middle.end());
+    pins_out.insert(pins_out.end(), tail.begin(), tail.end());
+    port.middle_in_max = wire_room(port.leaf_gcell, cell, pins_in, port.middle_in + 2 * (max_split_options - 1));
+    port.middle_out_max = wire_room(cell, *port.tail_gcell, pins_out, port.middle_out + 2 * (max_split_options - 1));
     return;
   }
 }

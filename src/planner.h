@@ -224,13 +224,19 @@ class ChannelGraph {
   std::vector<char> penalty_;
 };
 
+// Straight runs of other wires and straps, one entry a gcell, row-major,
+// bit 1 east-west and bit 2 north-south
+using RunMap = std::vector<unsigned char>;
+
 // Lengthens a path to exactly target_steps steps by detours in free gcells
 // after index `split` (the point where the branch leaves its siblings), with
 // every new gcell at least one gcell away from the keep-out set and from the
-// path's other legs; empty if that cannot be done
+// path's other legs; empty if that cannot be done. With `runs` the loops of
+// fewest charged steps per added step go first
 std::optional<std::vector<Gcell>> lengthen(const ChannelGraph& graph,
                                            const std::vector<Gcell>& path, int target_steps,
-                                           size_t split, const std::vector<Gcell>& keep_out);
+                                           size_t split, const std::vector<Gcell>& keep_out,
+                                           const RunMap* runs = nullptr);
 
 // Two-corner fit
 

@@ -63,6 +63,7 @@ struct PortPlan {
   std::optional<Gcell> middle_gcell;   // second cell placed apart from the leaf
   std::optional<Point> middle_reserved;
   int middle_in = 0, middle_out = 0;   // shortest steps from the leaf and to the tail
+  int middle_in_max = 1 << 30, middle_out_max = 1 << 30;  // longest that detours give
   std::set<size_t> refused;            // options that could not be built
   std::vector<PlanNode> present_nodes;      // cells after the leaf in the plan being refitted
   std::vector<PlanBranch> present_branches;  // and the stage's branches
@@ -84,6 +85,7 @@ struct ClockPlan {
   double route = 0;          // last root cell to the top node
   int extra = 0;              // detour steps added to the route
   int max_extra = 256;        // longest detour the route has room for
+  int min_extra = 0;          // least detour, the clean route's excess over the shortest path
   std::map<int, LevelDesign> routes;  // repeaters of the route by detour steps
 };
 
@@ -142,7 +144,9 @@ class Planner {
                   const std::string& detail);
   std::optional<Gcell> nearest_free(Gcell gcell) const;
   const std::vector<unsigned char>& trunk_runs(bool finals) const;
-  std::optional<std::vector<Gcell>> clear_route(Gcell from, Gcell to, int most, bool finals = true) const;
+  std::optional<std::vector<Gcell>> clear_route(Gcell from, Gcell to, int most, bool finals = true, int over = 0) const;
+  int wire_room(Gcell from, Gcell to, const std::vector<Gcell>& pins, int most) const;
+  std::vector<Gcell> footprint_at(Point site) const;
   Box gcell_box(Gcell gcell) const;
   bool has_site(const std::string& master, Gcell gcell) const;
   std::vector<std::pair<double, Point>> stub_sites(const std::string& master, Gcell gcell) const;
@@ -228,6 +232,7 @@ class Planner {
   std::string failure_reason_;
   bool roots_changed_ = false;
   bool detour_capped_ = false;
+  bool last_round_ = false;  // root stages built for the last time
   std::vector<unsigned char> strap_runs_;
   mutable std::vector<unsigned char> runs_;
   mutable size_t runs_fingerprint_ = 0;

@@ -28,7 +28,13 @@ std::vector<int> step_map(const ChannelGraph& graph, Gcell from);
 struct TreeRouteOptions {
   std::vector<Gcell> avoid;      // gcells the branch keeps one gcell clear of, like loads still to route
   std::optional<Gcell> start;    // the only tree gcell the branch may leave from
+  const RunMap* runs = nullptr;  // among ways of equal steps and sites, fewest charged steps
 };
+
+// Whether a step entering `cell` with `heading` runs along a run of the map,
+// in the same gcell or the next one across
+bool charged_step(const ChannelGraph& graph, const RunMap& runs, Gcell cell, int heading);
+int charged_steps(const ChannelGraph& graph, const RunMap* runs, const std::vector<Gcell>& path);
 
 std::optional<std::vector<Gcell>> route_from_tree(const ChannelGraph& graph, const NetPaths& net, Gcell driver,
                                                   Gcell goal, const TreeRouteOptions& options = {});
@@ -43,7 +49,8 @@ std::vector<int> reach_from_tree(const ChannelGraph& graph, const NetPaths& net,
 // neither fits. Detours keep a gcell clear of `pins`, the gcells where the
 // branch's pins may lie
 bool stretch(const ChannelGraph& graph, NetPaths& net, size_t index, Gcell driver, int steps,
-             const std::vector<Gcell>& avoid = {}, const std::vector<Gcell>& pins = {});
+             const std::vector<Gcell>& avoid = {}, const std::vector<Gcell>& pins = {},
+             const RunMap* runs = nullptr);
 
 // Fewest steps from the first gcell of a path to its last through the path's
 // gcells and the pins' gcells, where their via stacks may be guided; less
@@ -55,7 +62,8 @@ int guided_steps(const std::vector<Gcell>& path, const std::vector<Gcell>& pins)
 // the channels still clear. Returns the branches in load order and the loads
 // that could not be matched
 std::pair<NetPaths, std::vector<size_t>> route_matched(const ChannelGraph& graph, Gcell driver,
-                                                       const std::vector<Gcell>& loads, int steps);
+                                                       const std::vector<Gcell>& loads, int steps,
+                                                       const RunMap* runs = nullptr);
 
 // Planned wire of one branch: from the driver pin by an L-shaped stub to the
 // centre of its first gcell, through the centres where the path turns, and by
