@@ -13,7 +13,9 @@ plans once more. That change of plan was reviewed with concrete cases after
 its code was written, not before, and the review added R38 to R43. The
 clearance of one net's first repeaters, the fix for arrangement two's case of
 R14, was reviewed before its code was written, and that review added R44 to
-R47. R48 comes from running a listing test on other seeds. Each row gives the
+R47. R48 comes from running a listing test on other seeds. The review of the
+fixes for R38 to R41 added R49 to R52, and R61 comes from a narrow channel
+case. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. A covering test named here is in the repository. Where a
 run is named, its record is in runs/.
@@ -453,17 +455,24 @@ run is named, its record is in runs/.
        leg ran 42.75 um in M7 in the 0.352 um gap between a VDD and a VSS
        strap, while clean columns lay 2 to 8 gcells east.
      - serious
-     - Open. Detour legs should take the run map as the base path does.
-     - The routed port arrivals against the plan on both chips.
+     - A detour's loops are ranked by charged steps per added step, then
+       depth, width and nearness to the driver, and the detour is laid again
+       deepest first without the charge when the clean loops use up the
+       room. A waypoint way out and back takes the fewest charged steps
+       among its shortest ways.
+     - ``unit.charge.loop_off_strap`` and ``unit.charge.loops_fall_back``.
    * - R39
      - When the clean route is longer than the planned steps, the shortest
        path is taken, blind to straps: with both ends in one strap band 300
        steps apart and a planned detour of 2, every step runs along the
        strap pair, where a clean route of 304 steps runs along none.
      - minor
-     - Open. The clean route should be taken and the detour shortened by its
-       excess.
-     - None yet.
+     - A root route takes a clean route up to 4 steps over its planned steps
+       with no detour and is predicted as built. Beyond that it raises its
+       clock's least detour and the root stages are fitted again. A final
+       wire takes the clean route only within its planned steps (R49).
+     - None yet. No unit case builds a root route whose clean route is
+       longer than planned.
    * - R40
      - The detour cap's halving starts at none, so a clean route already k
        steps longer than the shortest path caps any request below k to
@@ -471,9 +480,12 @@ run is named, its record is in runs/.
        cleanly can lose its detour to another clock's cap, and the last
        round builds a capped clock with no detour rather than the cap.
      - minor
-     - Open. The halving should start at k, and the last round should build
-       with the cap.
-     - ``unit.root.detour_capped`` covers the cap itself.
+     - The halving starts at k when the clean route is laid with no loop,
+       and the last round builds a capped clock with its cap. The refit of
+       every clock in every round stays, since the root stages align the
+       clocks with each other.
+     - ``unit.root.detour_capped`` covers the cap itself. No case yet
+       starts the halving at k.
    * - R41
      - Tree levels are not held clear of other clocks' trees or of straps.
        On arrangement one, a level-2 branch of clk_div2 shares a gcell row
@@ -483,9 +495,11 @@ run is named, its record is in runs/.
        balanced to arrive together also see crosstalk that static timing
        does not.
      - minor
-     - Open. Tree levels should be routed with the run map at the same
-       number of steps.
-     - The routed level spreads and port arrivals on both chips.
+     - Tree branches take, among the ways of fewest steps and then fewest
+       gcells without a site, the one of fewest charged steps, against a
+       map of the straps, the clocks planned before and the clock's earlier
+       levels. Each level is matched with and without the charge (R51).
+     - ``unit.charge.tree_branch_clear``.
    * - R42
      - The 4% reguide trigger lies below the router's own pin jogs on a
        short level: 1.22 um on a 27.4 um level is 4.45%, and guiding it
@@ -563,4 +577,62 @@ run is named, its record is in runs/.
        reads may come from different stages of the fit, as in R43.
      - None in the repository. It was found by running the case
        ``plan.final_out_of_range_sink_skew`` with seed 7.
+   * - R49
+     - The rule for R39 let a final stage wire take a clean route up to 4
+       steps over its planned steps. On a final wire the length tunes the
+       port. At SS a BUFx4 wire costs 0.20 to 0.27 ps/um, so 4 steps move
+       the port by 0.45 to 0.62 ps against the fit's grain of about 0.23 ps,
+       and its slew moves too, while nothing fits the port again.
+     - minor
+     - A final wire takes the clean route only when it is no longer than
+       the planned steps, and otherwise the shortest path with a charged
+       detour, so it is built at its chosen stage's length.
+     - None yet. No case builds a final wire whose clean route is longer
+       than planned.
+   * - R50
+     - A final wire built 4 steps long by the rule of R49 moves its port
+       past the fit's 0.5 ps threshold for a port built with another stage
+       than fitted. That rule excludes only stages that failed to build, so
+       its rebuilds repeat the first build, cost two root fits, and can list
+       the port with a false detail.
+     - minor
+     - The fix of R49 owns the case. A final wire is never built longer than
+       its stage, so the rebuild rule never meets it.
+     - None yet, as for R49.
+   * - R51
+     - The rule for R41 took the fewest charged steps for each branch, but
+       R41's fault is the difference between siblings. Two sibling branches
+       of 118 steps that both run beside an M6 strap pair couple alike. When
+       only one of them can move off it, the rule moves that one and makes
+       the 1.2 ps difference that R41 names.
+     - minor
+     - Each level is matched with and without the charge, and the matching
+       with the smaller largest difference of charged steps between its
+       branches is kept, then the one with fewer in all. A search over every
+       mix of sibling ways was not taken, as its cost grows with their
+       product.
+     - None yet. No planner case with a strap beside one sibling only.
+   * - R52
+     - The specification did not say what the last round does with a root
+       route whose clean route exceeds its planned steps by more than 4, and
+       the root stages are built at most three times.
+     - minor
+     - In the last round such a route is built on the shortest path with
+       its fitted detour, and the plan warns.
+     - None yet. ``unit.root.detour_capped`` does not raise a least
+       detour.
+   * - R61
+     - In a channel two gcells wide, the case ``narrow_channel`` left two
+       of its four ports ``no_site``. Plain wires were bounded by the room
+       for their detours, but tail and split wires were offered up to 78
+       and 30 steps of detour, and the fit ranks stages by error alone. The
+       stages that can be built, with their wires on the shortest paths,
+       ranked past the 64 attempts a port is given in each try.
+     - minor
+     - The longest detour of each tail and split wire is found from the
+       geometry when its cells are placed, with the margin round their
+       pins, and no stage beyond it is offered. A port that none of the
+       tries builds then tries the stages whose wires all take their
+       shortest paths before it is ``no_site``.
+     - ``unit.charge.narrow_channel``.
 

@@ -457,23 +457,42 @@ which a plan lays after it, so that a refit lays it as the plan did, and a
 refit knows the tree levels it keeps by their segments.
 
 The branches of a tree level are routed as above, and among the ways of the
-fewest steps from the net's tree the one with the fewest charged steps is
-taken, then the one with the fewest gcells without a free site. The charge
-never lengthens a tree branch, so the level's lengths stay matched. Clocks
-are planned in the order of the problem's clock records, so the first clock's
-levels see only the straps.
+fewest steps from the net's tree the one with the fewest gcells without a
+free site is taken, then the one with the fewest charged steps. Sites come
+first because a level's repeaters are chosen only after every level is
+routed, and a repeater cut without a site lengthens the level or leaves a
+repeater beside its branch. The charge never lengthens a tree branch, so the
+level's lengths stay matched. What matters in a level is the difference
+between its branches, not their sum, since a branch moved off a strap while
+its sibling cannot move differs from it where both coupled alike. So each
+level is matched twice, with the charge and without it, and the matching
+kept is the one that leaves fewer branches short, then the one with the
+smaller largest difference of charged steps between the level's branches,
+then the one with fewer charged steps in all. A level therefore never
+differs more in charged steps than it would without the charge. A search
+over every combination of sibling ways would find smaller differences but
+grows with the product of their ways. Clocks are planned in the order of the
+problem's clock records, so the first clock's levels see only the straps.
 
 A root route or final stage wire of P planned steps is searched by A* with
 each charged step costing 1.4 steps. If the route found, of C steps, has
 no more than P, it is taken and the remaining P - C steps are laid on it as
-a detour. If C exceeds P by 4 steps or less, it is taken with no detour and
-the wire is that much longer than planned, because 2.3 um more adds about
-0.2 fF at the table's 0.089 fF/um, while a wire on a row of straps takes 23%
-more capacitance over its whole length. The plan's predictions use the wire
-as built. Otherwise a final stage wire takes the shortest path with its detour,
-and a root route raises its clock's least detour to C less the shortest
-path's steps, and the root stages are fitted and built again, as for a
-capped detour (see Root and final stages).
+a detour. Otherwise a final stage wire takes the shortest path with its
+detour, its loops charged as below. A final wire is never built longer than
+its chosen stage, because its length is what tunes the port. At SS a BUFx4
+wire costs 0.20 to 0.27 ps/um, so 4 steps more would move the port by 0.45
+to 0.62 ps against the fit's grain of about 0.23 ps, and nothing fits the
+port again. The fit's rule for a port built with another stage than fitted
+therefore never meets a final wire built longer than its stage. A root route
+whose C exceeds P by 4 steps or less takes it with no detour, because the
+final stages are fitted after the root routes stand, and 2.3 um more adds
+about 0.2 fF at the table's 0.089 fF/um, while a wire on a row of straps
+takes 23% more capacitance over its whole length. The plan's predictions use
+the route as built. A root route whose C exceeds P by more raises its
+clock's least detour to C less the shortest path's steps, and the root
+stages are fitted and built again, as for a capped detour (see Root and
+final stages). In the last round it is built on the shortest path with its
+fitted detour, and the plan warns that the clean route was longer.
 
 A detour is laid as loops of U shape beside the path. Each loop stands on a
 straight run of 2 to 4 steps past the point where the branch leaves its
@@ -486,7 +505,8 @@ added until the wire has its steps. When the loops so chosen leave no room
 for the rest, the detour is laid again on the same path taking the deepest
 loop first and ignoring the charge. When loops cannot give the steps at all,
 the wire leaves its tree at the same gcell for a waypoint and comes back,
-each way taking the fewest steps and among those the fewest charged ones.
+each way taking the fewest steps, then the fewest gcells without a free
+site, then the fewest charged steps.
 
 A cell's pins can lie in any gcell under the cell, up to a gcell from the
 gcell of its centre, and guide stacks a pin from its own gcell. A detour of a
@@ -602,11 +622,14 @@ grow in different ratios of slow to fast, so together they reach the points
 that lie between those of whole cells. A chosen wire is its shortest path
 plus a detour of up to 78 steps, in steps of two, and each wire of a split
 takes up to 30. No wire is offered more detour than its channel holds.
-Before the fit, the longest detour of each wire of a port's forms (leaf to
-port, leaf to tail cell, leaf to middle cell and middle to tail cell) is found
-once from the geometry, by laying it from its shortest path with the margin
-round the pins at both ends and without the run map, and the fit and the
-choice of stages offer no option beyond it. In a channel two gcells wide a
+The longest detour of each wire of a port's forms is found once from the
+geometry, by laying it from its shortest path without the run map, and the
+fit and the choice of stages offer no option beyond it. The wires to the
+tail cell and to and from the middle cell are laid with the margin round the
+cells held for them at both ends, when those cells are placed. The wire from
+the leaf to the port keeps the bound it had, laid without that margin. A
+refit that keeps a port's present stage offers its tail and split wires
+without the bound, as before. In a channel two gcells wide a
 loop adds 2 steps for every 4 gcells of straight run, so a wire of 5 steps
 along it has no room for a detour, and the fit had offered 78 steps.
 
@@ -644,8 +667,11 @@ asked for, and from none when even that excess cannot be laid. A clean route
 longer than asked raises the clock's least detour as above. The root stages
 are then fitted again, with no detour below a clock's least detour or above
 its cap, the least detour being scored in place of the listed detours below
-it, and built again, at most twice. In the last round a capped clock is
-built with its cap. The root stages are built in the order of the problem's
+it, and built again, at most twice. A cap below the least detour bounds it
+too. In the last round a capped clock is built with its cap, and a root
+route whose clean route is still more than 4 steps over its planned steps is
+built on the shortest path with its fitted detour and a warning, since no
+round is left to fit it again. The root stages are built in the order of the problem's
 clock records, so a later clock's root route keeps clear of an earlier
 one's.
 
