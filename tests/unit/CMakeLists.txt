@@ -12,12 +12,16 @@ add_executable(sinope_unit
   refit_test.cpp
   runs_test.cpp
   root_test.cpp
-  clearance_test.cpp)
+  clearance_test.cpp
+  routing_env_test.cpp
+  fit_limits_test.cpp)
 target_compile_features(sinope_unit PRIVATE cxx_std_17)
 target_include_directories(sinope_unit PRIVATE ${PROJECT_SOURCE_DIR}/src ${CMAKE_CURRENT_SOURCE_DIR})
 target_link_libraries(sinope_unit PRIVATE sinope_planner)
+# cases read from the repository
+target_compile_definitions(sinope_unit PRIVATE SINOPE_SOURCE_DIR="${PROJECT_SOURCE_DIR}")
 
 # Register one CTest test per group of cases
-foreach(group levels clusters orientation channel lengthen cone formats plan refit runs root clearance)
+foreach(group levels clusters orientation channel lengthen cone formats plan refit runs root clearance routing_env fit_limits)
   add_test(NAME unit.${group} COMMAND sinope_unit ${group}.)
 endforeach()

@@ -1,5 +1,9 @@
 // Channel graph cases
+#include <cmath>
 #include <cstdlib>
+#include <filesystem>
+#include <iostream>
+#include <optional>
 #include <set>
 
 #include "check.h"
@@ -158,4 +162,93 @@ TEST_CASE("channel.unreachable_port") {
   CHECK_MSG(!graph.access_gcell({40, 25}, 'E').has_value(), "access gcell under a blockage");
   CHECK(!graph.is_free({4, 2}));
   CHECK(graph.route({0, 0}, {5, 0}).has_value());
+}
+
+namespace {
+
+// Access gcell of a pin in whole nm: the point half a gcell outside the
+// pin belongs to the gcell whose lower or left edge it lies on, and a
+// gcell is free unless its centre lies strictly inside a partition, macro
+// or routing blockage; empty when that gcell is not free
+std::optional<Gcell> access_in_nm(const Problem& problem, Point pin, char side) {
+  auto nm = [](double um) { return std::llround(um * 1000); };
+  long long pitch = nm(problem.gcell), half = pitch / 2;
+  long long x = nm(pin.x - problem.die.x0), y = nm(pin.y - problem.die.y0);
+  if (side == 'N') y += half;
+  if (side == 'S') y -= half;
+  if (side == 'E') x += half;
+  if (side == 'W') x -= half;
+  long long width = nm(problem.die.x1 - problem.die.x0), height = nm(problem.die.y1 - problem.die.y0);
+  if (x < 0 || y < 0 || x >= width || y >= height) return std::nullopt;
+  Gcell cell{static_cast<int>(x / pitch), static_cast<int>(y / pitch)};
+  long long centre_x = cell.column * pitch + half, centre_y = cell.row * pitch + half;
+  for (const Obstacle& obstacle : problem.obstacles) {
+    if (obstacle.kind != "partition" && obstacle.kind != "macro" && obstacle.kind != "route_blockage") continue;
+    if (centre_x > nm(obstacle.box.x0 - problem.die.x0) && centre_x < nm(obstacle.box.x1 - problem.die.x0) &&
+        centre_y > nm(obstacle.box.y0 - problem.die.y0) && centre_y < nm(obstacle.box.y1 - problem.die.y0))
+      return std::nullopt;
+  }
+  return cell;
+}
+
+std::string show_access(const std::optional<Gcell>& cell) { return cell ? show(*cell) : "none"; }
+
+}  // namespace
+
+// A partition on 2.16 um gcells whose four edges lie on gcell centre lines
+// (column and row 115 low, 155 high), as u_part7's lower edge at 249.480 um
+// does in the synthetic problem of seed 7. Compared in whole nm, a centre on
+// an edge is outside the partition, so the gcells centred on the edges are
+// free, and each port's access gcell is the one its outside point starts:
+// the gcell centred on the lower or left edge, the one beyond the upper or
+// right edge's.
+TEST_CASE("channel.access_on_centre_lines") {
+  const double pitch = 2.16, low = 115.5 * 2160 / 1000.0, high = 155.5 * 2160 / 1000.0;
+  std::vector<Obstacle> obstacles = {{"partition", "u_part", {249.48, 249.48, 335.88, 335.88}}};
+  CHECK_NEAR(low, 249.48, 1e-9);
+  CHECK_NEAR(high, 335.88, 1e-9);
+  ChannelGraph graph({0, 0, 432, 432}, pitch, obstacles);
+  for (Gcell edge : {Gcell{115, 130}, Gcell{155, 130}, Gcell{130, 115}, Gcell{130, 155}})
+    CHECK_MSG(graph.is_free(edge), show(edge) + ", centred on the partition's edge, is not free");
+  CHECK_MSG(!graph.is_free({116, 116}), "(116,116) inside the partition is free");
+  struct Port {
+    Point pin;
+    char side;
+    Gcell access;
+  };
+  std::vector<Port> ports = {{{292.68, 249.48}, 'S', {135, 115}},
+                             {{249.48, 292.68}, 'W', {115, 135}},
+                             {{292.68, 335.88}, 'N', {135, 156}},
+                             {{335.88, 292.68}, 'E', {156, 135}}};
+  for (const Port& port : ports) {
+    auto access = graph.access_gcell(port.pin, port.side);
+    std::cout << "unit: side " << port.side << " access " << show_access(access) << std::endl;
+    CHECK_MSG(access.has_value() && *access == port.access, std::string("side ") + port.side + ": access " +
+                                                                 show_access(access) + ", expected " +
+                                                                 show(port.access));
+  }
+}
+
+// Every port of the nine-partition synthetic problems of seeds 7, 16 and
+// 20, read from their files, where partition edges tie with gcell centre
+// lines on five ports, has the access gcell that whole nm give
+TEST_CASE("channel.access_synthetic_ties") {
+  for (unsigned seed : {7u, 16u, 20u}) {
+    SynthOptions options;
+    options.instances = 9;
+    options.seed = seed;
+    options.blockages = 0;
+    // read back from its file, in three decimals as extract gives them
+    std::string path = (std::filesystem::current_path() / ("ties_" + std::to_string(seed) + ".problem")).string();
+    write_problem(synthesize(options).first, path);
+    Problem problem = read_problem(path);
+    ChannelGraph graph(problem.die, problem.gcell, problem.obstacles);
+    for (const Sink& sink : problem.sinks) {
+      auto expected = access_in_nm(problem, sink.pin_position, sink.side);
+      auto access = graph.access_gcell(sink.pin_position, sink.side);
+      bool same = expected.has_value() == access.has_value() && (!expected || *expected == *access);
+      CHECK_MSG(same, "seed " + std::to_string(seed) + " " + sink.instance + " side " + sink.side + ": access " +
+                          show_access(access) + ", in whole nm " + show_access(expected));
+    }
+  }
 }

@@ -1,6 +1,7 @@
 // Whole-plan cases
 #include <algorithm>
 #include <cmath>
+#include <cstdlib>
 #include <filesystem>
 #include <iostream>
 #include <map>
@@ -161,13 +162,18 @@ TEST_CASE("plan.final_out_of_range_per_corner") {
 
 namespace {
 
-// Ports listed final_out_of_range against a bar per corner
+// Ports listed final_out_of_range against a bar per corner; a port listed
+// with another reason has no final stage and keeps that reason alone
 std::set<std::string> out_of_range(const Plan& plan, std::map<std::string, double> bar) {
   std::map<std::pair<std::string, std::string>, double> target;
   for (const PlanTarget& each : plan.targets) target[{each.mode, each.corner}] = each.latency;
+  std::set<std::string> other;
+  for (const UnbalancedPath& path : plan.unbalanced)
+    if (path.reason != "final_out_of_range") other.insert(path.port);
   std::map<std::string, std::pair<double, std::string>> worst;
   for (const Prediction& prediction : plan.predictions) {
     std::string port = prediction.instance + "/" + prediction.pin;
+    if (other.count(port)) continue;
     double error = std::fabs(prediction.latency - target.at({prediction.mode, prediction.corner}));
     if (!worst.count(port) || error > worst[port].first) worst[port] = {error, prediction.corner};
   }
@@ -183,7 +189,8 @@ std::set<std::string> out_of_range(const Plan& plan, std::map<std::string, doubl
 // gives 24 ps against arcs 10 ps wide, so the bar is 24 ps (limit 6 ps). At
 // SS every sink gives 5 ps but u_part0, whose arcs span 30 ps, so the bar is
 // 30 ps (limit 7.5 ps). Arcs alone would give 38 and 10 ps, and sink_skew
-// alone 5 and 24 ps.
+// alone 5 and 24 ps. SEED=N in the environment plans seed N instead; on
+// seed 7 u_part7's lower edge lies on a gcell centre line.
 TEST_CASE("plan.final_out_of_range_sink_skew") {
   SynthOptions options;
   options.instances = 9;
@@ -191,6 +198,8 @@ TEST_CASE("plan.final_out_of_range_sink_skew") {
   // are kept apart; seed 4 leaves three against the arcs and two against
   // sink_skew alone
   options.seed = 4;
+  if (const char* seed = std::getenv("SEED")) options.seed = static_cast<unsigned>(std::stoul(seed));
+  std::cout << "unit: seed " << options.seed << std::endl;
   options.blockages = 0;
   auto [problem, tables] = synthesize(options);
 
@@ -227,6 +236,10 @@ TEST_CASE("plan.final_out_of_range_sink_skew") {
   PlanResult result = plan_trunk(problem, tables, quiet_options());
   const Plan& plan = result.plan;
   CHECK_EQ(plan.targets.size(), problem.modes.size() * problem.corners.size());
+
+  // check that every port reaches the channel, with no blockage in the problem
+  for (const UnbalancedPath& path : plan.unbalanced)
+    CHECK_MSG(path.reason != "blocked_channel", path.port + " is listed blocked_channel: " + path.detail);
 
   std::set<std::string> listed;
   for (const UnbalancedPath& path : plan.unbalanced)
