@@ -1,7 +1,7 @@
 # chip_small, functional mode
 # Times in ps, capacitances in fF
 
-set period 1500
+set period 2000
 
 # Mode
 # Hold the mux select low so that the root mux passes clk_func.

@@ -6,9 +6,9 @@ and the FEC decoder (``fec_part``). Each is hardened on its own through the
 stock ORFS flow for ASAP7, with its own clock tree, and the top level sees it
 only through its abstract: a LEF and one Liberty view per corner, whose clock
 port carries the partition's insertion delay. The CI-size versions
-(``fft_small`` and ``fec_small``) go through the same flow with the same
-settings and constraints, so that CI exercises exactly what the full-size
-runs use.
+(``fft_small`` and ``fec_small``) go through the same flow and constraints,
+at a lower utilization and a relaxed clock period so that CI stays short
+(see CI-size settings below).
 
 Running the flow
 ----------------
@@ -100,8 +100,9 @@ it. The table gives the settings that differ from the platform's defaults.
        that mapping. The stock recipe leaves ASAP7 arithmetic slow.
    * - Floorplan
      - ``CORE_UTILIZATION = 65``, ``CORE_ASPECT_RATIO = 1``
-     - ``fft_small`` takes 55% and 1.5, because its 42 um tall SRAM does not
-       fit a square core at 65%.
+     - ``fft_small`` takes an aspect ratio of 1.5, because its 42 um tall
+       SRAM does not fit a square core. Its 55% in ``floorplan.mk`` is
+       overridden by the CI-size settings.
    * - Floorplan
      - ``MACRO_PLACEMENT_TCL``, ``macros.tcl``
      - SRAMs are placed by script (see below). The automatic placer failed
@@ -124,6 +125,48 @@ it. The table gives the settings that differ from the platform's defaults.
      - ``HOLD_SLACK_MARGIN = 10`` (ps)
      - Hold inside a partition reads a few ps worse in flat timing of the
        chip than in the partition alone.
+
+CI-size settings
+~~~~~~~~~~~~~~~~
+
+``fft_small`` and ``fec_small`` feed only the reduced chip, which CI builds
+from RTL in every run, so they are hardened for speed rather than density.
+``flow/partition/partition.mk`` gives them these settings on the ORFS
+command line:
+
+.. list-table:: CI-size settings
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``ASAP7_USE_VT``
+     - ``LVT``
+     - Every flow step starts by reading Liberty at both corners, and LVT
+       alone takes two thirds off that.
+   * - ``NUM_CORES``
+     - 7
+     - The two run side by side on one machine.
+   * - ``CORE_UTILIZATION``
+     - 40
+     - At 55% and 65% detailed routing took five iterations and 16 to 20
+       CPU minutes a partition. At 40% it takes three.
+   * - ``SDC_FILE``
+     - ``fft_small.sdc``, ``fec_small.sdc``
+     - A period of 2000 ps for both, which they meet with several hundred ps
+       to spare, so repair adds few cells.
+
+``fft_small.sdc`` and ``fec_small.sdc`` set ``clk_period`` and
+``chip_period`` and then read ``fft.sdc`` or ``fec.sdc`` with those two lines
+replaced, so the constraints themselves stay shared. They fail if the shared
+SDC no longer sets both periods on a line of its own.
+
+Note that these settings never go into ``config.mk``, the stage files or the
+shared SDCs. Those files are inputs of every full-size stage, so an edit
+there, even inside an ``ifeq`` on the small designs, would change the stamps
+of ``fft_part`` and ``fec_part`` and harden them again. A setting on the
+command line is part of the small designs' stage commands alone, so a
+change to one reruns both small designs from synthesis.
 
 Floorplan
 ---------
@@ -211,7 +254,8 @@ Constraints
 -----------
 
 The constraints are in ps and fF, in ``flow/partition/fft.sdc`` and
-``flow/partition/fec.sdc``. Each SDC has one clock on port ``clk``, with an
+``flow/partition/fec.sdc``, which the CI-size designs read at their own
+periods. Each SDC has one clock on port ``clk``, with an
 input transition of 20 ps and no driving cell, because
 ``write_timing_model`` would add a driving cell's delay to every arc of the
 abstract. Data inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs
@@ -304,8 +348,13 @@ register-to-register paths had 281 ps of slack and alone would allow about
 The chip clock period is ``T = max(P_fft, P_fec / 2) = 1500 ps``, so the FFT
 sets it and ``clk_div2`` runs at 3000 ps, three times the FEC's own limit.
 Both SDCs carry ``T`` as ``chip_period``, and a change of either partition's
-period must update both. The CI-size designs use the periods of the full
-designs. The routed results are in the run record.
+period must update both. The CI-size designs are hardened at 2000 ps each,
+so the reduced chip's ``T`` is 2000 ps and its ``clk_div2`` 4000 ps, in
+``constraints/chip_small.*.sdc`` and ``signoff/chip_small.json``. The
+constraints check of the reduced chip fails unless its ``T`` is
+``max(P_fft, P_fec / 2)``, each small SDC's ``chip_period`` is ``T``, and each
+exported view was hardened at its SDC's ``clk_period``. The routed results
+are in the run record.
 
 Abstracts
 ---------

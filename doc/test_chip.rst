@@ -920,7 +920,10 @@ The chip period is the shortest that both partitions meet,
 partition's own SDC (``flow/partition``). The partitions are hardened at
 ``P_fft`` = 1500 ps and ``P_fec`` = 1000 ps, so the period ``T`` is 1500 ps and
 ``clk_div2`` is 3000 ps. A change of either partition's period must be carried
-into ``set period`` of the four chip SDCs.
+into ``set period`` of the four chip SDCs. The reduced chip's partitions are
+hardened at 2000 ps each to keep CI short, so ``chip_small`` runs at ``T`` =
+2000 ps. Its inputs then have 250 ps more for both setup and hold than the
+figures below give, and its outputs 500 ps more for setup.
 
 .. list-table:: Clocks
    :header-rows: 1

@@ -303,8 +303,9 @@ Reduced chip
 then ``baseline-small`` with ``judge-baseline-small`` beside
 ``trunk-small`` (build, guide, route, extraction and trim), and
 ``judge-trunk-small`` beside ``judge-routed-small`` and signoff's routing
-check. The small partitions read the LVT libraries alone and take seven
-cores each, which the full partitions do not, to keep CI short. For the same
+check. The small partitions read the LVT libraries alone, take seven
+cores each and are hardened at 40% utilization and a 2000 ps clock, which
+the full partitions are not, to keep CI short. For the same
 reason the reduced top reads no SLVT library and its trunk build takes six
 cores (``TRUNK_CORES_chip_small``) beside the baseline's eight. It then checks the trunk build's run
 time against twenty minutes, runs the plan checker on the chip's own plan,
@@ -321,7 +322,9 @@ mode's SDC: ``check_setup`` finds nothing, each mode has one port clock and
 one generated clock of twice its period on a buffer output, every FFT clock
 port sees exactly the port clock and every FEC port the divided clock, the
 mode select is 0 in func and 1 in test, every data input and output is timed
-both ways, and the links between partitions are timed.
+both ways, and the links between partitions are timed. The port clock's
+period must be ``max(P_fft, P_fec / 2)`` of the small partitions' SDCs and
+their ``chip_period``, and each partition view must carry its SDC's period.
 
 ``tests/reduced/divided_clock.sh`` reads the FEC clock ports' arrival at FF
 in a session with FF alone and in one with both corners, and compares the

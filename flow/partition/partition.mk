@@ -19,6 +19,17 @@ PARTITION_ORFS_ARGS_fec_small = ASAP7_USE_VT=LVT
 PARTITION_CORES_fft_small     = 7
 PARTITION_CORES_fec_small     = 7
 
+# They are also hardened at 40% utilization and a 2000 ps clock, which they
+# meet with room to spare, so that detailed routing needs fewer iterations.
+# These settings are given on the command line, and the periods in SDCs of
+# their own that read fft.sdc and fec.sdc, because the stage files and those
+# SDCs are inputs of every full-size stage and an edit would harden fft_part
+# and fec_part again.
+PARTITION_SDC_fft_small        = $(PARTITION_DIR)/fft_small.sdc
+PARTITION_SDC_fec_small        = $(PARTITION_DIR)/fec_small.sdc
+PARTITION_ORFS_ARGS_fft_small += CORE_UTILIZATION=40 SDC_FILE=$(abspath $(PARTITION_SDC_fft_small))
+PARTITION_ORFS_ARGS_fec_small += CORE_UTILIZATION=40 SDC_FILE=$(abspath $(PARTITION_SDC_fec_small))
+
 # Netlist drop: fec_part hardened again in build/part-drop with two buffers
 # at its clock root, added after its tree is built, for a trunk trim against
 # a partition whose latency changed
@@ -39,7 +50,7 @@ partition_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 partition_value   = $(shell $(call partition_orfs,$(1)) -s print-$(2) | sed 's/^$(2): //')
 partition_results = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base
 partition_export  = $(PARTITION_BUILD)/$(1)/export
-partition_sdc     = $(PARTITION_DIR)/$(firstword $(subst _, ,$(1))).sdc
+partition_sdc     = $(PARTITION_DIR)/$(firstword $(subst _, ,$(1))).sdc $(PARTITION_SDC_$(1))
 
 # Harden one design
 # A stage's inputs are the previous stage's database and SDC and the settings
@@ -48,7 +59,7 @@ partition_sdc     = $(PARTITION_DIR)/$(firstword $(subst _, ,$(1))).sdc
 partition-%:
 	@echo "partition $*: hardening in $(PARTITION_BUILD)/$*"
 	scripts/stage partition-$*-synth \
-	  -i $(PARTITION_DIR)/config.mk -i $(PARTITION_DIR)/synth.mk -i $(call partition_sdc,$*) \
+	  -i $(PARTITION_DIR)/config.mk -i $(PARTITION_DIR)/synth.mk $(foreach file,$(call partition_sdc,$*),-i $(file)) \
 	  $(foreach file,$(call partition_value,$*,VERILOG_FILES),-i $(file)) \
 	  -o $(call partition_results,$*)/1_synth.odb \
 	  -- $(call partition_orfs,$*) clean_synth synth
@@ -66,7 +77,7 @@ partition-%:
 	scripts/stage partition-$*-cts \
 	  -i $(call partition_results,$*)/3_place.odb -i $(call partition_results,$*)/3_place.sdc \
 	  -i $(PARTITION_DIR)/cts.mk \
-	  -i $(PARTITION_DIR)/post_cts.tcl -i $(call partition_sdc,$*) \
+	  -i $(PARTITION_DIR)/post_cts.tcl $(foreach file,$(call partition_sdc,$*),-i $(file)) \
 	  -o $(call partition_results,$*)/4_cts.odb \
 	  -- $(call partition_orfs,$*) do-cts
 	scripts/stage partition-$*-route \

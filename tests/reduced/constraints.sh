@@ -16,10 +16,16 @@ command -v sta >/dev/null || { echo "FAIL constraints: sta not found"; exit 1; }
 [[ -s $start/start.v ]] || { echo "FAIL constraints: no placed start $start/start.v (make top-small)"; exit 1; }
 
 libs=$(ls "$platform"/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_nldm_*.lib* 2>/dev/null | tr "\n" " ")
+partitions=()
 for part in fft_small fec_small; do
   view=$views/part/$part/export/$part.ss.lib
   [[ -s $view ]] || { echo "FAIL constraints: no partition abstract $view (make partitions-small)"; exit 1; }
   libs+=" $view"
+
+  # The SDC that sets the partition's periods, its own or its family's
+  settings=flow/partition/$part.sdc
+  [[ -s $settings ]] || settings=flow/partition/${part%%_*}.sdc
+  partitions+=("$part" "$settings" "$views/part/$part/export/$part.sdc")
 done
 
 for mode in func test; do
@@ -31,7 +37,7 @@ for mode in func test; do
     continue
   fi
   log=$out/$design.$mode.log
-  CHECK_DESIGN=$design CHECK_MODE=$mode CHECK_SDC=$sdc CHECK_NETLIST=$start/start.v \
+  CHECK_DESIGN=$design CHECK_MODE=$mode CHECK_SDC=$sdc CHECK_NETLIST=$start/start.v CHECK_PARTITIONS="${partitions[*]}" \
     CHECK_LIBERTY="$libs" timeout 600 sta -no_init -no_splash -exit tests/reduced/constraints.tcl \
     >"$log" 2>&1
   status=$?

@@ -212,4 +212,41 @@ foreach path $paths {
 }
 result link_paths $faults
 
+# The partitions' periods
+# The chip period is the shortest that both partitions meet, max(P_fft,
+# P_fec / 2), and each partition's link budgets take it as chip_period. The
+# views must have been hardened at the period that the settings give.
+set faults {}
+set fft_period {}
+set fec_period {}
+foreach {partition settings view} $::env(CHECK_PARTITIONS) {
+  set channel [open $settings]
+  set text [read $channel]
+  close $channel
+  foreach name {clk_period chip_period} {
+    set given($name) {}
+    if {![regexp -line "^set $name +(\[0-9.\]+)$" $text - given($name)]} {
+      lappend faults "$settings sets no $name"
+    }
+  }
+  if {$given(chip_period) ne "" && abs($given(chip_period) - $master_period) > 0.01} {
+    lappend faults "$partition has chip_period $given(chip_period) in $settings, the chip [format %g $master_period]"
+  }
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^create_clock .*-period ([0-9.]+)} $text - built]} {
+    lappend faults "no clock period in $view"
+  } elseif {$given(clk_period) ne "" && abs($built - $given(clk_period)) > 0.01} {
+    lappend faults "$partition was hardened at [format %g $built], $settings gives $given(clk_period)"
+  }
+  set [string range $partition 0 2]_period $given(clk_period)
+}
+if {$fft_period eq "" || $fec_period eq ""} {
+  lappend faults "no FFT or FEC partition period"
+} elseif {abs(max($fft_period, $fec_period / 2.0) - $master_period) > 0.01} {
+  lappend faults "chip period [format %g $master_period], expected max($fft_period, $fec_period / 2)"
+}
+result partition_periods $faults
+
 exit [expr {$failures > 0}]
