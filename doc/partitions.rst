@@ -353,7 +353,8 @@ so the reduced chip's ``T`` is 2000 ps and its ``clk_div2`` 4000 ps, in
 ``constraints/chip_small.*.sdc`` and ``signoff/chip_small.json``. The
 constraints check of the reduced chip fails unless its ``T`` is
 ``max(P_fft, P_fec / 2)``, each small SDC's ``chip_period`` is ``T``, and each
-exported view was hardened at its SDC's ``clk_period``. The routed results
+exported view was hardened at the ``clk_period`` and utilization that the
+flow gives. The routed results
 are in the run record.
 
 Abstracts

@@ -324,7 +324,11 @@ port sees exactly the port clock and every FEC port the divided clock, the
 mode select is 0 in func and 1 in test, every data input and output is timed
 both ways, and the links between partitions are timed. The port clock's
 period must be ``max(P_fft, P_fec / 2)`` of the small partitions' SDCs and
-their ``chip_period``, and each partition view must carry its SDC's period.
+their ``chip_period``, and each partition view must have been hardened at
+the period and utilization that the flow gives now (``make
+partition-setting-<design> SETTING=<name>`` prints one), so a change to the
+small partitions' settings in a planted-fault copy is caught against the
+views of the main build.
 
 ``tests/reduced/divided_clock.sh`` reads the FEC clock ports' arrival at FF
 in a session with FF alone and in one with both corners, and compares the

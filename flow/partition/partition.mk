@@ -130,6 +130,11 @@ partition-timing-%:
 	  sta -no_init -no_splash -exit $(PARTITION_DIR)/timing.tcl > $(PARTITION_BUILD)/$*/timing.ff.txt
 	grep -h -E '^(corner|tns|wns|worst slack)' $(PARTITION_BUILD)/$*/timing.ss.txt $(PARTITION_BUILD)/$*/timing.ff.txt
 
+# One flow setting of a design as ORFS reads it, for the checks
+.PHONY: partition-setting-%
+partition-setting-%:
+	@echo $(call partition_value,$*,$(SETTING))
+
 # Damaged copies of the export, which the abstract check must reject
 .PHONY: partition-bad-inputs-%
 partition-bad-inputs-%:

@@ -22,10 +22,13 @@ for part in fft_small fec_small; do
   [[ -s $view ]] || { echo "FAIL constraints: no partition abstract $view (make partitions-small)"; exit 1; }
   libs+=" $view"
 
-  # The SDC that sets the partition's periods, its own or its family's
-  settings=flow/partition/$part.sdc
-  [[ -s $settings ]] || settings=flow/partition/${part%%_*}.sdc
-  partitions+=("$part" "$settings" "$views/part/$part/export/$part.sdc")
+  # The SDC and utilization that the flow gives the partition, and the
+  # utilization that its view was hardened at
+  settings=$(make -s --no-print-directory partition-setting-$part SETTING=SDC_FILE)
+  utilization=$(make -s --no-print-directory partition-setting-$part SETTING=CORE_UTILIZATION)
+  floorplan=$views/part/$part/logs/asap7/$part/base/2_1_floorplan.log
+  built=$(sed -n 's/.*Defining die area using utilization: \([0-9.]*\)%.*/\1/p' "$floorplan" 2>/dev/null)
+  partitions+=("$part" "${settings:-none}" "$views/part/$part/export/$part.sdc" "${utilization:-none}" "${built:-none}")
 done
 
 for mode in func test; do

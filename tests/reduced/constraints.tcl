@@ -212,15 +212,19 @@ foreach path $paths {
 }
 result link_paths $faults
 
-# The partitions' periods
+# The partitions' settings
 # The chip period is the shortest that both partitions meet, max(P_fft,
 # P_fec / 2), and each partition's link budgets take it as chip_period. The
-# views must have been hardened at the period that the settings give.
+# views must have been hardened at the period and utilization that the flow
+# now gives.
 set faults {}
 set fft_period {}
 set fec_period {}
-foreach {partition settings view} $::env(CHECK_PARTITIONS) {
-  set channel [open $settings]
+foreach {partition settings view utilization built_utilization} $::env(CHECK_PARTITIONS) {
+  if {[catch {open $settings} channel]} {
+    lappend faults "$partition: cannot read its SDC '$settings'"
+    continue
+  }
   set text [read $channel]
   close $channel
   foreach name {clk_period chip_period} {
@@ -232,13 +236,21 @@ foreach {partition settings view} $::env(CHECK_PARTITIONS) {
   if {$given(chip_period) ne "" && abs($given(chip_period) - $master_period) > 0.01} {
     lappend faults "$partition has chip_period $given(chip_period) in $settings, the chip [format %g $master_period]"
   }
-  set channel [open $view]
-  set text [read $channel]
-  close $channel
-  if {![regexp -line {^create_clock .*-period ([0-9.]+)} $text - built]} {
-    lappend faults "no clock period in $view"
-  } elseif {$given(clk_period) ne "" && abs($built - $given(clk_period)) > 0.01} {
-    lappend faults "$partition was hardened at [format %g $built], $settings gives $given(clk_period)"
+  if {[catch {open $view} channel]} {
+    lappend faults "$partition: cannot read its view's SDC $view"
+  } else {
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^create_clock .*-period ([0-9.]+)} $text - built]} {
+      lappend faults "no clock period in $view"
+    } elseif {$given(clk_period) ne "" && abs($built - $given(clk_period)) > 0.01} {
+      lappend faults "$partition was hardened at [format %g $built], $settings gives $given(clk_period)"
+    }
+  }
+  if {![string is double -strict $utilization] || ![string is double -strict $built_utilization]} {
+    lappend faults "$partition utilization '$utilization' in the flow, '$built_utilization' in its floorplan log"
+  } elseif {abs($utilization - $built_utilization) > 0.01} {
+    lappend faults "$partition was hardened at $built_utilization% utilization, the flow gives $utilization%"
   }
   set [string range $partition 0 2]_period $given(clk_period)
 }
@@ -247,6 +259,6 @@ if {$fft_period eq "" || $fec_period eq ""} {
 } elseif {abs(max($fft_period, $fec_period / 2.0) - $master_period) > 0.01} {
   lappend faults "chip period [format %g $master_period], expected max($fft_period, $fec_period / 2)"
 }
-result partition_periods $faults
+result partition_settings $faults
 
 exit [expr {$failures > 0}]
