@@ -177,7 +177,7 @@ Each item is open, with its reason.
 
 | Item | Reason |
 |---|---|
-| CI takes 27 to 35 minutes against the twenty-minute aim | A fresh clone of `d746bc5` took 1641 s, and ones of `7e04be6` and `1cd6764` 2127 s and 2017 s beside full-size runs (runs/ci.md). The reduced chip is the longest chain: hardening its two partitions from RTL takes about 9 minutes side by side, mostly detailed routing, the placed top 3 minutes, the trunk's build, route and trim about 12 minutes, and the shifted partition's test 4 minutes after it. Small partitions at a lower utilization and clock were not tried. |
+| CI takes 27 to 50 minutes against the twenty-minute aim | A fresh clone of `d746bc5` took 1641 s, and ones of `7e04be6` and `1cd6764` 2127 s and 2017 s beside full-size runs (runs/ci.md). The reduced chip is the longest chain: hardening its two partitions from RTL takes about 11 minutes side by side, mostly detailed routing, the placed top 3.5 minutes, the trunk's build, route and trim about 13 minutes, and the shifted partition's test 5 minutes after it. The small partitions at 40% utilization and 2000 ps save about three CPU minutes each (`24f6128`, 2998 s at a load of up to 40). |
 | Ports before trim are not yet within a few ps of the plan on every chip | Arrangement one's ports arrive 6.0 to 8.5 ps later at SS than planned, arrangement two's FECs up to 10.3 ps. Detour legs and tree levels still run beside straps and other trunk wires (R38, R41), the lower-layer nets round the divider route about 1.6 ps slower than placed (R33), and the stage table's wire is the mean of M6 and M7. The reduced chip, which missed the SS bar before trim on `1f141f5` (23.69 ps), meets it at `2ce2586` (14.24 ps), and `reduced.before_trim` passes. |
 | Open faults of the changed plan | The root probe mixes the two clocks' first-cell loads through the shared mux (R26); trim applies a refit without timing the rerouted trunk (R27); the root fit can raise the insertion delay after the last hold repair (R30); detour legs ignore straps and other trunk wires (R38); a clean route longer than planned falls back to the shortest, blind to straps (R39); the detour cap's halving starts at none and refits every clock (R40); tree levels are not held apart (R41); the 4% reguide trigger lies below the router's pin jogs on a short level (R42); a final stage built with another option than fitted moves the plan without a warning (R43); a port beyond its limit is not listed on one synthetic seed (R48). Each is shown with its case in doc/design_review.rst. R34 to R43 were reviewed after their code was written, R44 to R47 before. |
 | Detours can still be cut by the router | A branch more than 40 gcells short of its level, or one whose load finds no free gcell at the level length, keeps a detour, and the detailed router cut a detour 8 gcells deep on the reduced chip (design review R15). Root, final-stage and repeater-piece detours are cut too: on arrangement two two of the six first repeater pieces of clk_func, each 98 um with a long detour, routed 84.9 and 94.2 um. Trim measures them and refits, and the judge counts those pieces with the final stage, but the tool's report lists that level at 15.8%. |

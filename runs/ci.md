@@ -155,3 +155,71 @@ minimum level length is now 27.4 um. The shifted partition's trim was
 refused because a root link was planned between the centre gcells of its
 cells while the load's input pin lay in the driver's neighbouring gcell;
 root and final-stage links now run between the pins' own gcells.
+
+## Small partitions at 40% and 2000 ps, from `0188fa0`
+
+`fft_small` and `fec_small` are now hardened at 40% utilization and a
+2000 ps clock, and the reduced chip runs at 2000 ps to match
+(doc/partitions.rst, CI-size settings). The full-size designs keep every
+setting. `make -n partition-fft_part`, `partition-fec_part` and
+`partition-drop` print the same commands as before, no input file of their
+stages changed, and the synthesis stamps computed from the commands match
+(`befba181...` for `fft_part`, `6f02f4ca...` for `fec_part`), so no
+full-size stage runs again.
+
+| Commit | Time | Result | Cause of the failures |
+|---|---|---|---|
+| `24f6128` | 2998 s | 338 passed, 2 failed | `unit` and `synthetic.i100_s9.plan` ran past the planner's own 600 s limits at a load of 34 to 40 on 15 cores. Run alone afterwards, the unit tests passed (79) and i100_s9 planned in 291 s |
+
+The run started at a load of 21 and ended at 40, beside three other
+worktrees' trims, plans and partition timing and a full-size run, so its
+times are not comparable with those above. The partitions took 1357 s
+against 674 s in the run of `1cd6764`, although their CPU time hardly
+changed (2043 and 1615 CPU s against 1887 and 1644). Detailed routing now
+ends after three iterations instead of five (544, 28, 19, 0 violations on
+`fft_small` against 675, 71, 21, 1, 1, 0), but the first two iterations
+route the whole design and cost the same at 40% as at 55% and 65%, about 5
+to 8 CPU minutes each. Hardened alone, side by side, at a load of 23 to 35,
+the two took 625 s with their floorplan and placement cached (about 800 s
+from RTL), with 994 and 752 CPU s of detailed routing against 1173 and 956
+before. The gain is therefore about three CPU minutes a partition, far
+from routing in a few minutes.
+
+The partitions grew to 37.8 by 55.7 um and 33.5 by 33.5 um, so the reduced
+top is 19% larger. The chip met every bar (SS skew 14.13 ps before trim and
+11.09 ps after, against 21.81 ps) and the compare bars, and the constraints
+check passed, now with `partition_settings`, and the three planted faults in
+the constraints were caught. Planted changes to the new settings in copies (the
+utilization doubled, one partition's settings line or SDC line deleted, its
+`clk_period` or the chip's `set period` off by one, a `chip_period` line
+deleted) each fail `partition_settings`. Deleting `ASAP7_USE_VT=LVT` or
+changing a core count is caught by no check, as before.
+
+```
+== reduced: 79 passed, 0 failed in 2733 s
+== shifted_partition: 16 passed, 0 failed in 393 s
+== faults_code: 6 passed, 0 failed in 2218 s
+tests: finished in 2998 s
+338 passed, 2 failed
+```
+
+| Step of the reduced chip | `1cd6764` | `24f6128` |
+|---|---|---|
+| partitions, side by side | 674 s | 1357 s |
+| placed top | 206 s | 230 s |
+| baseline (beside the trunk) | 472 s | 615 s |
+| trunk build, route, trim | 802 s | 1005 s (build 215, route 380, trim 370) |
+| shifted partition, after the trunk | 320 s | 393 s |
+
+The twenty-minute aim is still not met. On the run of `1cd6764` the chain
+was the partitions (11 minutes), the top (3.5), the trunk (13.5) and the
+shifted partition (5.5). Trim, with its detailed reroute, runs twice in it
+(293 s in the trunk and 275 s in the shifted partition's test). The planted
+faults in the code took 989 s there and 2218 s here, so on a busy machine
+they would set CI's time once the chain is shorter. The partitions are
+hardened from RTL in every run although their inputs seldom change. The
+next remedy proposed is to keep the small partitions' exports outside the
+build folder, keyed by the stamps of their stages, which would take the 11
+minutes of partitions off the chain whenever neither their RTL nor their
+settings changed, while a change still hardens them in CI.
+
