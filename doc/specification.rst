@@ -48,7 +48,8 @@ Flow
    * - ``sinope trim``
      - openroad and the planner
      - routed database, SPEF, plan
-     - measurements, delta change list, database with touched nets rerouted
+     - measurements of the routed and the rerouted chip, delta change list,
+       the better of the two databases, the choice between them
    * - ``sinope report``
      - openroad, one process a corner and mode
      - routed database, SPEF, plan
@@ -306,7 +307,8 @@ Measurements
 ~~~~~~~~~~~~
 
 ``trim`` writes what it measured on the routed, extracted chip, one process
-per corner, and hands it to the planner.
+per mode and corner, and hands it to the planner. It writes the same records
+for the rerouted chip (see trim).
 
 .. list-table:: Measurement records
    :header-rows: 1
@@ -318,6 +320,11 @@ per corner, and hands it to the planner.
    * - ``routed``
      - net, driver instance/pin, load instance/pin, routed length from driver
        pin to load pin
+   * - ``limits``
+     - mode, corner, number of slew violations and number of capacitance
+       violations on the pins of the plan's branch nets, from the timer's own
+       limits as ``report_check_types -max_slew -max_capacitance -violators``
+       lists them
 
 Report
 ~~~~~~
@@ -341,8 +348,34 @@ a keyword.
      - mode, corner, clock, mean, lowest and highest instance latency of
        the clock's ports, from the clock's source to the registers
    * - ``level``
-     - clock, index, cell, branch count, shortest and longest routed length,
-       spread in percent
+     - clock, index, cells of the level's loads (joined by commas, ``port``
+       for a partition clock port), branch count, shortest and longest routed
+       length, spread in percent, for each shared level (see report)
+   * - ``structure``
+     - clock, number of ports, number of shared levels (``-`` when the ports
+       differ), same number on every path (``yes`` or ``no``), same cell at
+       every level (``yes`` or ``no``), ``met`` or ``missed``
+   * - ``spread``
+     - clock, widest spread of its shared levels in percent (``inf`` when a
+       shortest branch has no length), ``met`` or ``missed`` against the
+       level length spread bar
+   * - ``final_level``
+     - clock, level index of the plan, kind of the plan's level, cells of the
+       loads, piece count, shortest and longest routed length, spread in
+       percent (``-`` for the final kind, whose wires have chosen lengths),
+       for the pieces below the last shared level
+   * - ``cut``
+     - clock, level index of the plan, net, driver, load, planned and routed
+       length, for a branch of a tree or repeater level routed shorter than
+       planned by more than the pin allowance and 2% (see report)
+   * - ``final``
+     - clock, instance/pin, routed length from the last shared level to the
+       port along the final stage
+   * - ``trim``
+     - database kept (``refit`` or ``routed``), reason, then for the routed
+       and for the rerouted chip the skew figure in percent of the bar, the
+       widest shared level spread in percent and the trunk limit violations
+       (``-`` for a chip that was not timed)
    * - ``root_chain``
      - clock, number of root stage cells, their masters
    * - ``unbalanced``
@@ -665,6 +698,11 @@ a failed run leaves no output behind.
    * - ``sinope-plan refit --problem P --stages S_SLOW S_FAST --plan IN --measure M --plan-out OUT --changes OUT``
      - trunk problem, stage tables, plan, measurements
      - new plan, delta change list
+   * - ``sinope-plan choose --problem P --plan IN --measure M (--plan-refit IN --measure-refit M | --no-refit REASON) --out OUT``
+     - trunk problem, the routed chip's plan and measurements, and the
+       refit's plan and the rerouted chip's measurements, or the reason
+       (``no_reroute`` or ``reroute_failed``) why there are none
+     - the choice (see trim)
    * - ``sinope-plan check --problem P [--stages S_SLOW S_FAST]``
      - trunk problem, stage tables
      - nothing
@@ -727,14 +765,33 @@ length, loads below its smallest load and slews below its smallest slew are
 timed at those smallest values, which only adds delay.
 
 ``refit`` keeps every root and final stage whose replacement would gain less
-than 0.5 ps. It guides a branch again when the branch belongs to a tree or
-repeater level of two or more branches whose routed spread is over 4%, and
-its routed length is more than 2% off its planned length, because the level
-spread counts against the structure bar there. It does so also when it keeps
-the trunk as built, whose change list then holds those guide records and no
-cell record. A root link or a final-stage wire is the only branch of
-its level, its routed length is already in the measured arrivals that the
-refit starts from, and it is never guided again. When a refit can build no new final stage for a port,
+than 0.5 ps. It guides a branch again when the branch belongs to a shared
+level (see report) of two or more branches whose routed spread is over 4%, and
+its routed length is off its planned length by more than the pin allowance
+plus 2% of the planned length, because the level spread counts against its bar
+there. The pin allowance is two gcell pitches (1.140 um with the router's
+0.570 um gcells), one for each end of the branch. A pin can lie up to a gcell
+from the gcell of its cell's centre, and the detailed router skips the planned
+stub back to the gcell centre and adds jogs of its own, so a deviation within
+the allowance comes back the same from the same guides. On the reduced chip a
+27.4 um level was routed 0.62 um long on one branch and 0.60 um short on the
+other, a 4.45% spread, and both were guided again for no gain. On five routed
+trunks of both arrangements and the reduced chip, every tree-level branch that
+the router neither cut nor joined to another pin came within 0.70 um of its
+plan. The first piece of arrangement two that the router joined to its
+sibling's load was 4.6 um long and is still guided again. One that it reached
+through a neighbour's pin access was 1.2 um long, within the allowance, and
+guiding it again had given the same length, since only the clearance of first
+repeaters removes that case. The spread itself is taken as routed, not less
+the allowance, so that a level that misses the bar through a branch off by
+more than its allowance is still guided again. The refit guides these
+branches again also when it keeps the trunk as built, whose change list then
+holds those guide records and no cell record. A
+root link is the only branch of its shared level, and a final-stage wire or a
+piece below the last shared level is not held to the spread bar. Their routed
+lengths are already in the measured arrivals that the refit starts from, and
+they are never guided again.
+When a refit can build no new final stage for a port,
 it keeps the port's present stage as routed and warns, because dropping the
 stage would leave the port on its root net. The refit keeps the whole plan,
 and writes a change list with only its ``design`` record and any guide
@@ -885,7 +942,9 @@ out takes the default in the table, where ``WORK`` is ``sinope(work)``.
    * - ``trim [-db FILE] [-spef FILE] [-out FILE]``
      - ``sinope(db)``, ``sinope(spef,CORNER)``, the input database
      - one per mode and corner, one for the routed lengths, the planner's
-       ``refit``, one that applies the delta and reroutes
+       ``refit``, one that applies the delta, reroutes and extracts, then
+       again one per mode and corner and one for the routed lengths, and the
+       planner's ``choose``
    * - ``report [-db FILE] [-spef FILE] [-out FILE]``
      - ``sinope(db)``, ``sinope(spef,CORNER)``, ``WORK/report``
      - one per mode and corner, one that writes the report
@@ -907,7 +966,8 @@ Configuration keys beyond those of the Configuration section:
        second routing layer, which is the global router's own choice on
        ASAP7 (0.570 um).
    * - ``rcx_rules``
-     - RCX rules that characterize measures the trunk layers with
+     - RCX rules that characterize measures the trunk layers with and trim
+       extracts the routed and the rerouted chip with
        (``$FLOW_HOME/platforms/asap7/rcx_patterns.rules``)
    * - ``layer_rc``
      - Script of ``set_layer_rc`` commands, read only when there are no RCX
@@ -1025,14 +1085,133 @@ trim
 ~~~~
 
 Trim measures every partition clock port in a process per mode and corner
-(top netlist, ``sinope(spef,CORNER)`` and the partitions' abstracts), and
-every branch of the plan along its routed wire, and writes ``WORK/measure``.
-The planner's ``refit`` gives a new plan and a delta. The delta is applied
-as replay applies a change list, with the fillers taken out first and put
-back after legalization. The wires of the nets that the delta touches or
-that legalization moves are destroyed, the touched trunk nets get new guides
-as in guide, and ``detailed_route`` reroutes them once. The new plan and the
-delta are kept as ``WORK/plan.trimmed`` and ``WORK/delta``.
+(top netlist, ``sinope(spef,CORNER)`` and the partitions' abstracts), with the
+slew and capacitance violations on the plan's branch nets, and every branch
+of the plan along its routed wire, and writes ``WORK/measure``. The planner's
+``refit`` gives a new plan and a delta. The delta is applied as replay applies
+a change list, with the fillers taken out first and put back after
+legalization. The wires of the nets that the delta touches or that
+legalization moves are destroyed, the touched trunk nets get new guides as in
+guide, and ``detailed_route`` reroutes them once.
+
+The refit's prediction is not trusted on its own, because the router can cut
+a detour that a refitted wire asks for. On arrangement two the refit predicted
+3.1% of the skew bar, and the rerouted chip measured 25.7%, with one final
+wire routed 10.2 um shorter than planned. Trim therefore times the rerouted
+chip again and keeps whichever of the two databases measures better. The
+process that reroutes writes the rerouted database first and then extracts
+it with ``sinope(rcx_rules)`` (one model, ``define_process_corner
+-ext_model_index 0``) into a SPEF, because extraction orders the wires again
+and drops the router's min-area patches, so the database must never be
+written after it. The rerouted chip is then measured exactly as the routed
+one was, in one process per mode and corner with that corner's Liberty alone
+and the new SPEF, and its branches along the refit's plan in one more
+process. Two corners never share a process, because a divided clock is timed
+wrong at FF in a session that holds both. The measurements go to
+``WORK/measure.refit``.
+
+The two timings are comparable only when the given SPEF and trim's own
+extraction agree. The process that measures the routed lengths therefore also
+extracts the routed database in memory with the same rules, without writing
+it, and stops with an error when the total capacitance of any net of the
+plan's branches differs by more than 1% from its ``*D_NET`` total in the
+SPEF of any corner. The flow's SPEF comes from the same rules, and on
+arrangement two it and a separate extraction of the same routed database
+agreed exactly on all 45 nets of the plan's branches.
+
+``sinope-plan choose`` gives each database three figures:
+
+.. list-table:: Figures of the choice
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Bar
+   * - Skew figure
+     - The largest, over every mode and corner, of the spread of instance
+       latencies over the ports of every clock, divided by the planner's skew
+       bar of that corner. The instance latency is the measured arrival plus
+       the insertion delay, as in the report, and a port that the plan leaves
+       unbalanced for another reason than ``final_out_of_range`` is left
+       out. The refit decides with the same figure.
+     - at most 1
+   * - Level figure
+     - The widest spread of any shared level of any clock, formed as the
+       report forms it from the ``routed`` records and the database's own plan
+     - at most 5.00% after rounding to hundredths
+   * - Violations
+     - The sum of the ``limits`` records over every mode and corner
+     - none
+
+The database that meets more of the three bars is kept. When both meet as
+many, the lower skew figure decides, then the narrower level figure, then the
+fewer violations, and when every figure is equal (the arrivals are written to
+thousandths of a ps) the routed database is kept, since the reroute then
+gained nothing. No margin is asked of the rerouted chip, because its reroute
+is already paid for. When the delta holds no record, nothing is rerouted and
+the routed database is kept without a second timing. When the reroute leaves
+routing violations or unrouted nets, trim warns, keeps the routed database and
+still ends with status 0.
+
+.. list-table:: Outputs of trim
+   :header-rows: 1
+
+   * - File
+     - Rerouted chip kept
+     - Routed chip kept
+   * - ``-out`` database
+     - the rerouted database
+     - a copy of the ``-db`` database (nothing is written when the two are
+       the same file)
+   * - ``WORK/plan.trimmed``
+     - the refit's plan
+     - a copy of ``WORK/plan``
+   * - ``WORK/delta``
+     - the refit's delta
+     - a change list with its format line and ``design`` record alone
+   * - ``WORK/plan.refit``, ``WORK/delta.refit``
+     - the refit's plan and delta
+     - the refit's plan and delta, kept for you to read
+   * - ``WORK/measure``, ``WORK/measure.refit``
+     - the routed and the rerouted chip's measurements
+     - the same, ``WORK/measure.refit`` only when a reroute was timed
+   * - ``WORK/trim.choice``
+     - the figures and the choice
+     - the figures and the choice
+
+The old change list followed by ``WORK/delta`` thus always rebuilds the
+database that trim kept, and ``WORK/plan.trimmed`` is always its plan, as a
+netlist drop needs. ``WORK/trim.choice`` starts with ``sinope-choice 1`` and
+holds these records:
+
+.. list-table:: Choice records
+   :header-rows: 1
+
+   * - Record
+     - Fields
+   * - ``figures``
+     - database (``routed`` or ``refit``), skew figure in percent of the bar,
+       mode and corner where it occurs, level figure in percent, clock and
+       index of that level, violations
+   * - ``kept``
+     - database (``routed`` or ``refit``), reason: ``bars``, ``skew``,
+       ``level``, ``violations``, ``tie``, ``no_reroute`` or
+       ``reroute_failed``
+
+Trim prints the figures of both databases, the refit's prediction beside the
+rerouted chip's measurement, and the choice with its reason:
+
+.. code-block:: text
+
+   sinope trim: routed chip: skew 51.44% of the bar (func ss), widest shared level 3.15% (clk_func 4), 0 limit violations
+   sinope trim: rerouted chip: skew 25.66% of the bar (func ss, 3.1% predicted), widest shared level 3.15% (clk_func 4), 0 limit violations
+   sinope trim: kept the rerouted chip, whose skew figure is lower (both meet every bar)
+
+The second timing costs about 50 s on arrangement two, against a trim of
+1123 s that is mostly the detailed reroute. From the release run's logs, the
+four timing processes took about 33 s three at a time, the routed lengths
+2 s, and an extraction of the whole top at most 6 s, once for the rerouted
+chip and once for the check of the given SPEF.
 
 report
 ~~~~~~
@@ -1041,4 +1220,68 @@ The report's first line is ``sinope-report 1`` and every line for the reader
 starts with ``#``. The insertion delay is the planner's (see below), the instance latency is the measured arrival plus that
 midrange, and the skew bar is the planner's (the largest ``sink_skew``, or
 arcs' span where a sink has none). Report reads ``WORK/plan.trimmed``
-when trim has run, else ``WORK/plan``.
+when trim has run, else ``WORK/plan``, and writes a ``trim`` record from
+``WORK/trim.choice`` when that file exists.
+
+The report forms its levels exactly as the structure and level length spread
+bars count them (see Figures), so that you reach the judge's verdict from the
+report alone. It builds each clock's tree from the plan's ``branch`` records,
+whose routed lengths it measures along the wires. A node is shared when it is
+the clock's root pin, drives two or more branches (pseudo-sinks and taps
+included), or has a shared node below it. A branch from a shared node to a
+load that is not a tap belongs to a shared level, whose index is the depth of
+its load below the root pin, 1 for the root pin's own loads. Each cell of a
+root stage is therefore a level of its own with one branch, and the branches
+that the last shared level drives, which end at the first cells of the final
+stages, form the deepest shared level. A spread is rounded to hundredths of a
+percent before it is held to the 5% bar, as the judge rounds it. The
+structure is met when every port's path passes the same number of shared
+nodes and every shared level above the deepest has a single cell.
+
+Every branch below the last shared level belongs to a final stage. These
+branches are listed apart, in one ``final_level`` record for each level of
+the plan that they belong to, and one ``final`` record for each port. Where
+the last shared level drives repeaters, the repeater pieces belong to the
+final stages, so their spread is shown but not held to the bar. A ``cut``
+record names a branch of a tree or repeater level, shared or not, that was
+routed shorter than planned by more than the pin allowance (see Planner
+command line) and 2% of its planned length, because the router cut a detour
+that its guides asked for (see Routing and length matching).
+
+On arrangement two the last shared level of ``clk_func`` is its single
+level-1 cell, which drives six branches to the first repeaters. The report of
+the trimmed chip then reads as follows, and the judge gives the same levels,
+structure and spread.
+
+.. code-block:: text
+
+   # Shared levels, root to last shared level, held to the spread bar
+   # level: clock index cells branches shortest longest spread (um, percent)
+   # structure: clock ports levels same_levels same_cells result
+   # spread: clock widest result (percent)
+   level clk_func 1 BUFx16f_ASAP7_75t_L 1 0.882 0.882 0.00
+   level clk_func 2 BUFx8_ASAP7_75t_L 1 85.626 85.626 0.00
+   level clk_func 3 BUFx4_ASAP7_75t_L 1 85.604 85.604 0.00
+   level clk_func 4 BUFx4_ASAP7_75t_L 6 25.372 26.172 3.15
+   structure clk_func 6 3 yes yes met
+   spread clk_func 3.15 met
+   #
+   # Final stages, below the last shared level, not held to the spread bar
+   # final_level: clock plan_level kind cells pieces shortest longest spread (um, percent)
+   # cut: clock plan_level net driver load planned routed (um), a detour the router cut
+   # final: clock port routed length from the last shared level (um)
+   final_level clk_func 2 repeater BUFx4_ASAP7_75t_L 6 84.886 98.278 15.78
+   final_level clk_func 3 repeater BUFx16f_ASAP7_75t_L 6 95.168 97.788 2.75
+   final_level clk_func 4 final BUFx12f_ASAP7_75t_L,BUFx16f_ASAP7_75t_L,BUFx8_ASAP7_75t_L,port 18 0.090 23.342 -
+   cut clk_func 2 sinope_clk_func_l1_0_b4_rep1_net sinope_clk_func_l1_0_b4_rep1 sinope_clk_func_l1_0_b4_rep2 98.162 84.886
+   cut clk_func 2 sinope_clk_func_l1_0_b5_rep1_net sinope_clk_func_l1_0_b5_rep1 sinope_clk_func_l1_0_b5_rep2 97.912 94.222
+   final clk_func u_fft0/clk 225.066
+
+Taps lie in neither section. The report ends with a count that puts what
+the verdict needs first:
+
+.. code-block:: text
+
+   # 52 branches measured, 0 of 8 shared levels over 5% spread, 0 of 2 structures missed,
+   #   0 mode and corner skews over the bar, 0 paths left unbalanced,
+   #   1 final-stage level over 5% and 2 cut detours, not held to the bar
