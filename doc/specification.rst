@@ -51,7 +51,7 @@ Flow
      - measurements of the routed and the rerouted chip, delta change list,
        the better of the two databases, the choice between them
    * - ``sinope report``
-     - openroad, one process a corner and mode
+     - openroad, one process a corner and mode, and the planner
      - routed database, SPEF, plan
      - report
 
@@ -374,8 +374,8 @@ a keyword.
    * - ``trim``
      - database kept (``refit`` or ``routed``), reason, then for the routed
        and for the rerouted chip the skew figure in percent of the bar, the
-       widest shared level spread in percent and the trunk limit violations
-       (``-`` for a chip that was not timed)
+       widest shared level spread in percent and the violations of the
+       choice (``-`` for a chip that was not timed)
    * - ``root_chain``
      - clock, number of root stage cells, their masters
    * - ``unbalanced``
@@ -703,6 +703,10 @@ a failed run leaves no output behind.
        refit's plan and the rerouted chip's measurements, or the reason
        (``no_reroute`` or ``reroute_failed``) why there are none
      - the choice (see trim)
+   * - ``sinope-plan levels --problem P --plan IN --measure M --out OUT``
+     - trunk problem, plan, measurements with the ``routed`` records
+     - the report's ``level``, ``structure``, ``spread``, ``final_level``,
+       ``cut`` and ``final`` records (see report)
    * - ``sinope-plan check --problem P [--stages S_SLOW S_FAST]``
      - trunk problem, stage tables
      - nothing
@@ -769,28 +773,34 @@ than 0.5 ps. It guides a branch again when the branch belongs to a shared
 level (see report) of two or more branches whose routed spread is over 4%, and
 its routed length is off its planned length by more than the pin allowance
 plus 2% of the planned length, because the level spread counts against its bar
-there. The pin allowance is two gcell pitches (1.140 um with the router's
-0.570 um gcells), one for each end of the branch. A pin can lie up to a gcell
-from the gcell of its cell's centre, and the detailed router skips the planned
-stub back to the gcell centre and adds jogs of its own, so a deviation within
-the allowance comes back the same from the same guides. On the reduced chip a
-27.4 um level was routed 0.62 um long on one branch and 0.60 um short on the
-other, a 4.45% spread, and both were guided again for no gain. On five routed
-trunks of both arrangements and the reduced chip, every tree-level branch that
-the router neither cut nor joined to another pin came within 0.70 um of its
-plan. The first piece of arrangement two that the router joined to its
-sibling's load was 4.6 um long and is still guided again. One that it reached
-through a neighbour's pin access was 1.2 um long, within the allowance, and
-guiding it again had given the same length, since only the clearance of first
-repeaters removes that case. The spread itself is taken as routed, not less
-the allowance, so that a level that misses the bar through a branch off by
-more than its allowance is still guided again. The refit guides these
+there. The pin allowance is 0.70 um, the largest deviation from plan of any
+branch of a shared level that the router neither cut nor joined to another
+pin, on five routed trunks of both arrangements and the reduced chip (0.700,
+0.660 and 0.562 um were the largest on arrangement two, arrangement one and
+the reduced chip). Such deviations come from the pins, which lie up to a gcell
+from the gcell of their cell's centre, and from the detailed router, which
+skips the planned stub back to the gcell centre and adds jogs of its own, so
+they come back the same from the same guides. On the reduced chip a 27.4 um
+level was routed 0.62 um long on one branch and 0.60 um short on the other, a
+4.45% spread, and guiding both again gained nothing. The first piece of
+arrangement two that the router joined to its sibling's load was 4.6 um long
+and is still guided again.
+
+The allowance alone could leave a level over the 5% bar with no branch to
+guide again: two branches 1.23 um long and short on a 26.5 um level spread
+9.7%. When the routed spread of a shared level is over 5% (unrounded), the
+refit therefore also guides again the branch whose routed length lies
+furthest from the median of the level's routed lengths, and of two equally
+far the one further off its own plan. A router cut of 1.14 um on a 26.5 um
+level, with a sibling routed 0.60 um long, spreads 6.9%, and the cut branch
+is guided again while the sibling, within its allowance, is not. The spread
+itself is taken as routed, not less the allowance. The refit guides these
 branches again also when it keeps the trunk as built, whose change list then
-holds those guide records and no cell record. A
-root link is the only branch of its shared level, and a final-stage wire or a
-piece below the last shared level is not held to the spread bar. Their routed
-lengths are already in the measured arrivals that the refit starts from, and
-they are never guided again.
+holds those guide records and no cell record. A root link is the only branch
+of its shared level, and a final-stage wire or a piece below the last shared
+level is not held to the spread bar. Their routed lengths are already in the
+measured arrivals that the refit starts from, and they are never guided
+again.
 When a refit can build no new final stage for a port,
 it keeps the port's present stage as routed and warns, because dropping the
 stage would leave the port on its root net. The refit keeps the whole plan,
@@ -1115,9 +1125,12 @@ extraction agree. The process that measures the routed lengths therefore also
 extracts the routed database in memory with the same rules, without writing
 it, and stops with an error when the total capacitance of any net of the
 plan's branches differs by more than 1% from its ``*D_NET`` total in the
-SPEF of any corner. The flow's SPEF comes from the same rules, and on
-arrangement two it and a separate extraction of the same routed database
-agreed exactly on all 45 nets of the plan's branches.
+SPEF of any corner. The flow's SPEF comes from the same rules, one model
+and one file for both corners, and on arrangement two it and a separate
+extraction of the same routed database agreed exactly on all 45 nets of the
+plan's branches. A configuration that gives each corner a SPEF of its own,
+extracted with other models, is therefore stopped by this check, and you
+trim such a chip only once trim extracts each corner with its own model.
 
 ``sinope-plan choose`` gives each database three figures:
 
@@ -1129,8 +1142,10 @@ agreed exactly on all 45 nets of the plan's branches.
      - Bar
    * - Skew figure
      - The largest, over every mode and corner, of the spread of instance
-       latencies over the ports of every clock, divided by the planner's skew
-       bar of that corner. The instance latency is the measured arrival plus
+       latencies over every port of every clock together, divided by the
+       planner's skew bar of that corner. A clock is not taken alone, since
+       the root stages align the clocks with each other and the skew between
+       partitions counts over any two instances. The instance latency is the measured arrival plus
        the insertion delay, as in the report, and a port that the plan leaves
        unbalanced for another reason than ``final_out_of_range`` is left
        out. The refit decides with the same figure.
@@ -1138,9 +1153,15 @@ agreed exactly on all 45 nets of the plan's branches.
    * - Level figure
      - The widest spread of any shared level of any clock, formed as the
        report forms it from the ``routed`` records and the database's own plan
-     - at most 5.00% after rounding to hundredths
+     - at most 5%, the spread compared unrounded
    * - Violations
-     - The sum of the ``limits`` records over every mode and corner
+     - The sum of the ``limits`` records over every mode and corner, and
+       for the rerouted chip also every port, mode and corner whose
+       measured excess over its latest arrival (see Insertion ceiling) is
+       more than 0.1 ps larger than on the routed chip. The excess of a port
+       is the amount by which its measured arrival lies after the latest
+       arrival of its ``port_ceiling`` record in the same measurements, and
+       a measurement without ``port_ceiling`` records adds nothing.
      - none
 
 The database that meets more of the three bars is kept. When both meet as
@@ -1150,8 +1171,10 @@ thousandths of a ps) the routed database is kept, since the reroute then
 gained nothing. No margin is asked of the rerouted chip, because its reroute
 is already paid for. When the delta holds no record, nothing is rerouted and
 the routed database is kept without a second timing. When the reroute leaves
-routing violations or unrouted nets, trim warns, keeps the routed database and
-still ends with status 0.
+routing violations or unrouted nets, trim warns, keeps the routed database
+with reason ``reroute_failed`` and still ends with status 0. The report's
+``skew`` and ``trim`` records then still show any bar that the routed
+database misses.
 
 .. list-table:: Outputs of trim
    :header-rows: 1
@@ -1198,13 +1221,15 @@ holds these records:
        ``level``, ``violations``, ``tie``, ``no_reroute`` or
        ``reroute_failed``
 
+A ``figures`` record of the rerouted chip is written only when it was timed.
+
 Trim prints the figures of both databases, the refit's prediction beside the
 rerouted chip's measurement, and the choice with its reason:
 
 .. code-block:: text
 
-   sinope trim: routed chip: skew 51.44% of the bar (func ss), widest shared level 3.15% (clk_func 4), 0 limit violations
-   sinope trim: rerouted chip: skew 25.66% of the bar (func ss, 3.1% predicted), widest shared level 3.15% (clk_func 4), 0 limit violations
+   sinope trim: routed chip: skew 51.44% of the bar (func ss), widest shared level 3.15% (clk_func 4), 0 violations
+   sinope trim: rerouted chip: skew 25.66% of the bar (func ss, 3.1% predicted), widest shared level 3.15% (clk_func 4), 0 violations
    sinope trim: kept the rerouted chip, whose skew figure is lower (both meet every bar)
 
 The second timing costs about 50 s on arrangement two, against a trim of
@@ -1233,8 +1258,14 @@ load that is not a tap belongs to a shared level, whose index is the depth of
 its load below the root pin, 1 for the root pin's own loads. Each cell of a
 root stage is therefore a level of its own with one branch, and the branches
 that the last shared level drives, which end at the first cells of the final
-stages, form the deepest shared level. A spread is rounded to hundredths of a
-percent before it is held to the 5% bar, as the judge rounds it. The
+stages, form the deepest shared level. A spread is held to the 5% bar as
+computed, not rounded, since the requirement asks the lengths of a level to
+agree within 5%, and it is printed to hundredths of a percent only for you to
+read: a level of 26.000 and 27.301 um spreads 5.0038%, reads 5.00 and is
+``missed``. The planner's ``levels`` command forms these records, the same
+code that forms the level figure of trim's choice and the shared levels of
+the refit, and the report's process runs it on the routed lengths that it
+measured. The
 structure is met when every port's path passes the same number of shared
 nodes and every shared level above the deepest has a single cell.
 
