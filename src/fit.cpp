@@ -17,6 +17,7 @@ const int max_root_cells = 20;
 const int coarse_detours[] = {0, 4, 8, 12, 16, 24, 32, 48, 64, 96, 128, 192, 256};  // gcell steps
 const size_t fine_candidates = 6;
 const double reguide_spread = 0.04;  // routed level spread that is guided again
+const double level_spread_bar = 0.05;  // beyond it a level's furthest branch is guided again
 const double keep_margin = 0.5;  // ps a refit must gain before it changes a stage
 // Share of the skew bar that a refit must gain on a trunk that meets the bar
 // as routed, since a refit costs a detailed reroute
@@ -1556,45 +1557,53 @@ PlanResult Planner::refit(const Plan& old_plan, const Measurements& measurements
 
   // Guide again the shared levels whose routed spread passes a limit below
   // the structure bar, whether or not the stages change, because a kept
-  // trunk would otherwise keep a level routed 6% long. Every branch of such
-  // a level that the router took more than 2% off its planned length is
-  // guided again; the refit never changes them. A root link or a
-  // final-stage wire is one branch of its level, and its routed length is
-  // already in the measured arrivals that the refit works from, so
-  // rerouting it gains nothing. A branch is held to its own planned length,
-  // its level's length but for the stubs at its ends.
-  std::map<std::pair<std::string, int>, int> level_branches;
-  for (const PlanBranch& branch : old_plan.branches) ++level_branches[{branch.clock, branch.level}];
-  std::map<std::pair<std::string, int>, std::string> level_kind;
-  for (const PlanLevel& level : old_plan.levels) level_kind[{level.clock, level.index}] = level.kind;
+  // trunk would otherwise keep a level routed 6% long. A branch off its
+  // planned length by more than the pin allowance and 2% is guided again,
+  // since jogs within the allowance come back from the same guides, and a
+  // level over the 5% bar has at least its branch furthest from the median
+  // guided again. Branches below the last shared level are not held to the
+  // bar, and their routed lengths are already in the measured arrivals.
   std::map<std::string, double> routed;
   for (const RoutedBranch& branch : measurements.routed) routed[branch.net + " " + branch.load] = branch.length;
-  std::map<std::pair<std::string, int>, std::pair<double, double>> level_range;
   auto routed_length = [&](const PlanBranch& branch) {
     std::string load = index.nodes.count(branch.load) ? port_name(branch.load, options_.input_pin) : branch.load;
     auto found = routed.find(branch.net + " " + load);
     return found == routed.end() ? -1.0 : found->second;
   };
-  for (const PlanBranch& branch : old_plan.branches) {
-    double length = routed_length(branch);
-    if (length <= 0) continue;
-    auto& range = level_range.try_emplace({branch.clock, branch.level}, infinity, -infinity).first->second;
-    range.first = std::min(range.first, length);
-    range.second = std::max(range.second, length);
-  }
+  std::vector<int> shared_index = shared_level_indices(problem_, old_plan);
+  std::map<std::pair<std::string, int>, std::vector<size_t>> shared_levels;
+  for (size_t i = 0; i < old_plan.branches.size(); ++i)
+    if (shared_index[i] > 0) shared_levels[{old_plan.branches[i].clock, shared_index[i]}].push_back(i);
   std::set<std::string> reguide;
-  for (const PlanBranch& branch : old_plan.branches) {
-    if (branch.length <= 0) continue;
-    std::string kind = level_kind[{branch.clock, branch.level}];
-    if ((kind != "tree" && kind != "repeater") || level_branches[{branch.clock, branch.level}] < 2) continue;
-    const auto& range = level_range[{branch.clock, branch.level}];
-    if (!(range.first > 0) || (range.second - range.first) <= reguide_spread * range.first) continue;
-    double length = routed_length(branch);
-    if (length > 0 && std::fabs(length - branch.length) > 0.02 * branch.length) {
+  for (const auto& [level, members] : shared_levels) {
+    if (members.size() < 2) continue;
+    std::vector<double> lengths;
+    for (size_t i : members) lengths.push_back(routed_length(old_plan.branches[i]));
+    if (*std::min_element(lengths.begin(), lengths.end()) <= 0) continue;
+    double shortest = *std::min_element(lengths.begin(), lengths.end());
+    double longest = *std::max_element(lengths.begin(), lengths.end());
+    double spread = (longest - shortest) / shortest;
+    if (spread <= reguide_spread) continue;
+    std::vector<double> sorted = lengths;
+    std::sort(sorted.begin(), sorted.end());
+    double median = sorted.size() % 2 ? sorted[sorted.size() / 2]
+                                      : 0.5 * (sorted[sorted.size() / 2 - 1] + sorted[sorted.size() / 2]);
+    size_t outlier = 0;
+    for (size_t k = 1; k < members.size(); ++k) {
+      double gap = std::fabs(lengths[k] - median), best = std::fabs(lengths[outlier] - median);
+      double off = std::fabs(lengths[k] - old_plan.branches[members[k]].length);
+      double best_off = std::fabs(lengths[outlier] - old_plan.branches[members[outlier]].length);
+      if (gap > best + 1e-9 || (std::fabs(gap - best) <= 1e-9 && off > best_off)) outlier = k;
+    }
+    for (size_t k = 0; k < members.size(); ++k) {
+      const PlanBranch& branch = old_plan.branches[members[k]];
+      bool off_plan = std::fabs(lengths[k] - branch.length) > pin_allowance + 0.02 * branch.length;
+      bool furthest = spread > level_spread_bar && k == outlier;
+      if (!off_plan && !furthest) continue;
       reguide.insert(branch.net);
-      say("refit: " + branch.net + " to " + branch.load + " routed " + fixed(length) + " um against " +
-          fixed(branch.length) + " um in a level spread over " +
-          fixed(100 * (range.second - range.first) / range.first, 1) + "%, guided again");
+      say("refit: " + branch.net + " to " + branch.load + " routed " + fixed(lengths[k]) + " um against " +
+          fixed(branch.length) + " um in a level spread over " + fixed(100 * spread, 1) + "%, guided again" +
+          (off_plan ? "" : " as the level's furthest branch from its median"));
     }
   }
 

@@ -485,6 +485,15 @@ Measurements read_measurements(const std::string& path) {
     } else if (keyword == "routed") {
       reader.expect(4);
       measurements.routed.push_back({reader.field(0), reader.field(1), reader.field(2), reader.non_negative(3)});
+    } else if (keyword == "limits") {
+      reader.expect(4);
+      int slew = reader.integer(2), capacitance = reader.integer(3);
+      if (slew < 0 || capacitance < 0) reader.fail("negative violation count");
+      measurements.limits.push_back({reader.field(0), reader.field(1), slew, capacitance});
+    } else if (keyword == "port_ceiling") {
+      if (reader.fields() != 5 && reader.fields() != 6) reader.expect(5);
+      measurements.ceilings.push_back({reader.field(0), reader.field(1), reader.field(2), reader.field(3),
+                                       reader.number(4), reader.fields() == 6 ? reader.field(5) : ""});
     } else {
       reader.fail("unknown keyword '" + keyword + "'");
     }
@@ -501,6 +510,11 @@ void write_measurements(const Measurements& measurements, const std::string& pat
   for (const RoutedBranch& routed : measurements.routed)
     out << "routed " << routed.net << " " << routed.driver << " " << routed.load << " " << fixed(routed.length)
         << "\n";
+  for (const LimitCount& limit : measurements.limits)
+    out << "limits " << limit.mode << " " << limit.corner << " " << limit.slew << " " << limit.capacitance << "\n";
+  for (const CeilingMeasure& ceiling : measurements.ceilings)
+    out << "port_ceiling " << ceiling.instance << " " << ceiling.pin << " " << ceiling.mode << " " << ceiling.corner
+        << " " << fixed(ceiling.latest) << (ceiling.chip_port.empty() ? "" : " " + ceiling.chip_port) << "\n";
   close_output(out, path);
 }
 

@@ -1,6 +1,7 @@
 // sinope-plan
 #include <unistd.h>
 
+#include <cmath>
 #include <cstdio>
 #include <fstream>
 #include <iostream>
@@ -9,6 +10,7 @@
 #include <vector>
 
 #include "planner.h"
+#include "text_io.h"
 
 using namespace sinope;
 
@@ -39,6 +41,15 @@ const std::map<std::string, std::map<std::string, int>> commands = {
       {"prefix", 1},
       {"slew-limit", 1},
       {"ndr", 1}}},
+    {"choose",
+     {{"problem", 1},
+      {"plan", 1},
+      {"measure", 1},
+      {"plan-refit", 1},
+      {"measure-refit", 1},
+      {"no-refit", 1},
+      {"out", 1}}},
+    {"levels", {{"problem", 1}, {"plan", 1}, {"measure", 1}, {"out", 1}}},
     {"check", {{"problem", 1}, {"stages", 2}}},
     {"audit", {{"problem", 1}, {"stages", 2}, {"plan", 1}}},
     {"synth",
@@ -54,6 +65,8 @@ const std::map<std::string, std::map<std::string, int>> commands = {
 const std::map<std::string, std::vector<std::string>> required = {
     {"plan", {"problem", "stages", "plan", "changes"}},
     {"refit", {"problem", "stages", "plan", "measure", "plan-out", "changes"}},
+    {"choose", {"problem", "plan", "measure", "out"}},
+    {"levels", {"problem", "plan", "measure", "out"}},
     {"check", {"problem"}},
     {"audit", {"problem", "stages", "plan"}},
     {"synth", {"instances", "seed", "out"}},
@@ -64,6 +77,9 @@ const char* usage =
     "                        [--prefix sinope_] [--slew-limit PS] [--ndr RULE]\n"
     "       sinope-plan refit --problem P --stages S_slow S_fast --plan IN --measure M\n"
     "                         --plan-out OUT --changes OUT [--prefix sinope_] [--slew-limit PS] [--ndr RULE]\n"
+    "       sinope-plan choose --problem P --plan IN --measure M\n"
+    "                          (--plan-refit IN --measure-refit M | --no-refit REASON) --out OUT\n"
+    "       sinope-plan levels --problem P --plan IN --measure M --out OUT\n"
     "       sinope-plan check --problem P [--stages S_slow S_fast]\n"
     "       sinope-plan audit --problem P --stages S_slow S_fast --plan IN\n"
     "       sinope-plan synth --instances N --seed S --out P [--blockages K] [--mirror]\n"
@@ -178,6 +194,116 @@ void report(const std::string& what, const PlanResult& result) {
             << " unbalanced paths" << std::endl;
 }
 
+std::string percent_text(double value) { return std::isinf(value) ? "inf" : fixed(value, 2); }
+
+std::string figures_record(const ChoiceFigures& figures) {
+  return "figures " + figures.database + " " + fixed(100 * figures.skew, 2) + " " +
+         (figures.skew_mode.empty() ? "- -" : figures.skew_mode + " " + figures.skew_corner) + " " +
+         percent_text(figures.level) + " " +
+         (figures.level_clock.empty() ? "- -" : figures.level_clock + " " + std::to_string(figures.level_index)) +
+         " " + std::to_string(figures.violations);
+}
+
+std::string figures_line(const std::string& chip, const ChoiceFigures& figures, const std::string& predicted) {
+  return chip + " chip: skew " + fixed(100 * figures.skew, 2) + "% of the bar (" + figures.skew_mode + " " +
+         figures.skew_corner + predicted + "), widest shared level " + percent_text(figures.level) + "% (" +
+         figures.level_clock + " " + std::to_string(figures.level_index) + "), " +
+         std::to_string(figures.violations) + " violations";
+}
+
+std::string choice_line(const Choice& choice, const ChoiceFigures& routed, const ChoiceFigures* rerouted) {
+  std::string chip = choice.kept == "refit" ? "rerouted" : "routed";
+  if (choice.reason == "no_reroute") return "kept the routed chip, since the delta reroutes nothing";
+  if (choice.reason == "reroute_failed") return "kept the routed chip, since the reroute failed";
+  if (choice.reason == "tie") return "kept the routed chip, since the rerouted chip measures the same";
+  if (choice.reason == "bars")
+    return "kept the " + chip + " chip, which meets more bars (" + std::to_string(rerouted->bars()) +
+           " rerouted against " + std::to_string(routed.bars()) + " routed)";
+  std::string both = routed.bars() == 3   ? "both meet every bar"
+                     : routed.skew > 1.0 ? "neither meets the skew bar"
+                                         : "both meet " + std::to_string(routed.bars()) + " of the 3 bars";
+  if (choice.reason == "skew") return "kept the " + chip + " chip, whose skew figure is lower (" + both + ")";
+  if (choice.reason == "level") return "kept the " + chip + " chip, whose widest shared level is narrower (" + both + ")";
+  return "kept the " + chip + " chip, which has fewer violations (" + both + ")";
+}
+
+int choose_command(const Arguments& arguments, const Problem& problem) {
+  bool refit = arguments.has("plan-refit") || arguments.has("measure-refit");
+  if (refit == arguments.has("no-refit") || (refit && !(arguments.has("plan-refit") && arguments.has("measure-refit"))))
+    throw UsageError("give --plan-refit and --measure-refit, or --no-refit");
+  if (!refit && arguments.one("no-refit") != "no_reroute" && arguments.one("no-refit") != "reroute_failed")
+    throw UsageError("bad value '" + arguments.one("no-refit") + "' for --no-refit (no_reroute or reroute_failed)");
+  auto figures_of = [&](const std::string& plan_option, const std::string& measure_option, const std::string& name,
+                        Measurements& measurements) {
+    Plan plan = read_plan(arguments.one(plan_option));
+    measurements = read_measurements(arguments.one(measure_option));
+    try {
+      return std::make_pair(plan, choice_figures(problem, plan, measurements, name));
+    } catch (const std::invalid_argument& error) {
+      throw InputError(arguments.one(measure_option) + ":0: " + error.what());
+    }
+  };
+  Measurements routed_measurements, refit_measurements;
+  auto [routed_plan, routed] = figures_of("plan", "measure", "routed", routed_measurements);
+  (void)routed_plan;
+  std::cout << "sinope-plan: " << figures_line("routed", routed, "") << std::endl;
+  ChoiceFigures rerouted;
+  Choice choice;
+  std::string text = "sinope-choice 1\n# Generated by sinope-plan choose\n" + figures_record(routed) + "\n";
+  if (refit) {
+    auto [refit_plan, figures] = figures_of("plan-refit", "measure-refit", "refit", refit_measurements);
+    rerouted = figures;
+    int grown = grown_ceiling_excess(routed_measurements, refit_measurements);
+    rerouted.violations += grown;
+    std::map<std::string, double> predicted;
+    for (const Prediction& prediction : refit_plan.predictions)
+      predicted[prediction.instance + "/" + prediction.pin + " " + prediction.mode + " " + prediction.corner] =
+          prediction.latency;
+    std::string note = ", " + fixed(100 * skew_figure(problem, refit_plan, predicted), 1) + "% predicted";
+    std::cout << "sinope-plan: " << figures_line("rerouted", rerouted, note)
+              << (grown ? ", " + std::to_string(grown) + " of them ports whose excess over the ceiling grew" : "")
+              << std::endl;
+    choice = choose(routed, &rerouted);
+    text += figures_record(rerouted) + "\n";
+  } else {
+    choice = choose(routed, nullptr, arguments.one("no-refit"));
+  }
+  text += "kept " + choice.kept + " " + choice.reason + "\n";
+  std::cout << "sinope-plan: " << choice_line(choice, routed, refit ? &rerouted : nullptr) << std::endl;
+  Outputs outputs;
+  std::string path = outputs.temporary(arguments.one("out"));
+  std::ofstream out = open_output(path);
+  out << text;
+  close_output(out, path);
+  outputs.commit();
+  return 0;
+}
+
+int levels_command(const Arguments& arguments, const Problem& problem) {
+  Plan plan = read_plan(arguments.one("plan"));
+  Measurements measurements = read_measurements(arguments.one("measure"));
+  LevelReport report;
+  try {
+    report = level_report(problem, plan, measurements.routed);
+  } catch (const std::invalid_argument& error) {
+    throw InputError(arguments.one("measure") + ":0: " + error.what());
+  }
+  Outputs outputs;
+  std::string path = outputs.temporary(arguments.one("out"));
+  std::ofstream out = open_output(path);
+  out << "sinope-levels 1\n";
+  for (const std::string& record : report.records) out << record << "\n";
+  out << "counts " << report.shared_levels << " " << report.wide_levels << " " << report.structures << " "
+      << report.missed_structures << " " << report.wide_final_levels << " " << report.cuts << "\n";
+  close_output(out, path);
+  outputs.commit();
+  std::cout << "sinope-plan: levels: " << report.shared_levels << " shared levels, " << report.wide_levels
+            << " over 5% spread, " << report.missed_structures << " of " << report.structures
+            << " structures missed, " << report.wide_final_levels << " final-stage levels over 5%, " << report.cuts
+            << " cut detours" << std::endl;
+  return 0;
+}
+
 int run(const Arguments& arguments) {
   const std::string& command = arguments.command;
   if (command == "synth") {
@@ -210,6 +336,8 @@ int run(const Arguments& arguments) {
       std::cout << "sinope-plan: read " << arguments.values.at("stages")[i] << ": " << tables[i].stages.size()
                 << " stages" << std::endl;
   }
+  if (command == "choose") return choose_command(arguments, problem);
+  if (command == "levels") return levels_command(arguments, problem);
   if (command == "check") {
     std::cout << "sinope-plan: check passed" << std::endl;
     return 0;

@@ -339,9 +339,24 @@ struct RoutedBranch {
   double length = 0;
 };
 
+// Slew and capacitance violations on the plan's branch nets
+struct LimitCount {
+  std::string mode, corner;
+  int slew = 0, capacitance = 0;
+};
+
+// Latest arrival at a port that the port paths allow, measured on the chip
+struct CeilingMeasure {
+  std::string instance, pin, mode, corner;
+  double latest = 0;
+  std::string chip_port;  // empty when not given
+};
+
 struct Measurements {
   std::vector<Measure> measures;
   std::vector<RoutedBranch> routed;
+  std::vector<LimitCount> limits;
+  std::vector<CeilingMeasure> ceilings;
 };
 
 Measurements read_measurements(const std::string& path);
@@ -378,6 +393,60 @@ PlanResult refit_trunk(const Problem& problem, const std::vector<StageTable>& ta
 // line per fault, empty when the plan passes
 std::vector<std::string> audit_plan(const Problem& problem, const std::vector<StageTable>& tables,
                                     const Plan& plan);
+
+// Shared levels, as the structure and level length spread bars count them
+
+const double pin_allowance = 0.70;  // um, largest plain jog measured on a routed shared level
+
+// Index of the shared level of each branch of the plan, 0 for a branch below
+// the last shared level or to a tap
+std::vector<int> shared_level_indices(const Problem& problem, const Plan& plan);
+
+struct LevelReport {
+  std::vector<std::string> records;  // report records, in order
+  int shared_levels = 0, wide_levels = 0, structures = 0, missed_structures = 0;
+  int wide_final_levels = 0, cuts = 0;
+  double widest = 0;  // percent, unrounded; infinity when a shortest branch has no length
+  std::string widest_clock;
+  int widest_index = 0;
+};
+
+// The report's level records from the plan and the routed lengths
+LevelReport level_report(const Problem& problem, const Plan& plan, const std::vector<RoutedBranch>& routed,
+                         const std::string& input_pin = "A");
+
+// Trim's choice between the routed and the rerouted database
+
+struct ChoiceFigures {
+  std::string database;        // routed refit
+  double skew = 0;             // share of the bar
+  std::string skew_mode, skew_corner;
+  double level = 0;            // percent
+  std::string level_clock;
+  int level_index = 0;
+  int violations = 0;
+  int bars() const;
+};
+
+// Skew figure of latencies per port, mode and corner, over every port of
+// every clock together, against each corner's skew bar
+double skew_figure(const Problem& problem, const Plan& plan,
+                   const std::map<std::string, double>& latency_by_port_mode_corner, std::string* mode = nullptr,
+                   std::string* corner = nullptr);
+
+ChoiceFigures choice_figures(const Problem& problem, const Plan& plan, const Measurements& measurements,
+                             const std::string& database);
+
+// Ports, modes and corners whose excess over the latest arrival grew by more
+// than 0.1 ps from the routed to the rerouted chip
+int grown_ceiling_excess(const Measurements& routed, const Measurements& rerouted);
+
+struct Choice {
+  std::string kept;    // routed refit
+  std::string reason;  // bars skew level violations tie no_reroute reroute_failed
+};
+
+Choice choose(const ChoiceFigures& routed, const ChoiceFigures* rerouted, const std::string& no_refit_reason = "");
 
 // Synthetic problems
 

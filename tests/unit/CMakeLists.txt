@@ -12,12 +12,13 @@ add_executable(sinope_unit
   refit_test.cpp
   runs_test.cpp
   root_test.cpp
-  clearance_test.cpp)
+  clearance_test.cpp
+  choice_test.cpp)
 target_compile_features(sinope_unit PRIVATE cxx_std_17)
 target_include_directories(sinope_unit PRIVATE ${PROJECT_SOURCE_DIR}/src ${CMAKE_CURRENT_SOURCE_DIR})
 target_link_libraries(sinope_unit PRIVATE sinope_planner)
 
 # Register one CTest test per group of cases
-foreach(group levels clusters orientation channel lengthen cone formats plan refit runs root clearance)
+foreach(group levels clusters orientation channel lengthen cone formats plan refit runs root clearance choice)
   add_test(NAME unit.${group} COMMAND sinope_unit ${group}.)
 endforeach()

@@ -470,3 +470,72 @@ TEST_CASE("refit.leaves_final_wire") {
     CHECK_MSG(!logged_guided_again(routed.refitted.log, net), "the log says " + net + " is guided again");
   }
 }
+
+namespace {
+
+// Planned length of the tree level of sinope_clk_l1_0_net
+double tree_length(const Built& base, const std::string& net) {
+  for (const PlanBranch& branch : base.plan.branches)
+    if (branch.net == net) return branch.length;
+  check::fail(__FILE__, __LINE__, "the plan has no branch of " + net);
+  return 0;
+}
+
+// Pin allowance of the reguide trigger (um), the largest plain jog measured
+const double jog_allowance = 0.70;
+
+bool logged_branch_guided(const std::vector<std::string>& log, const std::string& net, const std::string& load) {
+  for (const std::string& line : log)
+    if (line.find("guided again") != std::string::npos && line.find(" " + net + " to " + load + " ") != std::string::npos)
+      return true;
+  return false;
+}
+
+}  // namespace
+
+// The reduced chip's case of a level between the 4% trigger and the 5% bar:
+// one branch 2.3% long and one 2.3% short, a 4.7% spread, both off by more
+// than 2% but within the pin allowance and 2%. Neither is guided again, since
+// the router gives the same jogs back from the same guides.
+TEST_CASE("refit.leaves_jogs_within_allowance") {
+  const Built& base = built();
+  std::string net = "sinope_clk_l1_0_net";
+  double length = tree_length(base, net);
+  Measurements measurements =
+      measure(base, {0, 0}, {{net + " sinope_clk_leaf1/A", 1.023}, {net + " sinope_clk_leaf2/A", 0.977}});
+  double off = 0.023 * length, spread = 2 * off / (length - off);
+  std::cout << "unit: level of " << length << " um, two branches " << off << " um off, spread " << percent(spread)
+            << std::endl;
+  CHECK_MSG(spread > 0.04 && spread <= 0.05, "spread " + percent(spread) + " is not between the trigger and the bar");
+  CHECK_MSG(off <= jog_allowance + 0.02 * length, "the branches are beyond the allowance, so the case proves nothing");
+  Refitted refitted = refit(base, measurements);
+  std::set<std::string> guided = guided_nets(refitted.result.changes);
+  std::cout << "unit: guided nets " << show_set(guided) << std::endl;
+  CHECK_MSG(!guided.count(net), net + " is guided again");
+  CHECK_MSG(!logged_guided_again(refitted.log, net), "the log says " + net + " is guided again");
+}
+
+// A level over the 5% bar whose branches all lie within the allowance: a
+// router cut just within the allowance and 2% on one branch, and a sibling
+// more than 2% long but also within it, as in the clearance case of a 1.14 um
+// cut beside a 0.6 um jog. The cut branch, furthest from the level's median,
+// is guided again, and the sibling is not named.
+TEST_CASE("refit.reguides_level_outlier") {
+  const Built& base = built();
+  std::string net = "sinope_clk_l1_0_net";
+  double length = tree_length(base, net);
+  double cut = jog_allowance + 0.02 * length - 0.05, jog = 0.02 * length + 0.1;
+  Measurements measurements = measure(base, {0, 0},
+                                      {{net + " sinope_clk_leaf1/A", (length - cut) / length},
+                                       {net + " sinope_clk_leaf2/A", (length + jog) / length}});
+  double spread = (cut + jog) / (length - cut);
+  std::cout << "unit: level of " << length << " um, one branch " << cut << " um short and one " << jog
+            << " um long, spread " << percent(spread) << std::endl;
+  CHECK_MSG(spread > 0.05, "spread " + percent(spread) + " meets the bar, so the case proves nothing");
+  Refitted refitted = refit(base, measurements);
+  std::set<std::string> guided = guided_nets(refitted.result.changes);
+  std::cout << "unit: guided nets " << show_set(guided) << std::endl;
+  CHECK_MSG(guided.count(net), net + " is not guided again");
+  CHECK_MSG(logged_branch_guided(refitted.log, net, "sinope_clk_leaf1"), "the cut branch is not guided again");
+  CHECK_MSG(!logged_branch_guided(refitted.log, net, "sinope_clk_leaf2"), "the branch within its allowance is guided again");
+}
