@@ -13,7 +13,9 @@ plans once more. That change of plan was reviewed with concrete cases after
 its code was written, not before, and the review added R38 to R43. The
 clearance of one net's first repeaters, the fix for arrangement two's case of
 R14, was reviewed before its code was written, and that review added R44 to
-R47. R48 comes from running a listing test on other seeds. Each row gives the
+R47. R48 comes from running a listing test on other seeds. R57 to R60
+come from the review of trim's second timing and the reguide trigger, and
+R62 from comparing the report with the judge. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. A covering test named here is in the repository. Where a
 run is named, its record is in runs/.
@@ -345,10 +347,13 @@ run is named, its record is in runs/.
        its port by 1.4 to 4.0 ps at SS, so trim can finish worse than it
        started.
      - serious
-     - Open. The judge times the trimmed chip; trim itself should time the
-       rerouted chip once more and keep the routed database if the spread
-       got worse.
-     - The judged skew after trim on both chips.
+     - Trim extracts the rerouted chip, times it again one process per mode
+       and corner, and keeps whichever database meets more bars, then has
+       the lower skew figure, the narrower widest level and fewer
+       violations. Its outputs always rebuild the kept database, and a
+       failed reroute keeps the routed chip.
+     - ``unit.choice.lower_skew_kept`` and ``unit.choice.bars_beat_skew``,
+       and trim's choice on the reduced chip.
    * - R28
      - A trunk kept because its refit gains less than 10% of the bar writes
        no change records, so a tree level routed 6% long, which fails the
@@ -492,8 +497,10 @@ run is named, its record is in runs/.
        again gives the same guides and the same jogs, at the cost of a
        detailed reroute.
      - minor
-     - Open. The trigger should exclude deviations within the pin reach.
-     - The trim logs of both chips.
+     - A branch is guided again only when it is off its plan by more than
+       the pin allowance of 0.70 um plus 2%, within a shared level spread
+       over 4%.
+     - ``unit.refit.leaves_jogs_within_allowance``.
    * - R43
      - A final stage that cannot be built as the fit chose it is built with
        another option, and the plan's prediction then moves without a
@@ -563,4 +570,55 @@ run is named, its record is in runs/.
        reads may come from different stages of the fit, as in R43.
      - None in the repository. It was found by running the case
        ``plan.final_out_of_range_sink_skew`` with seed 7.
-
+   * - R57
+     - A pin allowance of two gcells (1.14 um) lets a level miss the spread
+       bar with no branch guided again, by up to 12.3% on a 27.4 um level.
+       A router cut of 1.14 um beside a 0.6 um jog on a 26.5 um level
+       spreads 6.9%, and both branches lie within their thresholds of
+       1.67 um. The routed trunks bound plain jogs at 0.70 um.
+     - minor
+     - The allowance is 0.70 um, the largest plain jog measured, and a
+       shared level spread over 5% always has its branch furthest from the
+       median of its routed lengths guided again.
+     - ``unit.refit.reguides_level_outlier``.
+   * - R58
+     - The report and trim's choice held a spread to 5% after rounding it
+       to hundredths, as the judge does, so a level of 26.000 and
+       27.301 um (5.0038%) was met where the requirement asks the lengths
+       to agree within 5%.
+     - minor
+     - The report and the choice compare the unrounded spread with 5% and
+       print two decimals for you to read only. The judge's rounding is
+       fixed apart.
+     - ``unit.choice.spread_held_unrounded``.
+   * - R59
+     - The skew figure of trim's choice could be read per clock, which
+       misses the skew between the FFT on one clock and the FEC on the
+       divided clock that the root stages align.
+     - minor
+     - The figure takes every port of every clock together, per mode and
+       corner, as the refit does.
+     - ``unit.choice.skew_over_every_clock``.
+   * - R60
+     - Trim's choice did not count the port ceilings, so a rerouted chip
+       whose ports route later than the refit predicted, past their latest
+       arrival, could be kept on a lower skew figure.
+     - minor
+     - The rerouted chip's violations also count every port, mode and
+       corner whose measured excess over its ``port_ceiling`` grew by more
+       than 0.1 ps. Without ceiling records the choice is unchanged.
+     - ``unit.choice.grown_excess_counts``.
+   * - R62
+     - The report grouped branches by the plan's level index. On arrangement
+       two it printed a repeater level of the final stages at 15.8% and
+       counted it as a shared level over 5%, lumped the root chain and a tap
+       into a level of 52755.6%, and so disagreed with the judge, whose
+       structure and spread were met.
+     - minor
+     - The report forms its shared levels as the judge does, from the root
+       pin to the last shared node, through the planner's ``levels``
+       command, and lists the final-stage levels, each port's final length
+       and the detours the router cut apart. The 15.8% line is now a final
+       level of 15.78%, explained by two cut repeater pieces.
+     - ``unit.choice.levels_as_the_judge_counts``, and the reduced chip's
+       report against its judged levels.
