@@ -170,26 +170,10 @@ proc write_report {out} {
     }
   }
 
-  # structure of each level
-  append text "#\n# Levels: clock index cell branches shortest longest spread (um, percent)\n"
-  set lengths [dict create]
-  foreach branch $branches {
-    lassign $branch net driver load level length
-    dict lappend lengths $level $length
-  }
-  set wide 0
-  foreach fields [lsort -index 1 -integer [dict get $plan level]] {
-    lassign $fields clock index kind cell planned fanout
-    if {![dict exists $lengths "$clock $index"]} { continue }
-    set values [dict get $lengths "$clock $index"]
-    set shortest [tcl::mathfunc::min {*}$values]
-    set longest [tcl::mathfunc::max {*}$values]
-    set spread [expr {$shortest > 0 ? 100.0 * ($longest - $shortest) / $shortest : 0.0}]
-    if {$kind in {tree repeater} && $spread > 5.0} {
-      incr wide
-    }
-    append text "level $clock $index $cell [llength $values] [format %.3f $shortest] [format %.3f $longest] [format %.1f $spread]\n"
-  }
+  # levels as the structure and spread bars count them
+  lassign [level_records $branches] level_text counts
+  append text $level_text
+  lassign $counts shared wide structures missed_structures wide_final cuts
 
   # root chain of each clock
   append text "#\n# Root chains: clock cells cell\n"
@@ -211,11 +195,80 @@ proc write_report {out} {
   foreach fields $unbalanced {
     append text "unbalanced [join $fields]\n"
   }
-  append text "#\n# [llength $branches] branches measured, $wide shared levels over 5% spread,\
-    $missed mode and corner skews over the bar, [llength $unbalanced] paths left unbalanced\n"
+  append text [trim_record]
+  append text "#\n# [llength $branches] branches measured, $wide of $shared shared levels over 5% spread,\
+    $missed_structures of $structures structures missed,\n#   $missed mode and corner skews over the bar,\
+    [llength $unbalanced] paths left unbalanced,\n#   $wide_final final-stage levels over 5% and $cuts cut\
+    detours, not held to the bar\n"
   sinope::write_file $out $text
-  sinope::say "$missed skews over the bar, $wide levels over 5% spread, [llength $unbalanced] unbalanced paths"
+  sinope::say "$missed skews over the bar, $wide of $shared shared levels over 5% spread,\
+    $missed_structures structures missed, [llength $unbalanced] unbalanced paths"
   sinope::say "wrote $out"
+}
+
+# Level records of the planner's levels command on the routed lengths, and
+# the counts {shared wide structures missed wide_final cuts}
+proc level_records {branches} {
+  set measure [file join [sinope::option times] levels.measure]
+  set levels [file join [sinope::option times] levels]
+  set text "sinope-measure 1\n"
+  foreach branch $branches {
+    lassign $branch net driver load level length
+    append text "routed $net $driver $load $length\n"
+  }
+  sinope::write_file $measure $text
+  if {[catch {exec [sinope::option planner] levels --problem [sinope::option problem] \
+                --plan [sinope::option plan] --measure $measure --out $levels 2>@1} message]} {
+    sinope::die "the planner's levels command failed: [lindex [split $message \n] end]"
+  }
+  set channel [open $levels]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set shared "# Shared levels, root to last shared level, held to the spread bar\n"
+  append shared "# level: clock index cells branches shortest longest spread (um, percent)\n"
+  append shared "# structure: clock ports levels same_levels same_cells result\n"
+  append shared "# spread: clock widest result (percent)\n"
+  set final "#\n# Final stages, below the last shared level, not held to the spread bar\n"
+  append final "# final_level: clock plan_level kind cells pieces shortest longest spread (um, percent)\n"
+  append final "# cut: clock plan_level net driver load planned routed (um), a detour the router cut\n"
+  append final "# final: clock port routed length from the last shared level (um)\n"
+  set counts {}
+  foreach line [lrange $lines 1 end] {
+    switch [lindex $line 0] {
+      level - structure - spread { append shared "$line\n" }
+      final_level - cut - final { append final "$line\n" }
+      counts { set counts [lrange $line 1 end] }
+      default { sinope::die "$levels: unknown record $line" }
+    }
+  }
+  if {[lindex $lines 0] ne "sinope-levels 1" || [llength $counts] != 6} {
+    sinope::die "$levels is cut short"
+  }
+  return [list "#\n$shared$final" $counts]
+}
+
+# The trim record from WORK/trim.choice, when trim has run
+proc trim_record {} {
+  set path [file join $::config(work) trim.choice]
+  if {![file readable $path]} {
+    return ""
+  }
+  set figures [dict create routed {- - -} refit {- - -}]
+  set kept ""
+  set channel [open $path]
+  foreach line [split [read $channel] \n] {
+    switch [lindex $line 0] {
+      figures { dict set figures [lindex $line 1] [list [lindex $line 2] [lindex $line 5] [lindex $line 8]] }
+      kept { set kept [lrange $line 1 2] }
+    }
+  }
+  close $channel
+  if {[llength $kept] != 2} {
+    sinope::die "$path has no kept record"
+  }
+  set text "#\n# trim: kept reason, then skew (percent of the bar), widest shared level (percent) and violations\n"
+  append text "#   of the routed and of the rerouted chip\n"
+  return "${text}trim [join $kept] [join [dict get $figures routed]] [join [dict get $figures refit]]\n"
 }
 
 sinope::run {

@@ -69,6 +69,7 @@ proc measure {mode corner spef out} {
     append text "measure $instance $pin $mode $corner [format %.3f $arrival] [format %.3f $slew]\n"
   }
   sinope::stop_on_faults
+  append text [trunk_limits $mode $corner [sinope::option plan]]
   sinope::write_file $out $text
   sinope::say "mode $mode, corner $corner: measured [llength $sinks] ports"
 }
@@ -80,6 +81,9 @@ proc lengths {out} {
   sinope::stop_on_faults
   set branches [routes::branch_lengths $plan_path $plan]
   sinope::stop_on_faults
+  if {[sinope::option spefs {}] ne {}} {
+    check_spef $plan [sinope::option spefs] [file dirname $out]
+  }
   set text ""
   foreach branch $branches {
     lassign $branch net driver load level length
@@ -201,7 +205,8 @@ proc apply_delta {out} {
   }
   close $channel
   if {$violations > 0} {
-    sinope::die "the detailed router left $violations violations after the reroute (see $drc_report)"
+    reroute_failed "the detailed router left $violations violations after the reroute (see $drc_report)"
+    return
   }
   sinope::say "the reroute left no routing violation"
   set open {}
@@ -211,10 +216,156 @@ proc apply_delta {out} {
     }
   }
   if {[llength $open] > 0} {
-    sinope::die "the detailed router left [llength $open] touched nets unrouted: [lrange $open 0 4]"
+    reroute_failed "the detailed router left [llength $open] touched nets unrouted: [lrange $open 0 4]"
+    return
   }
   sinope::write_db_atomic $out
   sinope::say "wrote $out"
+  if {[sinope::option spef {}] ne {}} {
+    extract_rerouted [sinope::option spef]
+  }
+}
+
+# Nets of the plan's branches
+proc plan_nets {plan} {
+  set nets {}
+  foreach record $plan {
+    lassign $record line keyword fields
+    if {$keyword eq "branch"} {
+      dict set nets [lindex $fields 2] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Slew and capacitance violations on the pins of the plan's branch nets, as
+# the timer lists them, checked against the timer's own counts
+proc trunk_limits {mode corner plan_path} {
+  set plan [sinope::read_plan $plan_path]
+  sinope::stop_on_faults
+  set pins [dict create]
+  foreach name [plan_nets $plan] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      sinope::die "the plan's net $name is not in the database"
+    }
+    foreach iterm [$net getITerms] {
+      dict set pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+    }
+    foreach bterm [$net getBTerms] {
+      dict set pins [$bterm getName] 1
+    }
+  }
+  set report [file join $::config(work) logs trim.limits.$mode.$corner.[pid].rpt]
+  report_check_types -max_slew -max_capacitance -violators -max_count 1000000 > $report
+  set counts [dict create slew 0 cap 0 slew_all 0 cap_all 0]
+  set kind ""
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    switch -regexp -- $line {
+      {^max slew} { set kind slew }
+      {^max capacitance} { set kind cap }
+      {\(VIOLATED\)\s*$} {
+        if {$kind eq "" || [llength $line] != 5} {
+          close $channel
+          sinope::die "cannot read the limit report line: $line"
+        }
+        dict incr counts ${kind}_all
+        if {[dict exists $pins [lindex $line 0]]} {
+          dict incr counts $kind
+        }
+      }
+    }
+  }
+  close $channel
+  file delete $report
+  if {[dict get $counts slew_all] != [sta::max_slew_violation_count]
+      || [dict get $counts cap_all] != [sta::max_capacitance_violation_count]} {
+    sinope::die "the limit report disagrees with the timer's counts in mode $mode at corner $corner"
+  }
+  return "limits $mode $corner [dict get $counts slew] [dict get $counts cap]\n"
+}
+
+# Total capacitance of each *D_NET of a SPEF, in pF, by net name
+proc spef_totals {path wanted} {
+  set channel [open $path]
+  set names [dict create]
+  set totals [dict create]
+  set scale 1.0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line - amount unit]} {
+      set scale [expr {$amount * [dict get {PF 1.0 FF 0.001} [string toupper $unit]]}]
+    } elseif {[regexp {^(\*\d+)\s+(\S+)} $line - key name]} {
+      dict set names $key [string map {\\ {}} $name]
+    } elseif {[regexp {^\*D_NET\s+(\S+)\s+(\S+)} $line - key total]} {
+      set name [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ {}} $key]}]
+      if {$name in $wanted} {
+        dict set totals $name [expr {$total * $scale}]
+      }
+    }
+  }
+  close $channel
+  return $totals
+}
+
+# Extracts the routed database in memory and stops when a corner's given
+# SPEF differs from it by more than 1% on any net of the plan's branches,
+# since then the two timings of trim could not be compared
+proc check_spef {plan spefs scratch} {
+  set rules [sinope::config_list rcx_rules]
+  if {$rules eq "" && [info exists ::env(FLOW_HOME)]} {
+    set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  }
+  if {$rules eq "" || ![file readable $rules]} {
+    sinope::die "no RCX rules to check the given SPEF with"
+  }
+  set nets [plan_nets $plan]
+  define_process_corner -ext_model_index 0 sinope
+  extract_parasitics -ext_model_file $rules
+  set own_path [file join $scratch check.spef]
+  write_spef $own_path
+  set own [spef_totals $own_path $nets]
+  file delete $own_path
+  dict for {corner spef} $spefs {
+    set given [spef_totals $spef $nets]
+    foreach net $nets {
+      if {![dict exists $own $net] || ![dict exists $given $net]} {
+        sinope::fault "net $net has no *D_NET record in [expr {[dict exists $own $net] ? $spef : {trim's extraction}}]"
+        continue
+      }
+      set ours [dict get $own $net]
+      set theirs [dict get $given $net]
+      if {abs($theirs - $ours) > 0.01 * $ours} {
+        sinope::fault "the SPEF of corner $corner gives net $net [format %.3f [expr {$theirs * 1000}]] fF\
+          where trim's extraction with $rules gives [format %.3f [expr {$ours * 1000}]] fF;\
+          trim compares two timings only on one extraction"
+      }
+    }
+  }
+  sinope::stop_on_faults
+  sinope::say "the given SPEF agrees with trim's extraction on [llength $nets] trunk nets"
+}
+
+# Extracts the rerouted database, already written, into a SPEF for the
+# second timing
+proc extract_rerouted {spef} {
+  set rules [sinope::config_list rcx_rules]
+  if {$rules eq "" && [info exists ::env(FLOW_HOME)]} {
+    set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  }
+  if {$rules eq "" || ![file readable $rules]} {
+    sinope::die "no RCX rules to extract the rerouted chip with"
+  }
+  define_process_corner -ext_model_index 0 sinope
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  sinope::say "wrote $spef"
+}
+
+# Marks a failed reroute for the choice, instead of stopping trim
+proc reroute_failed {message} {
+  sinope::say "warning: $message; trim keeps the routed chip"
+  sinope::write_file [sinope::option failed] "$message\n"
 }
 
 sinope::run {

@@ -213,6 +213,23 @@ else
   fail top_register_listed "no $trunk/final/report.txt"
 fi
 
+# The report forms its levels as the judge does
+if tests/reduced/report_levels.sh reduced.report_levels "$trunk/final/report.txt" \
+    "build/judge/trunk/$design/audit.txt" >"$out/report_levels.log" 2>&1; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
+cat "$out/report_levels.log"
+
+# Trim timed the rerouted chip or says why not, and kept one database
+if [[ -s $work/trim.choice ]] && grep -Eq '^kept (routed|refit) (bars|skew|level|violations|tie|no_reroute|reroute_failed)$' "$work/trim.choice"; then
+  pass trim_choice
+  grep '^\(figures\|kept\) ' "$work/trim.choice" | sed 's/^/  /'
+else
+  fail trim_choice "no kept record in $work/trim.choice"
+fi
+
 # The judge's absolute bars, then the bars against the baseline
 bars judge build/judge/trunk/$design/judge.txt
 bars compare build/judge/trunk/$design/compare.txt
