@@ -6,6 +6,7 @@
 #include <iostream>
 #include <map>
 #include <set>
+#include <sstream>
 
 #include "check.h"
 #include "planner.h"
@@ -67,6 +68,49 @@ const Built& built() {
   }();
   return result;
 }
+
+// Two ports facing north on an open 114 by 91.2 um die with the router's
+// 0.57 um gcells, whose one tree level is about 28.7 um, as short as the
+// reduced chip's 27.4 um level
+Problem two_port_problem() {
+  Problem problem;
+  problem.design = "refit_pair";
+  problem.die = {0, 0, 114, 91.2};
+  problem.core = {2.28, 2.28, 111.72, 88.92};
+  problem.row_height = 0.27;
+  problem.site_width = 0.054;
+  problem.row_origin = {2.28, 2.28};
+  problem.gcell = 0.57;
+  problem.corners = {"ss", "ff"};
+  problem.modes = {"func"};
+  problem.clocks.push_back({"clk", "u_clkbuf/Y", "clk_root", {57.0, 3.0}});
+  problem.root_arrivals.push_back({"clk", "func", "ss", 80.0, 22.0});
+  problem.root_arrivals.push_back({"clk", "func", "ff", 45.0, 13.0});
+  std::vector<Point> pins{{32.5, 40.0}, {81.5, 40.0}};
+  for (size_t i = 0; i < pins.size(); ++i) {
+    std::string instance = "u_part" + std::to_string(i);
+    problem.sinks.push_back({"clk", instance, "clk", "part_a", pins[i], 'N', "N", "M5"});
+    problem.sink_arcs.push_back({instance, "clk", "ss", 300, 330, 2.1});
+    problem.sink_arcs.push_back({instance, "clk", "ff", 165, 182, 2.0});
+  }
+  return problem;
+}
+
+// Plan the two ports once
+const Built& built_pair() {
+  static const Built result = [] {
+    Built made;
+    made.problem = two_port_problem();
+    made.tables = synthesize({}).second;
+    std::cout << "unit: planning two ports on 0.57 um gcells for the pin allowance cases" << std::endl;
+    made.plan = plan_trunk(made.problem, made.tables, refit_options()).plan;
+    return made;
+  }();
+  return result;
+}
+
+// Pin allowance of the reguide trigger: two gcell pitches, one a branch end
+double pin_allowance(const Problem& problem) { return 2 * problem.gcell; }
 
 // Skew bar of each corner: the largest sink_skew, or the arcs' span
 std::map<std::string, double> skew_bars(const Problem& problem) {
@@ -184,6 +228,39 @@ bool logged_guided_again(const std::vector<std::string>& log, const std::string&
   return false;
 }
 
+// A log line that says the branch from net to load is guided again
+bool logged_branch_guided_again(const std::vector<std::string>& log, const std::string& net, const std::string& load) {
+  for (const std::string& line : log) {
+    if (line.find("guided again") == std::string::npos || line.find(" " + net + " ") == std::string::npos) continue;
+    std::istringstream words(line);
+    for (std::string word; words >> word;)
+      if (word == load || word.rfind(load + "/", 0) == 0) return true;
+  }
+  return false;
+}
+
+// Branches of the plan's widest tree level
+std::vector<PlanBranch> widest_tree_level(const Plan& plan) {
+  std::map<std::pair<std::string, int>, std::vector<PlanBranch>> levels;
+  for (const PlanLevel& level : plan.levels)
+    if (level.kind == "tree") levels[{level.clock, level.index}];
+  for (const PlanBranch& branch : plan.branches)
+    if (levels.count({branch.clock, branch.level})) levels[{branch.clock, branch.level}].push_back(branch);
+  std::vector<PlanBranch> widest;
+  for (const auto& [key, branches] : levels)
+    if (branches.size() > widest.size()) widest = branches;
+  return widest;
+}
+
+// Stretch factors that route each named branch off its planned length by
+// the given um, keyed as measure() takes them
+std::map<std::string, double> offsets(const std::vector<PlanBranch>& branches, const std::vector<double>& um) {
+  std::map<std::string, double> stretch;
+  for (size_t i = 0; i < um.size() && i < branches.size(); ++i)
+    stretch[branches[i].net + " " + branches[i].load + "/A"] = 1 + um[i] / branches[i].length;
+  return stretch;
+}
+
 std::string show_set(const std::set<std::string>& names) {
   std::string text;
   for (const std::string& name : names) text += (text.empty() ? "" : " ") + name;
@@ -219,7 +296,8 @@ void check_stage_kept(const Plan& before, const Plan& after, const std::set<std:
 }
 
 // One refit far outside the bar, with routed lengths off at every kind of
-// branch: the tree branch to sinope_clk_leaf1 6% long, and the root links
+// branch: the tree branch to sinope_clk_leaf1 10% long (7.4 um, beyond
+// the pin allowance and 2%), and the root links
 // and the final-stage wires of u_part1 to u_part3 20% long. u_part0 is
 // 40 ps early at SS and 25 ps at FF, a pair inside the cone, so its final
 // stage can take it all up.
@@ -234,7 +312,7 @@ const Routed& routed_refit() {
   static const Routed result = [] {
     const Built& base = built();
     Routed made;
-    std::map<std::string, double> stretch{{made.tree_net + " sinope_clk_leaf1/A", 1.06}};
+    std::map<std::string, double> stretch{{made.tree_net + " sinope_clk_leaf1/A", 1.10}};
     std::map<std::pair<std::string, int>, std::string> kinds;
     for (const PlanLevel& level : base.plan.levels) kinds[{level.clock, level.index}] = level.kind;
     std::set<std::string> nodes;
@@ -370,7 +448,7 @@ TEST_CASE("refit.refits_small_gain_outside_bar") {
   CHECK_MSG(gain < 0.10, "the refit gains " + percent(gain) + ", not less than 10%, so the case proves nothing");
 }
 
-// A tree branch routed 6% long, a level spread over the 4% limit, has its
+// A tree branch routed 10% long, a level spread over the 4% limit, has its
 // net guided again
 TEST_CASE("refit.reguides_shared_level") {
   const Routed& routed = routed_refit();
@@ -423,14 +501,14 @@ TEST_CASE("refit.leaves_level_within_spread_limit") {
   CHECK_MSG(!logged_guided_again(refitted.log, net), "the log says " + net + " is guided again");
 }
 
-// A trunk kept as built still has a level routed 6% long guided again, and
+// A trunk kept as built still has a level routed 10% long guided again, and
 // its change list then holds guide records and no cell record
 TEST_CASE("refit.reguides_kept_trunk") {
   const Built& base = built();
   std::string net = "sinope_clk_l1_0_net";
-  Measurements measurements = measure(base, {0, 0}, {{net + " sinope_clk_leaf1/A", 1.06}});
+  Measurements measurements = measure(base, {0, 0}, {{net + " sinope_clk_leaf1/A", 1.10}});
   double measured = measured_spread(base.problem, measurements);
-  std::cout << "unit: one tree branch 6% long, measured spread " << percent(measured) << " of the bar" << std::endl;
+  std::cout << "unit: one tree branch 10% long, measured spread " << percent(measured) << " of the bar" << std::endl;
   CHECK_MSG(measured <= 1.0, "measured spread " + percent(measured) + " misses the bar, so the trunk is not kept");
   Refitted refitted = refit(base, measurements);
   CHECK_MSG(node_table(refitted.result.plan) == node_table(base.plan), "the refit changed the plan's nodes");
@@ -469,4 +547,87 @@ TEST_CASE("refit.leaves_final_wire") {
     CHECK_MSG(!guided.count(net), net + " is guided again");
     CHECK_MSG(!logged_guided_again(routed.refitted.log, net), "the log says " + net + " is guided again");
   }
+}
+
+// The reduced chip's case: a short tree level routed 0.62 um long on one
+// branch and 0.60 um short on the other spreads over 4% with both branches
+// more than 2% off plan, but both deviations lie within the pin allowance
+// of two 0.57 um gcells, so neither branch is guided again and a kept trunk
+// gets no guide record
+TEST_CASE("refit.leaves_deviation_within_pin_allowance") {
+  const Built& base = built_pair();
+  std::vector<PlanBranch> level = widest_tree_level(base.plan);
+  CHECK_MSG(level.size() == 2, "the tree level has " + std::to_string(level.size()) + " branches, expected 2");
+  std::vector<double> um{0.62, -0.60};
+  double allowance = pin_allowance(base.problem);
+  std::cout << "unit: tree level planned " << level[0].length << " and " << level[1].length << " um, branches routed "
+            << um[0] << " and " << um[1] << " um off, pin allowance " << allowance << " um" << std::endl;
+  double longest = level[0].length + um[0], shortest = level[1].length + um[1];
+  CHECK_MSG((longest - shortest) / shortest > 0.04,
+            "routed spread " + percent((longest - shortest) / shortest) + " is within 4%, so the case proves nothing");
+  for (size_t i = 0; i < 2; ++i) {
+    CHECK_MSG(std::fabs(um[i]) > 0.02 * level[i].length,
+              level[i].load + " is within 2% of plan, so the case proves nothing");
+    CHECK_MSG(std::fabs(um[i]) < allowance + 0.02 * level[i].length,
+              level[i].load + " is beyond the pin allowance and 2%, so the case proves nothing");
+  }
+
+  Measurements measurements = measure(base, {0, 0}, offsets(level, um));
+  Refitted refitted = refit(base, measurements);
+  CHECK_MSG(stage_records(refitted.result.changes) == 0, "the trunk was refitted, so the case proves nothing");
+  std::set<std::string> guided = guided_nets(refitted.result.changes);
+  std::cout << "unit: guided nets " << show_set(guided) << std::endl;
+  CHECK_MSG(guided.empty(), "guided nets " + show_set(guided) + ", expected none");
+  for (const PlanBranch& branch : level)
+    CHECK_MSG(!logged_branch_guided_again(refitted.log, branch.net, branch.load),
+              "the log says " + branch.net + " to " + branch.load + " is guided again");
+}
+
+// A genuinely long branch, 4.6 um over a short tree level as the router
+// joined one on arrangement two, is guided again, while its sibling 0.60 um
+// short, within the pin allowance, is not
+TEST_CASE("refit.reguides_branch_beyond_pin_allowance") {
+  const Built& base = built_pair();
+  std::vector<PlanBranch> level = widest_tree_level(base.plan);
+  CHECK_MSG(level.size() == 2, "the tree level has " + std::to_string(level.size()) + " branches, expected 2");
+  std::vector<double> um{4.6, -0.60};
+  double allowance = pin_allowance(base.problem);
+  CHECK_MSG(um[0] > allowance + 0.02 * level[0].length, "4.6 um is within the pin allowance and 2%, so the case proves nothing");
+  CHECK_MSG(-um[1] > 0.02 * level[1].length && -um[1] < allowance + 0.02 * level[1].length,
+            "the sibling's 0.60 um is not between 2% and the allowance, so the case proves nothing");
+  std::cout << "unit: " << level[0].load << " routed 4.6 um long and " << level[1].load << " 0.60 um short on a "
+            << level[0].length << " um level" << std::endl;
+
+  Measurements measurements = measure(base, {0, 0}, offsets(level, um));
+  Refitted refitted = refit(base, measurements);
+  std::set<std::string> guided = guided_nets(refitted.result.changes);
+  std::cout << "unit: guided nets " << show_set(guided) << std::endl;
+  CHECK_MSG(guided.count(level[0].net), level[0].net + " has no guide records");
+  CHECK_MSG(logged_branch_guided_again(refitted.log, level[0].net, level[0].load),
+            "the log does not say " + level[0].net + " to " + level[0].load + " is guided again");
+  CHECK_MSG(!logged_branch_guided_again(refitted.log, level[1].net, level[1].load),
+            "the log says " + level[1].net + " to " + level[1].load + " is guided again");
+}
+
+// The allowance is two of the problem's gcell pitches: with 2.16 um gcells
+// a branch 3.2 um long on the 73.8 um level spreads it over 4% and is more
+// than 1.14 um and 2% off, yet within 4.32 um and 2%, so it is not guided again
+TEST_CASE("refit.scales_pin_allowance_with_gcell") {
+  const Built& base = built();
+  std::vector<PlanBranch> level = widest_tree_level(base.plan);
+  CHECK_MSG(level.size() >= 2, "the tree level has " + std::to_string(level.size()) + " branches");
+  double um = 3.2, allowance = pin_allowance(base.problem);
+  CHECK_MSG(um / level[0].length > 0.04, "3.2 um leaves the level within 4%, so the case proves nothing");
+  CHECK_MSG(um > 1.14 + 0.02 * level[0].length && um < allowance + 0.02 * level[0].length,
+            "3.2 um is not between the 0.57 um gcells' allowance and this problem's, so the case proves nothing");
+  std::cout << "unit: " << level[0].load << " routed 3.2 um long on a " << level[0].length << " um level, pin allowance "
+            << allowance << " um" << std::endl;
+
+  Measurements measurements = measure(base, {0, 0}, offsets(level, {um}));
+  Refitted refitted = refit(base, measurements);
+  std::set<std::string> guided = guided_nets(refitted.result.changes);
+  std::cout << "unit: guided nets " << show_set(guided) << std::endl;
+  CHECK_MSG(!guided.count(level[0].net), level[0].net + " is guided again");
+  CHECK_MSG(!logged_branch_guided_again(refitted.log, level[0].net, level[0].load),
+            "the log says " + level[0].net + " to " + level[0].load + " is guided again");
 }
