@@ -170,5 +170,18 @@ else
   fail slow.plan "no plan for the slowed problem (log $base.plan.log)"
 fi
 
+# Trim's choice between the routed and the rerouted chip, on hand-made
+# measurements of the hand-written case
+echo "synthetic: trim's choice"
+python3 tests/synthetic/choose.py --planner "$planner" --cases "$cases" --out "$out/choose" >"$out/choose.log" 2>&1
+status=$?
+grep -E '^(PASS|FAIL) ' "$out/choose.log"
+passed=$((passed + $(grep -c '^PASS ' "$out/choose.log")))
+failed=$((failed + $(grep -c '^FAIL ' "$out/choose.log")))
+if [[ $status -ne 0 ]] && ! grep -q '^FAIL ' "$out/choose.log"; then
+  fail choose "the choice test stopped with status $status (log $out/choose.log)"
+  tail -5 "$out/choose.log"
+fi
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
