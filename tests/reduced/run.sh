@@ -213,6 +213,28 @@ else
   fail top_register_listed "no $trunk/final/report.txt"
 fi
 
+# Python checks of the trimmed trunk, counted line by line
+checks() {
+  local label=$1 log=$out/$1.log
+  shift
+  python3 "$@" >"$log" 2>&1
+  local status=$?
+  grep -E '^(PASS|FAIL) ' "$log"
+  passed=$((passed + $(grep -c '^PASS ' "$log")))
+  failed=$((failed + $(grep -c '^FAIL ' "$log")))
+  if [[ $status -ne 0 ]] && ! grep -q '^FAIL ' "$log"; then
+    fail "$label" "stopped with status $status (log $log)"
+  fi
+}
+
+# The report's shared levels, structure, spread and final lengths are the
+# judge's, and trim's outputs are those of the database it kept
+checks report_levels tests/reduced/report_levels.py --name reduced.report_levels \
+  --report "$trunk/final/report.txt" --audit "build/judge/trunk/$design/audit.txt" --work "$work"
+checks trim_outputs tests/reduced/trim_outputs.py --name reduced.trim_outputs --work "$work" \
+  --db "$trunk/orfs/results/asap7/$design/sinope/6_final.odb" --out "$work/trimmed.odb" \
+  --report "$trunk/final/report.txt"
+
 # The judge's absolute bars, then the bars against the baseline
 bars judge build/judge/trunk/$design/judge.txt
 bars compare build/judge/trunk/$design/compare.txt
