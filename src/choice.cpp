@@ -220,7 +220,7 @@ LevelReport level_report(const Problem& problem, const Plan& plan, const std::ve
       const PlanBranch& branch = plan.branches[i];
       std::string kind = kinds.count({clock, branch.level}) ? kinds[{clock, branch.level}] : "";
       if (kind != "tree" && kind != "repeater") continue;
-      if (branch.length - length[i] <= pin_allowance + 0.02 * branch.length) continue;
+      if (branch.length - length[i] <= pin_jog_allowance + 0.02 * branch.length) continue;
       ++report.cuts;
       report.records.push_back("cut " + clock + " " + std::to_string(branch.level) + " " + branch.net + " " +
                                (branch.driver == "-" ? "-" : branch.driver) + " " + branch.load + " " +

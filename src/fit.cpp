@@ -1597,7 +1597,7 @@ PlanResult Planner::refit(const Plan& old_plan, const Measurements& measurements
     }
     for (size_t k = 0; k < members.size(); ++k) {
       const PlanBranch& branch = old_plan.branches[members[k]];
-      bool off_plan = std::fabs(lengths[k] - branch.length) > pin_allowance + 0.02 * branch.length;
+      bool off_plan = std::fabs(lengths[k] - branch.length) > pin_jog_allowance + 0.02 * branch.length;
       bool furthest = spread > level_spread_bar && k == outlier;
       if (!off_plan && !furthest) continue;
       reguide.insert(branch.net);

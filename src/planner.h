@@ -396,7 +396,7 @@ std::vector<std::string> audit_plan(const Problem& problem, const std::vector<St
 
 // Shared levels, as the structure and level length spread bars count them
 
-const double pin_allowance = 0.70;  // um, largest plain jog measured on a routed shared level
+const double pin_jog_allowance = 0.70;  // um, largest plain jog measured on a routed shared level
 
 // Index of the shared level of each branch of the plan, 0 for a branch below
 // the last shared level or to a tap
