@@ -706,7 +706,9 @@ a failed run leaves no output behind.
    * - ``sinope-plan levels --problem P --plan IN --measure M --out OUT``
      - trunk problem, plan, measurements with the ``routed`` records
      - the report's ``level``, ``structure``, ``spread``, ``final_level``,
-       ``cut`` and ``final`` records (see report)
+       ``cut`` and ``final`` records (see report) after a ``sinope-levels 1``
+       line, then a ``counts`` record: shared levels, those over 5%,
+       structures, those missed, final-stage levels over 5%, cuts
    * - ``sinope-plan check --problem P [--stages S_SLOW S_FAST]``
      - trunk problem, stage tables
      - nothing
