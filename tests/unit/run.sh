@@ -23,7 +23,33 @@ if [[ $registered -lt 7 ]]; then
   exit 1
 fi
 
+# Run the groups side by side, each in a folder of its own, longest first
+groups=$(ctest --test-dir "$build" -N 2>/dev/null | sed -n 's/.*Test *#[0-9]*: unit\.\([a-z_]*\)$/\1/p')
 rm -rf "$scratch"
 mkdir -p "$scratch"
-cd "$scratch"
-timeout 600 "$build/tests/unit/sinope_unit"
+declare -A pids
+for group in plan $(grep -vx plan <<< "$groups"); do
+  while (( $(jobs -rp | wc -l) >= jobs )); do
+    wait -n || true
+  done
+  mkdir -p "$scratch/$group"
+  ( cd "$scratch/$group" && timeout 600 "$build/tests/unit/sinope_unit" "$group." > run.log 2>&1
+    echo $? > status ) &
+  pids[$group]=$!
+done
+wait
+
+# Print each group's results, and count a group that ended badly
+status=0
+for group in $groups; do
+  log=$scratch/$group/run.log
+  code=$(cat "$scratch/$group/status" 2>/dev/null || echo missing)
+  grep -E '^(PASS|FAIL) ' "$log"
+  if [[ $code != 0 ]]; then
+    status=1
+    if ! grep -q '^FAIL ' "$log"; then
+      echo "FAIL unit.$group: the group ended with status $code (log $log)"
+    fi
+  fi
+done
+exit $status
