@@ -679,9 +679,9 @@ TEST_CASE("refit.reguides_branch_beyond_pin_allowance") {
             "the log says " + level[1].net + " to " + level[1].load + " is guided again");
 }
 
-// The allowance is two of the problem's gcell pitches: with 2.16 um gcells
-// a branch 3.2 um long on the 73.8 um level spreads it over 4% and is more
-// than 1.14 um and 2% off, yet within 4.32 um and 2%, so it is not guided again
+// The allowance stays 0.70 um whatever the gcell: with 2.16 um gcells a
+// branch 3.2 um long on the 73.8 um level spreads it over 4% and is guided
+// again, though it lies within two of this problem's gcells
 TEST_CASE("refit.pin_allowance_is_fixed") {
   const Built& base = built();
   std::vector<PlanBranch> level = widest_tree_level(base.plan);
