@@ -9,6 +9,7 @@ DROP_PARTITIONS := build/part/fft_part/export build/part-drop/fec_part/export
 .PHONY: judge-baseline-small judge-baseline judge-trunk-small judge-trunk judge-drop judge-routed-small judge-routed
 .PHONY: judge-baseline-grid judge-routed-grid judge-trunk-grid
 .PHONY: judge-baseline-drop judge-baseline-drop-grid judge-drop-grid
+.PHONY: judge-baseline-mixed judge-trunk-mixed
 
 # Judge one final folder: design, final folder, out folder, partition
 # exports, and the folder that holds the partitions (build/part if empty)
@@ -93,8 +94,19 @@ judge-trunk-grid: judge-baseline-grid
 	judge/compare.sh $(JUDGE_OUT)/baseline/chip_grid/run1 $(JUDGE_OUT)/trunk/chip_grid \
 	  $(JUDGE_OUT)/baseline/chip_grid/run2 | tee $(JUDGE_OUT)/trunk/chip_grid/compare.txt
 
+judge-baseline-mixed:
+	$(call judge_run,chip_mixed,build/baseline/chip_mixed/run1/final,baseline/chip_mixed/run1,$(FULL_PARTITIONS))
+	$(call judge_run,chip_mixed,build/baseline/chip_mixed/run2/final,baseline/chip_mixed/run2,$(FULL_PARTITIONS))
+	judge/compare.sh $(JUDGE_OUT)/baseline/chip_mixed/run1 $(JUDGE_OUT)/baseline/chip_mixed/run2 \
+	  $(JUDGE_OUT)/baseline/chip_mixed/run2 | tee $(JUDGE_OUT)/baseline/chip_mixed/noise.txt
+
+judge-trunk-mixed: judge-baseline-mixed
+	$(call judge_run,chip_mixed,build/trunk/chip_mixed/final,trunk/chip_mixed,$(FULL_PARTITIONS))
+	judge/compare.sh $(JUDGE_OUT)/baseline/chip_mixed/run1 $(JUDGE_OUT)/trunk/chip_mixed \
+	  $(JUDGE_OUT)/baseline/chip_mixed/run2 | tee $(JUDGE_OUT)/trunk/chip_mixed/compare.txt
+
 .PHONY: judge-test signoff-baseline-small signoff-trunk-small signoff-baseline signoff-trunk signoff-drop
-.PHONY: signoff-baseline-grid signoff-trunk-grid signoff-drop-grid
+.PHONY: signoff-baseline-grid signoff-trunk-grid signoff-drop-grid signoff-baseline-mixed signoff-trunk-mixed
 
 judge-test:
 	tests/judge/run.sh
@@ -125,3 +137,9 @@ signoff-trunk-grid:
 signoff-drop-grid:
 	JUDGE_PART_ROOT=build/drop/chip_grid/part judge/signoff.sh chip_grid trunk-drop build/trunk/chip_grid-drop/final \
 	  placement routing equiv
+
+signoff-baseline-mixed:
+	judge/signoff.sh chip_mixed baseline-run1 build/baseline/chip_mixed/run1/final
+
+signoff-trunk-mixed:
+	judge/signoff.sh chip_mixed trunk build/trunk/chip_mixed/final

@@ -17,7 +17,7 @@ fail() {
 # Resolve the partitions and constraints of the design
 case $design in
   chip_small) default_partitions="fft_small fec_small" ;;
-  chip_top | chip_grid) default_partitions="fft_part fec_part" ;;
+  chip_top | chip_grid | chip_mixed) default_partitions="fft_part fec_part" ;;
   *) default_partitions="" ;;
 esac
 partitions=${JUDGE_PARTITIONS:-$default_partitions}

@@ -9,6 +9,7 @@ TOP_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 .PHONY: top-small top baseline-small baseline baseline2 arrangement1 link-test
 .PHONY: top-grid baseline-grid baseline2-grid arrangement2 trunk-grid
 .PHONY: baseline-drop baseline2-drop baseline-drop-grid baseline2-drop-grid trunk-drop-grid
+.PHONY: top-mixed baseline-mixed baseline2-mixed arrangement3 trunk-mixed
 
 # Inputs of a placed start
 top_partitions = $(if $(filter chip_small,$(1)),fft_small fec_small,fft_part fec_part)
@@ -21,6 +22,7 @@ top_start = build/top/$(1)/start/start.odb
 
 # Placement scripts of a top beyond those that every top reads
 top_scripts_chip_grid = grid_place.tcl grid_io.tcl
+top_scripts_chip_mixed = mixed_place.tcl mixed_io.tcl obstacles.tcl
 
 define top_start_rule
 	scripts/stage top-$(1)-start $(call top_start_inputs,$(1)) -o $(call top_start,$(1)) \
@@ -81,6 +83,17 @@ baseline2-grid: top-grid
 
 arrangement2: top-grid baseline-grid baseline2-grid
 
+top-mixed:
+	$(call top_start_rule,chip_mixed)
+
+baseline-mixed: top-mixed
+	$(call top_baseline_rule,chip_mixed,run1)
+
+baseline2-mixed: top-mixed
+	$(call top_baseline_rule,chip_mixed,run2)
+
+arrangement3: top-mixed baseline-mixed baseline2-mixed
+
 baseline-drop: top partition-drop
 	$(call top_drop_baseline_rule,chip_top,run1)
 
@@ -93,7 +106,7 @@ baseline-drop-grid: top-grid partition-drop
 baseline2-drop-grid: top-grid partition-drop
 	$(call top_drop_baseline_rule,chip_grid,run2)
 
-# Trunk of arrangement two
+# Trunks of arrangements two and three
 # The rule lives here, because flow/trunk is an input of every trunk build and
 # a target added there would make chip_top's and chip_small's trunks run again.
 trunk-grid: top-grid planner
@@ -101,6 +114,9 @@ trunk-grid: top-grid planner
 
 trunk-drop-grid: trunk-grid partition-drop
 	$(call trunk_drop_rule,chip_grid)
+
+trunk-mixed: top-mixed planner
+	$(call trunk_rule,chip_mixed)
 
 link-test:
 	tests/run_link_test.sh
