@@ -527,8 +527,8 @@ The top holds the partition instances, the root clock mux and the divider.
 Lane ``i`` is the pair ``u_fft<i>`` and ``u_fec<i>``, with the FFT's link
 pins wired straight to the FEC's. Every lane has its own input stream and
 output stream at the chip's pins, and the lanes share the clock, mode and reset
-inputs. On ``chip_grid``, lanes 3 to 5 have no FEC, and their FFTs send the
-link to the chip's pins instead.
+inputs. On ``chip_grid``, lanes 3 to 5 have no FEC, nor has lane 4 on
+``chip_mixed``, and their FFTs send the link to the chip's pins instead.
 
 .. list-table:: Top-level designs
    :header-rows: 1
@@ -547,6 +547,11 @@ link to the chip's pins instead.
        (``fec_part``)
      - ``u_clkdiv_reg``
      - Arrangement two
+   * - ``chip_mixed``
+     - ``u_fft0`` to ``u_fft4`` (``fft_part``), ``u_fec0`` to ``u_fec3``
+       (``fec_part``)
+     - ``u_clkdiv_reg``
+     - Arrangement three
    * - ``chip_small``
      - ``u_fft0``, ``u_fft1`` (``fft_small``), ``u_fec0``, ``u_fec1``
        (``fec_small``)
@@ -602,11 +607,11 @@ Ports
    * - ``fft<i>_lnk_valid``, ``fft<i>_lnk_sof``, ``fft<i>_lnk_data[63:0]``
      - Out
      - ``clk``
-     - Link of lane ``i`` to a board device (``chip_grid`` lanes 3 to 5 only)
+     - Link of lane ``i`` to a board device (``chip_grid`` lanes 3 to 5, ``chip_mixed`` lane 4)
    * - ``fft<i>_lnk_ready``, ``fft<i>_lnk_phase``
      - In
      - ``clk``
-     - Link of lane ``i`` from a board device (``chip_grid`` lanes 3 to 5 only)
+     - Link of lane ``i`` from a board device (``chip_grid`` lanes 3 to 5, ``chip_mixed`` lane 4)
    * - ``probe_in``, ``probe_out``
      - In, out
      - ``clk``
@@ -834,11 +839,319 @@ The clock, mode and reset ports go in the channel that most clock ports
 face, and the clock-generation group is placed beside them at the left end
 of ``H1``.
 
+Arrangement three
+~~~~~~~~~~~~~~~~~
+
+``chip_mixed`` places five ``fft_part`` and four ``fec_part`` off any regular
+grid, in all four orientations that keep the partitions' layers in their
+directions, with channels of many widths, two obstacles and the clock
+sources in the bottom-left corner. It tests what the other arrangements leave
+out: ports that only a narrow channel reaches, paths that must go round an
+obstacle, and trunk paths whose lengths differ by a factor of three. Lanes 0
+to 3 each have an FFT feeding an FEC, and ``u_fft4`` sends its link off chip
+as lanes 3 to 5 of ``chip_grid`` do. The partitions are the same hardened
+views as on the other chips.
+
+.. list-table:: Partitions of ``chip_mixed`` (um from the die's lower-left corner)
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Placed outline
+     - Clock port at
+     - Clock port faces
+   * - ``u_fft0``
+     - ``MX``
+     - 28.032, 77.302 to 107.858, 157.128
+     - 67.93, 157.03
+     - the open area above it
+   * - ``u_fec0``
+     - ``R0``
+     - 260.304, 72.960 to 348.739, 161.395
+     - 304.52, 73.06
+     - the open area below it
+   * - ``u_fec1``
+     - ``MX``
+     - 131.856, 28.037 to 220.291, 116.472
+     - 176.08, 116.38
+     - the narrow channel
+   * - ``u_fft1``
+     - ``MY``
+     - 136.150, 121.344 to 215.976, 201.170
+     - 176.08, 121.44
+     - the narrow channel
+   * - ``u_fec2``
+     - ``MY``
+     - 28.037, 224.832 to 116.472, 313.267
+     - 72.25, 224.93
+     - the open area above ``u_fft0``
+   * - ``u_fft2``
+     - ``R180``
+     - 140.470, 229.174 to 220.296, 309.000
+     - 180.40, 308.90
+     - the top edge channel
+   * - ``u_fec3``
+     - ``R180``
+     - 250.277, 185.381 to 338.712, 273.816
+     - 294.49, 273.72
+     - the open area at the top edge
+   * - ``u_fft3``
+     - ``MY``
+     - 362.710, 189.648 to 442.536, 269.474
+     - 402.64, 189.74
+     - the open area above ``u_fft4``
+   * - ``u_fft4``
+     - ``R0``
+     - 372.720, 64.032 to 452.546, 143.858
+     - 412.62, 64.13
+     - the open area below it
+
+The table is ``TOP_PLACEMENT`` in ``flow/top/chip_mixed.mk``, and
+``flow/top/mixed_place.tcl`` places it. ``place_macro`` moves each outline by
+up to 0.05 um, so that every pin lies on its layer's track. The script stops
+if the table leaves out a partition, names an orientation other than ``R0``,
+``MX``, ``MY`` and ``R180``, puts an outline outside the core, or brings two
+outlines closer than ``TOP_MIN_CHANNEL`` (4.8 um). The core is fixed at 472.93
+by 333.72 um, 4.05 um from the die edge on every side, and the die at 481 by
+342 um, so a partition rehardened to another size needs a new table.
+
+Each FFT's link pins are on its east edge in ``R0`` and ``MX`` and on its west
+edge in ``MY`` and ``R180``, and each FEC's on the other edge, so a lane
+whose two partitions sit side by side has both of them mirrored about the y
+axis or neither. Lane 1 is stacked instead: ``u_fft1`` sits above ``u_fec1``,
+both with their link pins on the west edge, and its link runs 88 um down the
+channel on their west side. Lane 0 sends its link from ``u_fft0`` through the
+narrow channel between ``u_fec1`` and ``u_fft1`` to ``u_fec0``. Its pins lie
+between y 115.9 and 122.2 um on both partitions, so the link enters the
+channel (y 116.47 to 121.34 um) with jogs of under a micron.
+
+Orientations
+^^^^^^^^^^^^
+
+All four orientations are allowed, for these reasons:
+
+.. list-table:: Partition orientations on the ASAP7 top
+   :header-rows: 1
+
+   * - Orientation
+     - Rows
+     - Power straps
+   * - ``R0``
+     - The partition keeps its own rows, 287 rows in ``fft_part`` with
+       ``R0`` rows at both ends, inside its outline.
+     - Seven VDD and eight VSS straps on M7 in ``fft_part`` (eight and eight
+       in ``fec_part``), 10.8 um apart, each crossed by the top's M8 straps
+       every 10.8 um.
+   * - ``MX``
+     - The row order is reversed inside the partition, which only its own
+       rails see.
+     - The straps stay vertical and keep their x positions, so the same M8
+       straps cross them.
+   * - ``MY``
+     - The rows keep their order. A partition has no site, so no row rule
+       applies to its x position.
+     - The straps move to the mirrored x positions and VDD comes before VSS,
+       but every strap still runs the partition's full height under the M8
+       straps.
+   * - ``R180``
+     - As ``MX``.
+     - As ``MY``.
+
+The top's rows alternate ``R0`` and ``MX`` every 0.27 um, but they stop
+``MACRO_ROWS_HALO`` (2 um) short of every partition, and a partition's own
+rows and rails end inside its outline. No top row ever abuts a partition
+row, so the parity of the top's rows puts no condition on a partition's
+orientation or y position, and ``place_macro`` aligns the outline to the 0.048
+um track grid of M4 and M5 rather than to the rows. The partitions' supply pins
+are the M7 straps alone, and the top's M8 straps are horizontal, so any
+orientation that keeps M7 vertical lands vias on every strap. On the floorplan
+of ``chip_mixed`` every M7 strap of every partition received vias from M8 in
+each of the four orientations (49 to 72 for each net of a partition), ``check_power_grid`` found VDD
+and VSS each in one piece, and every clock and link pin lay on its track. A
+quarter turn would lay the straps parallel to M8 and put the M4 and M5 pins
+across their layers' directions, which is why ``R90`` and its kin are not
+used.
+
+Channels
+^^^^^^^^
+
+.. list-table:: Channels of ``chip_mixed``
+   :header-rows: 1
+
+   * - Channel
+     - Between
+     - Width (um)
+   * - Narrow
+     - ``u_fec1`` and ``u_fft1``
+     - 4.87
+   * - Core edge
+     - left, bottom, right and top partitions and the core edge
+     - 24.0 to 24.5
+   * - Vertical, standard
+     - ``u_fft0`` and ``u_fec1``, ``u_fec0`` and ``u_fft4``, ``u_fec2`` and
+       ``u_fft2``, ``u_fec3`` and ``u_fft3``
+     - 24.0
+   * - Horizontal, standard
+     - ``u_fec0`` and ``u_fec3``
+     - 24.0
+   * - Stack to upper band
+     - ``u_fft1`` and ``u_fft2``
+     - 28.0
+   * - Upper band
+     - ``u_fft2`` and ``u_fec3``
+     - 30.0
+   * - Wide
+     - ``u_fec1`` and ``u_fec0``, where lane 0's link leaves the narrow
+       channel
+     - 40.0 (44.3 beside ``u_fft1``)
+   * - Open areas
+     - above ``u_fft4``, above ``u_fft0``, below ``u_fft0`` (clock corner)
+     - 45.8, 67.7, 73.3
+
+The narrow channel must hold one row of trunk buffers beside the 68 wires of
+lane 0's link. The link runs along it on M4, because M2 carries the rows'
+rails and the cells' pins, M3 and M5 run across the channel, and M6 and M7
+are the trunk's. M4 has a pitch of 0.048 um, and the global router takes 75%
+of each layer's tracks (the platform's adjustment of 0.25), so the link needs
+68 / 0.75 = 91 tracks, 4.37 um. The trunk's buffers are single-row cells, and
+M4 over their row must stay free for their pins, so the row's 0.27 um comes
+beside the link, 4.64 um in all. The rows are fixed on a 0.27 um grid from
+the core's edge while the partitions' edges follow the 0.048 um track grid,
+so up to one more row's height is lost to the offset, which gives 4.91 um.
+The table asks for 4.90 um, and ``place_macro`` leaves 4.87 um. The rows
+must also keep 2 um from each partition, which 4.54 um would meet, so the
+link's wires and not the halos set the width. Three rows of 0.27 um fit
+between the halos (y 118.53 to 119.34 um), but the link's 4.37 um of M4
+leaves 0.50 um, so the trunk can count on one row with free M4 above it.
+
+Obstacles
+^^^^^^^^^
+
+``TOP_OBSTACLES`` in ``flow/top/chip_mixed.mk`` names two obstacles, which
+``flow/top/mixed_place.tcl`` blocks for placement in the floorplan and
+``flow/top/obstacles.tcl`` blocks for routing after the power grid, so that
+the grid is the same as on the other tops.
+
+.. list-table:: Obstacles of ``chip_mixed`` (um)
+   :header-rows: 1
+
+   * - Obstacle
+     - Rectangle
+     - Blocked
+   * - Footprint of a 26 by 21 um block at the left die edge (x 0 to 26, y 135
+       to 156) with its 2 um halo, against ``u_fft0``
+     - 0, 133 to 28, 158
+     - Placement (a hard blockage, and the rows under it are cut), routing
+       on M1 to M7
+   * - Trunk-layer blockage across the west end of the narrow channel
+     - 131.826, 115 to 156, 123
+     - Routing on M6 and M7
+
+The footprint closes the left edge channel beside ``u_fft0``, die margin
+included, and its ports go on the free part of the left edge.
+``flow/top/mixed_io.tcl`` places each lane's ports as ``grid_io.tcl`` does,
+less the span of any obstacle that reaches that edge. The trunk-layer
+blockage leaves lane 0's link on M4 free, but the trunk must enter the
+narrow channel from its east end.
+
+``flow/top/channel_paths.sh`` measures the shortest rectilinear path through
+the channels from each clock root to each clock port, on a 0.25 um grid in
+which the partitions' outlines are closed and their halos open, once
+without and once with the obstacles' rectangles on the trunk layers. It
+fails unless the obstacles lengthen at least the given number of ports'
+paths from every root. On the start, from ``u_clkmux/Y`` (``u_clkdiv_buf/Y``
+is 2 um to its right and gives paths 2 um shorter):
+
+.. list-table:: Shortest channel paths from ``u_clkmux/Y`` (um)
+   :header-rows: 1
+
+   * - Port
+     - Without obstacles
+     - With obstacles
+     - Blocked by
+   * - ``u_fft0/clk``
+     - 195.8
+     - 275.8
+     - the footprint
+   * - ``u_fec1/clk``
+     - 263.2
+     - 351.8
+     - the trunk-layer blockage
+   * - ``u_fec2/clk``
+     - 267.5
+     - 338.5
+     - the footprint
+   * - ``u_fft1/clk``
+     - 267.8
+     - 356.2
+     - the trunk-layer blockage
+   * - ``u_fec0/clk``
+     - 348.0
+     - 348.0
+     -
+   * - ``u_fft4/clk``
+     - 447.0
+     - 447.0
+     -
+   * - ``u_fft2/clk``
+     - 460.0
+     - 460.0
+     -
+   * - ``u_fec3/clk``
+     - 538.8
+     - 538.8
+     -
+   * - ``u_fft3/clk``
+     - 562.5
+     - 562.5
+     -
+
+Without the footprint, the paths to ``u_fft0`` and ``u_fec2`` go straight up
+the left edge channel. With it, they must cross to the channel east of
+``u_fft0``. Without the trunk-layer blockage, the paths to the two ports in
+the narrow channel enter it from the west. With it, they go on along the
+bottom edge channel to the wide channel and back 44 um from the east.
+
+Clock group
+^^^^^^^^^^^
+
+``TOP_CONTROL_PORTS`` puts the clock, mode and reset ports on the left edge
+between y 12 and 24 um, in the bottom-left corner, and
+``flow/top/clock_group.tcl`` places the clock-generation group beside them,
+as on the other tops:
+
+.. code-block:: text
+
+   Clock group placed in row ROW_72 from x 4.266 to 7.884 um at y 23.490 um
+
+The trunk roots ``u_clkmux/Y`` and ``u_clkdiv_buf/Y`` are then at (5.83,
+23.63) and (7.79, 23.62) um. The shortest channel paths to the ports run from
+196 to 563 um, and a balanced trunk must bring every port up to the longest
+of them. The sizes and figures of each run are recorded in
+``runs/arrangement3.md``.
+
+.. list-table:: Port edges of ``chip_mixed``
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ``fft0`` inputs (between y 77.3 and 132.0, below the footprint),
+       ``fec2`` outputs
+     - left
+   * - ``fec0`` and ``fec1`` outputs
+     - bottom
+   * - ``fft1`` and ``fft2`` inputs, ``fec3`` outputs
+     - top
+   * - ``fft3`` and ``fft4`` inputs, the link of ``fft4``
+     - right
+   * - Clock, mode and reset ports
+     - left, y 12 to 24 um
+
 Top-level flow
 ~~~~~~~~~~~~~~
 
 The tops run through ORFS with ``flow/top/chip_small.mk``,
-``flow/top/chip_top.mk`` and ``flow/top/chip_grid.mk`` as design configurations, ``build/top/orfs`` as
+``flow/top/chip_top.mk``, ``flow/top/chip_grid.mk`` and ``flow/top/chip_mixed.mk`` as design configurations, ``build/top/orfs`` as
 ``WORK_HOME`` and the partition views from ``build/part/<design>/export``. Both
 corners are loaded from placement on (``CORNERS = slow fast``), each with the
 partitions' Liberty of that corner.
@@ -848,18 +1161,20 @@ partitions' Liberty of that corner.
 
    * - Target
      - Result
-   * - ``top-small``, ``top``, ``top-grid``
+   * - ``top-small``, ``top``, ``top-grid``, ``top-mixed``
      - Placed start in ``build/top/<design>/start``: ``start.odb``,
        ``start.sdc`` and ``start.v``
    * - ``baseline-small``, ``baseline``, ``baseline2``, ``baseline-grid``,
-       ``baseline2-grid``
+       ``baseline2-grid``, ``baseline-mixed``, ``baseline2-mixed``
      - Stock baseline from that start, run ``run1`` (``run2`` for
-       ``baseline2`` and ``baseline2-grid``), final views in
+       ``baseline2``, ``baseline2-grid`` and ``baseline2-mixed``), final views in
        ``build/baseline/<design>/<run>/final``
    * - ``arrangement1``
      - ``top``, ``baseline`` and ``baseline2``
    * - ``arrangement2``
      - ``top-grid``, ``baseline-grid`` and ``baseline2-grid``
+   * - ``arrangement3``
+     - ``top-mixed``, ``baseline-mixed`` and ``baseline2-mixed``
    * - ``link-test``
      - The link test below
 
@@ -1026,11 +1341,11 @@ have 1500 ps less, which the constraints do not check.
    * - ``fec_rst_n``
      - ``board_div2``, falling edge
      - input, min 150, max 450
-   * - ``fft<i>_lnk_ready``, ``fft<i>_lnk_phase`` (``chip_grid``)
+   * - ``fft<i>_lnk_ready``, ``fft<i>_lnk_phase`` (``chip_grid``, ``chip_mixed``)
      - ``board``, falling edge
      - input, min 150, max 450
    * - ``fft<i>_lnk_valid``, ``fft<i>_lnk_sof``, ``fft<i>_lnk_data``
-       (``chip_grid``)
+       (``chip_grid``, ``chip_mixed``)
      - ``board``
      - output, min -50, max 300
 
