@@ -71,6 +71,13 @@ baselines), `make judge-baseline-grid`, `make trunk-grid`,
 builds, and `make release-arrangement2` runs it all from an empty build
 folder.
 
+Arrangement three (`chip_mixed`, five FFTs and four FECs off any grid, in all
+four orientations, with a narrow channel, two obstacles and the clock sources
+in one corner) has the placed start `make top-mixed` and the targets
+`make arrangement3`, `make judge-baseline-mixed`, `make trunk-mixed`,
+`make judge-trunk-mixed` and `make signoff-trunk-mixed`. Only its start has
+been built so far (`runs/arrangement3.md`).
+
 The netlist drop hardens `fec_part` again with two buffers at its clock root
 (`make partition-drop`), replays the trunk's change list and trim delta on
 the start with the new views and trims again (`make trunk-drop`,

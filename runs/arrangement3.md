@@ -1,0 +1,125 @@
+# Arrangement three: the placed start
+
+Arrangement three (`chip_mixed`) places five `fft_part` and four `fec_part`
+off any regular grid, in `R0`, `MX`, `MY` and `R180`, with a narrow channel,
+a block footprint and a trunk-layer blockage, and the clock sources in the
+bottom-left corner. The floorplan, the orientations, the channel widths and
+the obstacles are described in the test chip document (section Arrangement
+three). Only the placed start has been built. No baseline, trunk, judge or
+full signoff run has been made on it.
+
+## Partition views
+
+The partitions were not hardened again. `build/part/fft_part` and
+`build/part/fec_part` and their stamps are copies of release 2's build,
+made at commit `d7f9350`. `git diff d7f9350 HEAD` is empty for `rtl/fft`,
+`rtl/fec`, `rtl/models`, `flow/partition` and `tests/check_abstract.*`. The
+abstract and timing stamps matched as copied. The other stages' commands name
+the worktree's absolute paths and `NUM_CORES`, so their stamps were written
+again with `scripts/stage`'s own hash over this worktree's commands. After
+that, `make partition-fft_part partition-fec_part` printed `up to date` for
+all 18 stages and ran nothing, and `make -n top-mixed` names no partition
+stage.
+
+## Sizes
+
+| Figure | Value |
+|---|---|
+| Die | 481 x 342 um (core 4.05 to 476.98 by 4.05 to 337.77 um) |
+| Partitions | `fft_part` 79.83 x 79.83 um, 19,580 standard cells, 4 SRAMs; `fec_part` 88.44 x 88.44 um, 20,999 standard cells, 6 SRAMs |
+| Top cells in the start | 338: 173 input and 142 output port buffers, 17 buffers of the placer's repair, the 4 mux cells, the divider and its buffer (and one tie cell, which signoff counts as a cell) |
+| Flat standard cells as placed | 5 x 19,580 + 4 x 20,999 + 338 = 182,234 |
+| Chip ports | 321: 6 clock, mode and reset, 175 of the FFT inputs, 72 of the FEC outputs, 68 of `u_fft4`'s off-chip link |
+| Narrow channel | 4.872 um (y 116.472 to 121.344 um), three rows between the halos |
+
+Nothing was padded or cut. The flat count is 24% above the 147,000 that
+the plan's estimates give for five FFTs and four FECs (`cells` in
+`signoff/chip_mixed.toml`), because both partitions are larger than their
+estimates, as on arrangement two.
+
+## Start
+
+`make top-mixed NUM_CORES=4` at nice 10 took 491 s. `flow/top/figures.tcl`
+on `build/top/chip_mixed/start/start.odb`:
+
+```
+die 481.00 x 342.00 um, core 472.93 x 333.72 um
+instances: 9 partitions, 338 standard cells (3 driving clock nets), 13520 physical cells
+standard cell area 27.3 um2 in 87700.7 um2 of rows, utilization 0.0%
+```
+
+The floorplan and placement logs show the table, the obstacles, the ports
+and the clock group:
+
+```
+Placed u_fec1 (MX) at 131.856 28.037 to 220.291 116.472
+Placed u_fft1 (MY) at 136.150 121.344 to 215.976 201.170
+Blocked 4.050 133.000 to 28.000 158.000 for placement, 94 rows cut
+Blocked 0.000 133.000 to 28.000 158.000 for routing on M1 M2 M3 M4 M5 M6 M7
+Blocked 131.826 115.000 to 156.000 123.000 for routing on M6 M7
+Ports fft0_in_* (35) on the left edge at 77.302-132.000
+Ports clk_func clk_test div_rst_n fec_rst_n fft_rst_n test_mode at left:12-24
+Clock group placed in row ROW_72 from x 4.266 to 7.884 um at y 23.490 um
+```
+
+The placer's repair put one `BUFx6f` (`place502`) in the narrow channel. The
+picture is `runs/start-arrangement3.png` (`flow/top/start_picture.sh`):
+partitions grey with their clock ports in red, the footprint orange, the
+trunk-layer blockage magenta, the clock group green, and a line from each
+FFT's `lnk_valid` pin to its FEC's.
+
+## Checks
+
+`signoff run signoff/chip_mixed.toml --only placement -D final=build/top/chip_mixed/placed -D run=start --out build/signoff/chip_mixed-start-placement -j 3 -v`,
+with `build/top/chip_mixed/placed/top.odb` linked to the start, passed in 7 s:
+
+```
+PASS  placement    4 of 4 items passed, 7 s
+        pass placed: 0 instances are not placed
+        pass inside: 0 cells lie outside the die
+        pass legal: check_placement: clean
+        pass taps: 12.42 um (at most 30), from input176 at (16.2, 48.06) to a tap; 0 cells are too far
+```
+
+The same run with `--only macros,grid` (out folder
+`build/signoff/chip_mixed-start-macros`) passed the macros check's placement
+and supply items: no partition outside the die or off the grid, no overlap,
+and every instance of `fft_part` and `fec_part` reaching the grid, in all
+four orientations. Two kinds of item did not pass, and neither is a placement
+fault:
+
+| Item | Result | Cause |
+|---|---|---|
+| `macros: model/fft_part`, `model/fec_part` | error | The partitions' RTL instantiates the fakeram macros, which `signoff/chip_mixed.toml` does not list under `[[macro]]`, as `chip_grid.toml` does not |
+| `grid: pins` | fail, 664 supply pins on no net | The placer's port and repair buffers get their supplies from the global connection of the later stages, which a start has not had yet |
+
+On the floorplan database (`2_4_floorplan_pdn.odb`), every M7 strap of every
+partition had vias from the top's M8 straps, 49 to 72 for each net of a
+partition, `check_power_grid` reported both VDD and VSS connected, and each
+partition's `clk` and `lnk_valid` pins lay on their M5 and M4 tracks.
+
+`flow/top/channel_paths.sh build/top/chip_mixed/start/start.odb 2` passed in
+16 s. The obstacles lengthen the shortest channel paths from both roots to
+four ports, by 71 to 88.5 um, and leave the other five alone (the test chip
+document lists the lengths). On release 2's start of `chip_grid`, which has
+no obstacles, the same command fails as it must:
+
+```
+0 ports' shortest paths are lengthened by the obstacles
+channel_paths: FAIL, fewer than 2 ports lengthened from u_clkmux/Y
+```
+
+`flow/top/mixed_place.tcl`, sourced on the floorplan database with altered
+tables, stopped with `u_fft1 and u_fec1 are 2.568 um apart, less than
+TOP_MIN_CHANNEL` when `u_fft1` was moved down to y 119, and with `u_fft1:
+orientation R90 is not one of R0, MX, MY and R180`. The committed table
+passed the same session.
+
+## Not run
+
+The baselines (`make baseline-mixed baseline2-mixed`), the trunk, the judge
+and a whole signoff run were not made. Whether the stock router closes lane
+0's link and the trunk in the narrow channel, and what insertion delay a
+balanced trunk reaches with paths of 196 to 563 um, is therefore not known.
+The SRAM models missing from the `[[macro]]` entries and the start's
+unconnected supply pins were not mended.
