@@ -2,7 +2,7 @@
 name = "chip_mixed-$run-$check"
 kind = "block"
 kit = "asap7"
-cells = 147000
+cells = 182234
 design = "signoff/chip_mixed.json"
 
 [vars]
