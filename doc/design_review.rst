@@ -459,8 +459,10 @@ run is named, its record is in runs/.
        depth, width and nearness to the driver, and the detour is laid again
        deepest first without the charge when the clean loops use up the
        room. A waypoint way out and back takes the fewest charged steps
-       among its shortest ways.
-     - ``unit.charge.loop_off_strap`` and ``unit.charge.loops_fall_back``.
+       among its shortest ways. A root route's detour is laid the same way,
+       and again without the charge when its loops fail the guide checks.
+     - ``unit.charge.loop_off_strap``, ``unit.charge.loops_fall_back`` and
+       ``unit.routing_env.detour_legs_clear_of_straps``.
    * - R39
      - When the clean route is longer than the planned steps, the shortest
        path is taken, blind to straps: with both ends in one strap band 300
@@ -471,8 +473,8 @@ run is named, its record is in runs/.
        with no detour and is predicted as built. Beyond that it raises its
        clock's least detour and the root stages are fitted again. A final
        wire takes the clean route only within its planned steps (R49).
-     - None yet. No unit case builds a root route whose clean route is
-       longer than planned.
+     - ``unit.routing_env.clean_route_within_allowance`` and
+       ``unit.routing_env.clean_route_beyond_allowance``.
    * - R40
      - The detour cap's halving starts at none, so a clean route already k
        steps longer than the shortest path caps any request below k to
@@ -498,8 +500,11 @@ run is named, its record is in runs/.
      - Tree branches take, among the ways of fewest steps and then fewest
        gcells without a site, the one of fewest charged steps, against a
        map of the straps, the clocks planned before and the clock's earlier
-       levels. Each level is matched with and without the charge (R51).
-     - ``unit.charge.tree_branch_clear``.
+       levels. Each level is matched with and without the charge (R51). A
+       step is charged at either of its ends, because a step that left a
+       strap's last gcell went uncharged one way and charged the other.
+     - ``unit.charge.tree_branch_clear`` and
+       ``unit.routing_env.tree_level_clear_of_straps``.
    * - R42
      - The 4% reguide trigger lies below the router's own pin jogs on a
        short level: 1.22 um on a 27.4 um level is 4.45%, and guiding it
@@ -618,8 +623,11 @@ run is named, its record is in runs/.
        the root stages are built at most three times.
      - minor
      - In the last round such a route is built on the shortest path with
-       its fitted detour, and the plan warns.
-     - None yet. ``unit.root.detour_capped`` does not raise a least
+       its fitted detour, and the plan warns. The fit's starting point is
+       held within the least detour and the cap, because a start below the
+       least detour scored best in every round and the route was never
+       fitted its clean excess.
+     - ``unit.routing_env.clean_route_beyond_allowance`` raises a least
        detour.
    * - R61
      - In a channel two gcells wide, the case ``narrow_channel`` left two

@@ -450,7 +450,9 @@ planned. On the reduced chip a root route laid on a row of M6 straps measured
 gcell from the wires planned before it and from the power straps on the
 trunk layers where it can. A step is charged when it runs in the direction
 of another wire's or a strap's straight run, in the same gcell or the next
-one across. The run map that holds those runs has the straps and every
+one across, at either of its ends. A step that leaves the last gcell of a
+run still lies half a gcell along it, and a wire is then charged alike in
+both directions. The run map that holds those runs has the straps and every
 branch planned so far, except the wire's own net, whose branches the
 separation rule keeps apart. A root route's map leaves out the final stages,
 which a plan lays after it, so that a refit lays it as the plan did, and a

@@ -384,7 +384,8 @@ RootFit Planner::fit_root(ClockPlan& clock, const std::vector<std::string>& pres
   // detour, which adds wire delay where cells add cell delay
   RootFit fit;
   fit.cells = clock.root_cells;
-  fit.extra = clock.extra;
+  // the starting point keeps within the least detour and the cap too
+  fit.extra = std::min(std::max(clock.extra, std::min(clock.min_extra, clock.max_extra)), clock.max_extra);
   std::vector<double> arrival;
   time_head(fit.cells);
   fit.score = score(fit.cells, fit.extra, infinity, arrival);
@@ -805,9 +806,9 @@ bool Planner::build_root(ClockPlan& clock) {
   // Lays the route with a detour, and checks that the guides of each piece
   // between repeaters leave the router no way round it, with a repeater's
   // pin anywhere in the gcells round its cut
-  auto laid_on = [&](const std::vector<Gcell>& base, int extra, NetPaths& out) {
+  auto laid_with = [&](const std::vector<Gcell>& base, int extra, NetPaths& out, const RunMap* runs) {
     out.branches.assign(1, base);
-    if (!stretch(graph_, out, 0, previous_gcell, shortest + extra, {}, pins)) return false;
+    if (!stretch(graph_, out, 0, previous_gcell, shortest + extra, {}, pins, runs)) return false;
     const std::vector<Gcell>& path = out.branches.front();
     const LevelDesign& design = route_design(clock, extra);
     int repeaters = design.repeaters;
@@ -868,6 +869,11 @@ bool Planner::build_root(ClockPlan& clock) {
       start = cut;
     }
     return true;
+  };
+  // Lay the loops clear of other wires first. A loop moved off a strap can
+  // crowd a repeater's cut, so the detour is laid again without the charge.
+  auto laid_on = [&](const std::vector<Gcell>& base, int extra, NetPaths& out) {
+    return laid_with(base, extra, out, &trunk_runs(false)) || laid_with(base, extra, out, nullptr);
   };
   // the clean route first, then the shortest, which the stock plan took
   auto laid = [&](int extra, NetPaths& out) {

@@ -142,7 +142,7 @@ std::optional<std::vector<Gcell>> ChannelGraph::route(Gcell from, Gcell to, cons
       if (blocked[next_cell]) continue;
       long next_cost = cost[state] + step_cost + (next != heading ? 1 : 0) +
                        (penalized({next_column, next_row}) ? 10 : 0) +
-                       (alongside(next_column, next_row, next) ? alongside_cost : 0);
+                       (alongside(column, row, next) || alongside(next_column, next_row, next) ? alongside_cost : 0);
       size_t next_state = next_cell * 4 + next;
       if (next_cost < cost[next_state]) {
         cost[next_state] = next_cost;
@@ -375,7 +375,7 @@ struct TreeSearch {
     auto key = [&](int steps_taken, long penalty, long charge) {
       return (static_cast<long>(steps_taken) * scale + penalty) * scale + charge;
     };
-    auto charge_of = [&](Gcell next, int heading) { return runs && charged_step(graph, *runs, next, heading) ? 1L : 0L; };
+    auto charge_of = [&](Gcell at, Gcell next) { return runs && charged_step(graph, *runs, at, next) ? 1L : 0L; };
     auto offer = [&](int target, int from, int steps_taken, long cost, char kind) {
       if (best[target] >= 0 && best[target] <= cost) return;
       best[target] = cost;
@@ -394,7 +394,7 @@ struct TreeSearch {
         if (shunned[target] && target != goal) continue;
         if (depth[target] >= 0 || !first_step_allowed(static_cast<int>(cell), next)) continue;
         int reach = depth[cell] + 1;
-        offer(target, static_cast<int>(cell), reach, key(reach, graph.penalized(next), charge_of(next, heading)), 1);
+        offer(target, static_cast<int>(cell), reach, key(reach, graph.penalized(next), charge_of(at, next)), 1);
       }
     }
     std::vector<char> settled(depth.size(), 0);
@@ -415,7 +415,7 @@ struct TreeSearch {
         int split = stage[cell] == 1 ? parent[cell] : -1;
         if (stage[cell] == 1 ? crowding(next, split, -1, -1) > 0 : near[target] > 0) continue;
         offer(target, cell, steps[cell] + 1,
-              key(steps[cell] + 1, penalty + graph.penalized(next), charge + charge_of(next, heading)),
+              key(steps[cell] + 1, penalty + graph.penalized(next), charge + charge_of(at, next)),
               stage[cell] == 1 ? 2 : 3);
       }
     }
@@ -775,10 +775,7 @@ std::optional<std::vector<Gcell>> lay_loops(const ChannelGraph& graph, const std
         if (around.column >= 0 && around.row >= 0 && around.column < columns && around.row < rows)
           crowded[index(around)] = 1;
       }
-  // a step's heading only matters by its axis
-  auto charged = [&](Gcell cell, int dx, int) {
-    return runs && charged_step(graph, *runs, cell, dx != 0 ? 0 : 1) ? 1 : 0;
-  };
+  auto charged = [&](Gcell from, Gcell to) { return runs && charged_step(graph, *runs, from, to) ? 1 : 0; };
 
   std::vector<Gcell> result = path;
   std::vector<int> position(static_cast<size_t>(columns) * rows, -1);
@@ -826,7 +823,7 @@ std::optional<std::vector<Gcell>> lay_loops(const ChannelGraph& graph, const std
         if (!straight) continue;
         for (int side = -1; side <= 1; side += 2) {
           int vx = -uy * side, vy = ux * side;
-          int legs = charged(result[i + w], vx, vy);
+          int legs = 0;
           for (int d = 1; d <= need; ++d) {
             Gcell up{result[i].column + d * vx, result[i].row + d * vy};
             if (!check(i, w, d, up, i + d)) break;
@@ -837,10 +834,13 @@ std::optional<std::vector<Gcell>> lay_loops(const ChannelGraph& graph, const std
             for (int t = 1; t <= w && fits; ++t) {
               Gcell cell{result[i + t].column + d * vx, result[i + t].row + d * vy};
               fits = check(i, w, d, cell, i + d + t);
-              bottom += charged(cell, ux, uy);
+              bottom += charged({cell.column - ux, cell.row - uy}, cell);
             }
             if (!fits) break;
-            legs += charged(up, vx, vy) + (d > 1 ? charged(down, vx, vy) : 0);
+            // each leg gains a step at the bottom of the U
+            Gcell up_above{up.column - vx, up.row - vy};
+            Gcell down_foot{result[i + w].column + d * vx, result[i + w].row + d * vy};
+            legs += charged(up_above, up) + charged({down_foot.column - vx, down_foot.row - vy}, down_foot);
             if (better(legs + bottom, d, w))
               best_i = i, best_w = w, best_d = d, best_vx = vx, best_vy = vy, best_charge = legs + bottom;
           }
@@ -864,20 +864,23 @@ std::optional<std::vector<Gcell>> lay_loops(const ChannelGraph& graph, const std
 
 }  // namespace
 
-bool charged_step(const ChannelGraph& graph, const RunMap& runs, Gcell cell, int heading) {
+bool charged_step(const ChannelGraph& graph, const RunMap& runs, Gcell from, Gcell to) {
   int columns = graph.columns(), rows = graph.rows();
-  unsigned char bit = heading % 2 == 0 ? 1 : 2;
+  unsigned char bit = from.row == to.row ? 1 : 2;
   auto run = [&](int c, int r) {
     return c >= 0 && r >= 0 && c < columns && r < rows && (runs[static_cast<size_t>(r) * columns + c] & bit);
   };
-  if (bit == 1) return run(cell.column, cell.row) || run(cell.column, cell.row - 1) || run(cell.column, cell.row + 1);
-  return run(cell.column, cell.row) || run(cell.column - 1, cell.row) || run(cell.column + 1, cell.row);
+  auto beside = [&](Gcell cell) {
+    if (bit == 1) return run(cell.column, cell.row) || run(cell.column, cell.row - 1) || run(cell.column, cell.row + 1);
+    return run(cell.column, cell.row) || run(cell.column - 1, cell.row) || run(cell.column + 1, cell.row);
+  };
+  return beside(from) || beside(to);
 }
 
 int charged_steps(const ChannelGraph& graph, const RunMap* runs, const std::vector<Gcell>& path) {
   if (!runs) return 0;
   int count = 0;
-  for (size_t k = 1; k < path.size(); ++k) count += charged_step(graph, *runs, path[k], heading(path[k - 1], path[k]));
+  for (size_t k = 1; k < path.size(); ++k) count += charged_step(graph, *runs, path[k - 1], path[k]);
   return count;
 }
 

@@ -1220,8 +1220,10 @@ bool Planner::build_tree(ClockPlan& clock) {
           if (!site) continue;
           add_node(clock_name, dummy, 0, strongest_, *site, "-");
           Gcell actual = graph_.gcell_at(pin_of(dummy));
-          auto path = route_from_tree(site_graph_, net, from, actual);
-          if (!path) path = route_from_tree(graph_, net, from, actual);
+          TreeRouteOptions charged;
+          charged.runs = &level_runs;
+          auto path = route_from_tree(site_graph_, net, from, actual, charged);
+          if (!path) path = route_from_tree(graph_, net, from, actual, charged);
           if (!path) path = graph_.route(from, actual);
           if (!path) {
             failure_reason_ = "blocked_channel";
@@ -1246,7 +1248,8 @@ bool Planner::build_tree(ClockPlan& clock) {
       NetPaths& net = nets[driver];
       for (size_t b = 0; b < net.branches.size(); ++b) {
         if (!dummies.count(loads[driver][b])) continue;
-        if (!stretch(site_graph_, net, b, gcell_of[driver], steps) && !stretch(graph_, net, b, gcell_of[driver], steps))
+        if (!stretch(site_graph_, net, b, gcell_of[driver], steps, {}, {}, &level_runs) &&
+            !stretch(graph_, net, b, gcell_of[driver], steps, {}, {}, &level_runs))
           faults_.push_back(driver + ": branch to " + loads[driver][b] + " stays at " +
                             std::to_string(net.branches[b].size() - 1) + " of " + std::to_string(steps) + " steps");
       }

@@ -31,9 +31,9 @@ struct TreeRouteOptions {
   const RunMap* runs = nullptr;  // among ways of equal steps and sites, fewest charged steps
 };
 
-// Whether a step entering `cell` with `heading` runs along a run of the map,
-// in the same gcell or the next one across
-bool charged_step(const ChannelGraph& graph, const RunMap& runs, Gcell cell, int heading);
+// Whether a step runs along a run of the map, in the same gcell or the next
+// one across at either of its ends
+bool charged_step(const ChannelGraph& graph, const RunMap& runs, Gcell from, Gcell to);
 int charged_steps(const ChannelGraph& graph, const RunMap* runs, const std::vector<Gcell>& path);
 
 std::optional<std::vector<Gcell>> route_from_tree(const ChannelGraph& graph, const NetPaths& net, Gcell driver,
