@@ -257,15 +257,17 @@ TEST_CASE("routing_env.tree_level_clear_of_straps") {
 
 // A clean route more than 4 steps over the planned steps raises the
 // clock's least detour, and the root stages are fitted again. Five strap
-// pairs cover rows 24 to 28 up to x = 150 um, so the root route, from row
+// pairs cover rows 24 to 28 up to x = 140 um, so the root route, from row
 // 27 to the node at (70,26), is clear only by row 30 or below row 22, at
-// least 6 steps over its shortest path, where the fit first asks none.
+// least 6 steps over its shortest path, where the fit first asks none. The
+// pairs end five columns short of the node, because every way into the
+// node's own gcell runs beside the pairs or beside the level-1 branches.
 // The route must be built clear of the straps with the detour of the last
 // fit.
 TEST_CASE("routing_env.clean_route_beyond_allowance") {
   static const Planned planned = [] {
     Problem problem = four_port_problem();
-    for (int row = 24; row <= 28; ++row) add_strap_pair(problem, false, row * 2.16 + 0.3, 0.5, 150.0);
+    for (int row = 24; row <= 28; ++row) add_strap_pair(problem, false, row * 2.16 + 0.3, 0.5, 140.0);
     return plan_logged(problem, "four ports with their root route in a band of straps");
   }();
   std::vector<int> fitted = fitted_detours(planned.log, "clk");
