@@ -333,10 +333,12 @@ run is named, its record is in runs/.
        early. A refit that changes one clock's first cell moves the other's
        root unseen.
      - serious
-     - Open. The method is exact when both first cells load their roots
-       alike; on the reduced chip they are a BUFx4 and a BUFx8 (0.53 and
-       0.82 fF). The fix is a probe per root net and a root arrival linear in
-       every root net's load, used by the refit too.
+     - Open in the code. The specification now probes each root net alone
+       at two loads (problem format 2) and takes every root's arrival from
+       the loads on every root net, piecewise linear, in the fit, the
+       predictions and the refit, with the clocks fitted in the order of
+       their dependence. One probe load per net left 2.5 ps at SS with a
+       first cell 50 um from the mux; two leave 0.2 ps.
      - The judged skew before trim on both chips shows the combined error.
    * - R27
      - A refit is applied on its prediction alone and the rerouted trunk is
@@ -375,9 +377,13 @@ run is named, its record is in runs/.
        880 ps, where an input path shorter than 44 ps fails hold at SS
        against the board's earliest launch.
      - serious
-     - Open. The judge counts every port violation after trim against the
-       baseline; the planner has no insertion ceiling from the port
-       constraints.
+     - Open in the code. The specification now gives an insertion ceiling
+       per mode and corner, from the latest port arrival that the port
+       paths' hold and setup slacks allow (read by extract, and by trim on
+       the routed chip) and an optional configured limit. A raised target
+       must stay a quarter of the bar below it, a plan over it warns and
+       marks its ``ceiling`` record missed, and a refit that adds excess over
+       it is not applied.
      - The port records and other-violation bars of the judge.
    * - R31
      - The board budgets in the test chip document left out the 5% derate:
@@ -501,8 +507,11 @@ run is named, its record is in runs/.
        of 0.38 ps and the built plan left two FEC ports 14 to 21 ps from the
        target, listed as ``final_out_of_range``.
      - minor
-     - Open. The fit should learn which options cannot be built, or the
-       roots be fitted again to the stages as built.
+     - Open in the code. The specification now warns for every port built
+       more than 0.5 ps further from the target than fitted, keeps the
+       failed options as unbuildable, fits and builds the root and final
+       stages again at most twice, and keeps the build whose worst port is
+       nearest the target.
      - The plan's unbalanced list, and the judged skew (15.75 ps against
        44.01 on that run).
    * - R44
@@ -559,8 +568,16 @@ run is named, its record is in runs/.
        ``final_out_of_range``. The same happens at ``4a800c5``, before the
        clearance rule.
      - minor
-     - Open. The cause was not found; the listing and the predictions it
-       reads may come from different stages of the fit, as in R43.
+     - Open in the code. The listing is right: u_part7 has no final stage
+       and is listed ``blocked_channel``, and the test counted it against
+       the limit. Its lower edge lies at y = 249.480 um, on the centre line
+       of gcell row 115 (2.16 um gcells), and that centre, computed as
+       249.48000000000002 in doubles, fell inside the partition, which
+       removed the access gcell. Seeds 16 and 20 have the same tie on three
+       more ports. The specification now compares gcells and obstacles in
+       whole nm, and a port with another reason is not listed
+       ``final_out_of_range``. With the removal test given a 0.5 nm margin
+       the case passes on seed 7.
      - None in the repository. It was found by running the case
        ``plan.final_out_of_range_sink_skew`` with seed 7.
 

@@ -115,13 +115,19 @@ Configuration
        partition master needs one at every corner, because a sink without
        one would loosen the bar, and one wider than 1.05 times its arcs'
        span plus 0.5 ps is refused as stale
+   * - ``latency_ceiling,MODE,CORNER``
+     - Latest instance latency, in ps, that the plan may give any partition
+       instance in that mode and corner (optional). Extract writes it as a
+       ``latency_ceiling`` record. It holds beside the ceilings that extract
+       reads from the port constraints (see Insertion ceiling)
 
 File formats
 ------------
 
 Every file is text, one record per line, fields separated by blanks. A ``#``
 starts a comment. The first line names the format and its version
-(``sinope-problem 1``). Units are um, ps and fF, and coordinates are in um
+(``sinope-problem 2``), and a reader rejects any other version. Units are
+um, ps and fF, and coordinates are in um
 from the die origin, with three decimals. Names are written as the database
 spells them, with no blanks. A reader rejects an unknown keyword, a missing
 field, an extra field or a number it cannot read, naming the file and line.
@@ -160,7 +166,12 @@ Trunk problem
      - clock name, root pin (driver of the root net), root net, x y of the root
        pin
    * - ``root_arrival``
-     - clock, mode, corner, arrival at the root pin, slew at the root pin
+     - clock, mode, corner, arrival at the root pin, slew at the root pin,
+       with no trunk cell on any root net
+   * - ``root_probe``
+     - clock, mode, corner, probed clock, probe load, arrival and slew at
+       the clock's root pin with the probe load on the probed clock's root
+       net alone (see Root arrivals)
    * - ``sink``
      - clock, instance, pin, master, x y of the pin, side (``N``, ``S``,
        ``E`` or ``W``, after orientation), orientation, pin layer
@@ -177,6 +188,13 @@ Trunk problem
        ``divider``) or a top register (reason ``top_register``)
    * - ``dont_touch``
      - net name
+   * - ``port_ceiling``
+     - instance, pin, mode, corner, latest arrival at the partition clock
+       port that the chip's port constraints allow, the chip port of the
+       path that sets it (optional, see Insertion ceiling)
+   * - ``latency_ceiling``
+     - mode, corner, latest instance latency, from the configuration
+       (optional)
 
 A clock's trunk root is the driver of the net that reaches its partition clock
 ports. ``extract`` traces each clock from its SDC source through the root mux
@@ -185,6 +203,38 @@ record per root. A clock defined in several modes on the same root net is one
 trunk. The root net may hold partition clock ports and taps only. A buffer,
 inverter, clock gate or mux between the root and a port is an error
 (``unsupported cell``).
+
+Root arrivals
+~~~~~~~~~~~~~
+
+The roots share the clock mux: the divider's clock pin is a tap on the
+functional clock's root net, so the load that the plan puts on that net
+moves the divided clock's root as well as its own. A root's arrival is
+therefore taken from the loads on every root net. ``root_arrival`` gives it
+with no trunk cell on any root net. ``root_probe`` gives it with a probe load
+on one root net alone, the others bare, at two loads per probed net: the
+largest input capacitance among the candidate cells at that corner (P1), and
+P1 plus the capacitance of 60 um of the stage table's wire (P2), which covers
+a first root cell at the furthest site that the planner gives it. A problem
+holds either no ``root_probe`` record, and every root keeps its bare arrival
+whatever its load, or exactly two for every clock, mode, corner and probed
+clock, with the same P1 and P2 in every record of a corner.
+
+The load that the plan puts on a root net is the input capacitance of its
+first root cell and the capacitance of the wire to it, together with the pin
+and wire of every partition clock port that the plan leaves on the net. A
+root's arrival is its bare arrival plus, for every root net, the change that
+the probes of that net show at the net's load: linear between no load, P1 and
+P2, and along the line through the P1 and P2 values beyond P2. Its slew is
+taken the same way and is never below zero. The changes of separate nets
+add, because a load on the functional clock's net moves the divider's clock
+pin and a load on the divided clock's net moves only the divider's buffer.
+In a cell model of the test chip's mux, divider and buffer at SS (0.10 fF/um
+of wire), a BUFx2 2 um from the mux and a BUFx24 2 um from the buffer put the
+divided clock's root at 157.86 ps. Probing both nets at once and charging the
+change to the divided clock's own load gave 167.69 ps. The per-net probes
+give 157.79 ps, and with the BUFx24 50 um from the mux they give 193.25 ps
+against 193.46 ps, where a single probe load per net gives 195.93 ps.
 
 Stage table
 ~~~~~~~~~~~
@@ -228,6 +278,10 @@ Plan
      - Fields
    * - ``target``
      - mode, corner, target instance latency
+   * - ``ceiling``
+     - mode, corner, ceiling on the instance latency, the port
+       (``instance/pin``) or ``config`` that sets it, ``met`` or ``missed``
+       (once per mode and corner that has a ceiling)
    * - ``level``
      - clock, index from the root (0 is the root stage), kind (``root``,
        ``tree``, ``repeater`` or ``final``), cell, branch length, fanout
@@ -318,6 +372,8 @@ per corner, and hands it to the planner.
    * - ``routed``
      - net, driver instance/pin, load instance/pin, routed length from driver
        pin to load pin
+   * - ``port_ceiling``
+     - as in the trunk problem, measured on the routed chip
 
 Report
 ~~~~~~
@@ -345,6 +401,11 @@ a keyword.
        spread in percent
    * - ``root_chain``
      - clock, number of root stage cells, their masters
+   * - ``ceiling``
+     - mode, corner, the plan's ceiling record (ceiling, what sets it,
+       ``met`` or ``missed`` as planned), then the largest measured instance
+       latency and ``met`` or ``missed`` as measured against every port's
+       measured latest arrival
    * - ``unbalanced``
      - clock, instance/pin, reason, detail
 
@@ -384,6 +445,18 @@ wires. A port is reached through its access gcell, the gcell that holds the
 point half a gcell outside the pin, across the partition edge on the pin's
 side. Path lengths are shortest paths on the graph between gcell centres,
 found by A*, plus the straight stubs from a pin to its gcell centre.
+
+Gcell centres and edges are compared with obstacle edges and pins in whole
+nm, the resolution at which the files give coordinates. A centre that lies
+on an obstacle's edge is outside the obstacle, and a point on a gcell edge
+belongs to the gcell whose lower or left edge it is. So when a partition's
+lower or left edge lies on a gcell centre line, the access gcell of a port on
+that edge is the gcell centred on the edge, which is free. Compared in
+doubles, that centre fell on either side of the edge: on the nine-partition
+synthetic problem of seed 7 (2.16 um gcells), ``u_part7``'s lower edge lies
+at y = 249.480 um, the centre of gcell row 115 read 249.48000000000002, the
+gcell was removed, and the port was left on its root net as
+``blocked_channel``.
 
 Levels
 ~~~~~~
@@ -609,9 +682,27 @@ and at targets raised by 10 to 180 ps at the slow corner along the lower edge,
 the middle and the upper edge of the cone, because a later target gives the
 root stages more cells to choose from. The fit kept is the one whose final
 stages then spread least, counting each ps of raise as 0.02 ps of spread. A
-refit takes the measured timing back to a root stage of the strongest cell
-alone and fits from there, as a plan does. Fitted from the root stage in
-place, every refit of a plan to its own predictions raised the target again.
+raised target is scored only within the insertion ceiling (below). A
+refit takes the measured timing of every clock back to root stages of the
+strongest cell alone on every root net and fits from there, as a plan does.
+Fitted from the root stage in place, every refit of a plan to its own
+predictions raised the target again.
+
+Each root's arrival is taken from the loads on every root net, as Root
+arrivals says, in the fit, in the predictions and in a refit alike. Within
+one fit the clocks are fitted one at a time, a clock after every clock whose
+root net moves its root by 0.01 ps or more at P2, and otherwise in the order
+of the problem's clock records. A clock is fitted with the first root cells
+already chosen for the clocks before it and with the strongest cell, at its
+planned site, on the root nets of the clocks after it. On the test chip the
+functional clock is therefore fitted first, and the divided clock's root is
+timed with the functional clock's chosen first cell. Two clocks whose root
+nets each move the other's root by 0.01 ps or more are refused with an error
+that names them, because a mux and a divider never give that. A refit that
+changes one clock's first root cell thereby moves the roots downstream of
+its net in its predictions. In the cell model above, a refit that replaced
+the functional clock's BUFx24 with a BUFx2 moved the divided clock's root
+9.81 ps earlier, which the per-net probes predict to 0.04 ps.
 
 The final stages are chosen together with the window's place, which
 is the one where the largest error is least. The target moves to the middle
@@ -621,10 +712,31 @@ times, and after that the stages are chosen without one. A port none of
 whose stages inside the window can be built (its detours find no room) is
 built with the best stage outside it, with a warning, because a port out of
 the window costs only slew matching while a port left unbuilt stays on the
-root net. A port is reported
+root net.
+
+A stage that cannot be built as fitted is replaced by the port's next best
+option, and the port's latency moves with it. A port is moved when its built
+option's largest distance from the target, over every mode and corner, is
+more than 0.5 ps above that of the option fitted for it, and the planner
+warns for every moved port, with both distances. When any port moved, the
+options that failed to build for it are kept as unbuildable for that port,
+the root and final stages built so far are taken out, and the root stages and
+then the final stages are fitted and built again without those options. This
+is done at most twice. Of the builds made, the one whose largest distance of
+any port from the target, over every mode and corner, is least is kept (the
+earlier one on a tie), and only its warnings are printed, with the number of
+builds made. A moved port of the kept build that ends beyond its limit is
+listed ``final_out_of_range`` with the detail ``built with another option
+than fitted``. An option is kept unbuildable even where the next build might
+have room for it, so a later build never retries it.
+
+A port is reported
 as ``final_out_of_range`` when its largest distance from the target, over
 every mode and corner, exceeds the limit of the corner where it occurs. A
-corner's limit is a quarter of its skew bar, and at least 1 ps.
+corner's limit is a quarter of its skew bar, and at least 1 ps. A port that
+has no final stage is already listed with another reason (``blocked_channel``,
+``no_site`` or ``dont_touch``) and is not listed ``final_out_of_range``,
+because a path is listed with exactly one reason.
 
 A sink's insertion delay at a corner is the maximum clock tree path less half
 its ``sink_skew``, which is the midrange of the late arrivals that the
@@ -640,6 +752,39 @@ and its maximum the latest late arrival, and the two differ at one pin by the
 pin capacitance ranges of the library (up to 12 ps on the FFT). On
 arrangement one the spans are 32.6 ps at SS and 27.6 ps at FF, the internal
 skews 25.9 and 26.4 ps, the judge's bars to 0.01 ps.
+
+Insertion ceiling
+~~~~~~~~~~~~~~~~~
+
+The chip's port constraints count the trunk's insertion delay, so a later
+target costs hold slack on the paths from the chip's data inputs into the
+partitions and setup slack on the paths from the partitions to the chip's
+data outputs. A ``port_ceiling`` record gives the latest arrival at a
+partition clock port that those paths allow, and a ``latency_ceiling`` record
+a latest instance latency from the configuration. A port's latency ceiling in
+a mode and corner is its latest arrival plus its insertion delay at that
+corner, and the ceiling of the mode and corner is the least of every port's
+latency ceiling and the configured one. A mode and corner with neither has no
+ceiling.
+
+The least target is always scored. A raised target is scored only when, in
+every mode and corner with a ceiling, it lies at least the corner's limit (a
+quarter of the skew bar, at least 1 ps) below the ceiling, because a port can
+end that far from the target without being listed. A plan meets the ceiling
+of a mode and corner when every port's predicted arrival is at most its
+latest arrival and every predicted instance latency at most the configured
+ceiling, and the plan's ``ceiling`` record says ``met`` or ``missed``.
+
+When the least target itself lies above a ceiling, the ports cannot all
+balance below it. The planner then keeps the least target, since balance is
+the trunk's own bar and the flow's hold repair can still lengthen the input
+paths, writes the plan, and prints a warning for every port, mode and corner
+over its ceiling, with the amount and the chip port whose path sets it. Its
+exit status stays 0. A refit comes after the last repair, so it is held to
+the ceiling more strictly (see Planner command line).
+
+Setup on input paths and hold on output paths give floors on the insertion
+delay, which a later target only eases. They are not read.
 
 Planner command line
 --------------------
@@ -694,9 +839,12 @@ each must name the corner it stands for.
      - prefix followed by ``trunk``
      - Rule named in every ``set_ndr`` record
 
-Every file starts with its format line: ``sinope-problem 1``,
-``sinope-stages 1``, ``sinope-plan 1``, ``sinope-changes 1`` and
-``sinope-measure 1``. A change list then has its ``design`` record.
+Every file starts with its format line: ``sinope-problem 2``,
+``sinope-stages 1``, ``sinope-plan 2``, ``sinope-changes 1`` and
+``sinope-measure 2``. Version 2 of the problem replaced the three probe
+fields that version 1 allowed at the end of a ``root_arrival`` record, which
+probed every root net at once, with the ``root_probe`` records, and added
+the ceilings. A file of version 1 is refused, and extract must run again. A change list then has its ``design`` record.
 
 The planner creates buffers only, and connects them by the pins ``A`` (input)
 and ``Y`` (output). A ``node`` record gives the lower left of the cell, as
@@ -745,6 +893,17 @@ bar when the measured spread already meets the bar, since a refit costs a
 detailed reroute, and 0.5 ps otherwise. A refit to measurements equal to the plan's
 predictions writes a change list with only its ``design`` record, and the
 predictions of a refitted plan carry each port's measured error.
+
+A refit takes each port's latest arrival from the measurements' ``port_ceiling``
+record where there is one, measured on the routed chip with the flow's
+repairs in it, and from the problem otherwise. Its excess at a mode and
+corner is the amount by which its arrival lies after its latest arrival, or
+none. A refit whose predicted excess at any port, mode and corner exceeds
+the measured excess there by more than 0.1 ps is not applied: the trunk is
+kept as routed, the change list holds only the guide records of the rule
+above, and the planner warns with the port, the mode, the corner and both
+excesses. This holds whatever the refit gains against the skew bar, because
+no hold repair follows trim.
 
 ``synth`` writes a problem of N partitions of two types in an irregular grid
 with channels of 20 to 30 um, halos, a macro, K placement and routing
@@ -937,6 +1096,31 @@ platform's own placement estimate (0.173 fF/um) put the divided clock's root
 database is never written. Extract stops on a database that already holds objects with the
 prefix.
 
+After the bare arrivals, extract sets a probe load with ``set_load
+-pin_load`` on one clocked root net at a time, the others bare, at P1 and
+then at P2 (Root arrivals), times the design again with a full update, since
+a generated clock keeps its source latency across an incremental one, and
+writes the arrival and slew at every clocked root pin as a ``root_probe``
+record. With two root nets that makes five timing updates per mode and
+corner.
+
+Then it puts the partition clock ports back on their root nets in memory,
+takes the probe loads off, times the design again and writes a
+``port_ceiling`` record for every partition clock port p of an instance i
+that has port paths. The slack s is the least of the hold slacks of the paths
+from the chip's data inputs (inputs with an input delay that are no clock
+source) to the input pins of i, and of the setup slacks of the paths from the
+output pins of i to the chip's data outputs (outputs with an output delay).
+The latest arrival is a + s / k, where a is the mean of p's early and late
+clock arrival and k the ratio of p's late arrival to a, because every ps that
+the trunk adds to the arrival at p costs k ps of those slacks (k is 1.05
+under the test chip's derates). The arrival that the ports have in this
+state does not matter, since a and s move together. The record names the
+chip port of the path with the least slack. The ceilings are read before
+the flow's hold repair, on placement parasitics, so a chip whose input paths
+are short gets a low ceiling that the repair would raise. ``latency_ceiling``
+in the configuration then gives you the ceiling that you choose.
+
 characterize
 ~~~~~~~~~~~~
 
@@ -1033,11 +1217,14 @@ back after legalization. The wires of the nets that the delta touches or
 that legalization moves are destroyed, the touched trunk nets get new guides
 as in guide, and ``detailed_route`` reroutes them once. The new plan and the
 delta are kept as ``WORK/plan.trimmed`` and ``WORK/delta``.
+In each mode and corner process trim also writes a ``port_ceiling`` record for
+every measured port, found as extract finds it but on the routed chip with
+its SPEF and with the flow's repairs in it.
 
 report
 ~~~~~~
 
-The report's first line is ``sinope-report 1`` and every line for the reader
+The report's first line is ``sinope-report 2`` and every line for the reader
 starts with ``#``. The insertion delay is the planner's (see below), the instance latency is the measured arrival plus that
 midrange, and the skew bar is the planner's (the largest ``sink_skew``, or
 arcs' span where a sink has none). Report reads ``WORK/plan.trimmed``
