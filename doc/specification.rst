@@ -118,8 +118,8 @@ Configuration
    * - ``latency_ceiling,MODE,CORNER``
      - Latest instance latency, in ps, that the plan may give any partition
        instance in that mode and corner (optional). Extract writes it as a
-       ``latency_ceiling`` record. It holds beside the ceilings that extract
-       reads from the port constraints (see Insertion ceiling)
+       ``latency_ceiling`` record. When given, it replaces the ceilings that
+       extract reads from the port constraints (see Insertion ceiling)
 
 File formats
 ------------
@@ -235,6 +235,16 @@ divided clock's root at 157.86 ps. Probing both nets at once and charging the
 change to the divided clock's own load gave 167.69 ps. The per-net probes
 give 157.79 ps, and with the BUFx24 50 um from the mux they give 193.25 ps
 against 193.46 ps, where a single probe load per net gives 195.93 ps.
+
+A load beyond P2 is taken along the P1 to P2 line, which reads the divided
+clock's root early once a partition clock port is left on the functional
+clock's root net. In the cell model, a port of 8.53 fF left there with no
+wire (10.79 fF in all) put that root 1.1 ps early, and with 60 um of wire
+(16.5 fF) 5.5 ps early. The planner keeps the plan and its predictions as
+the line gives them, and warns once for every root net, mode and corner
+whose load passes P2, with the load and P2, so that you know the roots of
+the clocks downstream of that net are predicted early by about that much.
+Trim measures the real arrivals, and a refit works from them.
 
 Stage table
 ~~~~~~~~~~~
@@ -448,8 +458,14 @@ found by A*, plus the straight stubs from a pin to its gcell centre.
 
 Gcell centres and edges are compared with obstacle edges and pins in whole
 nm, the resolution at which the files give coordinates. A centre that lies
-on an obstacle's edge is outside the obstacle, and a point on a gcell edge
-belongs to the gcell whose lower or left edge it is. So when a partition's
+on an obstacle's edge is outside that obstacle, and a point on a gcell edge
+belongs to the gcell whose lower or left edge it is. A gcell is removed when
+its centre lies inside the union of the removing obstacles (partitions,
+macros and routing blockages), which is when each of the four quadrants
+around the centre lies within one of them. A centre on the edge that a
+partition shares with a routing blockage abutting it is therefore inside,
+and the gcell, half in each, is removed, while a centre on an edge with
+nothing beyond it is outside. So when a partition's
 lower or left edge lies on a gcell centre line, the access gcell of a port on
 that edge is the gcell centred on the edge, which is free. Compared in
 doubles, that centre fell on either side of the edge: on the nine-partition
@@ -763,25 +779,29 @@ data outputs. A ``port_ceiling`` record gives the latest arrival at a
 partition clock port that those paths allow, and a ``latency_ceiling`` record
 a latest instance latency from the configuration. A port's latency ceiling in
 a mode and corner is its latest arrival plus its insertion delay at that
-corner, and the ceiling of the mode and corner is the least of every port's
-latency ceiling and the configured one. A mode and corner with neither has no
-ceiling.
+corner. The ceiling of a mode and corner is the configured one where the
+configuration gives it, and the least of every port's latency ceiling
+otherwise, so the configured ceiling replaces the ports' ceilings in that
+mode and corner and can lift them as well as lower them. A mode and corner
+with neither has no ceiling. With a port ceiling of 672.7 ps from extract and
+a configured 900 ps, the ceiling is 900 ps.
 
 The least target is always scored. A raised target is scored only when, in
 every mode and corner with a ceiling, it lies at least the corner's limit (a
 quarter of the skew bar, at least 1 ps) below the ceiling, because a port can
 end that far from the target without being listed. A plan meets the ceiling
-of a mode and corner when every port's predicted arrival is at most its
-latest arrival and every predicted instance latency at most the configured
-ceiling, and the plan's ``ceiling`` record says ``met`` or ``missed``.
+of a mode and corner when every predicted instance latency is at most the
+configured ceiling, or, without one, when every port's predicted arrival is
+at most its latest arrival. The plan's ``ceiling`` record says ``met`` or
+``missed``.
 
 When the least target itself lies above a ceiling, the ports cannot all
 balance below it. The planner then keeps the least target, since balance is
 the trunk's own bar and the flow's hold repair can still lengthen the input
 paths, writes the plan, and prints a warning for every port, mode and corner
-over its ceiling, with the amount and the chip port whose path sets it. Its
-exit status stays 0. A refit comes after the last repair, so it is held to
-the ceiling more strictly (see Planner command line).
+over its ceiling, with the amount and the chip port whose path sets it (or
+``config``). Its exit status stays 0. A refit comes after the last repair, so
+it is held to the ceiling more strictly (see Planner command line).
 
 Setup on input paths and hold on output paths give floors on the insertion
 delay, which a later target only eases. They are not read.
@@ -898,12 +918,22 @@ A refit takes each port's latest arrival from the measurements' ``port_ceiling``
 record where there is one, measured on the routed chip with the flow's
 repairs in it, and from the problem otherwise. Its excess at a mode and
 corner is the amount by which its arrival lies after its latest arrival, or
-none. A refit whose predicted excess at any port, mode and corner exceeds
-the measured excess there by more than 0.1 ps is not applied: the trunk is
-kept as routed, the change list holds only the guide records of the rule
-above, and the planner warns with the port, the mode, the corner and both
-excesses. This holds whatever the refit gains against the skew bar, because
-no hold repair follows trim.
+none. The ceilings bound the refit's target as they bound a plan's: a raised
+target is scored only the corner's limit below the ceiling, so where the
+least target is the only one below it, the refit keeps the least target. A
+refit whose predicted excess at any port, mode and corner exceeds the
+measured excess there by more than 0.1 ps costs hold or setup slack that no
+repair after trim restores. It is applied only when it takes a skew bar that
+the routed chip misses to met, because the bar is the trunk's own figure
+and a small excess counts among the port violations, whose bar allows the
+noise of a rerun. The planner then warns with the port, the mode, the corner
+and both excesses, and with the measured and predicted spreads against the
+bar. Otherwise the refit is not applied: the trunk is kept as routed, the
+change list holds only the guide records of the rule above, and the planner
+warns with the same figures. For example, a routed chip at 105% of the SS bar
+with ``u_fft0/clk`` 0.48 ps before its latest arrival, and a refit that
+meets the bar at 60% with that port 0.22 ps after it, is applied with a
+warning.
 
 ``synth`` writes a problem of N partitions of two types in an irregular grid
 with channels of 20 to 30 um, halos, a macro, K placement and routing
@@ -1119,7 +1149,7 @@ state does not matter, since a and s move together. The record names the
 chip port of the path with the least slack. The ceilings are read before
 the flow's hold repair, on placement parasitics, so a chip whose input paths
 are short gets a low ceiling that the repair would raise. ``latency_ceiling``
-in the configuration then gives you the ceiling that you choose.
+in the configuration then replaces it with the ceiling that you choose.
 
 characterize
 ~~~~~~~~~~~~
