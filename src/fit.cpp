@@ -1276,9 +1276,11 @@ void Planner::finish(std::vector<ClockPlan>& clocks) {
   result_.unbalanced.erase(std::remove_if(result_.unbalanced.begin(), result_.unbalanced.end(),
                                           [](const UnbalancedPath& path) { return path.reason == "final_out_of_range"; }),
                            result_.unbalanced.end());
+  std::set<std::string> listed;
+  for (const UnbalancedPath& path : result_.unbalanced) listed.insert(path.port);
   for (ClockPlan& clock : clocks)
     for (PortPlan& port : clock.ports) {
-      if (target_.size() != scenarios_) continue;
+      if (target_.size() != scenarios_ || listed.count(port.name)) continue;
       double worst = 0;
       size_t at = 0;
       for (size_t s = 0; s < scenarios_; ++s) {

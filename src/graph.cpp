@@ -31,21 +31,54 @@ ChannelGraph::ChannelGraph(const Box& die, double gcell, const std::vector<Obsta
   rows_ = std::max(1, static_cast<int>(std::ceil((die.y1 - die.y0) / gcell - 1e-9)));
   free_.assign(static_cast<size_t>(columns_) * rows_, 1);
 
-  // remove gcells whose centre lies inside a wiring obstacle
-  for (const Obstacle& obstacle : obstacles) {
-    if (obstacle.kind != "partition" && obstacle.kind != "macro" && obstacle.kind != "route_blockage") continue;
-    int first_column = std::max(0, static_cast<int>(std::floor((obstacle.box.x0 - die.x0) / gcell - 0.5)));
-    int last_column = std::min(columns_ - 1, static_cast<int>(std::ceil((obstacle.box.x1 - die.x0) / gcell)));
-    int first_row = std::max(0, static_cast<int>(std::floor((obstacle.box.y0 - die.y0) / gcell - 0.5)));
-    int last_row = std::min(rows_ - 1, static_cast<int>(std::ceil((obstacle.box.y1 - die.y0) / gcell)));
+  // remove gcells whose centre lies inside the union of the wiring obstacles
+  std::vector<Box> removing;
+  for (const Obstacle& obstacle : obstacles)
+    if (obstacle.kind == "partition" || obstacle.kind == "macro" || obstacle.kind == "route_blockage")
+      removing.push_back(obstacle.box);
+  for (const Box& box : removing) {
+    int first_column = std::max(0, static_cast<int>(std::floor((box.x0 - die.x0) / gcell - 0.5)));
+    int last_column = std::min(columns_ - 1, static_cast<int>(std::ceil((box.x1 - die.x0) / gcell)));
+    int first_row = std::max(0, static_cast<int>(std::floor((box.y0 - die.y0) / gcell - 0.5)));
+    int last_row = std::min(rows_ - 1, static_cast<int>(std::ceil((box.y1 - die.y0) / gcell)));
     for (int row = first_row; row <= last_row; ++row)
       for (int column = first_column; column <= last_column; ++column) {
-        Point point = centre({column, row});
-        if (point.x > obstacle.box.x0 && point.x < obstacle.box.x1 && point.y > obstacle.box.y0 &&
-            point.y < obstacle.box.y1)
-          free_[static_cast<size_t>(row) * columns_ + column] = 0;
+        size_t at = static_cast<size_t>(row) * columns_ + column;
+        if (!free_[at]) continue;
+        long long x = half_nm(die.x0) + (2 * column + 1) * half_nm(gcell) / 2;
+        long long y = half_nm(die.y0) + (2 * row + 1) * half_nm(gcell) / 2;
+        long long x0 = half_nm(box.x0), x1 = half_nm(box.x1), y0 = half_nm(box.y0), y1 = half_nm(box.y1);
+        if (x < x0 || x > x1 || y < y0 || y > y1) continue;
+        // only a centre on the box's edge needs the other obstacles
+        if ((x > x0 && x < x1 && y > y0 && y < y1) || inside_union({column, row}, removing)) free_[at] = 0;
       }
   }
+}
+
+// Coordinates in half nm, so that a gcell centre is a whole number
+long long ChannelGraph::half_nm(double value) { return std::llround(value * 2000); }
+
+// A centre lies inside the union when each of the four quadrants around it
+// lies within some obstacle. A centre on one obstacle's edge is thus outside
+// unless another obstacle covers the far side, as an abutting blockage does.
+bool ChannelGraph::inside_union(Gcell cell, const std::vector<Box>& boxes) const {
+  long long x = half_nm(die_.x0) + (2 * cell.column + 1) * half_nm(pitch_) / 2;
+  long long y = half_nm(die_.y0) + (2 * cell.row + 1) * half_nm(pitch_) / 2;
+  for (int east = 0; east < 2; ++east)
+    for (int north = 0; north < 2; ++north) {
+      bool covered = false;
+      for (const Box& box : boxes) {
+        long long x0 = half_nm(box.x0), x1 = half_nm(box.x1), y0 = half_nm(box.y0), y1 = half_nm(box.y1);
+        bool across = east ? (x0 <= x && x < x1) : (x0 < x && x <= x1);
+        bool along = north ? (y0 <= y && y < y1) : (y0 < y && y <= y1);
+        if (across && along) {
+          covered = true;
+          break;
+        }
+      }
+      if (!covered) return false;
+    }
+  return true;
 }
 
 int ChannelGraph::columns() const { return columns_; }
@@ -57,12 +90,15 @@ bool ChannelGraph::is_free(Gcell cell) const {
   return free_[static_cast<size_t>(cell.row) * columns_ + cell.column] != 0;
 }
 
-// A point on a gcell's lower or left edge belongs to that gcell, as in the
-// database's integer units, even where the division in doubles falls just short
+// A point on a gcell's lower or left edge belongs to that gcell, compared in
+// whole nm as the database does
 Gcell ChannelGraph::gcell_at(Point point) const {
-  int column = static_cast<int>(std::floor((point.x - die_.x0) / pitch_ + 1e-9));
-  int row = static_cast<int>(std::floor((point.y - die_.y0) / pitch_ + 1e-9));
-  return {std::clamp(column, 0, columns_ - 1), std::clamp(row, 0, rows_ - 1)};
+  long long pitch = half_nm(pitch_);
+  auto index = [&](double value, double origin) {
+    long long offset = half_nm(value) - half_nm(origin);
+    return static_cast<int>(offset >= 0 ? offset / pitch : -((-offset + pitch - 1) / pitch));
+  };
+  return {std::clamp(index(point.x, die_.x0), 0, columns_ - 1), std::clamp(index(point.y, die_.y0), 0, rows_ - 1)};
 }
 
 Point ChannelGraph::centre(Gcell cell) const {
@@ -79,7 +115,9 @@ std::optional<Gcell> ChannelGraph::access_gcell(Point pin, char side) const {
     case 'W': outside.x -= half; break;
     default: return std::nullopt;
   }
-  if (outside.x < die_.x0 || outside.x >= die_.x1 || outside.y < die_.y0 || outside.y >= die_.y1) return std::nullopt;
+  if (half_nm(outside.x) < half_nm(die_.x0) || half_nm(outside.x) >= half_nm(die_.x1) ||
+      half_nm(outside.y) < half_nm(die_.y0) || half_nm(outside.y) >= half_nm(die_.y1))
+    return std::nullopt;
   Gcell cell = gcell_at(outside);
   if (!is_free(cell)) return std::nullopt;
   return cell;

@@ -217,6 +217,9 @@ class ChannelGraph {
   ChannelGraph without_penalized() const;
 
  private:
+  static long long half_nm(double value);
+  bool inside_union(Gcell cell, const std::vector<Box>& boxes) const;
+
   Box die_;
   double pitch_;
   int columns_, rows_;

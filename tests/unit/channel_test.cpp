@@ -159,3 +159,61 @@ TEST_CASE("channel.unreachable_port") {
   CHECK(!graph.is_free({4, 2}));
   CHECK(graph.route({0, 0}, {5, 0}).has_value());
 }
+
+namespace {
+
+// Partition whose four edges lie on gcell centre lines of 2.16 um gcells,
+// as u_part7's lower edge does on the synthetic problem of seed 7
+const Box centred_partition{109.08, 249.48, 173.88, 271.08};
+
+}  // namespace
+
+TEST_CASE("channel.edge_on_centre_line") {
+  ChannelGraph graph({0, 0, 302.4, 302.4}, 2.16, {{"partition", "u_part7", centred_partition}});
+  struct Side {
+    char side;
+    Point pin;
+    Gcell access;
+  };
+  const Side sides[] = {
+      {'S', {140.4, 249.48}, {65, 115}},
+      {'W', {109.08, 260.28}, {50, 120}},
+      {'N', {140.4, 271.08}, {65, 126}},
+      {'E', {173.88, 260.28}, {81, 120}},
+  };
+  for (const Side& each : sides) {
+    auto access = graph.access_gcell(each.pin, each.side);
+    CHECK_MSG(access.has_value(), std::string("side ") + each.side + " has no access gcell");
+    if (access) CHECK_MSG(*access == each.access, std::string("side ") + each.side + " gives " + show(*access));
+  }
+
+  // centres on the edges are outside, centres within are inside
+  CHECK(graph.is_free({65, 115}));
+  CHECK(graph.is_free({50, 120}));
+  CHECK(graph.is_free({80, 120}));
+  CHECK(graph.is_free({65, 125}));
+  CHECK(!graph.is_free({65, 116}));
+  CHECK(!graph.is_free({51, 120}));
+  CHECK(!graph.is_free({79, 124}));
+}
+
+// A routing blockage abutting the partition's lower edge leaves the gcells
+// on that edge half in each, so they lie inside the union and are removed
+TEST_CASE("channel.abutting_blockage") {
+  std::vector<Obstacle> obstacles = {{"partition", "u_part7", centred_partition},
+                                     {"route_blockage", "rb0", {109.08, 240.0, 173.88, 249.48}}};
+  ChannelGraph graph({0, 0, 302.4, 302.4}, 2.16, obstacles);
+  CHECK_MSG(!graph.is_free({65, 115}), "the seam gcell (65,115) is free");
+  CHECK(!graph.is_free({65, 114}));
+  CHECK(!graph.access_gcell({140.4, 249.48}, 'S').has_value());
+
+  // the corners of the pair stay free where nothing lies beyond them
+  CHECK(graph.is_free({50, 115}));
+  CHECK(graph.is_free({80, 115}));
+
+  // a placement blockage does not remove gcells, so it makes no union
+  std::vector<Obstacle> placement = {{"partition", "u_part7", centred_partition},
+                                     {"place_blockage", "pb0", {109.08, 240.0, 173.88, 249.48}}};
+  ChannelGraph open({0, 0, 302.4, 302.4}, 2.16, placement);
+  CHECK(open.is_free({65, 115}));
+}

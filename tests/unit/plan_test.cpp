@@ -161,13 +161,18 @@ TEST_CASE("plan.final_out_of_range_per_corner") {
 
 namespace {
 
-// Ports listed final_out_of_range against a bar per corner
+// Ports listed final_out_of_range against a bar per corner; a port listed
+// with another reason has no final stage and is never listed again
 std::set<std::string> out_of_range(const Plan& plan, std::map<std::string, double> bar) {
+  std::set<std::string> other;
+  for (const UnbalancedPath& path : plan.unbalanced)
+    if (path.reason != "final_out_of_range") other.insert(path.port);
   std::map<std::pair<std::string, std::string>, double> target;
   for (const PlanTarget& each : plan.targets) target[{each.mode, each.corner}] = each.latency;
   std::map<std::string, std::pair<double, std::string>> worst;
   for (const Prediction& prediction : plan.predictions) {
     std::string port = prediction.instance + "/" + prediction.pin;
+    if (other.count(port)) continue;
     double error = std::fabs(prediction.latency - target.at({prediction.mode, prediction.corner}));
     if (!worst.count(port) || error > worst[port].first) worst[port] = {error, prediction.corner};
   }
@@ -235,6 +240,9 @@ TEST_CASE("plan.final_out_of_range_sink_skew") {
   std::cout << "unit: listed " << show_ports(listed) << ", arcs alone would list " << show_ports(out_of_range(plan, spans))
             << ", sink_skew alone " << show_ports(out_of_range(plan, given)) << std::endl;
   CHECK_MSG(listed == expected, "listed " + show_ports(listed) + ", expected " + show_ports(expected));
+  std::map<std::string, int> reasons;
+  for (const UnbalancedPath& path : plan.unbalanced) ++reasons[path.port];
+  for (const auto& [port, count] : reasons) CHECK_MSG(count == 1, port + " is listed with " + std::to_string(count) + " reasons");
   CHECK_MSG(out_of_range(plan, spans) != expected, "arcs alone give the same ports, so the case proves nothing");
   CHECK_MSG(out_of_range(plan, given) != expected, "sink_skew alone gives the same ports, so the case proves nothing");
 }
