@@ -24,6 +24,8 @@ const double kept_trunk_gain = 0.10;
 const int max_wire_options = 40;
 const double target_raises[] = {0, 10, 20, 40, 80, 120, 180};  // ps at the slow corner
 const double raise_cost = 0.02;  // ps of spread that a ps of raised target is worth
+const double moved_threshold = 0.5;  // ps a built stage may lie further from the target than fitted
+const double excess_margin = 0.1;    // ps of ceiling excess a refit may add
 
 }  // namespace
 
@@ -119,7 +121,8 @@ size_t Planner::choose(const PortPlan& port, const OptionTable& table, bool refi
     return worst;
   };
   auto usable = [&](size_t i) {
-    return !port.refused.count(i) && (table.options[i].tail || table.options[i].wire_steps <= port.max_steps);
+    return !port.refused.count(i) && !unbuildable(port, table.options[i]) &&
+           (table.options[i].tail || table.options[i].wire_steps <= port.max_steps);
   };
   size_t best = table.options.size();
   double best_error = infinity;
@@ -203,19 +206,30 @@ void Planner::fit_roots(std::vector<ClockPlan>& clocks, bool refitting) {
     for (PortPlan& port : clock.ports) port.max_steps = longest_wire(port);
   std::vector<std::vector<std::string>> present_cells;
   std::vector<int> present_extra;
+  std::vector<std::string> present_first, strongest_first;
   for (ClockPlan& clock : clocks) {
     root_geometry(clock);
     if (clock.root_cells.empty()) clock.root_cells = {strongest_};
     present_cells.push_back(clock.root_cells);
     present_extra.push_back(clock.extra);
+    present_first.push_back(clock.root_cells.front());
+    strongest_first.push_back(strongest_);
+  }
 
-    // A refit starts from the timing of the root stage as built, taken back
-    // to a root stage of the strongest cell alone. Fitted from the present
-    // root stage instead, every refit raised the target and lengthened the
-    // root stages again.
-    std::vector<PortPlan> present = clock.ports;
+  // A refit starts from the timing of the root stages as built, taken back
+  // to root stages of the strongest cell alone on every root net. Fitted from
+  // the present root stages instead, every refit raised the target and
+  // lengthened the root stages again.
+  std::vector<std::vector<PortPlan>> present;
+  root_loads_ = planned_loads(clocks, present_first);
+  for (ClockPlan& clock : clocks) {
     leaf_timing(clock, clock.root_cells, clock.extra);
-    for (size_t p = 0; p < clock.ports.size(); ++p) present[p] = clock.ports[p];
+    present.push_back(clock.ports);
+  }
+  const std::vector<RootLoads> baseline = planned_loads(clocks, strongest_first);
+  root_loads_ = baseline;
+  for (size_t k = 0; k < clocks.size(); ++k) {
+    ClockPlan& clock = clocks[k];
     clock.root_cells = {strongest_};
     clock.extra = 0;
     leaf_timing(clock, clock.root_cells, clock.extra);
@@ -223,14 +237,20 @@ void Planner::fit_roots(std::vector<ClockPlan>& clocks, bool refitting) {
       PortPlan& port = clock.ports[p];
       if (port.built_arrival.size() != scenarios_) continue;
       for (size_t s = 0; s < scenarios_; ++s) {
-        port.arrival[s] += port.built_arrival[s] - present[p].arrival[s];
-        port.slew[s] += port.built_slew[s] - present[p].slew[s];
+        port.arrival[s] += port.built_arrival[s] - present[k][p].arrival[s];
+        port.slew[s] += port.built_slew[s] - present[k][p].slew[s];
       }
     }
     // split wires only refine what whole cells reach, so the root stages are
     // fitted without them
     for (PortPlan& port : clock.ports) tables_[port.name] = option_table(port, false);
   }
+
+  // clocks whose root nets move other roots are fitted first
+  std::vector<size_t> order;
+  for (const std::string& name : timer_.root_order())
+    for (size_t k = 0; k < clocks.size(); ++k)
+      if (clocks[k].clock->name == name) order.push_back(k);
   window_widths();
   std::vector<PortPlan*> ports;
   for (ClockPlan& clock : clocks)
@@ -256,9 +276,17 @@ void Planner::fit_roots(std::vector<ClockPlan>& clocks, bool refitting) {
       for (double raise : target_raises) {
         if (raise == 0 && ratio != cone_.low_ratio) continue;
         for (size_t s = 0; s < scenarios_; ++s) target_[s] = least[s] + raise * (s % corners_ == 0 ? 1 : ratio);
-        std::vector<RootFit> roots;
-        for (size_t k = 0; k < clocks.size(); ++k)
-          roots.push_back(fit_root(clocks[k], present_cells[k], present_extra[k]));
+        if (raise > 0 && !below_ceiling(target_)) continue;
+
+        // each clock is fitted with the first cells chosen for the clocks
+        // before it and the strongest cell on the nets of those after it
+        std::vector<RootFit> roots(clocks.size());
+        root_loads_ = baseline;
+        for (size_t k : order) {
+          roots[k] = fit_root(clocks[k], present_cells[k], present_extra[k], baseline);
+          for (size_t c = 0; c < corners_; ++c) root_loads_[c][clocks[k].clock->name] = baseline[c].at(clocks[k].clock->name) -
+              timer_.input_capacitance(strongest_, c) + timer_.input_capacitance(roots[k].cells.front(), c);
+        }
 
         for (size_t k = 0; k < clocks.size(); ++k)
           for (PortPlan& port : clocks[k].ports)
@@ -294,6 +322,7 @@ void Planner::fit_roots(std::vector<ClockPlan>& clocks, bool refitting) {
     keep_all = present.spread <= chosen_spread + keep_margin;
     if (keep_all) target_ = present.target;
   }
+  root_lines_.clear();
   for (size_t k = 0; k < clocks.size(); ++k) {
     ClockPlan& clock = clocks[k];
     RootFit& root = chosen[k];
@@ -305,18 +334,24 @@ void Planner::fit_roots(std::vector<ClockPlan>& clocks, bool refitting) {
     if (root.cells != present_cells[k] || root.extra != present_extra[k]) roots_changed_ = true;
     clock.root_cells = root.cells;
     clock.extra = root.extra;
+    present_first[k] = root.cells.front();
     std::string text;
     for (const std::string& cell : root.cells) text += " " + cell;
-    say("fit: root stage of " + clock.clock->name + ":" + text + ", route detour " + std::to_string(root.extra) +
-        " steps (largest error " + fixed(root.score) + " ps)");
+    root_lines_.push_back("fit: root stage of " + clock.clock->name + ":" + text + ", route detour " +
+                          std::to_string(root.extra) + " steps (largest error " + fixed(root.score) + " ps)");
+    say(root_lines_.back());
   }
+  root_loads_ = planned_loads(clocks, present_first);
 }
 
 // Root stage of one clock from the cells that best serve its ports, against
 // the present target and the steady final stages
-RootFit Planner::fit_root(ClockPlan& clock, const std::vector<std::string>& present_cells, int present_extra) {
+RootFit Planner::fit_root(ClockPlan& clock, const std::vector<std::string>& present_cells, int present_extra,
+                          const std::vector<RootLoads>& baseline) {
+  // The final stages' latencies were taken with the strongest cell on every
+  // root net, so every trial is measured against that
   std::vector<double> slew;
-  std::vector<double> start = start_arrival(clock, clock.root_cells.front(), slew);
+  std::vector<double> start = start_arrival(clock, clock.root_cells.front(), slew, &baseline);
   bool outside = false;
   std::vector<double> present_slew = slew;
   std::vector<double> present =
@@ -329,7 +364,7 @@ RootFit Planner::fit_root(ClockPlan& clock, const std::vector<std::string>& pres
     const OptionTable& table = tables_[port.name];
     std::vector<size_t> order;
     for (size_t i = 0; i < table.options.size(); ++i)
-      if (table.steady[i]) order.push_back(i);
+      if (table.steady[i] && !unbuildable(port, table.options[i])) order.push_back(i);
     std::stable_sort(order.begin(), order.end(),
                      [&](size_t x, size_t y) { return table.latency[x][0] < table.latency[y][0]; });
     sorted.push_back(order);
@@ -532,7 +567,9 @@ std::vector<size_t> Planner::fit_window(const std::vector<PortPlan*>& ports, con
     const OptionTable& table = tables_.at(port.name);
     std::vector<std::pair<double, size_t>> ranked;
     for (size_t i = 0; i < table.options.size(); ++i) {
-      if (port.refused.count(i) || (!table.options[i].tail && table.options[i].wire_steps > port.max_steps)) continue;
+      if (port.refused.count(i) || unbuildable(port, table.options[i]) ||
+          (!table.options[i].tail && table.options[i].wire_steps > port.max_steps))
+        continue;
       double worst = 0;
       for (size_t s = 0; s < scenarios_; ++s) worst = std::max(worst, std::fabs(table.latency[i][s] - target[s]));
       ranked.push_back({worst, i});
@@ -647,7 +684,9 @@ WindowFit Planner::fit_windowed(const std::vector<PortPlan*>& ports, const std::
       size_t pick = 0;
       double least = infinity;
       for (size_t i = 0; i < table.options.size(); ++i) {
-        if (port->refused.count(i) || (!table.options[i].tail && table.options[i].wire_steps > port->max_steps)) continue;
+        if (port->refused.count(i) || unbuildable(*port, table.options[i]) ||
+            (!table.options[i].tail && table.options[i].wire_steps > port->max_steps))
+          continue;
         double worst = 0;
         for (size_t s = 0; s < scenarios_; ++s) worst = std::max(worst, std::fabs(table.latency[i][s] - target[s]));
         if (worst < least - 1e-9) least = worst, pick = i;
@@ -1098,7 +1137,112 @@ void Planner::drop(const std::set<std::string>& names) {
   to_pins_ = kept_to;
 }
 
+// A final stage built with another option than fitted moves its port. The
+// options that failed are then kept as unbuildable and the root and final
+// stages are fitted and built again, twice at most, and the build whose worst
+// port lies nearest the target is kept.
 void Planner::build_all(std::vector<ClockPlan>& clocks, bool refitting) {
+  struct State {
+    Plan result;
+    std::vector<std::vector<Gcell>> paths;
+    std::vector<Point> from_pins, to_pins;
+    std::map<std::string, size_t> node_index;
+    std::vector<std::string> faults;
+    SiteMap sites;
+    std::vector<double> target, window_low, window_high, window_width;
+    std::map<std::string, OptionTable> tables;
+    Cone cone;
+    bool roots_changed, detour_capped;
+    std::vector<unsigned char> runs;
+    size_t runs_fingerprint;
+    std::vector<RootLoads> root_loads;
+    std::map<std::string, std::string> moved;
+    std::vector<std::string> root_lines;
+    std::vector<ClockPlan> clocks;
+  };
+  auto save = [&]() {
+    return State{result_, paths_, from_pins_, to_pins_, node_index_, faults_, sites_, target_, window_low_,
+                 window_high_, window_width_, tables_, cone_, roots_changed_, detour_capped_, runs_,
+                 runs_fingerprint_, root_loads_, moved_, root_lines_, clocks};
+  };
+  auto restore = [&](const State& state) {
+    result_ = state.result;
+    paths_ = state.paths;
+    from_pins_ = state.from_pins;
+    to_pins_ = state.to_pins;
+    node_index_ = state.node_index;
+    faults_ = state.faults;
+    sites_ = state.sites;
+    target_ = state.target;
+    window_low_ = state.window_low;
+    window_high_ = state.window_high;
+    window_width_ = state.window_width;
+    tables_ = state.tables;
+    cone_ = state.cone;
+    roots_changed_ = state.roots_changed;
+    detour_capped_ = state.detour_capped;
+    runs_ = state.runs;
+    runs_fingerprint_ = state.runs_fingerprint;
+    root_loads_ = state.root_loads;
+    moved_ = state.moved;
+    root_lines_ = state.root_lines;
+    clocks = state.clocks;
+  };
+
+  unbuildable_.clear();
+  moved_.clear();
+  const State start = save();
+  std::optional<State> best;
+  double best_distance = infinity;
+  int builds = 0, kept = 0;
+  for (int build = 0; build < 3; ++build) {
+    if (build > 0) restore(start);
+    build_once(clocks, refitting);
+    ++builds;
+    double distance = build_distance(clocks);
+    if (distance < best_distance - 1e-9) {
+      best_distance = distance;
+      kept = builds;
+      if (build < 2 && !moved_.empty()) best = save();
+      else best.reset();
+    }
+    say("fit: build " + std::to_string(builds) + " moved " + std::to_string(moved_.size()) +
+        " ports off their fitted stages, worst port " + fixed(distance) + " ps from the target");
+    if (moved_.empty()) break;
+  }
+  if (builds > 1) say("fit: build " + std::to_string(kept) + " of " + std::to_string(builds) + " kept");
+  if (best) {
+    restore(*best);
+    for (const std::string& line : root_lines_) say(line);
+  }
+}
+
+bool Planner::unbuildable(const PortPlan& port, const FinalOption& option) const {
+  auto found = unbuildable_.find(port.name);
+  return found != unbuildable_.end() &&
+         std::find(found->second.begin(), found->second.end(), option) != found->second.end();
+}
+
+// Largest distance of any built port from the target, over every scenario
+double Planner::build_distance(const std::vector<ClockPlan>& clocks) const {
+  PlanIndex index(result_);
+  double worst = 0;
+  if (target_.size() != scenarios_) return worst;
+  for (const ClockPlan& clock : clocks)
+    for (const PortPlan& port : clock.ports) {
+      std::vector<PathStage> stages = timer_.path(index, clock.clock->name, port.name);
+      if (stages.empty()) continue;
+      for (size_t s = 0; s < scenarios_; ++s) {
+        PortTiming timing = timer_.time(stages, index, clock.clock->name, s / corners_, s % corners_);
+        double latency = timing.arrival + timer_.midrange(port.name, s % corners_) +
+                         (port.error.empty() ? 0 : port.error[s]);
+        worst = std::max(worst, std::fabs(latency - target_[s]));
+      }
+    }
+  return worst;
+}
+
+void Planner::build_once(std::vector<ClockPlan>& clocks, bool refitting) {
   // A root route whose detour has no room is capped at what fits, and the
   // root stages are fitted and built again
   size_t nodes = result_.nodes.size(), branches = result_.branches.size(), levels = result_.levels.size();
@@ -1149,6 +1293,7 @@ void Planner::build_all(std::vector<ClockPlan>& clocks, bool refitting) {
       // A stage whose detours cannot keep clear of the pins' gcells is built
       // without that margin as a last resort, and guide then checks it
       FinalOption first = port.option;
+      std::vector<FinalOption> failed;
       std::vector<double> low = window_low_, high = window_high_;
       for (int relaxed = 0; relaxed < 3 && !done; ++relaxed) {
         // A port that no stage inside the slew window can reach is built
@@ -1167,6 +1312,7 @@ void Planner::build_all(std::vector<ClockPlan>& clocks, bool refitting) {
           }
           for (size_t i = 0; i < table.options.size(); ++i)
             if (table.options[i] == port.option) port.refused.insert(i);
+          if (std::find(failed.begin(), failed.end(), port.option) == failed.end()) failed.push_back(port.option);
           size_t pick = choose(port, table, refitting);
           if (pick >= table.options.size()) break;
           port.option = table.options[pick];
@@ -1178,6 +1324,30 @@ void Planner::build_all(std::vector<ClockPlan>& clocks, bool refitting) {
       window_high_ = high;
       pin_clearance_ = true;
       release_tail(port);
+
+      // a port built more than 0.5 ps further from the target than fitted
+      // has moved, and its failed options are not fitted again
+      if (done && !(port.option == first)) {
+        auto distance = [&](const FinalOption& option) {
+          for (size_t i = 0; i < table.options.size(); ++i)
+            if (table.options[i] == option) {
+              double worst = 0;
+              for (size_t s = 0; s < scenarios_; ++s)
+                worst = std::max(worst, std::fabs(table.latency[i][s] - target_[s]));
+              return worst;
+            }
+          return infinity;
+        };
+        double fitted = distance(first), built = distance(port.option);
+        if (built > fitted + moved_threshold && fitted < infinity) {
+          std::string text = port.name + ": final stage built " + fixed(built, 1) + " ps from the target, " +
+                             fixed(fitted, 1) + " ps as fitted";
+          faults_.push_back(text);
+          moved_[port.name] = text;
+          for (const FinalOption& option : failed)
+            if (!(option == port.option) && !unbuildable(port, option)) unbuildable_[port.name].push_back(option);
+        }
+      }
       if (!done) {
         // A refit that dropped a stage would leave the port on the root net,
         // far worse than the stage it has, so the present stage is put back
@@ -1249,14 +1419,14 @@ void Planner::finish(std::vector<ClockPlan>& clocks) {
         timing = timer_.time(stages, index, sink.clock, mode, corner);
         if (timing.outside_table && !left.count(port)) faults_.push_back(port + ": path timed outside the stage table");
       } else {
-        const RootArrival& root = timer_.root(sink.clock, mode, corner);
+        auto [root_arrival, root_slew] = timer_.root_loaded(sink.clock, mode, corner, timer_.root_loads(index, corner));
         const Clock* clock = nullptr;
         for (const Clock& each : problem_.clocks)
           if (each.name == sink.clock) clock = &each;
         double distance = std::fabs(clock->root.x - sink.pin_position.x) + std::fabs(clock->root.y - sink.pin_position.y);
         double delay = timer_.wire_delay(distance, timer_.load_capacitance(index, port, corner), corner);
-        timing.arrival = root.arrival + delay;
-        timing.slew = std::sqrt(root.slew * root.slew + 4.84 * delay * delay);
+        timing.arrival = root_arrival + delay;
+        timing.slew = std::sqrt(root_slew * root_slew + 4.84 * delay * delay);
       }
       // a refit carries each port's measured error into its prediction
       auto error = measured_error.find(port);
@@ -1266,6 +1436,21 @@ void Planner::finish(std::vector<ClockPlan>& clocks) {
                                      timing.arrival, timing.slew, each});
       latency[port].push_back(each);
     }
+  }
+
+  // Loads past the second probe are timed along the probes' line, which
+  // reads the roots downstream of that net early
+  for (size_t corner = 0; corner < corners_; ++corner) {
+    RootLoads loads = timer_.root_loads(index, corner);
+    for (const Clock& clock : problem_.clocks)
+      for (size_t mode = 0; mode < modes_; ++mode) {
+        double second = timer_.second_probe(clock.name, mode, corner);
+        if (second > 0 && loads[clock.name] > second + 1e-6)
+          faults_.push_back("root net " + clock.root_net + " of " + clock.name + " carries " +
+                            fixed(loads[clock.name]) + " fF in " + problem_.modes[mode] + " " +
+                            problem_.corners[corner] + ", past the second probe load of " + fixed(second) +
+                            " fF, so the roots that it moves are predicted early");
+      }
   }
 
   // targets and the ports the final stage cannot bring to them
@@ -1291,8 +1476,10 @@ void Planner::finish(std::vector<ClockPlan>& clocks) {
       if (worst > allowed)
         unbalanced(clock.clock->name, port.name, "final_out_of_range",
                    fixed(worst) + " ps from the target in " + problem_.modes[at / corners_] + " " +
-                       problem_.corners[at % corners_] + ", limit " + fixed(allowed) + " ps");
+                       problem_.corners[at % corners_] + ", limit " + fixed(allowed) + " ps" +
+                       (moved_.count(port.name) ? ", built with another option than fitted" : ""));
     }
+  check_ceilings();
   write_segments();
 }
 
@@ -1329,9 +1516,88 @@ void Planner::write_segments() {
   result_.segments = segments;
 }
 
+// Insertion ceiling
+
+// A configured ceiling replaces the ports' own in its mode and corner; a
+// refit takes a port's measured ceiling in place of the problem's
+void Planner::set_ceilings(const std::vector<PortCeiling>& measured) {
+  latest_.clear();
+  for (const std::vector<PortCeiling>* list : {&problem_.port_ceilings, &measured})
+    for (const PortCeiling& ceiling : *list)
+      latest_[port_name(ceiling.instance, ceiling.pin) + " " + ceiling.mode + " " + ceiling.corner] = ceiling;
+  ceiling_.assign(scenarios_, infinity);
+  ceiling_setter_.assign(scenarios_, "");
+  configured_.assign(scenarios_, infinity);
+  for (size_t s = 0; s < scenarios_; ++s) {
+    const std::string& mode = problem_.modes[s / corners_];
+    const std::string& corner = problem_.corners[s % corners_];
+    for (const LatencyCeiling& ceiling : problem_.latency_ceilings)
+      if (ceiling.mode == mode && ceiling.corner == corner) configured_[s] = ceiling.latency;
+    if (configured_[s] < infinity) {
+      ceiling_[s] = configured_[s];
+      ceiling_setter_[s] = "config";
+      continue;
+    }
+    for (const Sink& sink : problem_.sinks) {
+      std::string port = port_name(sink.instance, sink.pin);
+      auto found = latest_.find(port + " " + mode + " " + corner);
+      if (found == latest_.end()) continue;
+      double latency = found->second.arrival + timer_.midrange(port, s % corners_);
+      if (latency < ceiling_[s]) ceiling_[s] = latency, ceiling_setter_[s] = port;
+    }
+  }
+}
+
+double Planner::corner_limit(size_t corner) const {
+  double bar = 0;
+  for (const SinkArc& arc : problem_.sink_arcs)
+    if (arc.corner == problem_.corners[corner]) bar = std::max(bar, arc.skew());
+  return std::max(1.0, bar / 4);
+}
+
+// A raised target keeps the corner's limit below every ceiling, since a port
+// may end that far from it unlisted
+bool Planner::below_ceiling(const std::vector<double>& target) const {
+  for (size_t s = 0; s < ceiling_.size() && s < target.size(); ++s)
+    if (ceiling_[s] < infinity && target[s] > ceiling_[s] - corner_limit(s % corners_) + 1e-9) return false;
+  return true;
+}
+
+double Planner::excess(const std::string& port, size_t scenario, double arrival, double latency) const {
+  if (configured_[scenario] < infinity) return std::max(0.0, latency - configured_[scenario]);
+  auto found = latest_.find(port + " " + problem_.modes[scenario / corners_] + " " + problem_.corners[scenario % corners_]);
+  if (found == latest_.end()) return 0;
+  return std::max(0.0, arrival - found->second.arrival);
+}
+
+void Planner::check_ceilings() {
+  result_.ceilings.clear();
+  std::map<std::string, std::vector<const Prediction*>> by_scenario;
+  for (const Prediction& prediction : result_.predictions)
+    by_scenario[prediction.mode + " " + prediction.corner].push_back(&prediction);
+  for (size_t s = 0; s < scenarios_; ++s) {
+    if (ceiling_[s] == infinity) continue;
+    const std::string& mode = problem_.modes[s / corners_];
+    const std::string& corner = problem_.corners[s % corners_];
+    bool met = true;
+    for (const Prediction* prediction : by_scenario[mode + " " + corner]) {
+      std::string port = port_name(prediction->instance, prediction->pin);
+      double over = excess(port, s, prediction->arrival, prediction->latency);
+      if (over <= 0) continue;
+      met = false;
+      auto found = latest_.find(port + " " + mode + " " + corner);
+      std::string setter = configured_[s] < infinity ? "config" : found->second.chip_port;
+      faults_.push_back(port + " arrives " + fixed(over, 1) + " ps after its ceiling in " + mode + " " + corner +
+                        " (" + setter + ")");
+    }
+    result_.ceilings.push_back({mode, corner, ceiling_[s], ceiling_setter_[s], met});
+  }
+}
+
 // Plan and refit
 
 PlanResult Planner::plan() {
+  set_ceilings({});
   say("plan: " + std::to_string(problem_.clocks.size()) + " clocks, " + std::to_string(problem_.sinks.size()) +
       " ports, channel graph " + std::to_string(graph_.columns()) + " x " + std::to_string(graph_.rows()) + " gcells");
   std::vector<ClockPlan> clocks;
@@ -1368,6 +1634,7 @@ PlanResult Planner::plan() {
 }
 
 PlanResult Planner::refit(const Plan& old_plan, const Measurements& measurements) {
+  set_ceilings(measurements.port_ceilings);
   result_ = old_plan;
   result_.predictions.clear();
   paths_.assign(result_.branches.size(), {});
@@ -1648,6 +1915,41 @@ PlanResult Planner::refit(const Plan& old_plan, const Measurements& measurements
   }
   say("refit: predicted spread " + fixed(100 * new_spread, 1) + "% of the skew bar against " +
       fixed(100 * now_spread, 1) + "% measured");
+
+  // No repair follows trim, so a refit that adds excess over a port's
+  // ceiling is applied only when it takes a missed skew bar to met
+  std::vector<std::string> added;
+  for (const Prediction& prediction : result_.predictions) {
+    std::string key = port_name(prediction.instance, prediction.pin);
+    auto found = measured.find(key + " " + prediction.mode + " " + prediction.corner);
+    if (found == measured.end() || left.count(key)) continue;
+    size_t corner = std::find(problem_.corners.begin(), problem_.corners.end(), prediction.corner) - problem_.corners.begin();
+    size_t mode = std::find(problem_.modes.begin(), problem_.modes.end(), prediction.mode) - problem_.modes.begin();
+    size_t scenario = mode * corners_ + corner;
+    double before = excess(key, scenario, found->second, found->second + timer_.midrange(key, corner));
+    double after = excess(key, scenario, prediction.arrival, prediction.latency);
+    if (after > before + excess_margin)
+      added.push_back(key + ": refit would arrive " + fixed(after, 2) + " ps after its ceiling in " + prediction.mode +
+                      " " + prediction.corner + " against " + fixed(before, 2) + " ps measured");
+  }
+  if (!added.empty()) {
+    bool takes_bar = now_spread > 1.0 && new_spread <= 1.0;
+    std::string figures = ", spread " + fixed(100 * now_spread, 1) + "% of the skew bar measured and " +
+                          fixed(100 * new_spread, 1) + "% predicted";
+    for (const std::string& each : added)
+      say("warning: " + each + figures + (takes_bar ? ", applied to meet the skew bar" : ", trunk kept"));
+    if (!takes_bar) {
+      PlanResult out;
+      out.plan = old_plan;
+      if (!reguide.empty()) {
+        std::map<std::string, double> widths;
+        for (const CellInfo& cell : models_.front().table().cells) widths[cell.master] = cell.width;
+        out.changes = plan_changes(problem_, old_plan, old_plan, options_, widths,
+                                   std::vector<std::string>(reguide.begin(), reguide.end()));
+      }
+      return out;
+    }
+  }
 
   for (const std::string& fault : faults_) say("warning: " + fault);
   PlanResult out;

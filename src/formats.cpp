@@ -1,4 +1,6 @@
 // Readers and writers
+#include <algorithm>
+#include <cmath>
 #include <map>
 #include <set>
 
@@ -31,16 +33,54 @@ void once(const RecordReader& reader, std::map<std::string, int>& seen) {
   if (!fresh) reader.fail("second " + reader.keyword() + " record, first on line " + std::to_string(it->second));
 }
 
+// A problem holds no probe, or two loads for every clock, mode, corner and
+// probed clock, with the same two loads in every probe of a corner
+void check_probes(const RecordReader& reader, const Problem& problem, const std::vector<int>& lines) {
+  if (problem.root_probes.empty()) return;
+  std::map<std::string, std::vector<size_t>> groups;
+  std::map<std::string, std::set<double>> corner_loads;
+  std::set<std::string> clocks;
+  for (const Clock& clock : problem.clocks) clocks.insert(clock.name);
+  auto known = [](const std::vector<std::string>& names, const std::string& name) {
+    return std::find(names.begin(), names.end(), name) != names.end();
+  };
+  for (size_t i = 0; i < problem.root_probes.size(); ++i) {
+    const RootProbe& probe = problem.root_probes[i];
+    if (!clocks.count(probe.clock)) reader.fail_at(lines[i], "unknown clock " + probe.clock);
+    if (!clocks.count(probe.probed)) reader.fail_at(lines[i], "unknown probed clock " + probe.probed);
+    if (!known(problem.modes, probe.mode)) reader.fail_at(lines[i], "unknown mode " + probe.mode);
+    if (!known(problem.corners, probe.corner)) reader.fail_at(lines[i], "unknown corner " + probe.corner);
+    groups[probe.clock + " " + probe.mode + " " + probe.corner + " " + probe.probed].push_back(i);
+    std::set<double>& loads = corner_loads[probe.corner];
+    loads.insert(std::round(probe.load * 1e4) / 1e4);
+    if (loads.size() > 2) reader.fail_at(lines[i], "a third root_probe load at " + probe.corner + ", every record of a corner has the same two");
+  }
+  for (const auto& [key, members] : groups) {
+    if (members.size() != 2)
+      reader.fail_at(lines[members.back()], "root_probe " + key + " needs exactly two loads, found " +
+                                                std::to_string(members.size()));
+    if (std::fabs(problem.root_probes[members[0]].load - problem.root_probes[members[1]].load) < 1e-4)
+      reader.fail_at(lines[members[1]], "root_probe " + key + " repeats a load");
+  }
+  for (const Clock& clock : problem.clocks)
+    for (const Clock& probed : problem.clocks)
+      for (const auto& mode : problem.modes)
+        for (const auto& corner : problem.corners)
+          if (!groups.count(clock.name + " " + mode + " " + corner + " " + probed.name))
+            reader.fail_at(reader.line(), "no root_probe of clock " + clock.name + " in " + mode + " " + corner +
+                                              " with the probe on " + probed.name);
+}
+
 }  // namespace
 
 // Trunk problem
 
 Problem read_problem(const std::string& path) {
-  RecordReader reader(path, "sinope-problem");
+  RecordReader reader(path, "sinope-problem", "2");
   Problem problem;
   std::map<std::string, int> seen;
   std::map<std::string, int> clock_lines, sink_lines;
-  std::vector<int> arrival_lines, arc_lines, tap_lines, sink_order, skew_lines;
+  std::vector<int> arrival_lines, arc_lines, tap_lines, sink_order, skew_lines, probe_lines, ceiling_lines, limit_lines;
   std::vector<std::pair<std::string, double>> skews;
 
   while (reader.next()) {
@@ -83,16 +123,24 @@ Problem read_problem(const std::string& path) {
       problem.clocks.push_back({reader.field(0), reader.field(1), reader.field(2),
                                 {reader.number(3), reader.number(4)}});
     } else if (keyword == "root_arrival") {
-      if (reader.fields() != 5) reader.expect(8);
-      RootArrival arrival{reader.field(0), reader.field(1), reader.field(2), reader.number(3), reader.non_negative(4)};
-      if (reader.fields() == 8) {
-        arrival.probe_load = reader.non_negative(5);
-        arrival.probe_arrival = reader.number(6);
-        arrival.probe_slew = reader.non_negative(7);
-        if (arrival.probe_load <= 0) reader.fail("root_arrival probe load must be positive");
-      }
-      problem.root_arrivals.push_back(arrival);
+      reader.expect(5);
+      problem.root_arrivals.push_back(
+          {reader.field(0), reader.field(1), reader.field(2), reader.number(3), reader.non_negative(4)});
       arrival_lines.push_back(reader.line());
+    } else if (keyword == "root_probe") {
+      reader.expect(7);
+      problem.root_probes.push_back({reader.field(0), reader.field(1), reader.field(2), reader.field(3),
+                                     reader.positive(4), reader.number(5), reader.non_negative(6)});
+      probe_lines.push_back(reader.line());
+    } else if (keyword == "port_ceiling") {
+      reader.expect(6);
+      problem.port_ceilings.push_back({reader.field(0), reader.field(1), reader.field(2), reader.field(3),
+                                       reader.number(4), reader.field(5)});
+      ceiling_lines.push_back(reader.line());
+    } else if (keyword == "latency_ceiling") {
+      reader.expect(3);
+      problem.latency_ceilings.push_back({reader.field(0), reader.field(1), reader.positive(2)});
+      limit_lines.push_back(reader.line());
     } else if (keyword == "sink") {
       reader.expect(9);
       Sink sink;
@@ -168,6 +216,25 @@ Problem read_problem(const std::string& path) {
         if (!arrivals.count(clock.name + " " + mode + " " + corner))
           reader.fail_at(clock_lines[clock.name],
                          "no root_arrival for clock " + clock.name + " in " + mode + " " + corner);
+  check_probes(reader, problem, probe_lines);
+  std::set<std::string> ceilings;
+  for (size_t i = 0; i < problem.port_ceilings.size(); ++i) {
+    const PortCeiling& ceiling = problem.port_ceilings[i];
+    if (!sink_lines.count(ceiling.instance + "/" + ceiling.pin))
+      reader.fail_at(ceiling_lines[i], "port_ceiling for unknown sink " + ceiling.instance + "/" + ceiling.pin);
+    if (!known(problem.modes, ceiling.mode)) reader.fail_at(ceiling_lines[i], "unknown mode " + ceiling.mode);
+    if (!known(problem.corners, ceiling.corner)) reader.fail_at(ceiling_lines[i], "unknown corner " + ceiling.corner);
+    if (!ceilings.insert(ceiling.instance + "/" + ceiling.pin + " " + ceiling.mode + " " + ceiling.corner).second)
+      reader.fail_at(ceiling_lines[i], "duplicate port_ceiling");
+  }
+  std::set<std::string> limits;
+  for (size_t i = 0; i < problem.latency_ceilings.size(); ++i) {
+    const LatencyCeiling& ceiling = problem.latency_ceilings[i];
+    if (!known(problem.modes, ceiling.mode)) reader.fail_at(limit_lines[i], "unknown mode " + ceiling.mode);
+    if (!known(problem.corners, ceiling.corner)) reader.fail_at(limit_lines[i], "unknown corner " + ceiling.corner);
+    if (!limits.insert(ceiling.mode + " " + ceiling.corner).second)
+      reader.fail_at(limit_lines[i], "duplicate latency_ceiling");
+  }
   std::set<std::string> arcs;
   for (size_t i = 0; i < problem.sink_arcs.size(); ++i) {
     const SinkArc& arc = problem.sink_arcs[i];
@@ -204,7 +271,7 @@ Problem read_problem(const std::string& path) {
 
 void write_problem(const Problem& problem, const std::string& path) {
   std::ofstream out = open_output(path);
-  out << "sinope-problem 1\n";
+  out << "sinope-problem 2\n";
   out << "design " << problem.design << "\n";
   out << "die " << box_text(problem.die) << "\n";
   out << "core " << box_text(problem.core) << "\n";
@@ -219,13 +286,12 @@ void write_problem(const Problem& problem, const std::string& path) {
   for (const Clock& clock : problem.clocks)
     out << "clock " << clock.name << " " << clock.root_pin << " " << clock.root_net << " "
         << point_text(clock.root) << "\n";
-  for (const RootArrival& arrival : problem.root_arrivals) {
+  for (const RootArrival& arrival : problem.root_arrivals)
     out << "root_arrival " << arrival.clock << " " << arrival.mode << " " << arrival.corner << " "
-        << fixed(arrival.arrival) << " " << fixed(arrival.slew);
-    if (arrival.probe_load > 0)
-      out << " " << fixed(arrival.probe_load) << " " << fixed(arrival.probe_arrival) << " " << fixed(arrival.probe_slew);
-    out << "\n";
-  }
+        << fixed(arrival.arrival) << " " << fixed(arrival.slew) << "\n";
+  for (const RootProbe& probe : problem.root_probes)
+    out << "root_probe " << probe.clock << " " << probe.mode << " " << probe.corner << " " << probe.probed << " "
+        << fixed(probe.load, 4) << " " << fixed(probe.arrival) << " " << fixed(probe.slew) << "\n";
   for (const Sink& sink : problem.sinks)
     out << "sink " << sink.clock << " " << sink.instance << " " << sink.pin << " " << sink.master << " "
         << point_text(sink.pin_position) << " " << sink.side << " " << sink.orientation << " " << sink.layer
@@ -241,6 +307,11 @@ void write_problem(const Problem& problem, const std::string& path) {
     out << "tap " << tap.clock << " " << tap.instance << " " << tap.pin << " " << point_text(tap.position) << " "
         << fixed(tap.capacitance, 4) << " " << tap.reason << "\n";
   for (const auto& net : problem.dont_touch) out << "dont_touch " << net << "\n";
+  for (const PortCeiling& ceiling : problem.port_ceilings)
+    out << "port_ceiling " << ceiling.instance << " " << ceiling.pin << " " << ceiling.mode << " " << ceiling.corner
+        << " " << fixed(ceiling.arrival) << " " << ceiling.chip_port << "\n";
+  for (const LatencyCeiling& ceiling : problem.latency_ceilings)
+    out << "latency_ceiling " << ceiling.mode << " " << ceiling.corner << " " << fixed(ceiling.latency) << "\n";
   close_output(out, path);
 }
 
@@ -400,7 +471,7 @@ void write_changes(const std::vector<Change>& changes, const std::string& design
 // Plan
 
 Plan read_plan(const std::string& path) {
-  RecordReader reader(path, "sinope-plan");
+  RecordReader reader(path, "sinope-plan", "2");
   Plan plan;
   static const std::set<std::string> kinds = {"root", "tree", "repeater", "final"};
   while (reader.next()) {
@@ -437,6 +508,11 @@ Plan read_plan(const std::string& path) {
     } else if (keyword == "unbalanced") {
       reader.expect_at_least(4);
       plan.unbalanced.push_back({reader.field(0), reader.field(1), reader.field(2), reader.rest(3)});
+    } else if (keyword == "ceiling") {
+      reader.expect(5);
+      const std::string& state = reader.field(4);
+      if (state != "met" && state != "missed") reader.fail("ceiling state must be met or missed, found '" + state + "'");
+      plan.ceilings.push_back({reader.field(0), reader.field(1), reader.number(2), reader.field(3), state == "met"});
     } else {
       reader.fail("unknown keyword '" + keyword + "'");
     }
@@ -446,9 +522,12 @@ Plan read_plan(const std::string& path) {
 
 void write_plan(const Plan& plan, const std::string& path) {
   std::ofstream out = open_output(path);
-  out << "sinope-plan 1\n";
+  out << "sinope-plan 2\n";
   for (const PlanTarget& target : plan.targets)
     out << "target " << target.mode << " " << target.corner << " " << fixed(target.latency) << "\n";
+  for (const PlanCeiling& ceiling : plan.ceilings)
+    out << "ceiling " << ceiling.mode << " " << ceiling.corner << " " << fixed(ceiling.latency) << " " << ceiling.setter
+        << " " << (ceiling.met ? "met" : "missed") << "\n";
   for (const PlanLevel& level : plan.levels)
     out << "level " << level.clock << " " << level.index << " " << level.kind << " " << level.cell << " "
         << fixed(level.length) << " " << level.fanout << "\n";
@@ -474,7 +553,7 @@ void write_plan(const Plan& plan, const std::string& path) {
 // Measurements
 
 Measurements read_measurements(const std::string& path) {
-  RecordReader reader(path, "sinope-measure");
+  RecordReader reader(path, "sinope-measure", "2");
   Measurements measurements;
   while (reader.next()) {
     const std::string& keyword = reader.keyword();
@@ -485,6 +564,10 @@ Measurements read_measurements(const std::string& path) {
     } else if (keyword == "routed") {
       reader.expect(4);
       measurements.routed.push_back({reader.field(0), reader.field(1), reader.field(2), reader.non_negative(3)});
+    } else if (keyword == "port_ceiling") {
+      reader.expect(6);
+      measurements.port_ceilings.push_back({reader.field(0), reader.field(1), reader.field(2), reader.field(3),
+                                            reader.number(4), reader.field(5)});
     } else {
       reader.fail("unknown keyword '" + keyword + "'");
     }
@@ -494,13 +577,16 @@ Measurements read_measurements(const std::string& path) {
 
 void write_measurements(const Measurements& measurements, const std::string& path) {
   std::ofstream out = open_output(path);
-  out << "sinope-measure 1\n";
+  out << "sinope-measure 2\n";
   for (const Measure& measure : measurements.measures)
     out << "measure " << measure.instance << " " << measure.pin << " " << measure.mode << " " << measure.corner
         << " " << fixed(measure.arrival) << " " << fixed(measure.slew) << "\n";
   for (const RoutedBranch& routed : measurements.routed)
     out << "routed " << routed.net << " " << routed.driver << " " << routed.load << " " << fixed(routed.length)
         << "\n";
+  for (const PortCeiling& ceiling : measurements.port_ceilings)
+    out << "port_ceiling " << ceiling.instance << " " << ceiling.pin << " " << ceiling.mode << " " << ceiling.corner
+        << " " << fixed(ceiling.arrival) << " " << ceiling.chip_port << "\n";
   close_output(out, path);
 }
 

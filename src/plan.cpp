@@ -74,6 +74,11 @@ Planner::Planner(const Problem& problem, const std::vector<StageTable>& tables, 
   strongest_ = cells_.back();
   dont_touch_.insert(problem.dont_touch.begin(), problem.dont_touch.end());
 
+  // every root net bare but for its ports until the fit puts cells on it
+  Plan empty;
+  PlanIndex bare(empty);
+  for (size_t c = 0; c < corners_; ++c) root_loads_.push_back(timer_.root_loads(bare, c));
+
   // steer routes away from gcells with no site, where repeaters cannot go
   double height = cell_info(strongest_).height;
   std::vector<char> penalty(static_cast<size_t>(graph_.columns()) * graph_.rows(), 0);
@@ -1639,15 +1644,34 @@ std::vector<PathStage> Planner::root_stages(ClockPlan& clock, const std::vector<
 
 // Arrival at the root pin with the first root cell and its wire as load
 std::vector<double> Planner::start_arrival(const ClockPlan& clock, const std::string& first_cell,
-                                           std::vector<double>& slew) const {
+                                           std::vector<double>& slew, const std::vector<RootLoads>* loads) const {
   std::vector<double> arrival(scenarios_);
   slew.assign(scenarios_, 0);
+  std::set<std::string> staged;
+  for (const PortPlan& port : clock.ports) staged.insert(port.name);
   for (size_t s = 0; s < scenarios_; ++s) {
     size_t corner = s % corners_;
-    double load = timer_.input_capacitance(first_cell, corner) + timer_.wire_capacitance(clock.root_wire, corner);
-    std::tie(arrival[s], slew[s]) = timer_.root_loaded(clock.clock->name, s / corners_, corner, load);
+    RootLoads each = (loads ? *loads : root_loads_)[corner];
+    each[clock.clock->name] = timer_.input_capacitance(first_cell, corner) +
+                              timer_.wire_capacitance(clock.root_wire, corner) +
+                              timer_.left_load(clock.clock->name, staged, corner);
+    std::tie(arrival[s], slew[s]) = timer_.root_loaded(clock.clock->name, s / corners_, corner, each);
   }
   return arrival;
+}
+
+std::vector<RootLoads> Planner::planned_loads(const std::vector<ClockPlan>& clocks,
+                                              const std::vector<std::string>& first) const {
+  std::vector<RootLoads> loads = root_loads_;
+  for (size_t k = 0; k < clocks.size(); ++k) {
+    std::set<std::string> staged;
+    for (const PortPlan& port : clocks[k].ports) staged.insert(port.name);
+    for (size_t c = 0; c < corners_; ++c)
+      loads[c][clocks[k].clock->name] = timer_.input_capacitance(first[k], c) +
+                                        timer_.wire_capacitance(clocks[k].root_wire, c) +
+                                        timer_.left_load(clocks[k].clock->name, staged, c);
+  }
+  return loads;
 }
 
 // Stages from the top node down to one leaf, as built

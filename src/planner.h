@@ -49,12 +49,30 @@ struct Clock {
   Point root;
 };
 
-// Arrival and slew at a trunk root pin as extract found it, and with a probe
-// load on every root net, so that the load of the first trunk cell counts
+// Arrival and slew at a trunk root pin with no trunk cell on any root net
 struct RootArrival {
   std::string clock, mode, corner;
   double arrival = 0, slew = 0;
-  double probe_load = 0, probe_arrival = 0, probe_slew = 0;
+};
+
+// Arrival and slew at a clock's root pin with a probe load on the probed
+// clock's root net alone
+struct RootProbe {
+  std::string clock, mode, corner, probed;
+  double load = 0, arrival = 0, slew = 0;
+};
+
+// Latest arrival at a partition clock port that the chip's port paths allow
+struct PortCeiling {
+  std::string instance, pin, mode, corner;
+  double arrival = 0;
+  std::string chip_port;
+};
+
+// Latest instance latency from the configuration
+struct LatencyCeiling {
+  std::string mode, corner;
+  double latency = 0;
 };
 
 struct Sink {
@@ -91,10 +109,13 @@ struct Problem {
   std::vector<Strap> straps;
   std::vector<Clock> clocks;
   std::vector<RootArrival> root_arrivals;
+  std::vector<RootProbe> root_probes;
   std::vector<Sink> sinks;
   std::vector<SinkArc> sink_arcs;
   std::vector<Tap> taps;
   std::vector<std::string> dont_touch;
+  std::vector<PortCeiling> port_ceilings;
+  std::vector<LatencyCeiling> latency_ceilings;
 };
 
 Problem read_problem(const std::string& path);
@@ -317,6 +338,13 @@ struct UnbalancedPath {
   std::string clock, port, reason, detail;  // port as instance/pin
 };
 
+struct PlanCeiling {
+  std::string mode, corner;
+  double latency = 0;
+  std::string setter;  // instance/pin or config
+  bool met = true;
+};
+
 struct Plan {
   std::vector<PlanTarget> targets;
   std::vector<PlanLevel> levels;
@@ -325,6 +353,7 @@ struct Plan {
   std::vector<PlanSegment> segments;
   std::vector<Prediction> predictions;
   std::vector<UnbalancedPath> unbalanced;
+  std::vector<PlanCeiling> ceilings;
 };
 
 Plan read_plan(const std::string& path);
@@ -345,6 +374,7 @@ struct RoutedBranch {
 struct Measurements {
   std::vector<Measure> measures;
   std::vector<RoutedBranch> routed;
+  std::vector<PortCeiling> port_ceilings;
 };
 
 Measurements read_measurements(const std::string& path);

@@ -175,6 +175,7 @@ class Planner {
   int longest_wire(const PortPlan& port) const;
   size_t choose(const PortPlan& port, const OptionTable& table, bool refitting) const;
   void build_all(std::vector<ClockPlan>& clocks, bool refitting);
+  void build_once(std::vector<ClockPlan>& clocks, bool refitting);
   void exact_leaf_timing(ClockPlan& clock) const;
   void finish(std::vector<ClockPlan>& clocks);
   void rollback(size_t nodes, size_t branches, size_t levels);
@@ -188,7 +189,10 @@ class Planner {
   std::vector<PathStage> root_stages(ClockPlan& clock, const std::vector<std::string>& root_cells, int extra) const;
   const LevelDesign& route_design(ClockPlan& clock, int extra) const;
   std::vector<double> start_arrival(const ClockPlan& clock, const std::string& first_cell,
-                                    std::vector<double>& slew) const;
+                                    std::vector<double>& slew, const std::vector<RootLoads>* loads = nullptr) const;
+  // Loads on every root net per corner with the given first root cells
+  std::vector<RootLoads> planned_loads(const std::vector<ClockPlan>& clocks,
+                                       const std::vector<std::string>& first) const;
   std::vector<PathStage> tree_stages(const std::string& leaf) const;
   std::vector<PathStage> final_stages(const PortPlan& port, const FinalOption& option) const;
   std::vector<FinalOption> final_options(const PortPlan& port, bool splits = true) const;
@@ -198,7 +202,8 @@ class Planner {
   std::optional<Point> place_final(const std::string& master, Gcell gcell);
   void window_widths();
   void mark_steady(std::vector<ClockPlan>& clocks, int set);
-  RootFit fit_root(ClockPlan& clock, const std::vector<std::string>& present_cells, int present_extra);
+  RootFit fit_root(ClockPlan& clock, const std::vector<std::string>& present_cells, int present_extra,
+                   const std::vector<RootLoads>& baseline);
   WindowFit fit_windowed(const std::vector<PortPlan*>& ports, const std::vector<double>& start) const;
   std::vector<size_t> fit_window(const std::vector<PortPlan*>& ports, const std::vector<double>& target,
                                  double scale, std::vector<double>& low, std::vector<double>& high) const;
@@ -237,6 +242,26 @@ class Planner {
   std::vector<double> window_low_, window_high_;  // port slew window per corner
   std::vector<double> window_width_;              // per corner
   std::map<std::string, OptionTable> tables_;
+  std::vector<RootLoads> root_loads_;  // per corner, as the fit stands
+
+  // insertion ceiling
+  void set_ceilings(const std::vector<PortCeiling>& measured);
+  bool below_ceiling(const std::vector<double>& target) const;
+  double corner_limit(size_t corner) const;
+  // Amount by which a port lies after its ceiling in a scenario, or 0
+  double excess(const std::string& port, size_t scenario, double arrival, double latency) const;
+  void check_ceilings();
+  std::vector<double> ceiling_;              // per scenario, infinity without one
+  std::vector<std::string> ceiling_setter_;  // instance/pin or config
+  std::vector<double> configured_;           // per scenario, infinity without one
+  std::map<std::string, PortCeiling> latest_;  // by "instance/pin mode corner"
+
+  // final stages built off their fitted option
+  bool unbuildable(const PortPlan& port, const FinalOption& option) const;
+  std::map<std::string, std::vector<FinalOption>> unbuildable_;  // by port, across builds
+  std::map<std::string, std::string> moved_;                      // port to its warning, in the kept build
+  std::vector<std::string> root_lines_;                           // root stages as the last fit chose them
+  double build_distance(const std::vector<ClockPlan>& clocks) const;
 };
 
 }  // namespace sinope

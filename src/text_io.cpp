@@ -10,15 +10,19 @@
 
 namespace sinope {
 
-RecordReader::RecordReader(const std::string& path, const std::string& format) : path_(path) {
+RecordReader::RecordReader(const std::string& path, const std::string& format, const std::string& version)
+    : path_(path) {
   stream_.open(path);
   if (!stream_) throw InputError(path + ":0: cannot open file");
 
   // check the format line
-  if (!next()) fail("empty file, expected '" + format + " 1'");
-  if (keyword() != format) fail("expected format line '" + format + " 1', found '" + keyword() + "'");
+  std::string line = format + " " + version;
+  if (!next()) fail("empty file, expected '" + line + "'");
+  if (keyword() != format) fail("expected format line '" + line + "', found '" + keyword() + "'");
   expect(1);
-  if (field(0) != "1") fail("unsupported version " + field(0) + " of " + format);
+  if (field(0) != version)
+    fail("unsupported version " + field(0) + " of " + format + ", this planner reads version " + version +
+         " only; write the file again with the matching sinope");
 }
 
 bool RecordReader::next() {

@@ -10,7 +10,7 @@ namespace sinope {
 // Reads blank-separated records after a format line, one a line
 class RecordReader {
  public:
-  RecordReader(const std::string& path, const std::string& format);
+  RecordReader(const std::string& path, const std::string& format, const std::string& version = "1");
 
   bool next();
   const std::string& keyword() const { return tokens_.front(); }

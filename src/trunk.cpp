@@ -23,6 +23,10 @@ PlanIndex::PlanIndex(const Plan& plan_) : plan(plan_) {
 Timer::Timer(const Problem& problem, const std::vector<StageModel>& models) : problem_(problem), models_(models) {
   for (const RootArrival& arrival : problem.root_arrivals)
     roots_[arrival.clock + " " + arrival.mode + " " + arrival.corner] = &arrival;
+  for (const RootProbe& probe : problem.root_probes)
+    probes_[probe.clock + " " + probe.mode + " " + probe.corner + " " + probe.probed].push_back(&probe);
+  for (auto& [key, list] : probes_)
+    std::sort(list.begin(), list.end(), [](const RootProbe* a, const RootProbe* b) { return a->load < b->load; });
   for (const SinkArc& arc : problem.sink_arcs) arcs_[port_name(arc.instance, arc.pin) + " " + arc.corner] = &arc;
 }
 
@@ -30,15 +34,100 @@ const RootArrival& Timer::root(const std::string& clock, size_t mode, size_t cor
   return *roots_.at(clock + " " + problem_.modes[mode] + " " + problem_.corners[corner]);
 }
 
-// Extract times each root twice, bare and with a probe load on every root
-// net, and the first trunk cell's load is taken between the two. A root
-// without a probe keeps its bare arrival.
-std::pair<double, double> Timer::root_loaded(const std::string& clock, size_t mode, size_t corner, double load) const {
+// Each root net moves a root by what its two probes show at the net's load,
+// linear from no load to the first probe and along the line through both
+// beyond it, and the nets' changes add. A problem without probes keeps the
+// bare arrivals.
+std::pair<double, double> Timer::root_loaded(const std::string& clock, size_t mode, size_t corner,
+                                             const RootLoads& loads) const {
   const RootArrival& start = root(clock, mode, corner);
-  if (start.probe_load <= 0) return {start.arrival, start.slew};
-  double share = load / start.probe_load;
-  return {start.arrival + share * (start.probe_arrival - start.arrival),
-          std::max(0.0, start.slew + share * (start.probe_slew - start.slew))};
+  double arrival = start.arrival, slew = start.slew;
+  for (const auto& [probed, load] : loads) {
+    auto found = probes_.find(clock + " " + problem_.modes[mode] + " " + problem_.corners[corner] + " " + probed);
+    if (found == probes_.end() || found->second.size() != 2 || load <= 0) continue;
+    const RootProbe& first = *found->second[0];
+    const RootProbe& second = *found->second[1];
+    auto change = [&](double bare, double at_first, double at_second) {
+      if (load <= first.load) return load / first.load * (at_first - bare);
+      return at_first - bare + (load - first.load) / (second.load - first.load) * (at_second - at_first);
+    };
+    arrival += change(start.arrival, first.arrival, second.arrival);
+    slew += change(start.slew, first.slew, second.slew);
+  }
+  return {arrival, std::max(0.0, slew)};
+}
+
+double Timer::left_load(const std::string& clock, const std::set<std::string>& staged, size_t corner) const {
+  const Clock* owner = nullptr;
+  for (const Clock& each : problem_.clocks)
+    if (each.name == clock) owner = &each;
+  double load = 0;
+  if (!owner) return load;
+  for (const Sink& sink : problem_.sinks) {
+    std::string port = port_name(sink.instance, sink.pin);
+    if (sink.clock != clock || staged.count(port)) continue;
+    double distance = std::fabs(owner->root.x - sink.pin_position.x) + std::fabs(owner->root.y - sink.pin_position.y);
+    load += port_capacitance(port, corner) + wire_capacitance(distance, corner);
+  }
+  return load;
+}
+
+RootLoads Timer::root_loads(const PlanIndex& index, size_t corner) const {
+  RootLoads loads;
+  std::set<std::string> staged;
+  for (const auto& [load, branch] : index.branch_to) staged.insert(load);
+  for (const Clock& clock : problem_.clocks) {
+    double load = left_load(clock.name, staged, corner);
+    auto root = index.driven.find("-" + clock.name);
+    if (root != index.driven.end())
+      for (const PlanBranch* branch : root->second)
+        load += load_capacitance(index, branch->load, corner) + wire_capacitance(branch->length, corner);
+    loads[clock.name] = load;
+  }
+  return loads;
+}
+
+double Timer::second_probe(const std::string& clock, size_t mode, size_t corner) const {
+  auto found = probes_.find(clock + " " + problem_.modes[mode] + " " + problem_.corners[corner] + " " + clock);
+  if (found == probes_.end() || found->second.size() != 2) return 0;
+  return found->second[1]->load;
+}
+
+std::vector<std::string> Timer::root_order() const {
+  // clock i follows clock j when j's net moves i's root by 0.01 ps at P2
+  auto moves = [&](const std::string& clock, const std::string& probed) {
+    for (size_t mode = 0; mode < problem_.modes.size(); ++mode)
+      for (size_t corner = 0; corner < problem_.corners.size(); ++corner) {
+        auto found = probes_.find(clock + " " + problem_.modes[mode] + " " + problem_.corners[corner] + " " + probed);
+        if (found == probes_.end() || found->second.size() != 2) continue;
+        if (std::fabs(found->second[1]->arrival - root(clock, mode, corner).arrival) >= 0.01) return true;
+      }
+    return false;
+  };
+  std::vector<std::string> names;
+  for (const Clock& clock : problem_.clocks) names.push_back(clock.name);
+  for (size_t i = 0; i < names.size(); ++i)
+    for (size_t j = i + 1; j < names.size(); ++j)
+      if (moves(names[i], names[j]) && moves(names[j], names[i]))
+        throw std::runtime_error("root probes of clocks " + names[i] + " and " + names[j] + " depend on each other");
+  std::vector<std::string> order;
+  std::set<std::string> placed;
+  while (order.size() < names.size()) {
+    bool progress = false;
+    for (const std::string& name : names) {
+      if (placed.count(name)) continue;
+      bool ready = true;
+      for (const std::string& other : names)
+        if (other != name && !placed.count(other) && moves(name, other)) ready = false;
+      if (!ready) continue;
+      order.push_back(name);
+      placed.insert(name);
+      progress = true;
+      break;
+    }
+    if (!progress) throw std::runtime_error("root probes of the clocks depend on each other in a cycle");
+  }
+  return order;
 }
 
 // The judge takes the midrange of the late arrivals. With the partition's
@@ -138,13 +227,10 @@ std::vector<PathStage> Timer::path(const PlanIndex& index, const std::string& cl
 
 PortTiming Timer::time(const std::vector<PathStage>& stages, const PlanIndex& index, const std::string& clock,
                        size_t mode, size_t corner) const {
-  // the root pin's arrival with the first root cell and its wire as load,
-  // as the fit takes it; the bare arrival put the divided clock's ports
-  // 6 ps early against the fit on the reduced chip
-  double first_load = 0;
-  if (!stages.empty() && stages.front().driver.empty())
-    first_load = load_capacitance(index, stages.front().load, corner) + wire_capacitance(stages.front().length, corner);
-  auto [arrival, slew] = root_loaded(clock, mode, corner, first_load);
+  // the root pin's arrival with the loads of every root net, as the fit
+  // takes it; the bare arrival put the divided clock's ports 6 ps early
+  // against the fit on the reduced chip
+  auto [arrival, slew] = root_loaded(clock, mode, corner, root_loads(index, corner));
   PortTiming timing{arrival, slew, false};
   for (const PathStage& step : stages) {
     double load = load_capacitance(index, step.load, corner);

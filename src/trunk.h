@@ -2,6 +2,7 @@
 #pragma once
 
 #include <map>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -34,6 +35,9 @@ struct PortTiming {
   bool outside_table = false;
 };
 
+// Load on each clock's root net at one corner, by clock name
+using RootLoads = std::map<std::string, double>;
+
 // Stage-table timing of a plan
 class Timer {
  public:
@@ -51,8 +55,18 @@ class Timer {
   double load_capacitance(const PlanIndex& index, const std::string& load, size_t corner) const;
   double input_capacitance(const std::string& master, size_t corner) const;
   const RootArrival& root(const std::string& clock, size_t mode, size_t corner) const;
-  // Root arrival and slew with a load on the root pin, from the probe
-  std::pair<double, double> root_loaded(const std::string& clock, size_t mode, size_t corner, double load) const;
+  // Root arrival and slew with the loads on every root net, from the probes
+  std::pair<double, double> root_loaded(const std::string& clock, size_t mode, size_t corner,
+                                        const RootLoads& loads) const;
+  // Pins and wires of a clock's ports that no stage drives, left on its root net
+  double left_load(const std::string& clock, const std::set<std::string>& staged, size_t corner) const;
+  // Loads that a plan puts on every root net
+  RootLoads root_loads(const PlanIndex& index, size_t corner) const;
+  // Second probe load on a clock's root net at a corner, 0 without probes
+  double second_probe(const std::string& clock, size_t mode, size_t corner) const;
+  // Clocks in the order that they are fitted in, each after the clocks whose
+  // root nets move its root; throws when two clocks move each other's root
+  std::vector<std::string> root_order() const;
   double midrange(const std::string& port, size_t corner) const;
   double port_capacitance(const std::string& port, size_t corner) const;
   const StageModel& model(size_t corner) const { return models_[corner]; }
@@ -61,6 +75,7 @@ class Timer {
   const Problem& problem_;
   const std::vector<StageModel>& models_;
   std::map<std::string, const RootArrival*> roots_;
+  std::map<std::string, std::vector<const RootProbe*>> probes_;  // "clock mode corner probed", by load
   std::map<std::string, const SinkArc*> arcs_;
 };
 

@@ -8,7 +8,7 @@ namespace eval sinope {
     db corners modes cells layers ndr prefix slew_limit work gcell partition_spef
     rcx_rules layer_rc
   }
-  variable config_patterns {liberty,* sdc,* spef,* internal_skew,*,*}
+  variable config_patterns {liberty,* sdc,* spef,* internal_skew,*,* latency_ceiling,*,*}
   variable orient_to_def {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
 }
 
@@ -305,11 +305,75 @@ proc sinope::write_db_atomic {path} {
   file rename -force $temporary $path
 }
 
+# Port paths
+
+# Data inputs (an input delay and no clock source) and data outputs
+proc sinope::data_ports {} {
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach input [all_inputs] {
+    if {[get_full_name $input] ni $sources} {
+      lappend inputs $input
+    }
+  }
+  return [list $inputs [all_outputs]]
+}
+
+# Latest arrival at a partition clock port that its instance's port paths
+# allow, and the chip port of the path that sets it; empty without such a
+# path. The slack s is the least of the hold slacks from the data inputs into
+# the instance and the setup slacks from it to the data outputs, and every ps
+# of arrival costs k ps of them, k being the port's late arrival over its mean.
+proc sinope::port_ceiling {port data} {
+  lassign $data inputs outputs
+  set pin [get_pins -quiet $port]
+  if {$pin eq ""} {
+    return {}
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![is_number $early] || ![is_number $late] || $early + $late <= 0} {
+    return {}
+  }
+  set mean [expr {($early + $late) / 2.0}]
+  set ratio [expr {$late / $mean}]
+  lassign [split_pin $port] inst_name
+  set pins [get_pins -quiet $inst_name/*]
+  set checks {}
+  if {[llength $inputs] > 0} {
+    lappend checks [list -from $inputs -to $pins -path_delay min startpoint]
+  }
+  if {[llength $outputs] > 0} {
+    lappend checks [list -from $pins -to $outputs -path_delay max endpoint]
+  }
+  set least ""
+  set chip_port ""
+  foreach check $checks {
+    foreach path [find_timing_paths {*}[lrange $check 0 end-1] -sort_by_slack -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {![is_number $slack]} { continue }
+      if {$least eq "" || $slack < $least} {
+        set least $slack
+        set chip_port [get_full_name [get_property $path [lindex $check end]]]
+      }
+    }
+  }
+  if {$least eq ""} {
+    return {}
+  }
+  return [list [expr {$mean + $least / $ratio}] [string map {{ } _} $chip_port]]
+}
+
 # Record files
 
 # Field types: s name, n number, u non-negative number, p positive number,
 # i integer, o orientation, r the rest of the line (one or more fields).
-proc sinope::read_records {path format shapes} {
+proc sinope::read_records {path format shapes {version 1}} {
   set records {}
   if {![file readable $path]} {
     fault "$path:0: cannot open file"
@@ -335,11 +399,11 @@ proc sinope::read_records {path format shapes} {
     if {!$seen_format} {
       set seen_format 1
       if {$keyword ne $format} {
-        fault "$path:$number: expected format line '$format 1', found '$keyword'"
+        fault "$path:$number: expected format line '$format $version', found '$keyword'"
         return {}
       }
-      if {$fields ne "1"} {
-        fault "$path:$number: unsupported version '$fields' of $format"
+      if {$fields ne $version} {
+        fault "$path:$number: unsupported version '$fields' of $format, this sinope reads version $version only"
         return {}
       }
       continue
@@ -385,7 +449,7 @@ proc sinope::read_records {path format shapes} {
     }
   }
   if {!$seen_format} {
-    fault "$path:0: empty file, expected '$format 1'"
+    fault "$path:0: empty file, expected '$format $version'"
   }
   return $records
 }
@@ -425,24 +489,24 @@ proc sinope::read_plan {path} {
   set shapes {
     target {s s n} level {s i s s u i} node {s s i s n n o s}
     branch {s i s s s u} segment {s s n n n n} predict {s s s s n u n}
-    unbalanced {s s s r}
+    unbalanced {s s s r} ceiling {s s n s s}
   }
-  return [read_records $path sinope-plan $shapes]
+  return [read_records $path sinope-plan $shapes 2]
 }
 
 proc sinope::read_problem {path} {
   set shapes {
     design s die {n n n n} core {n n n n} rows {p p n n} gcell p corner s mode s
-    obstacle {s s n n n n} strap {s n n n n} clock {s s s n n} root_arrival {s s s n u p n u}
-    sink {s s s s n n s o s} sink_arc {s s s n n u} sink_skew {s s s u} tap {s s s n n u s}
-    dont_touch s
+    obstacle {s s n n n n} strap {s n n n n} clock {s s s n n} root_arrival {s s s n u}
+    root_probe {s s s s p n u} sink {s s s s n n s o s} sink_arc {s s s n n u} sink_skew {s s s u}
+    tap {s s s n n u s} dont_touch s port_ceiling {s s s s n s} latency_ceiling {s s p}
   }
-  return [read_records $path sinope-problem $shapes]
+  return [read_records $path sinope-problem $shapes 2]
 }
 
 proc sinope::read_measurements {path} {
-  set shapes {measure {s s s s n u} routed {s s s u}}
-  return [read_records $path sinope-measure $shapes]
+  set shapes {measure {s s s s n u} routed {s s s u} port_ceiling {s s s s n s}}
+  return [read_records $path sinope-measure $shapes 2]
 }
 
 # Liberty scanning for the clock-tree path arcs of partition abstracts

@@ -317,10 +317,7 @@ proc trace_mode {mode corner out} {
   }
   sinope::stop_on_faults
 
-  # Time the clocked roots again with the largest candidate's input as a
-  # probe load on every root net. The first trunk cell loads the root driver,
-  # and through a shared mux the divided clock's root as well, and the
-  # planner takes its arrival between the bare and the probed one.
+  # Time the clocked roots with a probe on one root net at a time
   set probe 0.0
   foreach master $::config(cells) {
     set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
@@ -337,33 +334,8 @@ proc trace_mode {mode corner out} {
   if {$probe <= 0} {
     sinope::die "no input capacitance among the candidate cells at corner $corner"
   }
-  foreach line $timed {
-    if {[llength [lindex $line 3]] > 0} {
-      set_load -pin_load $probe [get_nets [lindex $line 1]]
-    }
-  }
-
-  # A generated clock keeps its source latency across an incremental update,
-  # so the probe needs a full one.
-  sta::find_timing -full_update
-  set probed {}
-  foreach line $timed {
-    if {[llength [lindex $line 3]] == 0} {
-      lappend probed $line
-      continue
-    }
-    set pin [pin_object [lindex $line 2]]
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    set slew [get_property $pin slew_max_rise]
-    if {![sinope::is_number $early] || ![sinope::is_number $late] || ![sinope::is_number $slew]} {
-      sinope::fault "no clock arrival at the root pin [lindex $line 2] with the probe load"
-      continue
-    }
-    lappend probed [concat $line [list $probe [expr {($early + $late) / 2.0}] $slew]]
-  }
-  sinope::stop_on_faults
-  set timed $probed
+  set timed [probe_roots $timed $probe [expr {$probe + 60 * $capacitance}]]
+  set timed [port_ceilings $timed $ports]
 
   set text ""
   foreach line $timed {
@@ -372,6 +344,81 @@ proc trace_mode {mode corner out} {
   sinope::write_file $out $text
   set count [llength [lsearch -all -inline -not -index 3 $timed {}]]
   sinope::say "mode $mode, corner $corner: $count clocked trunk roots"
+}
+
+# Arrival and slew at every clocked root with a probe load on one clocked
+# root net at a time, the others bare, at two loads. The functional clock's
+# root net holds the divider's clock pin, so its load moves the divided root
+# as well. Each line gains its probes, {net load arrival slew} per probe.
+proc probe_roots {timed first second} {
+  set probes {}
+  foreach probed $timed {
+    if {[llength [lindex $probed 3]] == 0} { continue }
+    set net [get_nets [lindex $probed 1]]
+    foreach load [list $first $second] {
+      set_load -pin_load $load $net
+
+      # A generated clock keeps its source latency across an incremental
+      # update, so every probe needs a full one.
+      sta::find_timing -full_update
+      foreach line $timed {
+        if {[llength [lindex $line 3]] == 0} { continue }
+        set pin [pin_object [lindex $line 2]]
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        set slew [get_property $pin slew_max_rise]
+        if {![sinope::is_number $early] || ![sinope::is_number $late] || ![sinope::is_number $slew]} {
+          sinope::fault "no clock arrival at the root pin [lindex $line 2] with a probe on [lindex $probed 1]"
+          continue
+        }
+        dict lappend probes [lindex $line 1] [list [lindex $probed 1] $load [expr {($early + $late) / 2.0}] $slew]
+      }
+    }
+    set_load -pin_load 0 $net
+  }
+  sinope::stop_on_faults
+  set result {}
+  foreach line $timed {
+    set own {}
+    if {[dict exists $probes [lindex $line 1]]} {
+      set own [dict get $probes [lindex $line 1]]
+    }
+    lappend result [concat [lrange $line 0 8] [list $own]]
+  }
+  return $result
+}
+
+# Latest arrival at every partition clock port that the chip's port paths
+# allow, with the ports back on their root nets in memory. The slack s is the
+# least of the hold slacks from the data inputs into the instance and the
+# setup slacks from it to the data outputs, and every ps of arrival costs k
+# ps of them, k being the port's late arrival over its mean. Each line gains
+# its ceilings, {port ceiling chip_port} per port with port paths.
+proc port_ceilings {timed ports} {
+  foreach {port net} $ports {
+    lassign [sinope::split_pin $port] inst_name pin_name
+    [[$::block findInst $inst_name] findITerm $pin_name] connect [$::block findNet $net]
+  }
+  estimate_parasitics -placement
+  sta::find_timing -full_update
+
+  set data [sinope::data_ports]
+  set ceilings {}
+  foreach {port net} $ports {
+    set ceiling [sinope::port_ceiling $port $data]
+    if {$ceiling ne ""} {
+      dict lappend ceilings $net [list $port {*}$ceiling]
+    }
+  }
+  set result {}
+  foreach line $timed {
+    set own {}
+    if {[dict exists $ceilings [lindex $line 1]]} {
+      set own [dict get $ceilings [lindex $line 1]]
+    }
+    lappend result [concat $line [list $own]]
+  }
+  return $result
 }
 
 # Trunk problem from the traces
@@ -459,6 +506,46 @@ proc pin_center {name} {
                [sinope::um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Probe, port ceiling and configured ceiling records of the merged traces
+proc probe_and_ceiling_records {trunks modes corners} {
+  set text ""
+  dict for {net trunk} $trunks {
+    foreach mode $modes {
+      foreach corner $corners {
+        foreach probe [dict get $trunk probes,$mode,$corner] {
+          lassign $probe probed load arrival slew
+          if {![dict exists $trunks $probed]} { continue }
+          append text "root_probe [dict get $trunk name] $mode $corner [dict get $trunks $probed name]\
+            [format %.4f $load] [format %.3f $arrival] [format %.3f $slew]\n"
+        }
+      }
+    }
+  }
+  dict for {net trunk} $trunks {
+    foreach mode $modes {
+      foreach corner $corners {
+        foreach ceiling [dict get $trunk ceilings,$mode,$corner] {
+          lassign $ceiling port arrival chip_port
+          append text "port_ceiling [join [sinope::split_pin $port] { }] $mode $corner [format %.3f $arrival]\
+            [string map {{ } _} $chip_port]\n"
+        }
+      }
+    }
+  }
+  foreach mode $modes {
+    foreach corner $corners {
+      if {[info exists ::config(latency_ceiling,$mode,$corner)]} {
+        set limit $::config(latency_ceiling,$mode,$corner)
+        if {![sinope::is_positive $limit]} {
+          sinope::die "sinope(latency_ceiling,$mode,$corner) must be a positive latency in ps, found '$limit'"
+        }
+        append text "latency_ceiling $mode $corner [format %.3f $limit]\n"
+      }
+    }
+  }
+  return $text
+}
+
 proc merge {out trace_dir} {
   set corners $::config(corners)
   set modes $::config(modes)
@@ -498,10 +585,12 @@ proc merge {out trace_dir} {
     foreach corner $corners {
       set seen {}
       foreach line $trace($mode,$corner) {
-        lassign $line kind net root_pin clocks sinks taps arcs arrival slew probe probe_arrival probe_slew
+        lassign $line kind net root_pin clocks sinks taps arcs arrival slew probes ceilings
         if {[llength $clocks] == 0 || ![dict exists $trunks $net]} { continue }
         lappend seen $net
-        dict set trunks $net arrival,$mode,$corner [list $arrival $slew $probe $probe_arrival $probe_slew]
+        dict set trunks $net arrival,$mode,$corner [list $arrival $slew]
+        dict set trunks $net probes,$mode,$corner $probes
+        dict set trunks $net ceilings,$mode,$corner $ceilings
         dict set trunks $net sinks [lsort -unique [concat [dict get $trunks $net sinks] $sinks]]
         foreach arc $arcs {
           set arc_of([lindex $arc 0],$corner) [lrange $arc 1 end]
@@ -522,7 +611,7 @@ proc merge {out trace_dir} {
   }
   sinope::stop_on_faults
 
-  set text "sinope-problem 1\n# Generated by sinope extract\n"
+  set text "sinope-problem 2\n# Generated by sinope extract\n"
   append text "design [$::block getName]\n"
   append text "die [box_text [$::block getDieArea]]\n"
   append text "core [box_text [$::block getCoreArea]]\n"
@@ -668,12 +757,12 @@ proc merge {out trace_dir} {
   dict for {net trunk} $trunks {
     foreach mode $modes {
       foreach corner $corners {
-        lassign [dict get $trunk arrival,$mode,$corner] arrival slew probe probe_arrival probe_slew
-        append text "root_arrival [dict get $trunk name] $mode $corner [format %.3f $arrival] [format %.3f $slew]\
-          [format %.3f $probe] [format %.3f $probe_arrival] [format %.3f $probe_slew]\n"
+        lassign [dict get $trunk arrival,$mode,$corner] arrival slew
+        append text "root_arrival [dict get $trunk name] $mode $corner [format %.3f $arrival] [format %.3f $slew]\n"
       }
     }
   }
+  append text [probe_and_ceiling_records $trunks $modes $corners]
 
   # sinks and their arcs
   set sink_count 0

@@ -69,8 +69,24 @@ proc measure {mode corner spef out} {
     append text "measure $instance $pin $mode $corner [format %.3f $arrival] [format %.3f $slew]\n"
   }
   sinope::stop_on_faults
+  append text [measure_ceilings $mode $corner $sinks]
   sinope::write_file $out $text
   sinope::say "mode $mode, corner $corner: measured [llength $sinks] ports"
+}
+
+# Latest arrival of every measured port that its port paths allow, on the
+# routed chip with the flow's repairs in it
+proc measure_ceilings {mode corner sinks} {
+  set data [sinope::data_ports]
+  set text ""
+  foreach sink $sinks {
+    lassign $sink instance pin
+    set ceiling [sinope::port_ceiling $instance/$pin $data]
+    if {$ceiling eq ""} { continue }
+    lassign $ceiling arrival chip_port
+    append text "port_ceiling $instance $pin $mode $corner [format %.3f $arrival] $chip_port\n"
+  }
+  return $text
 }
 
 proc lengths {out} {

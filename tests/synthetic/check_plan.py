@@ -34,7 +34,7 @@ def integer(text, path, line):
         raise FormatError(f"{path}:{line}: cannot read integer '{text}'")
 
 
-def records(path, header, layout):
+def records(path, header, layout, version="2"):
     """Yields (line, keyword, fields) after checking the header and field counts.
 
     layout maps a keyword to its field count; a negative count is a minimum
@@ -42,8 +42,8 @@ def records(path, header, layout):
     with open(path) as file:
         lines = file.read().split("\n")
     first = lines[0].split("#")[0].split() if lines else []
-    if first != [header, "1"]:
-        raise FormatError(f"{path}:1: expected '{header} 1', found '{lines[0] if lines else ''}'")
+    if first != [header, version]:
+        raise FormatError(f"{path}:1: expected '{header} {version}', found '{lines[0] if lines else ''}'")
     for index, text in enumerate(lines[1:], start=2):
         fields = text.split("#")[0].split()
         if not fields:
@@ -59,8 +59,9 @@ def records(path, header, layout):
 
 def read_problem(path):
     layout = {"design": 1, "die": 4, "core": 4, "rows": 4, "gcell": 1, "corner": 1,
-              "mode": 1, "obstacle": 6, "strap": 5, "clock": 5, "root_arrival": -5, "sink": 9,
-              "sink_arc": 6, "sink_skew": 4, "tap": 7, "dont_touch": 1}
+              "mode": 1, "obstacle": 6, "strap": 5, "clock": 5, "root_arrival": 5, "sink": 9,
+              "sink_arc": 6, "sink_skew": 4, "tap": 7, "dont_touch": 1, "root_probe": 7,
+              "port_ceiling": 6, "latency_ceiling": 3}
     problem = {"corners": [], "modes": [], "obstacles": [], "straps": [], "clocks": {}, "sinks": {},
                "arcs": {}, "skews": {}, "taps": [], "dont_touch": set()}
     for line, keyword, f in records(path, "sinope-problem", layout):
@@ -107,7 +108,7 @@ def read_problem(path):
 def read_stages(path):
     layout = {"corner": 1, "wire": 4, "cell": -6, "stage": 7}
     table = {"cells": {}}
-    for line, keyword, f in records(path, "sinope-stages", layout):
+    for line, keyword, f in records(path, "sinope-stages", layout, "1"):
         if keyword == "corner":
             table["corner"] = f[0]
         elif keyword == "cell":
@@ -130,7 +131,7 @@ def read_stages(path):
 
 def read_plan(path):
     layout = {"target": 3, "level": 6, "node": 8, "branch": 6, "segment": 6,
-              "predict": 7, "unbalanced": -3}
+              "predict": 7, "unbalanced": -3, "ceiling": 5}
     plan = {"targets": {}, "levels": {}, "nodes": {}, "branches": [], "segments": [],
             "predictions": {}, "unbalanced": []}
     for line, keyword, f in records(path, "sinope-plan", layout):
@@ -169,7 +170,7 @@ def read_changes(path):
               "add_net": 1, "remove_net": 1, "connect": 3, "disconnect": 2, "set_ndr": 2,
               "add_guide": 6, "remove_guides": 1}
     changes = []
-    for line, keyword, f in records(path, "sinope-changes", layout):
+    for line, keyword, f in records(path, "sinope-changes", layout, "1"):
         if keyword == "add_inst":
             number(f[2], path, line), number(f[3], path, line)
         if keyword == "move_inst":

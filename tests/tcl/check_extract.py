@@ -38,7 +38,7 @@ def main():
     records = []
     with open(path) as file:
         lines = file.read().split("\n")
-    if lines[0].split() != ["sinope-problem", "1"]:
+    if lines[0].split() != ["sinope-problem", "2"]:
         faults.append(f"header '{lines[0]}'")
     for line in lines[1:]:
         fields = line.split("#")[0].split()
@@ -118,6 +118,18 @@ def main():
             for corner in ("ss", "ff"):
                 if (clock, mode, corner) not in arrivals:
                     faults.append(f"no root_arrival {clock} {mode} {corner}")
+
+    # two probe loads on every root net, each timing every root
+    probes = {}
+    for r in records:
+        if r[0] == "root_probe":
+            probes.setdefault((r[1], r[2], r[3], r[4]), set()).add(r[5])
+    for clock in root_of_clock:
+        for probed in root_of_clock:
+            for mode in ("func", "test"):
+                for corner in ("ss", "ff"):
+                    if len(probes.get((clock, mode, corner, probed), ())) != 2:
+                        faults.append(f"not two root_probe loads of {clock} {mode} {corner} on {probed}")
 
     for fault in faults:
         print(f"  {fault}")

@@ -186,7 +186,7 @@ TEST_CASE("formats.problem_round_trip") {
 
   std::string path = scratch("round_trip.problem");
   write_problem(problem, path);
-  CHECK_EQ(first_line(path), std::string("sinope-problem 1"));
+  CHECK_EQ(first_line(path), std::string("sinope-problem 2"));
   Problem read = read_problem(path);
 
   CHECK_EQ(read.design, problem.design);
@@ -232,7 +232,7 @@ TEST_CASE("formats.problem_round_trip") {
 }
 
 TEST_CASE("formats.problem_malformed") {
-  std::string head = "sinope-problem 1\ndesign chip_small\ndie 0 0 240 180\n";
+  std::string head = "sinope-problem 2\ndesign chip_small\ndie 0 0 240 180\n";
   auto reader = [](const std::string& path) { return read_problem(path); };
   check_rejects(reader, "unknown.problem", head + "sinc clk u_fft0 clk fft_part 55.5 90 N N M4\n", 4);
   check_rejects(reader, "missing.problem", head + "obstacle partition u_fft0 20 20 90\n", 4);
@@ -242,6 +242,105 @@ TEST_CASE("formats.problem_malformed") {
                 head + "corner ss\nsink_arc u_fft0 clk ss 290.25 310.75\n", 5);
   check_rejects(reader, "noheader.problem", "design chip_small\ndie 0 0 240 180\n", 1);
   check_rejects(reader, "version.problem", "sinope-problem 9\ndesign chip_small\n", 1);
+  check_rejects(reader, "version_one.problem", "sinope-problem 1\ndesign chip_small\n", 1);
+  check_rejects(reader, "probe_fields.problem", head + "root_arrival clk func ss 80.5 21.25 2.1857 90.1 24.0\n", 4);
+  check_rejects(reader, "ceiling_fields.problem", head + "port_ceiling u_fft0 clk func ss 584.5\n", 4);
+  check_rejects(reader, "ceiling_state.problem", head + "latency_ceiling func ss -5\n", 4);
+}
+
+namespace {
+
+// Problem of two clocks, one mode and two corners, probed at 2.1857 and
+// 8.1857 fF on each root net; the skip argument leaves out one probe
+std::string probed_problem(int skip) {
+  std::string text = "sinope-problem 2\ndesign chip_small\ndie 0 0 240 180\ncore 2 2 238 178\n"
+                     "rows 0.27 0.054 2 2\ngcell 2.16\ncorner ss\ncorner ff\nmode func\n"
+                     "clock clk u_mux/Y clk_root 110 100\nclock clk_div2 u_div_buf/Y clk_div2_root 112 100\n";
+  for (const char* clock : {"clk", "clk_div2"})
+    for (const char* corner : {"ss", "ff"}) text += std::string("root_arrival ") + clock + " func " + corner + " 30 10\n";
+  int count = 0;
+  for (const char* clock : {"clk", "clk_div2"})
+    for (const char* corner : {"ss", "ff"})
+      for (const char* probed : {"clk", "clk_div2"})
+        for (const char* load : {"2.1857", "8.1857"})
+          if (count++ != skip)
+            text += std::string("root_probe ") + clock + " func " + corner + " " + probed + " " + load + " 40 12\n";
+  return text;
+}
+
+}  // namespace
+
+TEST_CASE("formats.root_probes") {
+  std::string path = scratch("probed.problem");
+  {
+    std::ofstream out(path);
+    out << probed_problem(-1) << "port_ceiling u_fft0 clk func ss 584.500 fft0_in_valid\n"
+        << "latency_ceiling func ss 900\nsink clk u_fft0 clk fft_part 55.5 90 N N M4\n"
+        << "sink_arc u_fft0 clk ss 290 310 4.5\nsink_arc u_fft0 clk ff 160 171 4.2\n";
+  }
+  Problem problem = read_problem(path);
+  CHECK_EQ(problem.root_probes.size(), size_t(16));
+  CHECK_EQ(problem.root_probes[2].probed, std::string("clk_div2"));
+  CHECK_NEAR(problem.root_probes[3].load, 8.1857, 1e-9);
+  CHECK_EQ(problem.port_ceilings.size(), size_t(1));
+  CHECK_NEAR(problem.port_ceilings[0].arrival, 584.5, 1e-9);
+  CHECK_EQ(problem.port_ceilings[0].chip_port, std::string("fft0_in_valid"));
+  CHECK_EQ(problem.latency_ceilings.size(), size_t(1));
+  CHECK_NEAR(problem.latency_ceilings[0].latency, 900.0, 1e-9);
+
+  // written and read again
+  std::string again = scratch("probed_again.problem");
+  write_problem(problem, again);
+  Problem read = read_problem(again);
+  CHECK_EQ(read.root_probes.size(), size_t(16));
+  CHECK_NEAR(read.root_probes[3].load, 8.1857, 1e-9);
+  CHECK_EQ(read.port_ceilings.size(), size_t(1));
+  CHECK_EQ(read.latency_ceilings.size(), size_t(1));
+
+  // one probe short, and a third load at a corner
+  auto reader = [](const std::string& file) { return read_problem(file); };
+  std::string short_path = scratch("probe_short.problem");
+  {
+    std::ofstream out(short_path);
+    out << probed_problem(5);
+  }
+  bool refused = false;
+  try {
+    read_problem(short_path);
+  } catch (const InputError& error) {
+    refused = std::string(error.what()).find("root_probe") != std::string::npos;
+  }
+  CHECK_MSG(refused, "a problem one probe short was read");
+  check_rejects(reader, "probe_third.problem", probed_problem(-1) + "root_probe clk func ss clk 4.0 40 12\n", 32);
+}
+
+TEST_CASE("formats.plan_ceiling") {
+  Plan plan;
+  plan.targets = {{"func", "ss", 700}};
+  plan.ceilings = {{"func", "ss", 672.7, "u_fft0/clk", false}, {"func", "ff", 520, "config", true}};
+  std::string path = scratch("ceiling.plan");
+  write_plan(plan, path);
+  CHECK_EQ(first_line(path), std::string("sinope-plan 2"));
+  Plan read = read_plan(path);
+  CHECK_EQ(read.ceilings.size(), size_t(2));
+  CHECK_NEAR(read.ceilings[0].latency, 672.7, 1e-9);
+  CHECK_EQ(read.ceilings[0].setter, std::string("u_fft0/clk"));
+  CHECK(!read.ceilings[0].met);
+  CHECK(read.ceilings[1].met);
+
+  Measurements measurements;
+  measurements.measures = {{"u_fft0", "clk", "func", "ss", 438.1, 20}};
+  measurements.port_ceilings = {{"u_fft0", "clk", "func", "ss", 440.1, "fft0_in_valid"}};
+  std::string measured = scratch("ceiling.measure");
+  write_measurements(measurements, measured);
+  CHECK_EQ(first_line(measured), std::string("sinope-measure 2"));
+  Measurements back = read_measurements(measured);
+  CHECK_EQ(back.port_ceilings.size(), size_t(1));
+  CHECK_NEAR(back.port_ceilings[0].arrival, 440.1, 1e-9);
+
+  auto reader = [](const std::string& file) { return read_plan(file); };
+  check_rejects(reader, "version_one.plan", "sinope-plan 1\ntarget func ss 700\n", 1);
+  check_rejects(reader, "state.plan", "sinope-plan 2\nceiling func ss 672.7 u_fft0/clk late\n", 2);
 }
 
 // Trilinear data: delay = 10 + 0.2 L + 5 C + 0.5 S + 0.01 L C, output slew =

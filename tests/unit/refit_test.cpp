@@ -470,3 +470,169 @@ TEST_CASE("refit.leaves_final_wire") {
     CHECK_MSG(!logged_guided_again(routed.refitted.log, net), "the log says " + net + " is guided again");
   }
 }
+
+namespace {
+
+struct Logged {
+  Plan plan;
+  std::vector<std::string> log;
+};
+
+Logged plan_logged(const Problem& problem, const std::vector<StageTable>& tables, double slew_limit = 100) {
+  Logged out;
+  PlanOptions options = refit_options(&out.log);
+  options.slew_limit = slew_limit;
+  out.plan = plan_trunk(problem, tables, options).plan;
+  return out;
+}
+
+// Least slow target that the fit logged last
+double least_slow_target(const std::vector<std::string>& log) {
+  double least = -1;
+  for (const std::string& line : log)
+    if (line.rfind("fit: least target func ", 0) == 0) least = std::stod(line.substr(23));
+  return least;
+}
+
+double target_at(const Plan& plan, const std::string& corner) {
+  for (const PlanTarget& target : plan.targets)
+    if (target.mode == "func" && target.corner == corner) return target.latency;
+  return -1;
+}
+
+const PlanCeiling* ceiling_at(const Plan& plan, const std::string& corner) {
+  for (const PlanCeiling& ceiling : plan.ceilings)
+    if (ceiling.mode == "func" && ceiling.corner == corner) return &ceiling;
+  return nullptr;
+}
+
+bool logged(const std::vector<std::string>& log, const std::string& text) {
+  for (const std::string& line : log)
+    if (line.find(text) != std::string::npos) return true;
+  return false;
+}
+
+// Limit at SS: a quarter of the 30 ps bar
+const double slow_limit = 7.5;
+const double slow_insertion = 315;
+
+}  // namespace
+
+// On the four-partition synthetic problem of seed 2 the plan raises its
+// target about 10 ps at SS. A port ceiling 5 ps above the least target plus
+// the limit bars every raise.
+TEST_CASE("refit.ceiling_bounds_raise") {
+  SynthOptions synth;
+  synth.instances = 4;
+  synth.seed = 2;
+  auto [problem, tables] = synthesize(synth);
+  Logged free = plan_logged(problem, tables, 60);
+  double least = least_slow_target(free.log);
+  double raised = target_at(free.plan, "ss");
+  std::cout << "unit: least target " << least << " ps at SS, planned " << raised << " ps" << std::endl;
+  CHECK_MSG(least > 0, "no least target logged");
+  CHECK_MSG(raised > least + 5, "the plan does not raise its target, so the case proves nothing");
+
+  double limit = std::max(1.0, skew_bars(problem).at("ss") / 4);
+  const Sink& sink = problem.sinks.front();
+  double ceiling = least + limit + 5;
+  problem.port_ceilings.push_back({sink.instance, sink.pin, "func", "ss",
+                                   ceiling - insertion_delay(problem, sink.instance, sink.pin, "ss"), "in_valid"});
+  Logged bounded = plan_logged(problem, tables, 60);
+  double target = target_at(bounded.plan, "ss");
+  const PlanCeiling* record = ceiling_at(bounded.plan, "ss");
+  std::cout << "unit: with a ceiling of " << ceiling << " ps the target is " << target << " ps" << std::endl;
+  CHECK_MSG(target < ceiling - limit + 1e-6, "target " + check::show(target) + " against a ceiling of " + check::show(ceiling));
+  CHECK_MSG(record != nullptr, "no ceiling record at SS");
+  if (record) {
+    CHECK_NEAR(record->latency, ceiling, 1e-3);
+    CHECK_EQ(record->setter, sink.instance + "/" + sink.pin);
+    CHECK_MSG(record->met, "ceiling record missed");
+  }
+  CHECK(ceiling_at(bounded.plan, "ff") == nullptr);
+}
+
+// A ceiling below the least target keeps the least target, warns for every
+// port over it with the chip port, and marks the record missed
+TEST_CASE("refit.ceiling_cannot") {
+  const Built& base = built();
+  Problem problem = base.problem;
+  std::vector<std::string> log;
+  plan_trunk(base.problem, base.tables, refit_options(&log));
+  double least = least_slow_target(log);
+  double ceiling = least - 20;
+  problem.port_ceilings.push_back({"u_part0", "clk", "func", "ss", ceiling - slow_insertion, "in_data_3"});
+  Logged over = plan_logged(problem, base.tables);
+  const PlanCeiling* record = ceiling_at(over.plan, "ss");
+  CHECK_MSG(record != nullptr && !record->met, "the ceiling record is not missed");
+  CHECK_MSG(logged(over.log, "warning: u_part0/clk arrives "), "no warning for u_part0/clk");
+  CHECK_MSG(logged(over.log, "after its ceiling in func ss (in_data_3)"), "the warning does not name the chip port");
+  CHECK_MSG(std::fabs(target_at(over.plan, "ss") - least) < slow_limit, "the least target was not kept");
+  CHECK_MSG(over.plan.unbalanced.empty(), "ports were left unbalanced");
+}
+
+// A configured ceiling replaces the ports' ceilings, lifting the same
+// 20 ps too low port ceiling
+TEST_CASE("refit.configured_ceiling_replaces") {
+  const Built& base = built();
+  std::vector<std::string> log;
+  plan_trunk(base.problem, base.tables, refit_options(&log));
+  double least = least_slow_target(log);
+  Problem problem = base.problem;
+  problem.port_ceilings.push_back({"u_part0", "clk", "func", "ss", least - 20 - slow_insertion, "in_data_3"});
+  problem.latency_ceilings.push_back({"func", "ss", least + 300});
+  Logged lifted = plan_logged(problem, base.tables);
+  const PlanCeiling* record = ceiling_at(lifted.plan, "ss");
+  CHECK_MSG(record != nullptr, "no ceiling record at SS");
+  if (record) {
+    CHECK_NEAR(record->latency, least + 300, 1e-6);
+    CHECK_EQ(record->setter, std::string("config"));
+    CHECK_MSG(record->met, "the configured ceiling is missed");
+  }
+  CHECK_MSG(!logged(lifted.log, "after its ceiling"), "a port was warned over the replaced ceiling");
+}
+
+namespace {
+
+// Arrival of a port in a plan's predictions
+double predicted_arrival(const Plan& plan, const std::string& instance, const std::string& corner) {
+  for (const Prediction& prediction : plan.predictions)
+    if (prediction.instance == instance && prediction.mode == "func" && prediction.corner == corner)
+      return prediction.arrival;
+  return -1;
+}
+
+}  // namespace
+
+// A refit that takes a missed bar to met is applied though it puts a port
+// 0.2 ps after its measured ceiling, with a warning that gives both figures
+TEST_CASE("refit.ceiling_excess_meets_bar") {
+  const Built& base = built();
+  const Routed& routed = routed_refit();
+  double measured = measured_spread(base.problem, routed.measurements);
+  double predicted = predicted_spread(base.problem, routed.refitted.result.plan);
+  CHECK_MSG(measured > 1.0 && predicted <= 1.0, "the refit does not take the bar from missed to met (" +
+                                                      percent(measured) + " to " + percent(predicted) + ")");
+  double arrival = predicted_arrival(routed.refitted.result.plan, "u_part0", "ss");
+  Measurements measurements = routed.measurements;
+  measurements.port_ceilings.push_back({"u_part0", "clk", "func", "ss", arrival - 0.2, "in_valid"});
+  Refitted refitted = refit(base, measurements);
+  for (const std::string& line : refitted.log)
+    if (line.find("ceiling") != std::string::npos) std::cout << "unit: " << line << std::endl;
+  CHECK_MSG(stage_records(refitted.result.changes) > 0, "the refit was not applied");
+  CHECK_MSG(logged(refitted.log, "applied to meet the skew bar"), "no warning for the excess");
+}
+
+// Within the bar the same excess keeps the trunk as routed, with a warning
+TEST_CASE("refit.ceiling_excess_kept_within_bar") {
+  const Built& base = built();
+  Measurements measurements = measure(base, {-27, -15});
+  CHECK_MSG(measured_spread(base.problem, measurements) <= 1.0, "the measured trunk misses the bar");
+  Refitted first = refit(base, measurements);
+  CHECK_MSG(stage_records(first.result.changes) > 0, "the refit is not applied without a ceiling, so the case proves nothing");
+  double arrival = predicted_arrival(first.result.plan, "u_part0", "ss");
+  measurements.port_ceilings.push_back({"u_part0", "clk", "func", "ss", arrival - 0.5, "in_valid"});
+  Refitted refitted = refit(base, measurements);
+  CHECK_MSG(stage_records(refitted.result.changes) == 0, "the refit was applied");
+  CHECK_MSG(logged(refitted.log, "trunk kept"), "no warning for the refused refit");
+}

@@ -10,6 +10,7 @@
 #include "planner.h"
 #include "root_routes.h"
 #include "stage_grid.h"
+#include "trunk.h"
 
 using namespace sinope;
 using namespace root_routes;
@@ -218,7 +219,9 @@ TEST_CASE("root.detour_off_list") {
 // cells, so the first fit asks clk for a long detour. Once the root cells
 // stand, the channel has no room for it: the fit must cap clk's detours and
 // run again, and the plan must build the detour it finally chose.
-TEST_CASE("root.detour_capped") {
+namespace {
+
+Problem dead_end_problem() {
   Problem problem;
   problem.design = "dead_end_top";
   problem.die = {0, 0, 259.2, 120.96};
@@ -252,6 +255,13 @@ TEST_CASE("root.detour_capped") {
     problem.sink_arcs.push_back({instance, "clk", "ff", 165, 182, 2.0});
     problem.obstacles.push_back({"partition", instance, parts[i].box});
   }
+  return problem;
+}
+
+}  // namespace
+
+TEST_CASE("root.detour_capped") {
+  Problem problem = dead_end_problem();
   std::vector<StageTable> tables = synthesize({}).second;
   PlanOptions options;
   std::cout << "unit: planning a root at the closed end of a narrow channel" << std::endl;
@@ -290,4 +300,117 @@ TEST_CASE("root.detour_capped") {
   const std::vector<int>& dead_end = fitted["clk"];
   CHECK_MSG(dead_end.size() >= 2 && dead_end.front() > dead_end.back(),
             "clk's detours were fitted as " + show_list(dead_end) + ", so the case proves nothing");
+}
+
+namespace {
+
+// Mux, divider and divider buffer of the test chip at SS, as a cell model
+// timed them (0.10 fF/um of wire): the roots bare, and with 2.1857 and
+// 8.1857 fF on one root net at a time
+Problem probed_roots(bool mutual = false) {
+  Problem problem;
+  problem.corners = {"ss", "ff"};
+  problem.modes = {"func"};
+  problem.clocks = {{"clk", "u_clkmux/Y", "clk_root", {10, 10}}, {"clk_div2", "u_clkdiv_buf/Y", "clk_div2_root", {10, 20}}};
+  problem.root_arrivals = {{"clk", "func", "ss", 30.54, 10}, {"clk_div2", "func", "ss", 148.72, 10},
+                           {"clk", "func", "ff", 20, 6}, {"clk_div2", "func", "ff", 80, 6}};
+  auto probe = [&](const char* clock, const char* probed, double first, double second) {
+    problem.root_probes.push_back({clock, "func", "ss", probed, 2.1857, first, 12});
+    problem.root_probes.push_back({clock, "func", "ss", probed, 8.1857, second, 16});
+  };
+  probe("clk", "clk", 37.86, 57.38);
+  probe("clk", "clk_div2", mutual ? 30.60 : 30.54, mutual ? 30.70 : 30.54);
+  probe("clk_div2", "clk", 161.58, 193.69);
+  probe("clk_div2", "clk_div2", 153.24, 164.96);
+  return problem;
+}
+
+}  // namespace
+
+// Every root is timed from the loads on every root net. Probing both nets at
+// once and scaling by the divided clock's own load put its root 9.83 ps late
+// in case A and 25.77 ps early in case B.
+TEST_CASE("root.probes_per_net") {
+  Problem problem = probed_roots();
+  std::vector<StageModel> models;
+  Timer timer(problem, models);
+  struct Case {
+    const char* name;
+    double clk_load, div2_load, clk_truth, div2_truth, tolerance;
+  };
+  const Case cases[] = {
+      {"A", 0.7065, 2.3857, 32.90, 157.86, 0.1},
+      {"B", 7.1857, 2.3857, 54.16, 193.46, 0.25},
+      {"A mirrored", 2.3857, 0.7065, 38.53, 164.20, 0.1},
+  };
+  for (const Case& each : cases) {
+    RootLoads loads{{"clk", each.clk_load}, {"clk_div2", each.div2_load}};
+    double clk = timer.root_loaded("clk", 0, 0, loads).first;
+    double div2 = timer.root_loaded("clk_div2", 0, 0, loads).first;
+    std::cout << "unit: case " << each.name << " clk " << clk << " ps, clk_div2 " << div2 << " ps" << std::endl;
+    CHECK_MSG(std::fabs(clk - each.clk_truth) < each.tolerance, std::string("case ") + each.name + " clk at " + check::show(clk));
+    CHECK_MSG(std::fabs(div2 - each.div2_truth) < each.tolerance,
+              std::string("case ") + each.name + " clk_div2 at " + check::show(div2) + " against " + check::show(each.div2_truth));
+  }
+
+  // case C: a refit that swaps the functional clock's BUFx24 for a BUFx2
+  // moves the divided root by -9.81 ps, with its own load unchanged
+  double before = timer.root_loaded("clk_div2", 0, 0, {{"clk", 2.3857}, {"clk_div2", 2.3857}}).first;
+  double after = timer.root_loaded("clk_div2", 0, 0, {{"clk", 0.7065}, {"clk_div2", 2.3857}}).first;
+  std::cout << "unit: case C moves clk_div2 by " << after - before << " ps" << std::endl;
+  CHECK_NEAR(after - before, -9.81, 0.1);
+
+  // no probes at a corner: the bare arrival whatever the load
+  CHECK_NEAR(timer.root_loaded("clk_div2", 0, 1, {{"clk", 5}, {"clk_div2", 5}}).first, 80.0, 1e-9);
+}
+
+TEST_CASE("root.probe_order") {
+  Problem problem = probed_roots();
+  std::swap(problem.clocks[0], problem.clocks[1]);
+  std::vector<StageModel> models;
+  Timer timer(problem, models);
+  std::vector<std::string> order = timer.root_order();
+  CHECK_EQ(order.size(), size_t(2));
+  CHECK_EQ(order.front(), std::string("clk"));
+
+  // two roots that move each other are refused, naming both
+  Problem mutual = probed_roots(true);
+  Timer both(mutual, models);
+  CHECK_THROWS_AS(both.root_order(), std::runtime_error,
+                  CHECK(std::string(error.what()).find("clk and clk_div2 depend on each other") != std::string::npos));
+}
+
+// In the dead-end channel one final stage of clk cannot be built as fitted
+// and lands more than 0.5 ps further from the target. The plan warns with
+// both distances, fits and builds again at most twice, and keeps the build
+// whose worst port lies nearest the target.
+TEST_CASE("root.moved_final_rebuilt") {
+  Problem problem = dead_end_problem();
+  std::vector<StageTable> tables = synthesize({}).second;
+  PlanOptions options;
+  Logged result = plan_logged(problem, tables, options);
+  std::regex moved("final stage built ([0-9.]+) ps from the target, ([0-9.]+) ps as fitted");
+  std::regex build("^fit: build ([0-9]+) moved ([0-9]+) ports off their fitted stages, worst port ([0-9.]+) ps");
+  std::regex kept("^fit: build ([0-9]+) of ([0-9]+) kept");
+  int warnings = 0, kept_build = 0, builds = 0;
+  std::map<int, double> worst;
+  for (const std::string& line : result.log) {
+    if (line.rfind("fit: build", 0) == 0 || line.find("as fitted") != std::string::npos)
+      std::cout << "unit: " << line << std::endl;
+    std::smatch match;
+    if (std::regex_search(line, match, moved)) {
+      ++warnings;
+      CHECK_MSG(std::stod(match[1]) > std::stod(match[2]) + 0.5, line);
+    }
+    if (std::regex_search(line, match, build)) worst[std::stoi(match[1])] = std::stod(match[3]);
+    if (std::regex_search(line, match, kept)) kept_build = std::stoi(match[1]), builds = std::stoi(match[2]);
+  }
+  CHECK_MSG(warnings > 0, "no port was built off its fitted stage, so the case proves nothing");
+  CHECK_MSG(builds >= 2 && builds <= 3, "builds made: " + std::to_string(builds));
+  CHECK_MSG(kept_build >= 1 && worst.count(kept_build), "no kept build logged");
+  for (const auto& [each, distance] : worst) {
+    std::cout << "unit: build " << each << " worst port " << distance << " ps" << std::endl;
+    CHECK_MSG(distance >= worst[kept_build] - 1e-9, "build " + std::to_string(each) + " is nearer than the kept one");
+  }
+
 }
