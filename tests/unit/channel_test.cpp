@@ -220,6 +220,10 @@ TEST_CASE("channel.abutting_blockage") {
                                      {"place_blockage", "pb0", {109.08, 240.0, 173.88, 249.48}}};
   ChannelGraph open({0, 0, 302.4, 302.4}, 2.16, placement);
   CHECK(open.is_free({65, 115}));
+}
+
+namespace {
+
 // Access gcell of a pin in whole nm: the point half a gcell outside the
 // pin belongs to the gcell whose lower or left edge it lies on, and a
 // gcell is free unless its centre lies strictly inside a partition, macro
