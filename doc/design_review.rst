@@ -13,7 +13,8 @@ plans once more. That change of plan was reviewed with concrete cases after
 its code was written, not before, and the review added R38 to R43. The
 clearance of one net's first repeaters, the fix for arrangement two's case of
 R14, was reviewed before its code was written, and that review added R44 to
-R47. R48 comes from running a listing test on other seeds. Each row gives the
+R47. R48 comes from running a listing test on other seeds, and R53 to R56 from a
+review of the fixes for R26, R30, R43 and R48 before their code was written. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. A covering test named here is in the repository. Where a
 run is named, its record is in runs/.
@@ -333,13 +334,15 @@ run is named, its record is in runs/.
        early. A refit that changes one clock's first cell moves the other's
        root unseen.
      - serious
-     - Open in the code. The specification now probes each root net alone
-       at two loads (problem format 2) and takes every root's arrival from
-       the loads on every root net, piecewise linear, in the fit, the
-       predictions and the refit, with the clocks fitted in the order of
-       their dependence. One probe load per net left 2.5 ps at SS with a
-       first cell 50 um from the mux; two leave 0.2 ps.
-     - The judged skew before trim on both chips shows the combined error.
+     - Extract probes each root net alone at two loads (problem format 2),
+       and every root's arrival is taken from the loads on every root net,
+       piecewise linear, in the fit, the predictions and the refit, with the
+       clocks fitted in the order of their dependence. One probe load per
+       net left 2.5 ps at SS with a first cell 50 um from the mux; two leave
+       0.2 ps, and 0.07 ps with a BUFx2 2 um from the mux.
+     - ``unit.root.probes_per_net``, ``unit.root.probe_order``,
+       ``unit.formats.root_probes``. The judged skew before trim on both
+       chips shows the combined error.
    * - R27
      - A refit is applied on its prediction alone and the rerouted trunk is
        never timed again. A trunk at 105% of the bar whose refit predicts
@@ -377,14 +380,14 @@ run is named, its record is in runs/.
        880 ps, where an input path shorter than 44 ps fails hold at SS
        against the board's earliest launch.
      - serious
-     - Open in the code. The specification now gives an insertion ceiling
-       per mode and corner, from the latest port arrival that the port
-       paths' hold and setup slacks allow (read by extract, and by trim on
-       the routed chip) and an optional configured limit. A raised target
-       must stay a quarter of the bar below it, a plan over it warns and
-       marks its ``ceiling`` record missed, and a refit that adds excess over
-       it is not applied.
-     - The port records and other-violation bars of the judge.
+     - The planner has an insertion ceiling per mode and corner, from the
+       latest port arrival that the port paths' hold and setup slacks allow
+       (read by extract, and by trim on the routed chip) or a configured
+       limit. A raised target stays a quarter of the bar below it, a plan
+       over it warns and marks its ``ceiling`` record missed, and a refit
+       that adds excess over it is applied only to take a missed bar to met.
+     - ``unit.refit.ceiling_bounds_raise``, ``unit.refit.ceiling_cannot``,
+       the port records and other-violation bars of the judge.
    * - R31
      - The board budgets in the test chip document left out the 5% derate:
        hold holds to an insertion delay of about 840 ps plus 0.9 times the
@@ -507,13 +510,16 @@ run is named, its record is in runs/.
        of 0.38 ps and the built plan left two FEC ports 14 to 21 ps from the
        target, listed as ``final_out_of_range``.
      - minor
-     - Open in the code. The specification now warns for every port built
-       more than 0.5 ps further from the target than fitted, keeps the
-       failed options as unbuildable, fits and builds the root and final
-       stages again at most twice, and keeps the build whose worst port is
-       nearest the target.
-     - The plan's unbalanced list, and the judged skew (15.75 ps against
-       44.01 on that run).
+     - The planner warns for every port built more than 0.5 ps further from
+       the target than fitted, keeps the failed options as unbuildable, fits
+       and builds the root and final stages again at most twice, and keeps
+       the build whose worst port is nearest the target. A final wire built
+       longer than fitted is left to the routing rules and is not a moved
+       port.
+     - ``unit.root.moved_final_rebuilt`` (a port of the dead-end channel
+       case built 3.6 ps off against 2.3 fitted, three builds, the first
+       kept), the plan's unbalanced list, and the judged skew (15.75 ps
+       against 44.01 on that run).
    * - R44
      - The shift of the common cuts could move the first cut forward past
        the reach of the level's cell at its fan-out. On arrangement two the
@@ -568,16 +574,59 @@ run is named, its record is in runs/.
        ``final_out_of_range``. The same happens at ``4a800c5``, before the
        clearance rule.
      - minor
-     - Open in the code. The listing is right: u_part7 has no final stage
-       and is listed ``blocked_channel``, and the test counted it against
-       the limit. Its lower edge lies at y = 249.480 um, on the centre line
-       of gcell row 115 (2.16 um gcells), and that centre, computed as
-       249.48000000000002 in doubles, fell inside the partition, which
-       removed the access gcell. Seeds 16 and 20 have the same tie on three
-       more ports. The specification now compares gcells and obstacles in
-       whole nm, and a port with another reason is not listed
-       ``final_out_of_range``. With the removal test given a 0.5 nm margin
-       the case passes on seed 7.
-     - None in the repository. It was found by running the case
-       ``plan.final_out_of_range_sink_skew`` with seed 7.
-
+     - The listing was right: u_part7 had no final stage and was listed
+       ``blocked_channel``, and the test counted it against the limit. Its
+       lower edge lies at y = 249.480 um, on the centre line of gcell row
+       115 (2.16 um gcells), and that centre, computed as 249.48000000000002
+       in doubles, fell inside the partition, which removed the access
+       gcell. Seeds 16 and 20 have the same tie on three more ports. The
+       channel graph now compares gcells and obstacles in half nm, and a
+       port with another reason is never listed ``final_out_of_range``.
+     - ``unit.channel.edge_on_centre_line``,
+       ``unit.channel.access_synthetic_ties`` and
+       ``plan.final_out_of_range_sink_skew``, which SEED=7 runs on seed 7.
+   * - R53
+     - A refit that adds excess over a port's ceiling was to be refused
+       whatever it gained on the skew bar. A routed chip at 105% of the SS
+       bar with u_fft0/clk 0.48 ps before its latest arrival, and a refit
+       that meets the bar at 60% with the port 0.22 ps after it, would have
+       left the bar missed for a 0.23 ps hold violation that counts among
+       the port violations.
+     - serious
+     - The ceiling bounds the refit's target as it bounds a plan's. A refit
+       that adds more than 0.1 ps of excess is applied only when it takes a
+       missed skew bar to met, with a warning that gives both excesses and
+       both spreads, and is refused with the same warning otherwise.
+     - ``unit.refit.ceiling_excess_meets_bar``,
+       ``unit.refit.ceiling_excess_kept_within_bar``.
+   * - R54
+     - The configured ``latency_ceiling`` was to be the least of itself and
+       the ports' ceilings, so it could only lower them. With a port ceiling
+       of 672.7 ps read before hold repair and 900 ps configured, the
+       ceiling stayed 672.7 ps and the plan was marked missed.
+     - minor
+     - A configured ceiling replaces the ports' ceilings in its mode and
+       corner, and the plan is then met when every predicted latency stays
+       under it.
+     - ``unit.refit.configured_ceiling_replaces``.
+   * - R55
+     - A root net load beyond the second probe load is taken along the line
+       of the two probes. With a partition port left on the functional
+       clock's root net and 60 um of wire (16.5 fF at SS), the cell model
+       puts the divided root 5.5 ps later than that line, 21% of
+       arrangement one's SS bar.
+     - minor
+     - The planner keeps the line and warns for every root net, mode and
+       corner whose load passes the second probe load, with both loads.
+       Trim measures the real arrivals and a refit works from them.
+     - ``unit.root.probes_beyond_second_load``.
+   * - R56
+     - A gcell centre on the edge that a partition shares with an abutting
+       routing blockage lies on both edges, so the whole-nm rule left it
+       free, although the gcell lies wholly within the two obstacles and
+       has no track.
+     - minor
+     - A gcell is removed when its centre lies inside the union of the
+       removing obstacles, which is when each of the four quadrants around
+       it lies within one of them.
+     - ``unit.channel.abutting_blockage``.

@@ -508,14 +508,14 @@ RootFit Planner::fit_root(ClockPlan& clock, const std::vector<std::string>& pres
   return fit;
 }
 
-void Planner::exact_leaf_timing(ClockPlan& clock) const {
+void Planner::exact_leaf_timing(ClockPlan& clock, const std::set<std::string>& staged) const {
   PlanIndex index(result_);
   for (PortPlan& port : clock.ports) {
     std::vector<PathStage> stages = timer_.path(index, clock.clock->name, port.leaf);
     port.arrival.assign(scenarios_, 0);
     port.slew.assign(scenarios_, 0);
     for (size_t s = 0; s < scenarios_; ++s) {
-      PortTiming timing = timer_.time(stages, index, clock.clock->name, s / corners_, s % corners_);
+      PortTiming timing = timer_.time(stages, index, clock.clock->name, s / corners_, s % corners_, staged);
       port.arrival[s] = timing.arrival;
       port.slew[s] = timing.slew;
     }
@@ -700,8 +700,13 @@ WindowFit Planner::fit_windowed(const std::vector<PortPlan*>& ports, const std::
 
 // Final stages against a target recentred on what they reach
 void Planner::fit_finals(std::vector<ClockPlan>& clocks, bool refitting) {
+  // the ports' final stages are not built yet, but their ports will leave
+  // the root nets
+  std::set<std::string> staged;
+  for (const ClockPlan& clock : clocks)
+    for (const PortPlan& port : clock.ports) staged.insert(port.name);
   for (ClockPlan& clock : clocks) {
-    exact_leaf_timing(clock);
+    exact_leaf_timing(clock, staged);
     for (PortPlan& port : clock.ports) tables_[port.name] = option_table(port);
   }
   window_widths();

@@ -176,7 +176,7 @@ class Planner {
   size_t choose(const PortPlan& port, const OptionTable& table, bool refitting) const;
   void build_all(std::vector<ClockPlan>& clocks, bool refitting);
   void build_once(std::vector<ClockPlan>& clocks, bool refitting);
-  void exact_leaf_timing(ClockPlan& clock) const;
+  void exact_leaf_timing(ClockPlan& clock, const std::set<std::string>& staged) const;
   void finish(std::vector<ClockPlan>& clocks);
   void rollback(size_t nodes, size_t branches, size_t levels);
   void drop(const std::set<std::string>& nodes);

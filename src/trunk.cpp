@@ -72,9 +72,9 @@ double Timer::left_load(const std::string& clock, const std::set<std::string>& s
   return load;
 }
 
-RootLoads Timer::root_loads(const PlanIndex& index, size_t corner) const {
+RootLoads Timer::root_loads(const PlanIndex& index, size_t corner, const std::set<std::string>& also) const {
   RootLoads loads;
-  std::set<std::string> staged;
+  std::set<std::string> staged = also;
   for (const auto& [load, branch] : index.branch_to) staged.insert(load);
   for (const Clock& clock : problem_.clocks) {
     double load = left_load(clock.name, staged, corner);
@@ -226,11 +226,11 @@ std::vector<PathStage> Timer::path(const PlanIndex& index, const std::string& cl
 }
 
 PortTiming Timer::time(const std::vector<PathStage>& stages, const PlanIndex& index, const std::string& clock,
-                       size_t mode, size_t corner) const {
+                       size_t mode, size_t corner, const std::set<std::string>& staged) const {
   // the root pin's arrival with the loads of every root net, as the fit
   // takes it; the bare arrival put the divided clock's ports 6 ps early
   // against the fit on the reduced chip
-  auto [arrival, slew] = root_loaded(clock, mode, corner, root_loads(index, corner));
+  auto [arrival, slew] = root_loaded(clock, mode, corner, root_loads(index, corner, staged));
   PortTiming timing{arrival, slew, false};
   for (const PathStage& step : stages) {
     double load = load_capacitance(index, step.load, corner);

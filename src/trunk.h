@@ -44,8 +44,10 @@ class Timer {
   Timer(const Problem& problem, const std::vector<StageModel>& models);
 
   std::vector<PathStage> path(const PlanIndex& index, const std::string& clock, const std::string& load) const;
+  // Ports in `staged` count as driven by a stage, though the plan has no
+  // branch to them yet
   PortTiming time(const std::vector<PathStage>& stages, const PlanIndex& index, const std::string& clock,
-                  size_t mode, size_t corner) const;
+                  size_t mode, size_t corner, const std::set<std::string>& staged = {}) const;
 
   // One stage at a corner; clamps into the table and flags it when outside
   std::pair<double, double> stage(const std::string& driver, int fanout, double length, double load, double slew,
@@ -61,7 +63,7 @@ class Timer {
   // Pins and wires of a clock's ports that no stage drives, left on its root net
   double left_load(const std::string& clock, const std::set<std::string>& staged, size_t corner) const;
   // Loads that a plan puts on every root net
-  RootLoads root_loads(const PlanIndex& index, size_t corner) const;
+  RootLoads root_loads(const PlanIndex& index, size_t corner, const std::set<std::string>& staged = {}) const;
   // Second probe load on a clock's root net at a corner, 0 without probes
   double second_probe(const std::string& clock, size_t mode, size_t corner) const;
   // Clocks in the order that they are fitted in, each after the clocks whose

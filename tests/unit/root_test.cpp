@@ -414,3 +414,31 @@ TEST_CASE("root.moved_final_rebuilt") {
   }
 
 }
+
+// Root loads past the second probe load are timed along the probes' line
+// with a warning for every root net, mode and corner, giving both loads
+TEST_CASE("root.probes_beyond_second_load") {
+  Problem problem = dead_end_problem();
+  for (const RootArrival& arrival : std::vector<RootArrival>(problem.root_arrivals))
+    for (const Clock& probed : problem.clocks) {
+      bool own = probed.name == arrival.clock;
+      problem.root_probes.push_back({arrival.clock, arrival.mode, arrival.corner, probed.name, 0.3,
+                                     arrival.arrival + (own ? 1.0 : 0.0), arrival.slew});
+      problem.root_probes.push_back({arrival.clock, arrival.mode, arrival.corner, probed.name, 0.6,
+                                     arrival.arrival + (own ? 1.8 : 0.0), arrival.slew});
+    }
+  std::vector<StageTable> tables = synthesize({}).second;
+  Logged result = plan_logged(problem, tables, PlanOptions{});
+  std::regex past("root net (\\S+) of (\\S+) carries ([0-9.]+) fF in func (ss|ff), past the second probe load of 0.600 fF");
+  std::set<std::string> warned;
+  for (const std::string& line : result.log) {
+    std::smatch match;
+    if (!std::regex_search(line, match, past)) continue;
+    std::cout << "unit: " << line << std::endl;
+    CHECK_MSG(std::stod(match[3]) > 0.6, line);
+    warned.insert(std::string(match[2]) + " " + std::string(match[4]));
+  }
+  for (const Clock& clock : problem.clocks)
+    for (const char* corner : {"ss", "ff"})
+      CHECK_MSG(warned.count(clock.name + " " + corner), "no warning for " + clock.name + " at " + corner);
+}
