@@ -325,8 +325,8 @@ ChoiceFigures choice_figures(const Problem& problem, const Plan& plan, const Mea
 int grown_ceiling_excess(const Measurements& routed, const Measurements& rerouted) {
   auto excesses = [](const Measurements& measurements) {
     std::map<std::string, double> latest, excess;
-    for (const CeilingMeasure& ceiling : measurements.ceilings)
-      latest[ceiling.instance + "/" + ceiling.pin + " " + ceiling.mode + " " + ceiling.corner] = ceiling.latest;
+    for (const PortCeiling& ceiling : measurements.port_ceilings)
+      latest[ceiling.instance + "/" + ceiling.pin + " " + ceiling.mode + " " + ceiling.corner] = ceiling.arrival;
     for (const Measure& measure : measurements.measures) {
       std::string key = measure.instance + "/" + measure.pin + " " + measure.mode + " " + measure.corner;
       auto found = latest.find(key);

@@ -216,7 +216,7 @@ TEST_CASE("choice.grown_excess_counts") {
   for (Measurements* each : {&before, &after})
     for (const std::string& corner : {"ss", "ff"})
       for (int i = 0; i < 4; ++i)
-        each->ceilings.push_back({"u_part" + std::to_string(i), "clk", "func", corner, corner == std::string("ss") ? 310.0 : 200.0, "in_data"});
+        each->port_ceilings.push_back({"u_part" + std::to_string(i), "clk", "func", corner, corner == std::string("ss") ? 310.0 : 200.0, "in_data"});
   int grown = grown_ceiling_excess(before, after);
   std::cout << "unit: " << grown << " port, mode and corner with a grown excess" << std::endl;
   CHECK_EQ(grown, 1);
