@@ -94,13 +94,14 @@ double Timer::second_probe(const std::string& clock, size_t mode, size_t corner)
 }
 
 std::vector<std::string> Timer::root_order() const {
-  // clock i follows clock j when j's net moves i's root by 0.01 ps at P2
+  // clock i follows clock j when j's net moves i's root by 0.01 ps from P1
+  // to P2
   auto moves = [&](const std::string& clock, const std::string& probed) {
     for (size_t mode = 0; mode < problem_.modes.size(); ++mode)
       for (size_t corner = 0; corner < problem_.corners.size(); ++corner) {
         auto found = probes_.find(clock + " " + problem_.modes[mode] + " " + problem_.corners[corner] + " " + probed);
         if (found == probes_.end() || found->second.size() != 2) continue;
-        if (std::fabs(found->second[1]->arrival - root(clock, mode, corner).arrival) >= 0.01) return true;
+        if (std::fabs(found->second[1]->arrival - found->second[0]->arrival) >= 0.01) return true;
       }
     return false;
   };

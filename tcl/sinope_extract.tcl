@@ -211,6 +211,7 @@ proc trace_mode {mode corner out} {
   sinope::say [format "placed nets timed at %.4f kohm/um and %.4f fF/um" $resistance $capacitance]
   set_wire_rc -signal -resistance $resistance -capacitance $capacitance
   set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+  set wire_capacitance $capacitance
   estimate_parasitics -placement
   sta::find_timing
 
@@ -334,7 +335,7 @@ proc trace_mode {mode corner out} {
   if {$probe <= 0} {
     sinope::die "no input capacitance among the candidate cells at corner $corner"
   }
-  set timed [probe_roots $timed $probe [expr {$probe + 60 * $capacitance}]]
+  set timed [probe_roots $timed $probe [expr {$probe + 60 * $wire_capacitance}]]
   set timed [port_ceilings $timed $ports]
 
   set text ""

@@ -131,6 +131,16 @@ def main():
                     if len(probes.get((clock, mode, corner, probed), ())) != 2:
                         faults.append(f"not two root_probe loads of {clock} {mode} {corner} on {probed}")
 
+    # the second load is the first plus 60 um of trunk wire, which the
+    # stage table puts at about 0.1 fF/um on M6 and M7
+    for key, loads in probes.items():
+        if len(loads) != 2:
+            continue
+        first, second = sorted(float(load) for load in loads)
+        if not 2.0 <= second - first <= 15.0:
+            faults.append(f"root_probe loads of {' '.join(key)} are {first} and {second} fF, "
+                          f"not 60 um of wire apart")
+
     for fault in faults:
         print(f"  {fault}")
     return 1 if faults else 0

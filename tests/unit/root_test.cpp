@@ -373,6 +373,14 @@ TEST_CASE("root.probe_order") {
   CHECK_EQ(order.size(), size_t(2));
   CHECK_EQ(order.front(), std::string("clk"));
 
+  // a root timed with its placed load, away from both probes, is no
+  // dependence: on arrangement one clk's record read 40.09 ps and both
+  // probes on clk_div2's net 32.54
+  Problem placed = probed_roots();
+  placed.root_arrivals[0].arrival = 40.09;
+  Timer offset(placed, models);
+  CHECK_EQ(offset.root_order().front(), std::string("clk"));
+
   // two roots that move each other are refused, naming both
   Problem mutual = probed_roots(true);
   Timer both(mutual, models);
