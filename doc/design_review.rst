@@ -532,18 +532,20 @@ run is named, its record is in runs/.
        another option, and the plan's prediction then moves without a
        warning. On arrangement one at ``2ce2586`` the fit predicted a spread
        of 0.38 ps and the built plan left two FEC ports 14 to 21 ps from the
-       target, listed as ``final_out_of_range``.
-     - minor
+       target, listed as ``final_out_of_range``. At ``088262f`` the same
+       fallback put u_fec2 and u_fec3 15 ps late, 15 of the chip's 19.13 ps
+       before trim, and blocked trim's refit (runs/arrangement1-before-trim.md).
+     - serious
      - The planner warns for every port built more than 0.5 ps further from
        the target than fitted, keeps the failed options as unbuildable, fits
        and builds the root and final stages again at most twice, and keeps
        the build whose worst port is nearest the target. A final wire built
        longer than fitted is left to the routing rules and is not a moved
        port.
-     - ``unit.root.moved_final_rebuilt`` (a port of the dead-end channel
-       case built 3.6 ps off against 2.3 fitted, three builds, the first
-       kept), the plan's unbalanced list, and the judged skew (15.75 ps
-       against 44.01 on that run).
+     - ``unit.root.moved_final_rebuilt``, and the plan of arrangement one's
+       frozen start, where three builds took the worst port from 22.41 to
+       0.18 ps off the target and the planned spread from 17.43 to 0.23 ps
+       at SS (runs/arrangement1-before-trim.md, planner only, not routed).
    * - R44
      - The shift of the common cuts could move the first cut forward past
        the reach of the level's cell at its fan-out. On arrangement two the
