@@ -205,10 +205,13 @@ class Grid:
     def is_free(self, cell):
         if not self.inside_die(cell):
             return False
-        x, y = self.centre(cell)
         # A centre on an outline edge is taken as free, so only a gcell the
-        # specification removes without doubt counts against a route
-        return not any(b[0] < x < b[2] and b[1] < y < b[3] for b in self.walls)
+        # specification removes without doubt counts against a route. The
+        # comparison is in half nm, as the planner's, because a centre such
+        # as 360.5 x 2.16 um lands above an edge at 778.68 in floating point.
+        x, y = (round(value * 2000) for value in self.centre(cell))
+        return not any(round(b[0] * 2000) < x < round(b[2] * 2000) and
+                       round(b[1] * 2000) < y < round(b[3] * 2000) for b in self.walls)
 
     def cells_along(self, start, end):
         """Gcells that a straight piece overlaps with positive length, in order."""
