@@ -2,7 +2,7 @@
 name = "chip_top-$run-$check"
 kind = "block"
 kit = "asap7"
-cells = 132000
+cells = 162545
 design = "signoff/chip_top.json"
 
 [vars]
