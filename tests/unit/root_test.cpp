@@ -388,12 +388,56 @@ TEST_CASE("root.probe_order") {
                   CHECK(std::string(error.what()).find("clk and clk_div2 depend on each other") != std::string::npos));
 }
 
-// In the dead-end channel one final stage of clk cannot be built as fitted
-// and lands more than 0.5 ps further from the target. The plan warns with
-// both distances, fits and builds again at most twice, and keeps the build
-// whose worst port lies nearest the target.
+// The clock port of u_p0 opens into the top row of a channel four gcells
+// wide that u_p0 itself closes, so the port's leaf stands three gcells out
+// in that row. u_p0 comes 3.0 ps early at SS and 2.4 ps at FF, a pair that
+// wire fits better than cells, so the fit asks for a wire with detours. It
+// bounds that wire by the room for detours alone (43 steps), while the
+// build keeps every detour a gcell clear of the pins of the cell that
+// drives it, which from the channel's top row almost no detour can do. So
+// the fitted stages cannot be built, and the port lands more than 0.5 ps
+// further from the target than fitted. The plan warns with both distances,
+// fits and builds again at most twice, and keeps the build whose worst port
+// lies nearest the target.
+namespace {
+
+Problem closed_channel_problem() {
+  Problem problem;
+  problem.design = "closed_channel_top";
+  problem.die = {0, 0, 216, 108};
+  problem.core = {2.16, 2.16, 213.84, 105.84};
+  problem.row_height = 0.27;
+  problem.site_width = 0.054;
+  problem.row_origin = {2.16, 2.16};
+  problem.gcell = 2.16;
+  problem.corners = {"ss", "ff"};
+  problem.modes = {"func"};
+  problem.clocks.push_back({"clk", "u_clkbuf/Y", "clk_root", {200.0, 56.0}});
+  problem.root_arrivals.push_back({"clk", "func", "ss", 80.0, 22.0});
+  problem.root_arrivals.push_back({"clk", "func", "ff", 45.0, 13.0});
+  struct Part {
+    Box box;
+    Point pin;
+    double early_ss, early_ff;
+  };
+  // the channel runs from x 64.8 to 172.8 um between y 51.84 and 60.48 um
+  std::vector<Part> parts = {{{0, 0, 64.8, 108}, {64.8, 59.4}, 3.0, 2.4},
+                             {{64.8, 60.48, 172.8, 108}, {172.8, 84.24}, 0, 0},
+                             {{64.8, 0, 172.8, 51.84}, {172.8, 25.92}, 0, 0}};
+  for (size_t i = 0; i < parts.size(); ++i) {
+    std::string instance = "u_p" + std::to_string(i);
+    problem.sinks.push_back({"clk", instance, "clk", "part_a", parts[i].pin, 'E', "N", "M5"});
+    problem.sink_arcs.push_back({instance, "clk", "ss", 300 - parts[i].early_ss, 330 - parts[i].early_ss, 2.1});
+    problem.sink_arcs.push_back({instance, "clk", "ff", 165 - parts[i].early_ff, 182 - parts[i].early_ff, 2.0});
+    problem.obstacles.push_back({"partition", instance, parts[i].box});
+  }
+  return problem;
+}
+
+}  // namespace
+
 TEST_CASE("root.moved_final_rebuilt") {
-  Problem problem = dead_end_problem();
+  Problem problem = closed_channel_problem();
   std::vector<StageTable> tables = synthesize({}).second;
   PlanOptions options;
   Logged result = plan_logged(problem, tables, options);
