@@ -204,7 +204,7 @@ Each item is open, with its reason.
 | CI takes over the twenty-minute aim | Fresh clones took 1641 s (`d746bc5`, idle) to 2998 s (`24f6128`, at a load of up to 40), runs/ci.md. The reduced chip is the longest chain: its two partitions take about 11 minutes side by side, mostly detailed routing, the placed top 3.5 minutes, the trunk's build, route and trim about 13 minutes, and the shifted partition's test 5 minutes after it. Two remedies were tried: the small partitions at 40% utilization and a 2000 ps clock, which saves about three CPU minutes each, and the unit groups side by side, which took the unit tests from about 7 to 3 minutes alone. CI was not measured on an idle machine, because both full-size release runs held the machine through the session. |
 | Full-size runs with the changed tool | The release runs use the tool of `088262f`. The fixes made after them (R26, R27, R30, R38 to R43, R48 and R49 to R62) have been run at full size only as far as arrangement one's extract and plan, planner only, on its frozen start (runs/arrangement1-before-trim.md): the planned spread fell from 17.43 to 0.23 ps at SS. Neither arrangement was routed, trimmed or judged with them. |
 | Trim's own timing and the judge disagree by a few ps | On the reduced chip trim timed the routed chip at 58.11% of the SS bar where the judge reads 70% (14.24 of 20.44 ps), and the rerouted one at 59.26% where the judge reads about 53%, so trim's choice (R27) kept the routed chip, which the judge finds worse. Both meet every bar. Trim times the partitions through their abstracts, the judge through their netlists and SPEF, and the port slew is not charged (R16). |
-| Tests that still lack a failing case | R40's halving from the clean excess and R49 to R51 have no test that fails on the code before the fix. `unit.root.moved_final_rebuilt` (R43) lost its case when final wires were bounded by their room (R61), and arrangement one's plan is its covering run until a purpose-built case lands. |
+| Tests that still lack a failing case | R40's halving from the clean excess and R49 to R51 have no test that fails on the code before the fix. The case of `unit.root.moved_final_rebuilt` (R43) is a port three gcells from its leaf in a closed channel, where the pin margin refuses every detour; it passes only while the fit's cap on port wires ignores that margin, and about half the arc settings near it let the second build recover fully, so a later change to the cap can leave it without a moved port again. |
 | Cut reroutes ignore the run map | A repeater level's cut reroutes and its lengthening by two gcells lay their pieces without the run map, so those pieces can still run beside straps and other trunk wires. |
 | Detours can still be cut by the router | A branch more than 40 gcells short of its level, or one whose load finds no free gcell at the level length, keeps a detour, and the detailed router cut a detour 8 gcells deep on the reduced chip (design review R15). Root, final-stage and repeater-piece detours are cut too: on arrangement two two of the six first repeater pieces of clk_func, each 98 um with a long detour, routed 84.9 and 94.2 um. Trim measures them and refits, and both the judge and the report count those pieces with the final stage; the report lists that level apart as a final level of 15.78% with the two cut pieces (R62). |
 | Router access points (R14) | Two first repeaters of one net are now held 4 gcells apart, by a fork off the shared run, and arrangement two's six-way level reads 3.15% where it read 6.37%. Two branches of different drivers can still differ by up to 1.6 um from the router's access points alone, 5.8% of the 27.4 um minimum level; planning to the access points is not built. Arrangement one's shared levels read 1.29% and 1.88%. |
