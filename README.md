@@ -38,7 +38,12 @@ A fresh clone of `d746bc5` took 1641 s on an idle 15-core machine with an
 empty HOME and build folder (353 passed, none failed), and fresh clones of
 later commits 2017 to 2998 s beside full-size runs (runs/ci.md). Most of the
 time goes to hardening the two small partitions and routing the reduced
-chip. CI_RESULT_LINE
+chip. The last measured run, of `6a01981` beside arrangement two's release
+run, took 4111 s with 430 passed and 5 failed: two faults since fixed, and
+three planted faults whose checks ran past the fault runner's 1800 s limit
+under that load. The reduced chip passed all 91 of its checks in that run,
+and the tool, flows and judge have not changed since. The unit and synthetic
+groups of the README's commit were run again alone and pass (118 and 98).
 
 Full-size runs, outside CI:
 
