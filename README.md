@@ -214,7 +214,7 @@ Each item is open, with its reason.
 | Detours can still be cut by the router | A branch more than 40 gcells short of its level, or one whose load finds no free gcell at the level length, keeps a detour, and the detailed router cut a detour 8 gcells deep on the reduced chip (design review R15). Root, final-stage and repeater-piece detours are cut too: on arrangement two two of the six first repeater pieces of clk_func, each 98 um with a long detour, routed 84.9 and 94.2 um. Trim measures them and refits, and both the judge and the report count those pieces with the final stage; the report lists that level apart as a final level of 15.78% with the two cut pieces (R62). |
 | Router access points (R14) | Two first repeaters of one net are now held 4 gcells apart, by a fork off the shared run, and arrangement two's six-way level reads 3.15% where it read 6.37%. Two branches of different drivers can still differ by up to 1.6 um from the router's access points alone, 5.8% of the 27.4 um minimum level; planning to the access points is not built. Arrangement one's shared levels read 1.29% and 1.88%. |
 | The slew window is not charged to the skew | The window can widen to 25 ps (R16). On the release run the ports' slews spanned 13.4 ps at SS and 3.5 ps at FF, and the FEC copies' latencies follow their port slew by 0.38 and 0.23 ps per ps; slew, the arcs' midrange and the derate together leave at most 1.6 ps at SS and 2.8 ps at FF that the plan does not see, 4% and 9% of the bars (runs/release-arrangement1.md). No fix was made for that bound. |
-| Trim time | Trim took 1123 s on arrangement two and 1026 s on its drop, 1461 s on arrangement one's drop in the clean-checkout run, mostly the detailed reroute of the touched nets. The second timing adds about 20 to 50 s. Rerouting only what the refit changed is not built. |
+| Trim time | Trim took 1123 s on arrangement two and 1026 s on its drop in the earlier run, and 917 s on arrangement two and 1461 s on arrangement one's drop in the clean-checkout runs. On arrangement two's clean-checkout run the log stamps give 13 s for the four timing processes, 1 s for the routed lengths, 86 s for the refit and 804 s for applying the delta, legalizing around 186,414 fillers, guiding and the detailed reroute of 25 trunk nets, where the detailed router sets up the whole chip. The second timing of the changed tool adds about 20 to 50 s. Rerouting faster, for example with the router held to the touched nets' region, is not built. |
 | Root chains | Shorter since the clock-generation group sits at the clock ports: 6 cells on clk_func and 4 on clk_div2 on arrangement one, against 12 and 9 before. The functional clock's root still matches the divider's clock-to-output and buffer, about 130 ps at SS on the reduced chip. |
 | The SRAM views have one corner | The fakeram Liberty is typical only, so flat timing inside the partitions at FF reads the SRAMs' clock-to-output and hold at typical values with the corner derate alone. The 274 other hold violations at FF with the trunk (720 with the stock tree) lie there. |
 | ODB bytes follow the checkout path | Synthesis keeps the top RTL's absolute path in the placed start, so a start placed again in a checkout at another path differs in bytes and rebuilds the stages that read it, though its DEF is the same (runs/odb-bytes.md). In one checkout the start is byte-identical from run to run. |
