@@ -343,8 +343,13 @@ run is named, its record is in runs/.
        net left 2.5 ps at SS with a first cell 50 um from the mux; two leave
        0.2 ps, and 0.07 ps with a BUFx2 2 um from the mux.
      - ``unit.root.probes_per_net``, ``unit.root.probe_order``,
-       ``unit.formats.root_probes``. The judged skew before trim on both
-       chips shows the combined error.
+       ``unit.formats.root_probes``, and the extract check of the reduced
+       chip's probe loads. Arrangement one's extract found two faults of the
+       first code: the second load was taken at a sink pin's capacitance
+       (537 fF), and the order read a dependence from a root's own record
+       rather than from its probes. Both are fixed, with tests that fail on
+       the code before. The judged skew before trim with the fix is not yet
+       measured on either chip.
    * - R27
      - A refit is applied on its prediction alone and the rerouted trunk is
        never timed again. A trunk at 105% of the bar whose refit predicts
