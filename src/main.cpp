@@ -1,4 +1,5 @@
 // sinope-plan
+#include <sys/stat.h>
 #include <unistd.h>
 
 #include <cmath>
@@ -150,6 +151,10 @@ int line_of(const std::string& path, const std::string& keyword) {
 class Outputs {
  public:
   std::string temporary(const std::string& path) {
+    // Write a device such as /dev/null in place, because a rename would
+    // replace the device with a plain file
+    struct stat status;
+    if (stat(path.c_str(), &status) == 0 && !S_ISREG(status.st_mode)) return path;
     std::string name = path + ".tmp" + std::to_string(getpid());
     pending_.push_back({name, path});
     return name;

@@ -45,6 +45,22 @@ if [[ ! -x $planner ]]; then
   exit 1
 fi
 
+# Write an output that is not a plain file in place: renaming the temporary
+# file over a FIFO, as over /dev/null, would replace it with a plain file
+echo "synthetic: output to a FIFO"
+fifo=$out/output.fifo
+mkfifo "$fifo"
+timeout 60 cat "$fifo" >"$out/fifo.text" &
+reader=$!
+"$planner" synth --instances 4 --seed 1 --out "$fifo" >"$out/fifo.log" 2>&1
+status=$?
+wait "$reader"
+if [[ $status -eq 0 && -p $fifo && -s $out/fifo.text ]]; then
+  pass "output_in_place"
+else
+  fail "output_in_place" "status $status, $fifo $( [[ -p $fifo ]] && echo 'is still a FIFO' || echo 'was replaced') (log $out/fifo.log)"
+fi
+
 # Problems well beyond the test chip: name, instances, seed, blockages, flags
 problems=(
   "i100_s9 100 9 10 --mirror"
