@@ -83,7 +83,7 @@ the start with the new views and trims again (`make trunk-drop`,
 judges and signs off the result against those baselines (`make judge-drop`,
 `make signoff-drop`, and the same with `-grid`). `make release-drop1` and
 `make release-drop2` run an arrangement and its drop from an empty build
-folder, on all 15 cores in about three and a half hours for arrangement two;
+folder, in 3 h 46 min and 3 h 35 min on a loaded 15-core machine;
 run nothing else beside them, because four baselines at once need about
 30 GB.
 
@@ -126,7 +126,7 @@ grew to 44.06 ps.
 The second release's figures come from two runs, each one uninterrupted
 invocation of its make target on a fresh clone with an empty build folder.
 `make release-drop1` ran at `088262f` from 15:05 to 18:51 UTC, and
-`make release-drop2` at `713a9e0`, whose tool, flow and planner are those of
+`make release-drop2` at `713a9e0` from 17:31 to 21:06 UTC, whose tool, flow and planner are those of
 `088262f` and whose judge counts hold endpoints as sta does and holds level
 spreads to 5% unrounded (runs/judge-hold-count.md). The machine was not idle:
 helpers' light runs and CI ran beside both, and the second run's partitions
@@ -155,7 +155,23 @@ could not be built as fitted, and put u_fec2 and u_fec3 15 ps late (R43,
 runs/arrangement1-before-trim.md). The trunk build took 657 s with the
 machine loaded; it took 262 s on an idle one.
 
-ARRANGEMENT_TWO_RELEASE
+| Bar (arrangement two, `make release-drop2`) | Baseline (run1 = run2) | sinope before trim | sinope after trim | Baseline after the drop (run1 = run2) | sinope after the drop | State |
+|---|---|---|---|---|---|---|
+| Cross-partition skew, SS, func and test | 762.76 ps | 27.23 ps | 10.25 ps (bar 44.04) | 790.23 ps | 7.67 ps (bar 46.89) | met |
+| Cross-partition skew, FF, func and test | 486.46 ps | 16.63 ps | 4.67 ps (bar 32.46) | 470.06 ps | 2.93 ps (bar 36.37) | met |
+| Same cell and level count to the last shared level | | met | 3 shared levels on clk_func, 3 on clk_div2 | | 7 shared levels on clk_func, 5 on clk_div2 | met |
+| Routed level length spread within 5% | | 3.15% / 0.06% | 3.15% on clk_func, 0.06% on clk_div2 | | 3.15% / 0.06% | met |
+| Hold, slew and capacitance on trunk and cross-partition paths | 0 | 0 | 0 | 0 | 0 | met |
+| Setup TNS on cross-partition paths | 0 | | 0 | 0 | 0 | met |
+| Other violations within the noise of a rerun | 1010 hold at FF | 207 hold at FF | 232 hold at FF | 747 hold at FF | 178 hold at FF | met |
+| Added cell area within 2% (466.8 um2) | | | -208.4 um2 | | -211.8 um2 (bar 467.1) | met |
+| Trunk build within twenty minutes, trim timed apart | | | 361 s, trim 917 s | | 179 s, trim 921 s | met |
+| Placement, routing and equivalence by signoff | | | pass | | pass | met |
+
+The judge of the routed trunk before trim, which had stopped on a hold count
+in the earlier run, now passes at 27.23 / 16.63 ps. The figures before the
+drop equal those of the earlier run, from three invocations in one folder,
+to the hundredth of a ps.
 
 ### Changes after the release runs
 
