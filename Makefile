@@ -5,7 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all planner test ci release-arrangement1 release-arrangement2 release-drop1 release-drop2
+.PHONY: all planner test ci release-arrangement1 release-arrangement2 release-arrangement3 release-drop1 release-drop2
 
 all: planner
 
@@ -28,6 +28,9 @@ release-arrangement1:
 
 release-arrangement2:
 	flow/release.sh chip_grid
+
+release-arrangement3:
+	flow/release.sh chip_mixed
 
 release-drop1:
 	flow/release.sh chip_top drop

@@ -2,7 +2,8 @@
 # Full-size release run of a test chip arrangement
 #
 # Usage: flow/release.sh DESIGN [drop]
-# DESIGN is chip_top (arrangement one) or chip_grid (arrangement two). With
+# DESIGN is chip_top (arrangement one), chip_grid (arrangement two) or
+# chip_mixed (arrangement three). With
 # drop, the run goes on to the netlist drop of fec_part: the trunk replayed
 # and trimmed on the dropped chip, and the baseline built twice on it.
 set -euo pipefail
@@ -14,9 +15,11 @@ drop=${2:-}
 case $design in
   chip_top) suffix= ;;
   chip_grid) suffix=-grid ;;
+  chip_mixed) suffix=-mixed ;;
   *) echo "release: unknown design $design" >&2; exit 2 ;;
 esac
 [[ -z $drop || $drop == drop ]] || { echo "release: unknown option $drop" >&2; exit 2; }
+[[ -z $drop || $design != chip_mixed ]] || { echo "release: chip_mixed has no netlist drop" >&2; exit 2; }
 out=build/release/$design${drop:+-drop}
 cores=$(nproc)
 mkdir -p "$out"

@@ -532,11 +532,13 @@ dict for {root ports} $roots {
       set same_cells 0
     }
     set lengths {}
+    set branch_lengths {}
     foreach branch $branches {
       lassign $branch above child
       set net [[dict get $node_term $above] getNet]
       set length [routed_length $net [dict get $node_term $above] [dict get $input_term $child]]
       lappend lengths $length
+      lappend branch_lengths $length
       record branch $label $index [$net getName] $above [[dict get $input_term $child] getName] [um $length]
     }
     set lengths [lsort -integer $lengths]
@@ -558,6 +560,28 @@ dict for {root ports} $roots {
     }
     record level $label $index [join [dict keys $cells] ,] [llength $branches] \
       [expr {$shortest eq "" ? "-" : [um $shortest]}] [expr {$longest eq "" ? "-" : [um $longest]}] $spread
+
+    # Split the level by driver, because each driver's pin brings its own
+    # access point and that offset is shared by all of its branches
+    set by_driver [dict create]
+    foreach branch $branches length $branch_lengths {
+      dict lappend by_driver [lindex $branch 0] $length
+    }
+    if {[dict size $by_driver] > 1 && $shortest ne "" && $shortest > 0} {
+      set within 0.0
+      set means {}
+      dict for {driver own} $by_driver {
+        set own [lsort -integer $own]
+        if {[lindex $own 0] > 0} {
+          set within [expr {max($within, 100.0 * ([lindex $own end] - [lindex $own 0]) / [lindex $own 0])}]
+        }
+        lappend means [expr {[tcl::mathop::+ {*}$own] / double([llength $own])}]
+      }
+      set means [lsort -real $means]
+      set between [expr {[lindex $means end] - [lindex $means 0]}]
+      record drivers $label $index [dict size $by_driver] [format %.2f $within] \
+        [format %.3f [expr {$between / $::dbu}]] [format %.2f [expr {100.0 * $between / $shortest}]]
+    }
     set parents_above $nodes
   }
 
@@ -601,6 +625,7 @@ foreach line [split [read $stream] \n] {
   switch -- [lindex $line 0] {
     root { puts "Clock [lindex $line 1]: root [lindex $line 2] ([lindex $line 3]), clocks [lindex $line 4], dont-touch [lindex $line 5], [lindex $line 6] ports" }
     level { puts "  level [lindex $line 2]: [lindex $line 3], [lindex $line 4] branches, [lindex $line 5] to [lindex $line 6] um, spread [lindex $line 7]%" }
+    drivers { puts "    [lindex $line 3] drivers: spread within one driver up to [lindex $line 4]%, driver means [lindex $line 5] um ([lindex $line 6]%) apart" }
     structure { puts "  structure: [lindex $line 3] shared levels, same depth [lindex $line 4], same cells [lindex $line 5]: [lindex $line 6]" }
     spread { puts "  worst level spread [lindex $line 2]%: [lindex $line 3]" }
   }

@@ -9,7 +9,7 @@ DROP_PARTITIONS := build/part/fft_part/export build/part-drop/fec_part/export
 .PHONY: judge-baseline-small judge-baseline judge-trunk-small judge-trunk judge-drop judge-routed-small judge-routed
 .PHONY: judge-baseline-grid judge-routed-grid judge-trunk-grid
 .PHONY: judge-baseline-drop judge-baseline-drop-grid judge-drop-grid
-.PHONY: judge-baseline-mixed judge-trunk-mixed
+.PHONY: judge-baseline-mixed judge-routed-mixed judge-trunk-mixed
 
 # Judge one final folder: design, final folder, out folder, partition
 # exports, and the folder that holds the partitions (build/part if empty)
@@ -99,6 +99,11 @@ judge-baseline-mixed:
 	$(call judge_run,chip_mixed,build/baseline/chip_mixed/run2/final,baseline/chip_mixed/run2,$(FULL_PARTITIONS))
 	judge/compare.sh $(JUDGE_OUT)/baseline/chip_mixed/run1 $(JUDGE_OUT)/baseline/chip_mixed/run2 \
 	  $(JUDGE_OUT)/baseline/chip_mixed/run2 | tee $(JUDGE_OUT)/baseline/chip_mixed/noise.txt
+
+judge-routed-mixed: judge-baseline-mixed
+	$(call judge_run,chip_mixed,build/trunk/chip_mixed/routed,trunk-routed/chip_mixed,$(FULL_PARTITIONS))
+	judge/compare.sh $(JUDGE_OUT)/baseline/chip_mixed/run1 $(JUDGE_OUT)/trunk-routed/chip_mixed \
+	  $(JUDGE_OUT)/baseline/chip_mixed/run2 | tee $(JUDGE_OUT)/trunk-routed/chip_mixed/compare.txt
 
 judge-trunk-mixed: judge-baseline-mixed
 	$(call judge_run,chip_mixed,build/trunk/chip_mixed/final,trunk/chip_mixed,$(FULL_PARTITIONS))

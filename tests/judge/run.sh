@@ -57,6 +57,18 @@ for variant in good mixed long edge deep; do
       done < "$case/expected.txt"
       (( mismatch == 0 )) && pass "audit measures routed branch lengths as drawn" \
         || fail "audit lengths" "routed lengths differ from the drawn ones"
+
+      # the two level-3 drivers' mean branch lengths, from the drawn wires
+      drawn=$(awk '$2 == "n_l2a" { a += $4; na++ } $2 == "n_l2b" { b += $4; nb++ }
+        END { if (na && nb) { d = a / na - b / nb; printf "%.3f", d < 0 ? -d : d } }' "$case/expected.txt")
+      audited=$(field "$report" 6 drivers clk 3)
+      if [[ -z $drawn || -z $audited ]]; then
+        fail "audit drivers" "no driver split of level 3 (drawn '${drawn}', audited '${audited}')"
+      elif awk -v a="$audited" -v b="$drawn" 'BEGIN { exit !(a - b < 0.0015 && b - a < 0.0015) }'; then
+        pass "audit splits a level by driver as drawn ($audited um between the drivers' means)"
+      else
+        fail "audit drivers" "driver means $audited um apart in the audit, $drawn um as drawn"
+      fi
       ;;
     mixed)
       [[ $structure == missed ]] && grep -q "^level clk 2 .*,.*" "$report" \

@@ -171,6 +171,12 @@ foreach {net driver loads} {n_l2a u_l2a {u_f0 u_f1} n_l2b u_l2b {u_f2 u_f3}} {
   foreach load $loads {
     lassign [centre $load/A] lx ly
     set points [list [list $yx $yy] [list [expr {$yx + 20000}] $yy] [list [expr {$yx + 20000}] $ly] [list $lx $ly]]
+
+    # Give u_l2b's branches a 0.6 um jog, so that the two drivers' branches differ
+    if {$driver eq "u_l2b"} {
+      set points [linsert $points 1 [list [expr {$yx + 5000}] $yy] [list [expr {$yx + 5000}] [expr {$yy + 300}]] \
+                    [list [expr {$yx + 6000}] [expr {$yy + 300}]] [list [expr {$yx + 6000}] $yy]]
+    }
     lappend branches [list $load/A $points 0]
   }
   route $net $driver/Y $branches
