@@ -1057,9 +1057,11 @@ narrow channel from its east end.
 ``flow/top/channel_paths.sh`` measures the shortest rectilinear path through
 the channels from each clock root to each clock port, on a 0.25 um grid in
 which the partitions' outlines are closed and their halos open, once
-without and once with the obstacles' rectangles on the trunk layers. It
-fails unless the obstacles lengthen at least the given number of ports'
-paths from every root. On the start, from ``u_clkmux/Y`` (``u_clkdiv_buf/Y``
+without and once with the obstacles' rectangles on the trunk layers. A port
+opens on the first free grid cell within 1 um of its pin's centre. The
+script fails unless the obstacles lengthen at least the given number of
+ports' paths from every root. ``PATHS_ROOTS`` names other root pins than the
+test chip's. On the start, from ``u_clkmux/Y`` (``u_clkdiv_buf/Y``
 is 2 um to its right and gives paths 2 um shorter):
 
 .. list-table:: Shortest channel paths from ``u_clkmux/Y`` (um)

@@ -82,14 +82,18 @@ def distances(free, start):
 
 
 def port_cell(free, name):
-    """The free cell just outside the partition edge at the port."""
+    """The first free cell outside the partition edge at the port.
+
+    The port is the pin's centre, up to half a pin depth inside the edge, and
+    an outline rounded to the grid can cover the first step beyond it, so the
+    search goes up to 1 um out."""
     x, y, side = ports[name]
-    offset = STEP
-    dx, dy = {0: (0, -offset), 1: (0, offset), 2: (-offset, 0), 3: (offset, 0)}[int(side)]
-    column, row = cell(x + dx, y + dy)
-    if not free[row * columns + column]:
-        sys.exit(f"channel_paths: the port of {name} opens on a blocked cell")
-    return row * columns + column
+    dx, dy = {0: (0, -1), 1: (0, 1), 2: (-1, 0), 3: (1, 0)}[int(side)]
+    for steps in range(1, int(1.0 / STEP) + 1):
+        column, row = cell(x + dx * steps * STEP, y + dy * steps * STEP)
+        if free[row * columns + column]:
+            return row * columns + column
+    sys.exit(f"channel_paths: the port of {name} opens on a blocked cell")
 
 
 outlines = [values for _, values in partitions]

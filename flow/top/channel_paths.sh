@@ -3,7 +3,8 @@
 #
 # Usage: flow/top/channel_paths.sh DATABASE [MINIMUM]
 # Fails unless the obstacles lengthen the shortest path from each clock root
-# to at least MINIMUM partition clock ports (0 by default).
+# to at least MINIMUM partition clock ports (0 by default). PATHS_ROOTS names
+# the root pins of another chip than the test chip.
 set -euo pipefail
 
 odb=$1

@@ -36,8 +36,12 @@ foreach inst [$block getInsts] {
   puts $out "port [$inst getName] [um $x] [um $y] $side"
 }
 
-# Clock roots
-foreach pin {u_clkmux/Y u_clkdiv_buf/Y} {
+# Clock roots, the test chip's unless PATHS_ROOTS names others
+set roots {u_clkmux/Y u_clkdiv_buf/Y}
+if { [info exists ::env(PATHS_ROOTS)] } {
+  set roots $::env(PATHS_ROOTS)
+}
+foreach pin $roots {
   lassign [split $pin /] name term
   set inst [$block findInst $name]
   if { $inst == "NULL" } {
