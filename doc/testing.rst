@@ -295,6 +295,65 @@ its dont-touch buffer) and runs ``bin/sinope`` on them.
        a trunk net must overlap one of its planned boxes (pin access), never
        lie apart as a route of its own.
 
+The mixed toy (``make_toy.tcl`` with ``-mixed 1``) is a reduced copy of
+arrangement three. Its four partitions are placed off any grid in ``R0``,
+``R180``, ``MX`` and ``MY``. The narrow channel is 4.872 um wide, with three
+rows between the halos, and the others range from 7 um beside the footprint
+to 36 um between ``u_a1`` and ``u_a0``. The clock
+cells sit in the lower left corner. A routing blockage on M6 and M7 closes
+the west end of the narrow channel, into which ``u_b0``'s clock port opens,
+and a block footprint with its halo, blocked for placement and for routing on
+M1 to M7, stands on the bottom edge in front of ``u_a0``'s port. Rows are
+kept under the footprint, so only its blockage keeps trunk cells off them.
+The whole tool runs on it as on the first toy, and
+``tests/tcl/check_mixed.py`` checks the problem and the plan against a dump
+of the database (``tests/tcl/dump_layout.tcl``) rather than against the
+problem, so that an obstacle that extract leaves out is still found.
+
+.. list-table:: Mixed toy tests
+   :header-rows: 1
+
+   * - Test
+     - Checks
+   * - ``mixed_extract`` to ``mixed_guide``, ``mixed_check.*``
+     - Extract, characterize, plan, the plan checker, replay, the stock
+       global route and guide, as ``toy_*``.
+   * - ``mixed.ports``
+     - Partitions stand in all four orientations. Each database pin box
+       equals the LEF pin turned by its instance's orientation, and each
+       sink has the side, the orientation and the midpoint of the outer edge
+       of that box.
+   * - ``mixed.balanced``
+     - No path is listed unbalanced, every port is the load of one branch,
+       and every predicted latency lies within the planner's own limit of
+       the target: a quarter of the corner's skew bar, at least 1 ps (5 ps
+       at SS and 3 ps at FF on the toy).
+   * - ``mixed.route_blockages``
+     - No planned segment runs through the inside of a partition outline, or
+       of a routing blockage on its own layer.
+   * - ``mixed.cell_sites``, ``mixed.replayed_cells``
+     - No planned cell overlaps a placement blockage, an M1 routing blockage
+       or a partition's halo, every cell lies on a row that allows its
+       orientation, and the replayed database holds exactly the planned
+       cells, fixed, where the plan puts them.
+   * - ``mixed.narrow_channel``
+     - A channel between two partitions is narrow when it is less than 6 um
+       wide. The planned way from the root to at least one port runs along
+       a narrow channel, from one of its ends to a port that opens into it,
+       or over its whole length.
+   * - ``mixed_paths``, ``mixed_paths_plain``
+     - ``flow/top/channel_paths.sh`` with ``PATHS_ROOTS`` set to the toy's
+       roots finds that the obstacles lengthen the shortest channel path
+       from each root to at least two ports (``u_a0`` by 15.5 um and
+       ``u_b0`` by 23 um), and fails on the same toy built with
+       ``-obstacles 0``.
+   * - ``mixed_bad_*``
+     - Each check above fails on a spoiled copy (``tests/tcl/bad_copy.py``):
+       the ``R180`` port written where an ``R0`` instance has its pin, a port
+       predicted 6 ps late at FF, a port listed unbalanced, an M6 piece
+       across the trunk-layer blockage, a cell moved into the footprint, and
+       the port of the narrow channel left on its root net.
+
 Reduced chip
 ------------
 

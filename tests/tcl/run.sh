@@ -481,5 +481,158 @@ else
   fail toy_guide "not run, an earlier step failed"
 fi
 
+# The mixed toy through the whole tool: partitions off any grid in all four
+# orientations, a narrow channel, a block footprint and a trunk-layer
+# blockage, each checked against the database
+echo "tcl: trunk build on the mixed toy"
+mixed=$out/mixed
+mixed_config=$mixed/toy.config.tcl
+mixed_ok=0
+if ! make_toy mixed -mixed 1; then
+  fail mixed_extract "make_toy.tcl failed (log $out/mixed.make.log)"
+else
+  mixed_ok=1
+  for step in extract characterize plan; do
+    if [[ $mixed_ok -eq 0 ]]; then
+      fail "mixed_$step" "not run, an earlier step failed"
+    elif $sinope $step -config "$mixed_config" >"$mixed/$step.log" 2>&1; then
+      pass "mixed_$step"
+    else
+      fail "mixed_$step" "$(grep -m3 '^sinope error:' "$mixed/$step.log" | tr '\n' ' ')(log $mixed/$step.log)"
+      mixed_ok=0
+    fi
+  done
+fi
+
+# Adds the PASS and FAIL lines of a checker's log to the counts
+count_checks() {
+  sed -n '/^FAIL\|^  /p' "$1" | head -40
+  grep '^PASS ' "$1"
+  passed=$((passed + $(grep -c '^PASS ' "$1")))
+  failed=$((failed + $(grep -c '^FAIL ' "$1")))
+}
+
+dump_layout() {
+  TEST_DB=$1 TEST_OUT=$2 TEST_PREFIX=sinope_ timeout 300 openroad -exit -no_splash \
+    tests/tcl/dump_layout.tcl >"$2.log" 2>&1 && [[ -s $2 ]]
+}
+
+# replay, the stock global route and guide, as on the first toy
+mixed_work=$mixed/work
+if [[ $mixed_ok -eq 1 ]]; then
+  python3 tests/synthetic/check_plan.py --name tcl.mixed_check --problem "$mixed_work/problem" \
+    --plan "$mixed_work/plan" --changes "$mixed_work/changes" \
+    --stages "$mixed_work/stages.ss" "$mixed_work/stages.ff" >"$mixed/check.log" 2>&1
+  count_checks "$mixed/check.log"
+  if $sinope replay -config "$mixed_config" -out "$mixed/replayed.odb" >"$mixed/replay.log" 2>&1; then
+    pass mixed_replay
+  else
+    fail mixed_replay "$(grep -m3 '^sinope error:' "$mixed/replay.log" | tr '\n' ' ')(log $mixed/replay.log)"
+    mixed_ok=0
+  fi
+else
+  fail mixed_replay "not run, an earlier step failed"
+fi
+if [[ $mixed_ok -eq 1 ]] && TEST_DB=$mixed/replayed.odb TEST_OUT=$mixed/routed.odb timeout 600 \
+    openroad -exit -no_splash tests/tcl/global_route.tcl >"$mixed/global_route.log" 2>&1; then
+  if $sinope guide -config "$mixed_config" -db "$mixed/routed.odb" -out "$mixed/guided.odb" \
+      >"$mixed/guide.log" 2>&1; then
+    nets=$(awk '$1 == "add_guide" { print $2 }' "$mixed_work/changes" | sort -u | tr '\n' ' ')
+    awk '$1 == "add_guide" { printf "%s %s %.3f %.3f %.3f %.3f\n", $2, $3, $4, $5, $6, $7 }' \
+      "$mixed_work/changes" | sort -u >"$mixed/planned.guides"
+    if TEST_DB=$mixed/guided.odb TEST_OUT=$mixed/written.guides TEST_NETS=$nets timeout 300 \
+        openroad -exit -no_splash tests/tcl/dump_guides.tcl >"$mixed/dump.log" 2>&1; then
+      sort -u -o "$mixed/written.guides" "$mixed/written.guides"
+      if report=$(python3 tests/tcl/compare_guides.py "$mixed/planned.guides" "$mixed/written.guides"); then
+        pass mixed_guide
+      else
+        fail mixed_guide "guides in the database disagree with the plan"$'\n'"$report"
+      fi
+    else
+      fail mixed_guide "cannot read the guides back (log $mixed/dump.log)"
+    fi
+  else
+    fail mixed_guide "$(grep -m3 '^sinope error:' "$mixed/guide.log" | tr '\n' ' ')(log $mixed/guide.log)"
+  fi
+elif [[ $mixed_ok -eq 1 ]]; then
+  fail mixed_guide "the stock global route failed (log $mixed/global_route.log)"
+else
+  fail mixed_guide "not run, an earlier step failed"
+fi
+
+# The extract and the plan against the database: ports where their
+# orientation puts them, every port balanced, no route across a routing
+# blockage on its layer, no cell on a blocked or halo site, the replayed
+# cells as planned, and a port reached through the narrow channel
+checker=tests/tcl/check_mixed.py
+if [[ $mixed_ok -eq 1 ]] && dump_layout "$mixed/toy_top.odb" "$mixed/start.layout" &&
+    dump_layout "$mixed/replayed.odb" "$mixed/replayed.layout"; then
+  inputs=(--layout "$mixed/start.layout" --lef "$mixed/toy.lef" --stages "$mixed_work/stages.ss" "$mixed_work/stages.ff")
+  python3 "$checker" --name tcl.mixed "${inputs[@]}" --replayed "$mixed/replayed.layout" \
+    --problem "$mixed_work/problem" --plan "$mixed_work/plan" >"$mixed/mixed.log" 2>&1
+  count_checks "$mixed/mixed.log"
+
+  # Each check fails on a spoiled copy: the R180 port where an R0 instance has
+  # its pin, a port predicted late by twice the fast corner's 3 ps limit, a
+  # port listed unbalanced, an M6 piece across the trunk-layer blockage
+  # (x 18 to 28 um, y 38 to 44.4 um), the node nearest the footprint moved
+  # into its blockage (x 55 to 77 um, y 2.16 to 30 um), and the port that
+  # opens into the narrow channel left on its root net.
+  bad=$mixed/bad
+  mkdir -p "$bad"
+  for entry in \
+      "ports problem sink u_a1/clk 18.0 27.372 W|ports|side W, the database gives E" \
+      "late plan latency u_b1/clk func ff 6|balanced|u_b1/clk func ff: latency" \
+      "listed plan unbalanced u_b1/clk final_out_of_range|balanced|u_b1/clk unbalanced" \
+      "crossing plan segment u_b0/clk M6 20 41 30 41|route_blockages|crosses the routing blockage" \
+      "blocked_site plan into $mixed_work/problem 55 2.16 77 30|cell_sites|overlaps the placement blockage" \
+      "moved_cell plan into $mixed_work/problem 55 2.16 77 30|replayed_cells|replayed as" \
+      "no_narrow plan drop u_b0/clk|narrow_channel|no port's planned way"; do
+    IFS="|" read -r spoil check pattern <<<"$entry"
+    read -r name kind operation arguments <<<"$spoil"
+    copy=$bad/$name.$kind
+    log=$bad/$name.log
+    spoiled=(--problem "$mixed_work/problem" --plan "$mixed_work/plan")
+    [[ $kind == problem ]] && spoiled[1]=$copy
+    [[ $kind == plan ]] && spoiled[3]=$copy
+    if ! python3 tests/tcl/bad_copy.py "$operation" "$mixed_work/$kind" "$copy" $arguments >"$log" 2>&1; then
+      fail "mixed_bad_$name" "cannot spoil the $kind (log $log)"
+      continue
+    fi
+    python3 "$checker" --name "bad_$name" --checks "$check" "${inputs[@]}" \
+      --replayed "$mixed/replayed.layout" "${spoiled[@]}" >>"$log" 2>&1
+    if grep -q "^FAIL bad_$name\.$check:" "$log" && grep -qF -- "$pattern" "$log"; then
+      pass "mixed_bad_$name"
+    else
+      fail "mixed_bad_$name" "the $check check does not find '$pattern' in a spoiled copy (log $log)"
+    fi
+  done
+else
+  fail mixed_checks "not run, an earlier step failed or the layout was not dumped"
+fi
+
+# The obstacles lengthen the shortest channel path from each root to two
+# ports, and on the same toy without them to none
+echo "tcl: channel paths of the mixed toy with and without its obstacles"
+paths() {
+  PATHS_ROOTS="u_clk_mux/Y u_div_buf/Y" timeout 300 flow/top/channel_paths.sh "$1" 2 >"$2" 2>&1
+}
+if [[ ! -s $mixed/toy_top.odb ]]; then
+  fail mixed_paths "no mixed toy"
+elif paths "$mixed/toy_top.odb" "$mixed/paths.log"; then
+  pass mixed_paths
+else
+  fail mixed_paths "fewer than two ports lengthened from a root, or no result (log $mixed/paths.log)"
+fi
+if ! make_toy mixed_plain -mixed 1 -obstacles 0; then
+  fail mixed_paths_plain "make_toy.tcl failed (log $out/mixed_plain.make.log)"
+elif paths "$out/mixed_plain/toy_top.odb" "$out/mixed_plain/paths.log"; then
+  fail mixed_paths_plain "passes without the obstacles (log $out/mixed_plain/paths.log)"
+elif grep -q "fewer than 2 ports lengthened" "$out/mixed_plain/paths.log"; then
+  pass mixed_paths_plain
+else
+  fail mixed_paths_plain "failed for another reason than the lengths (log $out/mixed_plain/paths.log)"
+fi
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -14,7 +14,9 @@
 #                      (a rehardened partition)
 #   -top_register 1    add a top register u_top_reg on the clock clk
 #   -clock_gate 1      clock u_a1 through a clock gate u_gate on clk
-#   -logic N           movable buffers in the centre channel (default 12)
+#   -logic N           movable buffers in a channel (default 12)
+#   -mixed 1           the mixed arrangement below instead of the 2x2 one
+#   -obstacles 0       leave out the blockages of either arrangement
 #
 # Every run with the same arguments writes the same files. FOLDER gets:
 #
@@ -33,6 +35,17 @@
 # its dont-touch buffer u_div_buf. The nets test_mode and clk_test are
 # dont-touch. Partitions carry a 2 um halo, and the channels hold a placement
 # blockage and an M7 routing blockage.
+#
+# The mixed arrangement is larger (140.4 by 113.4 um) and has the partitions
+# off any grid in all four orientations: u_a0 R0, u_a1 R180, u_b0 MX and u_b1
+# MY. The clock cells sit in the lower left corner. u_b0 stands 4.872 um
+# above u_a1, and its clock port opens into that narrow channel, which keeps
+# three rows between the halos. A routing blockage on M6 and M7 closes the
+# channel's west end, and a block footprint with its halo, blocked for
+# placement and for routing on M1 to M7, stands on the bottom edge between
+# u_a1 and u_a0. Each obstacle lengthens the shortest channel path from the
+# clock cells to one port (u_b0 and u_a0), and u_b0 stays reachable only
+# through the narrow channel's east end.
 
 # Arguments
 if {[info exists ::argv] && [llength $::argv] > 0} {
@@ -44,7 +57,7 @@ if {[info exists ::argv] && [llength $::argv] > 0} {
   exit 1
 }
 set toy(out) [lindex $toy_args 0]
-array set toy {-no_arcs {} -shift 0 -top_register 0 -clock_gate 0 -logic 12}
+array set toy {-no_arcs {} -shift 0 -top_register 0 -clock_gate 0 -logic 12 -mixed 0 -obstacles 1}
 foreach {option value} [lrange $toy_args 1 end] {
   if {![info exists toy($option)] || $option eq "out"} {
     puts stderr "make_toy: unknown option $option"
@@ -55,6 +68,12 @@ foreach {option value} [lrange $toy_args 1 end] {
 if {$toy(-no_arcs) ni {{} toy_a toy_b}} {
   puts stderr "make_toy: -no_arcs takes toy_a or toy_b"
   exit 1
+}
+foreach option {-mixed -obstacles} {
+  if {$toy($option) ni {0 1}} {
+    puts stderr "make_toy: $option takes 0 or 1"
+    exit 1
+  }
 }
 file mkdir $toy(out)
 set out [file normalize $toy(out)]
@@ -259,15 +278,25 @@ read_verilog $out/toy_top.v
 link_design toy_top
 
 # Floorplan
-initialize_floorplan -die_area {0 0 120.96 108.0} -core_area {2.16 2.16 118.8 105.84} \
-  -site asap7sc7p5t
+# Every outline corner of the mixed arrangement is on the 0.048 um grid of
+# M4 and M5, so the pins stay on their tracks in every orientation.
+if {$toy(-mixed)} {
+  set die {0 0 140.4 113.4}
+  set core {2.16 2.16 138.24 111.24}
+  set placements {u_a0 84.0 11.04 R0 u_a1 18.0 16.08 R180 u_b0 21.6 43.632 MX u_b1 69.984 79.968 MY}
+} else {
+  set die {0 0 120.96 108.0}
+  set core {2.16 2.16 118.8 105.84}
+  set placements {u_a0 17.28 17.28 R0 u_a1 73.44 17.28 MY u_b0 17.28 64.8 R0 u_b1 73.44 64.8 MX}
+}
+initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # Place the partitions
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {round($value * $::dbu)}] }
-foreach {name x y orient} {u_a0 17.28 17.28 R0 u_a1 73.44 17.28 MY u_b0 17.28 64.8 R0 u_b1 73.44 64.8 MX} {
+foreach {name x y orient} $placements {
   set inst [$block findInst $name]
   $inst setOrient $orient
   $inst setLocation [um $x] [um $y]
@@ -277,21 +306,49 @@ foreach {name x y orient} {u_a0 17.28 17.28 R0 u_a1 73.44 17.28 MY u_b0 17.28 64
 cut_rows -halo_width_x 2 -halo_width_y 2
 
 # Mark blockages
-odb::dbBlockage_create $block [um 50] [um 4] [um 70] [um 12]
-odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] [um 4] [um 48] [um 12] [um 56]
+# The footprint's rectangle holds its 2 um halo. Its rows are kept, so that
+# only the blockage keeps trunk cells off them.
+set tech [ord::get_db_tech]
+if {$toy(-obstacles) && $toy(-mixed)} {
+  odb::dbBlockage_create $block [um 55] [um 2.16] [um 77] [um 30]
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [um 55] [um 0] [um 77] [um 30]
+  }
+  foreach layer {M6 M7} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [um 18] [um 38] [um 28] [um 44.4]
+  }
+} elseif {$toy(-obstacles)} {
+  odb::dbBlockage_create $block [um 50] [um 4] [um 70] [um 12]
+  odb::dbObstruction_create $block [$tech findLayer M7] [um 4] [um 48] [um 12] [um 56]
+}
 
 # Place the chip pins
-foreach {name layer x y size} {
-  clk_func M5 60.012 0 {0.024 0.4} clk_test M5 60.972 0 {0.024 0.4} test_mode M5 61.932 0 {0.024 0.4}
-  din M4 0 30.012 {0.4 0.024} dout M4 120.96 75.996 {0.4 0.024}
-} {
+if {$toy(-mixed)} {
+  set chip_pins {
+    clk_func M4 0 6.012 {0.4 0.024} clk_test M4 0 6.972 {0.4 0.024} test_mode M4 0 7.932 {0.4 0.024}
+    din M4 0 30.012 {0.4 0.024} dout M4 140.4 75.996 {0.4 0.024}
+  }
+} else {
+  set chip_pins {
+    clk_func M5 60.012 0 {0.024 0.4} clk_test M5 60.972 0 {0.024 0.4} test_mode M5 61.932 0 {0.024 0.4}
+    din M4 0 30.012 {0.4 0.024} dout M4 120.96 75.996 {0.4 0.024}
+  }
+}
+foreach {name layer x y size} $chip_pins {
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
 
 # Place the top cells in the channels
-set place {
-  u_tm_inv 57 52 u_clk_mux 59 52 u_div 58 47 u_div_buf 60 47
-  u_in_buf 10 30 u_out_buf 110 76 u_top_reg 56 57 u_gate 62 57
+if {$toy(-mixed)} {
+  set place {
+    u_tm_inv 4 8 u_clk_mux 6 8 u_div 5 5 u_div_buf 7.5 5
+    u_in_buf 10 30 u_out_buf 120 76 u_top_reg 4 11 u_gate 8 11
+  }
+} else {
+  set place {
+    u_tm_inv 57 52 u_clk_mux 59 52 u_div 58 47 u_div_buf 60 47
+    u_in_buf 10 30 u_out_buf 110 76 u_top_reg 56 57 u_gate 62 57
+  }
 }
 for {set index 0} {$index < $toy(-logic)} {incr index} {
   lappend place u_logic$index [expr {54 + ($index % 4) * 3}] [expr {44.82 + ($index / 4) * 1.08}]
