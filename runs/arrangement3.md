@@ -115,11 +115,35 @@ TOP_MIN_CHANNEL` when `u_fft1` was moved down to y 119, and with `u_fft1:
 orientation R90 is not one of R0, MX, MY and R180`. The committed table
 passed the same session.
 
+## Stock baselines
+
+The start was built again from the frozen sources on a new machine at
+`8be8770` (`make top-mixed`, 294 s, side by side with the other two tops);
+its log gives the same partition placements, obstacles and clock group as
+above. `make baseline-mixed baseline2-mixed` then ran both stock baselines
+side by side, 1496 s each, and `make judge-baseline-mixed` judged them in
+374 s. The two runs gave identical figures in every mode and corner, so the
+noise of every count is 0.
+
+| Figure (both runs) | func SS | func FF | test SS | test FF |
+|---|---|---|---|---|
+| Skew between instances (ps) | 888.87 | 573.19 | 888.87 | 573.19 |
+| Skew bar, worst internal skew (ps) | 43.64 | 32.14 | 43.63 | 32.15 |
+| Cross-partition setup, failing endpoints and TNS (ps) | 117, -5390.56 | 0, 0 | 117, -5390.57 | 0, 0 |
+| Cross-partition hold, failing endpoints and TNS (ps) | 0, 0 | 22, -278.31 | 0, 0 | 22, -278.31 |
+| Other hold violations | 0 | 872 | 0 | 872 |
+| Other slew violations | 15 | 0 | 15 | 0 |
+| Trunk and cross-partition slew and capacitance | 0 | 0 | 0 | 0 |
+
+The stock tree clocks the four FEC instances 1327 to 1381 ps late at SS and
+the five FFT instances 493 to 592 ps, so the FFT-to-FEC paths fail setup and,
+at FF, hold. Its clk_func tree has paths of different depths, and its level
+spreads are 194.49% (clk_func) and 311.84% (clk_div2). The chip has
+186,086 standard cells after the stock tree and repair, with 23,491.3 um2 of
+standard-cell area, so the added-area bar is 469.8 um2.
+
 ## Not run
 
-The baselines (`make baseline-mixed baseline2-mixed`), the trunk, the judge
-and a whole signoff run were not made. Whether the stock router closes lane
-0's link and the trunk in the narrow channel, and what insertion delay a
-balanced trunk reaches with paths of 196 to 563 um, is therefore not known.
-The SRAM models missing from the `[[macro]]` entries and the start's
-unconnected supply pins were not mended.
+The trunk and a whole signoff run were not made when the baselines were
+recorded. The SRAM models missing from the `[[macro]]` entries and the
+start's unconnected supply pins were not mended.
