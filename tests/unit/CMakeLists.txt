@@ -16,7 +16,8 @@ add_executable(sinope_unit
   charge_test.cpp
   routing_env_test.cpp
   fit_limits_test.cpp
-  choice_test.cpp)
+  choice_test.cpp
+  sited_route_test.cpp)
 target_compile_features(sinope_unit PRIVATE cxx_std_17)
 target_include_directories(sinope_unit PRIVATE ${PROJECT_SOURCE_DIR}/src ${CMAKE_CURRENT_SOURCE_DIR})
 target_link_libraries(sinope_unit PRIVATE sinope_planner)
