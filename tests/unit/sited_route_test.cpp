@@ -370,6 +370,51 @@ Problem halo_channel_problem(bool open_above) {
   return problem;
 }
 
+// Both clock sources in the lower left corner and every port above a block
+// 93 um wide and 89 um tall. The block's 8.64 um halo covers the channel
+// of 5 gcells between it and the die edge, so every shortest path runs
+// about 90 um north with no site in reach. A sited way runs east along the
+// bottom, up beyond the block and back west above it.
+Problem corner_sources_problem() {
+  Problem problem;
+  problem.design = "corner_top";
+  problem.die = {0, 0, 216, 151.2};
+  problem.core = {2.16, 2.16, 213.84, 149.04};
+  problem.row_height = 0.27;
+  problem.site_width = 0.054;
+  problem.row_origin = {2.16, 2.16};
+  problem.gcell = 2.16;
+  problem.corners = {"ss", "ff"};
+  problem.modes = {"func"};
+  problem.clocks.push_back({"clk", "u_clkmux/Y", "clk_root", {3.0, 6.48}});
+  problem.clocks.push_back({"clk2", "u_divbuf/Y", "clk2_root", {6.48, 3.0}});
+  problem.root_arrivals.push_back({"clk", "func", "ss", 80.0, 22.0});
+  problem.root_arrivals.push_back({"clk", "func", "ff", 45.0, 13.0});
+  problem.root_arrivals.push_back({"clk2", "func", "ss", 140.0, 22.0});
+  problem.root_arrivals.push_back({"clk2", "func", "ff", 90.0, 13.0});
+  problem.obstacles.push_back({"partition", "u_block", {10.8, 21.6, 103.68, 110.16}});
+  problem.obstacles.push_back({"halo", "u_block", {2.16, 12.96, 112.32, 118.8}});
+
+  // ports in a row above the block, each clock's pair facing each other
+  struct Part {
+    std::string clock, instance;
+    Box box;
+    Point pin;
+    char side;
+  };
+  std::vector<Part> parts = {{"clk", "u_p0", {4.32, 127.44, 19.44, 144.72}, {19.44, 136.08}, 'E'},
+                             {"clk", "u_p1", {38.88, 127.44, 54, 144.72}, {38.88, 136.08}, 'W'},
+                             {"clk2", "u_p2", {58.32, 127.44, 73.44, 144.72}, {73.44, 136.08}, 'E'},
+                             {"clk2", "u_p3", {92.88, 127.44, 108, 144.72}, {92.88, 136.08}, 'W'}};
+  for (const Part& part : parts) {
+    problem.sinks.push_back({part.clock, part.instance, "clk", "part_a", part.pin, part.side, "N", "M5"});
+    problem.sink_arcs.push_back({part.instance, "clk", "ss", 300, 330, 2.1});
+    problem.sink_arcs.push_back({part.instance, "clk", "ff", 165, 182, 2.0});
+    problem.obstacles.push_back({"partition", part.instance, part.box});
+  }
+  return problem;
+}
+
 }  // namespace
 
 TEST_CASE("root.sited_route_over_partition") {
@@ -377,6 +422,13 @@ TEST_CASE("root.sited_route_over_partition") {
   CHECK_MSG(!planned.plan.nodes.empty(), "the plan placed no cell");
   check_balanced(planned);
   check_sited_route(planned, planned.problem.clocks.front());
+}
+
+TEST_CASE("root.sited_route_corner_sources") {
+  Planned planned = plan_logged(corner_sources_problem(), "two clocks from a corner beside a halo");
+  CHECK_MSG(!planned.plan.nodes.empty(), "the plan placed no cell");
+  check_balanced(planned);
+  for (const Clock& clock : planned.problem.clocks) check_sited_route(planned, clock);
 }
 
 // With the channel the only way, no sited route exists and the rule before
