@@ -799,6 +799,22 @@ round is left to fit it again. The root stages are built in the order of the pro
 clock records, so a later clock's root route keeps clear of an earlier
 one's.
 
+A root route's repeaters stand at even fractions of its steps, each on a
+free site within 3 gcells of its cut. A shortest path can run a long way
+along a partition's halo, where no cut has a site in reach. On arrangement
+three both root routes ran 90 um north beside the edge of ``u_fec1``, inside
+its 2 um halo, and the third repeater of each found no site. The root route
+is therefore also searched on the gcells that have a free site alone, with
+the same run map. When the clean route and the shortest path both leave a
+cut without a site, it is laid on that sited route, with its detour. A
+sited route whose steps exceed the shortest path's by more than the fitted
+detour is laid with no further detour, its excess becomes the clock's least
+detour, and the root stages are fitted and built again, as for a clean route
+longer than asked. A capped detour's halving then starts from that excess
+when the sited route can be laid with it. In the last round the sited route
+is built so, with a warning. When no sited route exists, the repeater with
+no site leaves the clock's ports unbalanced with the reason ``no_site``.
+
 The root stages are fitted three times: to the final stages whose slews lie
 within half a window of the ports' typical tail stage, to the tail and split
 forms alone, and to every form. Each of these fits is made at the least target

@@ -155,8 +155,8 @@ LevelReport level_report(const Problem& problem, const Plan& plan, const std::ve
       ++report.shared_levels;
       if (spread > level_bar) ++report.wide_levels;
       widest = std::max(widest, spread);
-      if (spread > report.widest) {
-        report.widest = spread;
+      if (spread > report.widest || report.widest_clock.empty()) {
+        report.widest = std::max(report.widest, spread);
         report.widest_clock = clock;
         report.widest_index = index;
       }
@@ -267,7 +267,7 @@ double skew_figure(const Problem& problem, const Plan& plan,
         low = std::min(low, found->second);
         high = std::max(high, found->second);
       }
-      if (!(high > low) || !(bar[each_corner] > 0)) continue;
+      if (!(high >= low) || !(bar[each_corner] > 0)) continue;
       double figure = (high - low) / bar[each_corner];
       if (figure > widest || (mode && mode->empty())) {
         widest = std::max(widest, figure);

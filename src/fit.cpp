@@ -840,6 +840,16 @@ bool Planner::build_root(ClockPlan& clock) {
   std::vector<Gcell> pins = footprint(names.back());
   for (const Gcell& cell : footprint(clock.top)) pins.push_back(cell);
 
+  // A shortest path can run a long way along a partition's halo, where no
+  // repeater cut has a site in reach, so a route through gcells with a free
+  // site stands by
+  std::optional<std::vector<Gcell>> sited_route;
+  int sited_excess = 0;
+  if (site_graph_.is_free(previous_gcell) && site_graph_.is_free(top_gcell)) {
+    sited_route = site_graph_.route(previous_gcell, top_gcell, {}, &trunk_runs(false));
+    if (sited_route) sited_excess = static_cast<int>(sited_route->size()) - 1 - shortest;
+  }
+
   // Whether a path keeps its legs apart, which guide requires
   auto legs_apart = [](const std::vector<Gcell>& path) {
     for (size_t a = 0; a < path.size(); ++a)
@@ -922,7 +932,8 @@ bool Planner::build_root(ClockPlan& clock) {
   };
   // the clean route first, then the shortest, which the stock plan took
   auto laid = [&](int extra, NetPaths& out) {
-    return laid_on(*route, extra, out) || laid_on(*shortest_route, extra, out);
+    return laid_on(*route, extra, out) || laid_on(*shortest_route, extra, out) ||
+           (sited_route && extra >= sited_excess && laid_on(*sited_route, extra, out));
   };
   // the clean route up to 4 steps longer is built as it is, and the plan
   // predicts the route as built
@@ -930,7 +941,14 @@ bool Planner::build_root(ClockPlan& clock) {
   NetPaths detour;
   bool built = over > clock.extra ? laid_on(*route, over, detour) || laid_on(*shortest_route, clock.extra, detour)
                                   : laid(clock.extra, detour);
-  if (!built) {
+  if (!built && sited_route && sited_excess > clock.extra && laid_on(*sited_route, sited_excess, detour)) {
+    // the sited route's excess is the least detour of the next fit
+    faults_.push_back(clock_name + ": the root route's detour of " + std::to_string(clock.extra) +
+                      " steps leaves a repeater with no site, so it runs through gcells with sites, " +
+                      std::to_string(sited_excess) + " steps over the shortest path");
+    clock.min_extra = std::max(clock.min_extra, sited_excess);
+    if (!last_round_) detour_capped_ = true;
+  } else if (!built) {
     // The fit is made before the root cells stand, so it can ask for more
     // than the channel holds, or for a detour whose guides would let the
     // router cut it; the longest detour that is laid clean caps the next fit.
@@ -938,6 +956,8 @@ bool Planner::build_root(ClockPlan& clock) {
     int low = 0, high = clock.extra;
     NetPaths trial;
     if (clean && excess > 0 && excess < high && laid_on(*clean, excess, trial)) low = excess;
+    if (sited_route && sited_excess > low && sited_excess < high && laid_on(*sited_route, sited_excess, trial))
+      low = sited_excess;
     while (high - low > 2) {
       int middle = (low + high) / 4 * 2;
       (laid(middle, trial) ? low : high) = middle;

@@ -202,18 +202,25 @@ void report(const std::string& what, const PlanResult& result) {
 std::string percent_text(double value) { return std::isinf(value) ? "inf" : fixed(value, 2); }
 
 std::string figures_record(const ChoiceFigures& figures) {
-  return "figures " + figures.database + " " + fixed(100 * figures.skew, 2) + " " +
-         (figures.skew_mode.empty() ? "- -" : figures.skew_mode + " " + figures.skew_corner) + " " +
-         percent_text(figures.level) + " " +
-         (figures.level_clock.empty() ? "- -" : figures.level_clock + " " + std::to_string(figures.level_index)) +
+  return "figures " + figures.database + " " +
+         (figures.skew_mode.empty() ? "- - -" : fixed(100 * figures.skew, 2) + " " + figures.skew_mode + " " + figures.skew_corner) +
+         " " +
+         (figures.level_clock.empty() ? "- - -" : percent_text(figures.level) + " " + figures.level_clock + " " +
+                                                    std::to_string(figures.level_index)) +
          " " + std::to_string(figures.violations);
 }
 
+// A plan that balances no port gives no skew, and one without trunk levels
+// no level spread, so neither is shown as a figure
 std::string figures_line(const std::string& chip, const ChoiceFigures& figures, const std::string& predicted) {
-  return chip + " chip: skew " + fixed(100 * figures.skew, 2) + "% of the bar (" + figures.skew_mode + " " +
-         figures.skew_corner + predicted + "), widest shared level " + percent_text(figures.level) + "% (" +
-         figures.level_clock + " " + std::to_string(figures.level_index) + "), " +
-         std::to_string(figures.violations) + " violations";
+  std::string skew = figures.skew_mode.empty() ? "no skew measured, no port is balanced"
+                                               : "skew " + fixed(100 * figures.skew, 2) + "% of the bar (" +
+                                                     figures.skew_mode + " " + figures.skew_corner + predicted + ")";
+  std::string level = figures.level_clock.empty() ? "no shared level"
+                                                  : "widest shared level " + percent_text(figures.level) + "% (" +
+                                                        figures.level_clock + " " +
+                                                        std::to_string(figures.level_index) + ")";
+  return chip + " chip: " + skew + ", " + level + ", " + std::to_string(figures.violations) + " violations";
 }
 
 std::string choice_line(const Choice& choice, const ChoiceFigures& routed, const ChoiceFigures* rerouted) {

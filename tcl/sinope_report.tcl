@@ -22,7 +22,12 @@ proc read_views {} {
       sinope::die "[sinope::option problem] has no $key record"
     }
   }
-  foreach key {target level node} {
+  # A plan that builds no trunk still lists why each path is unbalanced
+  set keys {target level node}
+  if {![dict exists $plan node] && [dict exists $plan unbalanced]} {
+    set keys {target}
+  }
+  foreach key $keys {
     if {![dict exists $plan $key]} {
       sinope::die "[sinope::option plan] has no $key record"
     }
@@ -226,14 +231,19 @@ proc write_report {out} {
   }
 
   # levels as the structure and spread bars count them
-  lassign [level_records $branches] level_text counts
+  if {[dict exists $plan level]} {
+    lassign [level_records $branches] level_text counts
+  } else {
+    set level_text "#\n# No trunk levels: the plan builds no trunk\n"
+    set counts {0 0 0 0 0 0}
+  }
   append text $level_text
   lassign $counts shared wide structures missed_structures wide_final cuts
 
   # root chain of each clock
   append text "#\n# Root chains: clock cells cell\n"
   set chains [dict create]
-  foreach fields [dict get $plan node] {
+  foreach fields [expr {[dict exists $plan node] ? [dict get $plan node] : {}}] {
     lassign $fields clock name level cell
     if {$level == 0} {
       dict lappend chains $clock $cell
