@@ -142,6 +142,91 @@ spreads are 194.49% (clk_func) and 311.84% (clk_div2). The chip has
 186,086 standard cells after the stock tree and repair, with 23,491.3 um2 of
 standard-cell area, so the added-area bar is 469.8 um2.
 
+## First run of the tool
+
+This is the first run of sinope on a layout it was not developed on. It is
+recorded as it came out, before any tool change made because of it.
+`make trunk-mixed TRUNK_CORES=4` ran at `8fad600` (tool files as at
+`a29ce30`) from 23:21 to 23:42 UTC on the start and views above, beside the
+judges of the other arrangements.
+
+| Stage | Time (s) | Result |
+|---|---|---|
+| Extract and characterize | 41 | 2 clocks, 9 sinks, 13,550 obstacles |
+| Plan | 17 | 0 cells, 0 branches, 0 changes, 9 unbalanced paths |
+| Replay, stock repair, global route, guide | 296 | nothing of the tool's to replay or guide |
+| Route | 820 | 0 violations |
+| Trim | 43 | kept the routed chip, since the delta reroutes nothing |
+| Report | | stopped: `plan.trimmed has no level record` |
+
+The plan built both trees (15 and 9 cells) and fitted both root stages, and
+then gave the whole trunk up:
+
+```
+sinope plan: fit: root stage of clk_func: BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L, route detour 94 steps (largest error 0.347 ps)
+sinope plan: fit: root stage of clk_div2: BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L, route detour 246 steps (largest error 0.503 ps)
+sinope plan: unbalanced u_fft0/clk no_site: sinope_clk_div2_root_rep3: no legal site on the root route
+sinope plan: warning: clk_func: no room for the root route's detour of 94 steps, 0 fit
+sinope plan: warning: sinope_clk_func_root_rep3: no legal site on the root route
+```
+
+So the chip was routed with its clock nets as the start left them, a mux
+and a divider driving nine partition clock pins over up to 560 um of wire.
+The judge (`make judge-trunk-mixed`, kept in
+`build/judge/chip_mixed-first-run`) misses every timing bar:
+
+| Bar | First run | Bar or baseline |
+|---|---|---|
+| Skew func SS / FF (ps) | 552.29 / 638.11 | 43.70 / 32.38 |
+| Trunk slew and capacitance violations, SS | 19 and 1 | 0 |
+| Cross-partition hold, FF | 3 | 0 |
+| Setup TNS, SS (ps) | -9228.81 | -5390.56 |
+| Other hold violations, SS / FF | 1997 / 2178 | 0 / 872 |
+| Level spread clk_func / clk_div2 | 158.60% / 105.47% | 5% |
+| Added area (um2) | 575.7 | 469.8 |
+
+The judge read the structure bar as met at 0 levels, because a chip without
+a trunk has no shared level whose paths could differ. Its spread bar fails
+the run.
+
+### Cause
+
+Both root routes start at the clock group in the bottom-left corner and run
+east along y = 24 um, then 90 um north along x = 220 um, the east edge of
+`u_fec1` (131.86 to 220.29 um), to the first branch point at (218, 177) um
+beside `u_fft1`. Every shortest path must take that edge, because the first
+branch point lies west of it and `u_fec1` blocks the way further west. The
+root route needs three repeaters, and the third one's cut, at three quarters
+of the 650 steps, falls on that stretch, inside `u_fec1`'s 2 um halo. The
+planner looks for a site within 3 gcells (1.7 um) of a cut, so none was
+found. Every detour tried on the clean and on the shortest route failed the
+same way, the fallback built the route without that check, and placing the
+repeater then failed, which gives up every port of the plan. A planner run
+on the same problem with a print at each rejected laying showed the third
+cut unsited for every detour from 0 to 246 steps.
+
+Two more faults showed on the way. Trim's figures read `skew 0.00% of the
+bar` for a chip on which no port was balanced, and the report stopped on a
+plan without a trunk, where it should list the unbalanced paths.
+
+### Fixes
+
+- The root route is also searched on the gcells that have a free site, and
+  it is laid there when the clean and shortest routes leave a cut without a
+  site. Its excess over the shortest path raises the clock's least detour and
+  starts a capped detour's halving (specification, Root and final stages).
+  On this problem the sited routes are 18 and 22 steps over the shortest
+  path, and the plan builds 52 cells with no unbalanced path and a predicted
+  spread of 0.98 ps. The unit tests `root.sited_route_over_partition`,
+  `root.sited_route_corner_sources` and `root.sited_route_none` were written
+  from the rule by someone other than its coder. The corner case failed on
+  the first version of the change, whose halving started below the sited
+  route's excess. It passes on the second.
+- Trim's figures show no skew when no port is balanced, and the report
+  writes the port timing and the unbalanced paths of a plan without a trunk.
+  On the first run's chip it now lists 428.63 ps of skew at SS against the
+  44.06 ps bar and the 9 paths with their reasons.
+
 ## Not run
 
 The trunk and a whole signoff run were not made when the baselines were
