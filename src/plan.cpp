@@ -1211,15 +1211,26 @@ bool Planner::build_tree(ClockPlan& clock) {
       NetPaths& net = nets[driver];
       for (const Entry& entry : children[driver]) {
         if (!entry.node.empty()) continue;
-        std::vector<int> reach = reach_from_tree(site_graph_, net, from);
-        std::vector<std::pair<int, int>> ranked;
-        for (size_t index = 0; index < reach.size(); ++index)
-          if (reach[index] > 2 && reach[index] <= steps && (steps - reach[index]) % 2 == 0)
-            ranked.push_back({-reach[index], static_cast<int>(index)});
-        std::sort(ranked.begin(), ranked.end());
+        // A pseudo-sink goes first where a way leaving the tree at the
+        // driver reaches, so that its branch parts from its siblings there
+        // and its first repeater cannot stand beside one of theirs
+        TreeRouteOptions at_driver;
+        at_driver.start = from;
+        auto rank = [&](const std::vector<int>& reach) {
+          std::vector<std::pair<int, int>> ranked;
+          for (size_t index = 0; index < reach.size(); ++index)
+            if (reach[index] > 2 && reach[index] <= steps && (steps - reach[index]) % 2 == 0)
+              ranked.push_back({-reach[index], static_cast<int>(index)});
+          std::sort(ranked.begin(), ranked.end());
+          if (ranked.size() > 400) ranked.resize(400);
+          return ranked;
+        };
+        std::vector<std::pair<int, int>> clear = rank(reach_from_tree(site_graph_, net, from, at_driver));
+        std::vector<std::pair<int, int>> ranked = clear;
+        for (const auto& entry : rank(reach_from_tree(site_graph_, net, from))) ranked.push_back(entry);
         std::string dummy = name(clock_name, "dummy" + std::to_string(dummy_count++));
         bool done = false;
-        for (size_t r = 0; r < ranked.size() && r < 400 && !done; ++r) {
+        for (size_t r = 0; r < ranked.size() && !done; ++r) {
           Gcell cell{ranked[r].second % graph_.columns(), ranked[r].second / graph_.columns()};
           auto site = place(strongest_, cell);
           if (!site) continue;
@@ -1227,7 +1238,13 @@ bool Planner::build_tree(ClockPlan& clock) {
           Gcell actual = graph_.gcell_at(pin_of(dummy));
           TreeRouteOptions charged;
           charged.runs = &level_runs;
-          auto path = route_from_tree(site_graph_, net, from, actual, charged);
+          std::optional<std::vector<Gcell>> path;
+          if (r < clear.size()) {
+            TreeRouteOptions apart = at_driver;
+            apart.runs = &level_runs;
+            path = route_from_tree(site_graph_, net, from, actual, apart);
+          }
+          if (!path) path = route_from_tree(site_graph_, net, from, actual, charged);
           if (!path) path = route_from_tree(graph_, net, from, actual, charged);
           if (!path) path = graph_.route(from, actual);
           if (!path) {
@@ -1334,6 +1351,19 @@ bool Planner::build_tree(ClockPlan& clock) {
     // every branch has a site, so that few branches need a new way round.
     // The first pass also keeps one net's loads apart, and no shift makes a
     // piece longer than its cell reaches
+    // Whether a pin beside the cut in x would lie beside another leg of the
+    // branch, which guide joins to the pin's gcell
+    auto folded = [&](const std::vector<Gcell>& path, int at, int from, int to) {
+      for (int side : {-1, 1}) {
+        Gcell pin{path[at].column + side, path[at].row};
+        if (std::find(path.begin(), path.end(), pin) != path.end()) continue;
+        for (int k = std::max(0, from); k <= std::min<int>(to, static_cast<int>(path.size()) - 1); ++k)
+          if (std::abs(k - at) >= 2 && std::abs(path[k].column - pin.column) + std::abs(path[k].row - pin.row) == 1)
+            return true;
+      }
+      return false;
+    };
+
     std::vector<int> cuts;
     int slack = std::max(1, steps / (2 * (repeaters + 1)));
     for (int j = 1; j <= repeaters; ++j) {
@@ -1356,6 +1386,8 @@ bool Planner::build_tree(ClockPlan& clock) {
               // a shared trunk may take several repeaters, but only when no cut clear of it exists
               if (every && pass < 2 && !taken.insert({wire.path[at].column, wire.path[at].row}).second) every = false;
               if (every && pass == 0 && j == 1 && !apart(trial, w, at, wire.path[at])) every = false;
+              int next = j < repeaters ? planned_cuts[j] : steps;
+              if (every && pass < 2 && folded(wire.path, at, previous, next)) every = false;
             }
             if (every) chosen = at, found = true;
           }
