@@ -125,7 +125,7 @@ if runs repair; then
   echo "trunk $design: stock repair after the trunk"
   start_time=$(date +%s)
   # The run target pipes through tee and loses the exit status, so look for the output.
-  rm -f "$results/4_1_cts.odb" "$results/4_cts.odb"
+  rm -f "$results/4_1_cts.odb" "$results/4_cts.odb" "$results/4_cts.trunk.odb"
   orfs run RUN_SCRIPT="$root/flow/trunk/cts.tcl" RUN_LOG_NAME_STEM=4_1_cts >/dev/null
   [[ -s $results/4_1_cts.odb ]] || { tail -20 "$work/logs/asap7/$design/$variant/4_1_cts.log"; exit 1; }
   orfs do-4_cts
@@ -133,11 +133,25 @@ if runs repair; then
 fi
 
 # Route globally with the stock stage and keep its database, then put the
-# planned guides into a copy of it
+# planned guides into a copy of it. The trunk rule is held back during the
+# stock route, because the planned guides replace the trunk's routes anyway,
+# and on arrangement three the incremental route after the stock repair
+# stopped on a final wire with the rule at a partition pin in the narrow
+# channel (GRT-0232), where the first pass had to drop the rule.
+ndr_step() {
+  NDR_STEP=$1 NDR_RULE=sinope_trunk NDR_LIST="$out/work/ndr.nets" IN=$2 OUT=$3 \
+    openroad -exit -no_splash "$root/flow/trunk/ndr.tcl" >>"$out/work/ndr.log" 2>&1 \
+    || { tail -5 "$out/work/ndr.log"; exit 1; }
+}
 if runs grt; then
   echo "trunk $design: stock global route"
   start_time=$(date +%s)
+  : >"$out/work/ndr.log"
+  [[ -s $results/4_cts.trunk.odb ]] || cp "$results/4_cts.odb" "$results/4_cts.trunk.odb"
+  ndr_step hold "$results/4_cts.trunk.odb" "$results/4_cts.odb"
   orfs do-5_1_grt
+  ndr_step restore "$results/5_1_grt.odb" "$results/5_1_grt.odb"
+  cat "$out/work/ndr.log"
   cp "$results/5_1_grt.odb" "$results/5_1_grt.stock.odb"
   stage_time grt $(( $(date +%s) - start_time ))
 fi
