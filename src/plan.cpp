@@ -1391,6 +1391,23 @@ bool Planner::build_tree(ClockPlan& clock) {
             }
             if (every) chosen = at, found = true;
           }
+
+      // Where no shift gives every branch a site, the branches without one
+      // are routed another way below, so the shift keeps the others' pins
+      // off their own legs at least
+      for (int k = 0; k <= slack && !found; ++k)
+        for (int shift : {k, -k}) {
+          int at = cut + shift;
+          int previous = cuts.empty() ? 0 : cuts.back();
+          if (found || at <= previous || at >= steps) continue;
+          if (at - previous > piece_bound(j - 1) || (j < repeaters ? planned_cuts[j] : steps) - at > piece_bound(j))
+            continue;
+          int next = j < repeaters ? planned_cuts[j] : steps;
+          bool clear = true;
+          for (const Wire& wire : trial)
+            if (at < static_cast<int>(wire.path.size()) && folded(wire.path, at, previous, next)) clear = false;
+          if (clear) chosen = at, found = true;
+        }
       cuts.push_back(chosen);
     }
 
