@@ -515,8 +515,16 @@ allows within the slew limit, the planner lists the products f1 f2 ... fk at
 least n with every fi at most F, and keeps the one with the fewest levels,
 then the fewest pseudo-sinks, then the shortest estimated wire. Level 1 is
 next to the root and has fan-out f1. A pseudo-sink is a dummy load of the same
-cell as a real child, placed where the real child would be, so that every node
-of a level drives the same load.
+cell as a real child, so that every node of a level drives the same load. It
+is placed at the free gcell farthest from its driver within the level length
+that a way leaving the net's tree at the driver reaches, keeping a free gcell
+from the other branches, and it is routed that way. Its branch then parts
+from its siblings at the driver, so that its first repeater cannot stand
+beside one of theirs. On arrangement three a pseudo-sink placed at the
+farthest gcell that the whole tree reaches followed its sibling's branch for
+85 um, and the two first repeaters stood 1.35 um apart, which guide refused.
+Where no such gcell has a site, the pseudo-sink goes to the farthest gcell
+that the net's tree reaches, as before.
 
 Clustering runs from the sinks up. With twelve nodes or fewer the planner
 tries every partition into clusters of the planned size and keeps the one with
@@ -644,7 +652,16 @@ Branches longer than a stage allows within the slew limit get repeaters.
 Every branch of a level gets the same number of repeaters of the same cell at
 the same fractions of its length. A repeater counts as a level of its own.
 The cuts are shifted together along the branches to gcells where every
-branch has a free site. A branch that still has no site at a cut is routed
+branch has a free site. In the first two of the shift's three passes a cut is
+also refused where a gcell beside it in x, where a wider cell's pin can lie,
+comes beside another leg of the same branch between the neighbouring cuts,
+two steps or more from the cut. Guide stacks a pin from its own gcell, so the
+router could join the pin to that leg. On arrangement three a cut at the
+start of a detour loop put the repeater's output pin beside the loop's far
+leg, and guide refused the branch. When no shift in the three passes gives
+every branch a site, the nearest shift at which no branch's pin gcell comes
+beside another of its legs is taken, and the branches without a site there
+are routed another way, as below. A branch that still has no site at a cut is routed
 another way, through a gcell with a site near the cut, with the piece ahead of
 the cut and the rest of the branch each keeping its number of steps. When no
 such way exists, every branch of the level is lengthened by two gcells, the
