@@ -181,7 +181,7 @@ starts with ``PREFIX``.
 Synthetic problems
 ------------------
 
-``tests/synthetic/run.sh`` makes problems with ``sinope-plan synth`` (16 to
+``tests/synthetic/run.sh`` makes problems with ``sinope-plan synth`` (6 to
 100 instances, irregular grids, blockages, mirrored copies, two clocks, one
 with a top register), checks that the same options give the same files and
 that a top register becomes a tap, plans each one, and runs the structure
@@ -192,6 +192,12 @@ boxed in by routing blockages (``tests/synthetic/box_port.py``), which the
 plan must list with the reason ``blocked_channel``, and another has three
 ports of one clock 30 ps slower at SS only (``tests/synthetic/slow_arcs.py``),
 a difference outside the cone that the final stages absorb only in part.
+Two problems (``i6_s2`` and ``i10_s2``) have an odd number of ports on each
+clock, and their plans must hold pseudo-sinks for the checker to check. The
+planner of ``e6b8ebc``, before the pseudo-sink and repeater cut rules, fails
+the ``pseudo_sinks``, ``first_repeaters`` and ``repeater_pins`` checks on
+``i6_s2``, the ``pseudo_sinks`` check on ``i10_s2`` and the ``repeater_pins``
+check on ``i6_s1``.
 
 .. list-table:: Plan checks
    :header-rows: 1
@@ -244,11 +250,44 @@ a difference outside the cone that the final stages absorb only in part.
        the skew bar of the target, and its slew is within the slew limit. The
        skew bar is the widest spread of any partition's own arcs at that
        corner.
+   * - ``pseudo_sinks``
+     - A pseudo-sink (a load that drives nothing) has its way from the
+       driver of its level, through the level's repeaters, share no gcell
+       with the way to any sibling past the driver's own gcell. Two gcells
+       of the two ways that touch lie within two steps of each other through
+       the driver.
+   * - ``first_repeaters``
+     - The input pin gcell of every first repeater of a level lies at least
+       4 gcells (Chebyshev distance) from every gcell of the first piece of
+       every other branch of its net. With the planner's log, a first
+       repeater that the planner warned about is excused, unless its driver
+       also drives a pseudo-sink.
+   * - ``repeater_pins``
+     - For every repeater, the gcell of its centre and the gcells beside it
+       in x, where a wider cell's pin can lie, touch no gcell of the pieces
+       ahead of it and behind it more than two steps from them along the
+       branch. A pin gcell beside the cut therefore touches no other leg two
+       or more steps from the cut.
 
-The checker is itself tested on ``tests/cases/plan_small/``, a hand-written
-plan of four partitions around a cross-shaped channel that passes every
-check, and twelve corrupted copies of it. The file ``cases`` there lists, for
-each copy, the checks that must fail, and every other check must pass.
+The checker is itself tested on ``tests/cases/plan_small/``. A hand-written
+plan of four partitions around a cross-shaped channel passes every check,
+and so does a copy of it in which one final cell is left as a pseudo-sink,
+and a second plan with a level of two first repeaters on an open core
+(``repeaters.plan``). Their corrupted copies each break one rule. The file
+``cases`` there lists, for each plan, the checks that must fail, the counts
+that a check must report, so that no check passes with nothing to check, and
+the planner log that the checker reads for warnings. Every check that is not
+listed must pass.
+
+``tests/synthetic/choose.py`` runs ``sinope-plan choose`` on hand-made
+measurements of the same hand-written plan and checks the database it keeps,
+the reason and the figures. Its cases follow the order of the choice (bars,
+then skew, then level, then violations), and five more cover figures with
+nothing to measure. A plan that leaves every port unbalanced gives ``- - -``
+for the skew, its mode and corner, and a plan without shared levels gives
+``- - -`` for the level. One balanced port, or balanced ports of equal
+latency, give a skew of ``0.00`` with a mode and corner, and a level of
+zero spread keeps its clock and index.
 
 Tcl layer on the toy chip
 -------------------------

@@ -181,6 +181,17 @@ def read_changes(path):
     return changes
 
 
+def read_warned_close(path):
+    """First repeaters that the planner kept within 4 gcells of another branch, with a warning"""
+    warned = []
+    with open(path) as file:
+        for line in file:
+            fields = line.split()
+            if fields[:2] == ["sinope-plan:", "warning:"] and len(fields) > 2 and "within 4 gcells" in line:
+                warned.append(fields[2].rstrip(":"))
+    return warned
+
+
 class Grid:
     """Gcell grid of the die with the gcells the specification removes."""
 
@@ -196,8 +207,10 @@ class Grid:
         return (self.x0 + (cell[0] + 0.5) * self.pitch, self.y0 + (cell[1] + 0.5) * self.pitch)
 
     def cell_of(self, point):
-        return (int(math.floor((point[0] - self.x0) / self.pitch)),
-                int(math.floor((point[1] - self.y0) / self.pitch)))
+        # whole half nm, so that a pin on a gcell edge falls in the gcell to
+        # its right or above, as the specification has it
+        pitch = round(self.pitch * 2000)
+        return (round((point[0] - self.x0) * 2000) // pitch, round((point[1] - self.y0) * 2000) // pitch)
 
     def inside_die(self, cell):
         return 0 <= cell[0] < self.columns and 0 <= cell[1] < self.rows
@@ -286,9 +299,43 @@ def polyline_path(segments, start, end):
     return list(reversed(path))
 
 
+def chebyshev(a, b):
+    return max(abs(a[0] - b[0]), abs(a[1] - b[1]))
+
+
+def first_steps(cells):
+    """Steps from the first gcell to the first visit of each gcell"""
+    steps = {}
+    for index, cell in enumerate(cells):
+        steps.setdefault(cell, index)
+    return steps
+
+
+def route_steps(start, sequences):
+    """Steps along the joined gcell sequences from start to every gcell they hold"""
+    links = collections.defaultdict(set)
+    for cells in sequences:
+        for a, b in zip(cells, cells[1:]):
+            if a != b:
+                links[a].add(b)
+                links[b].add(a)
+    steps = {start: 0}
+    frontier = [start]
+    while frontier:
+        following = []
+        for cell in frontier:
+            for other in links[cell]:
+                if other not in steps:
+                    steps[other] = steps[cell] + 1
+                    following.append(other)
+        frontier = following
+    return steps
+
+
 class Checker:
-    def __init__(self, name, problem, tables, plan, changes, slew_limit, prefix):
+    def __init__(self, name, problem, tables, plan, changes, slew_limit, prefix, warned_close=()):
         self.name = name
+        self.warned_close = set(warned_close)
         self.problem = problem
         self.tables = tables
         self.plan = plan
@@ -302,15 +349,16 @@ class Checker:
             self.cells.update(table["cells"])
         self.pins_given = any(cell["pins"] for cell in self.cells.values())
 
-    def report(self, check, faults):
+    def report(self, check, faults, counted=None):
+        note = f" ({counted})" if counted else ""
         if faults:
-            print(f"FAIL {self.name}.{check}: {len(faults)} fault(s)")
+            print(f"FAIL {self.name}.{check}: {len(faults)} fault(s){note}")
             for fault in faults[:12]:
                 print(f"  {fault}")
             if len(faults) > 12:
                 print(f"  ... {len(faults) - 12} more")
         else:
-            print(f"PASS {self.name}.{check}")
+            print(f"PASS {self.name}.{check}{note}")
         self.results.append(not faults)
 
     # Path queries
@@ -701,6 +749,177 @@ class Checker:
                     faults.append(f"{name_a} overlaps {name_b}")
         self.report("legal_sites", faults)
 
+    def node_kind(self, name):
+        node = self.plan["nodes"].get(name)
+        return self.level_kind(node["clock"], node["level"]) if node else None
+
+    def drivers(self):
+        by_driver = collections.defaultdict(list)
+        for branch in self.plan["branches"]:
+            by_driver[(branch["clock"], branch["driver"])].append(branch)
+        return by_driver
+
+    def level_way(self, first, by_driver):
+        """Branch records from a level's driver through its repeaters to the level's load"""
+        way = [first]
+        while self.node_kind(way[-1]["load"]) == "repeater" and len(way) <= len(self.plan["branches"]):
+            onward = by_driver.get((first["clock"], way[-1]["load"]), [])
+            if len(onward) != 1:
+                break
+            way.append(onward[0])
+        return way
+
+    def way_cells(self, way, by_net):
+        cells = []
+        for branch in way:
+            piece = self.branch_cells(branch, by_net.get(branch["net"], []))
+            if piece is None:
+                return None
+            cells += piece[1:] if cells and cells[-1] == piece[0] else piece
+        return cells
+
+    def pseudo_sink_ways(self):
+        """Each pseudo-sink (a load that drives nothing) with its level's
+        driver branch, its own way and every way from that driver"""
+        by_driver = self.drivers()
+        loads = self.branch_of_load()
+        found = {}
+        for name, node in sorted(self.plan["nodes"].items()):
+            if name not in loads or (node["clock"], name) in by_driver:
+                continue
+            # walk up through the repeaters to the level's driver
+            branch = loads[name][0]
+            while self.node_kind(branch["driver"]) == "repeater" and loads.get(branch["driver"]):
+                branch = loads[branch["driver"]][0]
+            ways = [self.level_way(first, by_driver) for first in by_driver[(branch["clock"], branch["driver"])]]
+            own = next((way for way in ways if way[-1]["load"] == name), None)
+            found[name] = (branch, own, ways)
+        return found
+
+    def check_pseudo_sinks(self):
+        faults = []
+        by_net = self.net_segments()
+        pseudo = self.pseudo_sink_ways()
+        for name, (branch, own, ways) in pseudo.items():
+            own_cells = self.way_cells(own, by_net) if own else None
+            if own_cells is None:
+                faults.append(f"pseudo-sink {name}: no route along its way from {branch['driver']}")
+                continue
+            start = own_cells[0]
+            own_steps = first_steps(own_cells)
+
+            # a pin on a gcell edge lies in the gcell to its right or above,
+            # where the route's first gcell may be the one on the other side
+            pin = self.grid.cell_of(self.position_of(branch["driver"], branch["clock"], output=True))
+            driver_cells = {start, pin}
+
+            # no shared gcell past the driver's, and a free gcell between the ways
+            for way in ways:
+                if way is own:
+                    continue
+                cells = self.way_cells(way, by_net)
+                if cells is None:
+                    faults.append(f"pseudo-sink {name}: no route along the way to {way[-1]['load']}")
+                    continue
+                steps = first_steps(cells)
+                shared = [cell for cell in own_steps if cell not in driver_cells and cell in steps]
+                if shared:
+                    faults.append(f"pseudo-sink {name}: its way from {branch['driver']} shares "
+                                  f"{len(shared)} gcell(s) with the way to {way[-1]['load']} past the "
+                                  f"driver's gcell {start}, from {shared[0]} {own_steps[shared[0]]} steps out")
+                    continue
+                touching = sorted((own_steps[a], a, b, steps[b]) for a in own_steps for b in steps
+                                  if a not in driver_cells and b not in driver_cells and chebyshev(a, b) <= 1
+                                  and own_steps[a] + steps[b] > 2)
+                if touching:
+                    out, a, b, other = touching[0]
+                    faults.append(f"pseudo-sink {name}: gcell {a}, {out} steps from {branch['driver']}, "
+                                  f"touches {b} of the way to {way[-1]['load']} ({other} steps), "
+                                  f"{len(touching)} pair(s) in all")
+        self.report("pseudo_sinks", faults, f"{len(pseudo)} pseudo-sinks")
+
+    def check_first_repeaters(self):
+        faults = []
+        by_net = self.net_segments()
+        nets = collections.defaultdict(list)
+        for branch in self.plan["branches"]:
+            nets[branch["net"]].append(branch)
+
+        # a pseudo-sink's branch parts from its siblings at the driver, so the
+        # warning that excuses a first repeater kept too close never covers it
+        pseudo_firsts = {way[0]["load"] for _, own, ways in self.pseudo_sink_ways().values()
+                         if own for way in ways}
+        counted, excused = 0, set()
+        for net, branches in sorted(nets.items()):
+            firsts = [branch for branch in branches if self.node_kind(branch["load"]) == "repeater"
+                      and self.node_kind(branch["driver"]) != "repeater"]
+            if not firsts:
+                continue
+            pieces = [self.branch_cells(branch, by_net.get(net, [])) for branch in branches]
+            for branch in firsts:
+                counted += 1
+                pin = self.grid.cell_of(self.position_of(branch["load"], branch["clock"]))
+                for other, cells in zip(branches, pieces):
+                    if other is branch:
+                        continue
+                    if cells is None:
+                        faults.append(f"net {net}: no route along its segments to {other['load']}")
+                        continue
+                    nearest = min(cells, key=lambda cell: chebyshev(pin, cell))
+                    if chebyshev(pin, nearest) >= 4:
+                        continue
+                    if branch["load"] in self.warned_close and branch["load"] not in pseudo_firsts:
+                        excused.add(branch["load"])
+                        continue
+                    faults.append(f"net {net}: first repeater {branch['load']} has its pin gcell {pin} "
+                                  f"{chebyshev(pin, nearest)} gcell(s) from {nearest} of the piece to "
+                                  f"{other['load']}")
+        note = f"{counted} first repeaters"
+        if excused:
+            note += f", {len(excused)} within 4 gcells with a warning"
+        self.report("first_repeaters", faults, note)
+
+    def check_repeater_pins(self):
+        faults = []
+        by_net = self.net_segments()
+        by_driver = self.drivers()
+        loads = self.branch_of_load()
+        repeaters = sorted(name for name in self.plan["nodes"] if self.node_kind(name) == "repeater")
+        for name in repeaters:
+            node = self.plan["nodes"][name]
+            ahead, behind = loads.get(name, []), by_driver.get((node["clock"], name), [])
+            if len(ahead) != 1 or len(behind) != 1:
+                faults.append(f"repeater {name} has {len(ahead)} piece(s) ahead and {len(behind)} behind")
+                continue
+            cells_ahead = self.branch_cells(ahead[0], by_net.get(ahead[0]["net"], []))
+            cells_behind = self.branch_cells(behind[0], by_net.get(behind[0]["net"], []))
+            if cells_ahead is None or cells_behind is None:
+                faults.append(f"repeater {name}: no route along the pieces beside it")
+                continue
+            cell = self.cells.get(node["cell"], {"width": 0, "height": 0})
+            cut = self.grid.cell_of((node["x"] + cell["width"] / 2, node["y"] + cell["height"] / 2))
+            sequences = [cells_ahead + [cut], [cut] + cells_behind]
+            from_cut = route_steps(cut, sequences)
+            route = set(cells_ahead) | set(cells_behind)
+
+            # a pin gcell beside the cut in x joins the route one step out
+            beside = []
+            for pin in (cut, (cut[0] - 1, cut[1]), (cut[0] + 1, cut[1])):
+                along = route_steps(pin, sequences) if from_cut.get(pin, 3) <= 1 else {}
+                for leg in route:
+                    if chebyshev(pin, leg) > 1 or leg == pin and pin == cut:
+                        continue
+                    steps = min((0 if pin == cut else 1) + from_cut.get(leg, math.inf),
+                                along.get(leg, math.inf))
+                    if steps > 2:
+                        beside.append((from_cut.get(leg, math.inf), pin, leg))
+            if beside:
+                steps, pin, leg = min(beside)
+                farthest = max(beside)[0]
+                faults.append(f"repeater {name}: pin gcell {pin} lies beside {leg} of its own branch, "
+                              f"{steps} steps from the cut {cut} ({len(beside)} pairs, up to {farthest} steps)")
+        self.report("repeater_pins", faults, f"{len(repeaters)} repeaters")
+
     def check_predictions(self):
         faults = []
         unbalanced = {record["port"] for record in self.plan["unbalanced"]}
@@ -746,6 +965,8 @@ def main():
     parser.add_argument("--stages", nargs="+", required=True)
     parser.add_argument("--slew-limit", type=float, default=60)
     parser.add_argument("--prefix", default="sinope_")
+    parser.add_argument("--log", help="the planner's log, whose warnings excuse a first repeater "
+                        "kept within 4 gcells of another branch of its net")
     args = parser.parse_args()
 
     try:
@@ -753,11 +974,12 @@ def main():
         tables = [read_stages(path) for path in args.stages]
         plan = read_plan(args.plan)
         changes = read_changes(args.changes) if args.changes else []
+        warned_close = read_warned_close(args.log) if args.log else []
     except (OSError, FormatError) as error:
         print(f"FAIL {args.name}.read: {error}")
         return 1
 
-    checker = Checker(args.name, problem, tables, plan, changes, args.slew_limit, args.prefix)
+    checker = Checker(args.name, problem, tables, plan, changes, args.slew_limit, args.prefix, warned_close)
     if not plan["branches"] or not plan["nodes"]:
         checker.report("read", ["the plan has no nodes or no branches"])
         return 1
@@ -770,6 +992,9 @@ def main():
     checker.check_connections()
     checker.check_sites()
     checker.check_predictions()
+    checker.check_pseudo_sinks()
+    checker.check_first_repeaters()
+    checker.check_repeater_pins()
     return 0 if all(checker.results) else 1
 
 

@@ -53,6 +53,30 @@ UNBALANCED_CASES = [
     ("final_out_of_range_counted", "final_out_of_range", (0.100, 0.200), "refit", "bars", 1.500),
 ]
 
+# Figures with nothing, or nothing but zero, to measure, on the routed chip
+# alone: name, ports left unbalanced, whether the plan keeps its tree, skew
+# figure as a share of the bar, level 3 routed lengths, then the expected
+# skew, mode and corner, and the expected level, clock and index. A mode,
+# corner or index of None stands for any of the problem's or the plan's.
+FIGURE_CASES = [
+    # no trunk built: every port unbalanced and no shared level
+    ("figures_no_trunk", ["u_p0", "u_p1", "u_p2", "u_p3"], False, 0.0, None,
+     ["-", "-", "-"], ["-", "-", "-"]),
+    # every port unbalanced on a routed tree: no skew figure, the level stays
+    ("figures_none_balanced", ["u_p0", "u_p1", "u_p2", "u_p3"], True, 0.0, (10.000, 10.200),
+     ["-", "-", "-"], ["2.00", "clk", "3"]),
+    # a single balanced port spreads nothing, and still names a mode and corner
+    ("figures_one_balanced", ["u_p1", "u_p2", "u_p3"], True, 0.0, (10.000, 10.200),
+     ["0.00", None, None], ["2.00", "clk", "3"]),
+    # balanced ports of equal latency
+    ("figures_equal_latencies", [], True, 0.0, (10.000, 10.200),
+     ["0.00", None, None], ["2.00", "clk", "3"]),
+    # a level of zero spread keeps its clock and index; every shared level
+    # then ties at zero, so any of them may be named
+    ("figures_level_zero_spread", [], True, 0.300, (10.000, 10.000),
+     ["30.00", "func", "ss"], ["0.00", "clk", None]),
+]
+
 PORTS = ["u_p0", "u_p1", "u_p2", "u_p3"]
 BARS = {"ss": 20.0, "ff": 12.0}
 BASE_ARRIVAL = {"ss": 290.0, "ff": 164.0}
@@ -100,7 +124,8 @@ def measure_file(path, plan_lines, chip, late_port=None):
     slew = violations // 2
     lines.append(f"limits func ss {slew} 0")
     lines.append(f"limits func ff 0 {violations - slew}")
-    lines += routed_records(plan_lines, level3)
+    if level3 is not None:
+        lines += routed_records(plan_lines, level3)
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -216,6 +241,58 @@ def main():
         else:
             print(f"PASS synthetic.choose.{name}: kept {' '.join(kept)}")
 
+    def run_figures(name, unbalanced, tree, skew, level3, want_skew, want_level):
+        nonlocal failed
+        folder = out / name
+        folder.mkdir()
+        kept = [line for line in plan_lines if tree or line.startswith("target ") or line.startswith("sinope-plan")]
+        kept += [f"unbalanced clk {port}/clk no_site left by the test" for port in unbalanced]
+        plan = folder / "plan"
+        plan.write_text("\n".join(kept) + "\n")
+        measure_file(folder / "measure", kept, (skew, level3, 0))
+        command = [args.planner, "choose", "--problem", str(cases / "problem"), "--plan", str(plan),
+                   "--measure", str(folder / "measure"), "--no-refit", "no_reroute",
+                   "--out", str(folder / "trim.choice")]
+        log = folder / "choose.log"
+        with open(log, "w") as stream:
+            try:
+                status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=60).returncode
+            except subprocess.TimeoutExpired:
+                status = "timed out"
+        if status != 0:
+            print(f"FAIL synthetic.choose.{name}: choose ended with status {status} (log {log})")
+            failed += 1
+            return
+        try:
+            kept_record, figures = read_choice(folder / "trim.choice")
+        except (OSError, ValueError) as error:
+            print(f"FAIL synthetic.choose.{name}: {error}")
+            failed += 1
+            return
+        fields = figures.get("routed")
+        problems = []
+        if kept_record[:2] != ["routed", "no_reroute"]:
+            problems.append(f"kept {' '.join(kept_record)}, expected routed no_reroute")
+        if fields is None or len(fields) != 7:
+            problems.append(f"figures routed is {fields}, expected 7 fields")
+        else:
+            allowed = [{"func"}, {"ss", "ff"}]
+            for label, got, want, choices in (("skew", fields[0:3], want_skew, allowed),
+                                              ("level", fields[3:6], want_level, [{"clk"}, {"1", "2", "3", "4"}])):
+                matches = got[0] == want[0] and all(
+                    field == expected if expected is not None else field in choice
+                    for field, expected, choice in zip(got[1:], want[1:], choices))
+                if not matches:
+                    shown = " ".join(field or "any" for field in want)
+                    problems.append(f"{label} figure '{' '.join(got)}', expected '{shown}'")
+            if fields[6] != "0":
+                problems.append(f"{fields[6]} violations, expected 0")
+        if problems:
+            print(f"FAIL synthetic.choose.{name}: {'; '.join(problems)}")
+            failed += 1
+        else:
+            print(f"PASS synthetic.choose.{name}: figures {' '.join(fields)}")
+
     for name, routed, refit, database, reason in CASES:
         run(name, plan_text, routed, refit, (database, reason))
     for name, reason, (routed_skew, refit_skew), database, why, counted in UNBALANCED_CASES:
@@ -223,6 +300,8 @@ def main():
         level = (10.000, 10.200)
         run(name, plans, (routed_skew, level, 0), (refit_skew, level, 0), (database, why),
             skews=(routed_skew, refit_skew, "u_p1", 30.0, counted))
+    for case in FIGURE_CASES:
+        run_figures(*case)
     return 1 if failed else 0
 
 

@@ -19,12 +19,14 @@ mkdir -p "$out"
 
 # Check the checker on the hand-written case and its corrupted copies: the
 # good plan passes every check, each bad one fails exactly the checks listed
+# and reports the counts listed, so that no listed check passes on nothing
 echo "synthetic: checker on $cases"
-while read -r name problem plan changes expected; do
+while read -r name problem plan changes expected counts warnings; do
   [[ -z $name || $name == \#* ]] && continue
   log=$out/checker.$name.log
   python3 "$checker" --name "$name" --problem "$cases/$problem" --plan "$cases/$plan" \
-    --changes "$cases/$changes" --stages "$cases/stages.ss" "$cases/stages.ff" >"$log" 2>&1
+    --changes "$cases/$changes" --stages "$cases/stages.ss" "$cases/stages.ff" \
+    ${warnings:+--log "$cases/$warnings"} >"$log" 2>&1
   status=$?
   failing=$(sed -n "s/^FAIL $name\.\([a-z_]*\):.*/\1/p" "$log" | sort | paste -sd, -)
   want=$(tr ',' '\n' <<<"${expected/#-/}" | sort | paste -sd, -)
@@ -35,7 +37,16 @@ while read -r name problem plan changes expected; do
   elif [[ -z $want ]] && ! grep -q "^PASS $name\." "$log"; then
     fail "checker.$name" "no check ran (log $log)"
   else
-    pass "checker.$name"
+    miscounted=""
+    [[ $counts == - ]] && counts=""
+    for count in ${counts//,/ }; do
+      grep -Eq "^(PASS|FAIL) $name\.${count%%=*}(:.*)? \(${count#*=} " "$log" || miscounted+=" ${count%%=*}"
+    done
+    if [[ -n $miscounted ]]; then
+      fail "checker.$name" "checks${miscounted} do not report the counts '$counts' (log $log)"
+    else
+      pass "checker.$name"
+    fi
   fi
 done <"$cases/cases"
 
@@ -68,11 +79,17 @@ problems=(
   "i64_s17 64 17 12 --mirror --top-register"
   "i36_s5 36 5 4 --mirror"
   "i16_s2 16 2 0"
+  "i10_s2 10 2 2 --mirror"
+  "i6_s2 6 2 2 --mirror"
+  "i6_s1 6 1 1"
 )
+
+# Problems whose odd port counts must give pseudo-sinks for the checker to check
+pseudo_problems="i10_s2 i6_s2"
 
 # Plans one problem; its lines are counted when it ends
 run_problem() {
-  local name instances seed blockages flags base start status others checks_failed
+  local name instances seed blockages flags base start status others checks_failed count
   read -r name instances seed blockages flags <<<"$1"
   base=$out/$name
   echo "synthetic: $name ($instances instances, seed $seed, $blockages blockages $flags)"
@@ -119,11 +136,21 @@ run_problem() {
   fi
 
   python3 "$checker" --name "synthetic.$name" --problem "$base.problem" --plan "$base.plan" \
-    --changes "$base.changes" --stages "$base.ss" "$base.ff" >"$base.check.log" 2>&1
+    --changes "$base.changes" --stages "$base.ss" "$base.ff" --log "$base.plan.log" >"$base.check.log" 2>&1
   status=$?
   sed -n '/^FAIL\|^  /p' "$base.check.log" | head -60
   checks_failed=$(grep -c '^FAIL ' "$base.check.log")
   grep '^PASS ' "$base.check.log"
+
+  # a pseudo-sink problem must leave the pseudo-sink check something to check
+  if [[ " $pseudo_problems " == *" $name "* ]]; then
+    count=$(sed -n "s/^[A-Z]* synthetic\.$name\.pseudo_sinks.*(\([0-9]*\) pseudo-sinks)$/\1/p" "$base.check.log")
+    if [[ ${count:-0} -gt 0 ]]; then
+      pass "$name.pseudo_sinks_present"
+    else
+      fail "$name.pseudo_sinks_present" "the checker found ${count:-no} pseudo-sinks (log $base.check.log)"
+    fi
+  fi
   if [[ $status -ne 0 && $checks_failed -eq 0 ]]; then
     fail "$name.check" "the checker stopped with status $status (log $base.check.log)"
   fi
@@ -177,7 +204,7 @@ if [[ -s $out/i16_s2.problem ]] && python3 tests/synthetic/slow_arcs.py "$out/i1
     timeout 600 "$planner" plan --problem "$base.problem" --stages "$out/i16_s2.ss" "$out/i16_s2.ff" \
       --plan "$base.plan" --changes "$base.changes" >"$base.plan.log" 2>&1; then
   python3 "$checker" --name synthetic.slow --problem "$base.problem" --plan "$base.plan" \
-    --changes "$base.changes" --stages "$out/i16_s2.ss" "$out/i16_s2.ff" >"$base.check.log" 2>&1
+    --changes "$base.changes" --stages "$out/i16_s2.ss" "$out/i16_s2.ff" --log "$base.plan.log" >"$base.check.log" 2>&1
   sed -n '/^FAIL\|^  /p' "$base.check.log" | head -20
   grep '^PASS ' "$base.check.log"
   passed=$((passed + $(grep -c '^PASS ' "$base.check.log")))
