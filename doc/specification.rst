@@ -821,8 +821,10 @@ free site within 3 gcells of its cut. A shortest path can run a long way
 along a partition's halo, where no cut has a site in reach. On arrangement
 three both root routes ran 90 um north beside the edge of ``u_fec1``, inside
 its 2 um halo, and the third repeater of each found no site. The root route
-is therefore also searched on the gcells that have a free site alone, with
-the same run map. When the clean route and the shortest path both leave a
+is therefore also searched with the same run map and every gcell without a
+free site charged 10 steps. Only the cuts need a site, so a thin band
+without sites across a channel, such as a narrow placement blockage, does not
+cut that route off. When the clean route and the shortest path both leave a
 cut without a site, it is laid on that sited route, with its detour. A
 sited route whose steps exceed the shortest path's by more than the fitted
 detour is laid with no further detour, its excess becomes the clock's least
