@@ -841,14 +841,11 @@ bool Planner::build_root(ClockPlan& clock) {
   for (const Gcell& cell : footprint(clock.top)) pins.push_back(cell);
 
   // A shortest path can run a long way along a partition's halo, where no
-  // repeater cut has a site in reach, so a route through gcells with a free
-  // site stands by
-  std::optional<std::vector<Gcell>> sited_route;
-  int sited_excess = 0;
-  if (site_graph_.is_free(previous_gcell) && site_graph_.is_free(top_gcell)) {
-    sited_route = site_graph_.route(previous_gcell, top_gcell, {}, &trunk_runs(false));
-    if (sited_route) sited_excess = static_cast<int>(sited_route->size()) - 1 - shortest;
-  }
+  // repeater cut has a site in reach, so a route that charges every gcell
+  // without a site 10 steps stands by. Only the cuts need a site, and a thin
+  // band without sites across a channel must not cut the route off.
+  std::optional<std::vector<Gcell>> sited_route = graph_.route(previous_gcell, top_gcell, {}, &trunk_runs(false), 10000);
+  int sited_excess = sited_route ? static_cast<int>(sited_route->size()) - 1 - shortest : 0;
 
   // Whether a path keeps its legs apart, which guide requires
   auto legs_apart = [](const std::vector<Gcell>& path) {

@@ -128,7 +128,7 @@ std::optional<Gcell> ChannelGraph::access_gcell(Point pin, char side) const {
 // a bend a thousandth, so among shortest paths the one with the fewest of
 // them wins
 std::optional<std::vector<Gcell>> ChannelGraph::route(Gcell from, Gcell to, const std::vector<Gcell>& keep_out,
-                                                     const std::vector<unsigned char>* runs) const {
+                                                     const std::vector<unsigned char>* runs, long penalty_cost) const {
   if (!is_free(from) || !is_free(to)) return std::nullopt;
   if (from == to) return std::vector<Gcell>{from};
   size_t cells = static_cast<size_t>(columns_) * rows_;
@@ -179,7 +179,7 @@ std::optional<std::vector<Gcell>> ChannelGraph::route(Gcell from, Gcell to, cons
       size_t next_cell = static_cast<size_t>(next_row) * columns_ + next_column;
       if (blocked[next_cell]) continue;
       long next_cost = cost[state] + step_cost + (next != heading ? 1 : 0) +
-                       (penalized({next_column, next_row}) ? 10 : 0) +
+                       (penalized({next_column, next_row}) ? penalty_cost : 0) +
                        (alongside(column, row, next) || alongside(next_column, next_row, next) ? alongside_cost : 0);
       size_t next_state = next_cell * 4 + next;
       if (next_cost < cost[next_state]) {

@@ -223,8 +223,10 @@ class ChannelGraph {
   // With `runs` (row-major, bit 1 where another wire runs east-west, bit 2
   // north-south) a step alongside such a run, in its gcell or the next one
   // across, costs a share of a step more
+  // A penalized gcell costs `penalty_cost` thousandths of a step
   std::optional<std::vector<Gcell>> route(Gcell from, Gcell to, const std::vector<Gcell>& keep_out = {},
-                                          const std::vector<unsigned char>* runs = nullptr) const;
+                                          const std::vector<unsigned char>* runs = nullptr,
+                                          long penalty_cost = 10) const;
 
   // Length in um of a gcell path (steps times pitch)
   double length(const std::vector<Gcell>& path) const;
