@@ -154,7 +154,7 @@ set spreads [pick $lines $path spread 3 {} [llength $roots] [llength $roots]]
 pick $lines $path level 7 {1 3} 0 0
 pick $lines $path audit 1 {}
 foreach line $lines {
-  if {[lindex $line 0] in {root level path branch final structure spread}} {
+  if {[lindex $line 0] in {root level drivers path branch final structure spread}} {
     puts $judge $line
   }
 }
