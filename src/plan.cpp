@@ -1387,7 +1387,7 @@ bool Planner::build_tree(ClockPlan& clock) {
               if (every && pass < 2 && !taken.insert({wire.path[at].column, wire.path[at].row}).second) every = false;
               if (every && pass == 0 && j == 1 && !apart(trial, w, at, wire.path[at])) every = false;
               int next = j < repeaters ? planned_cuts[j] : steps;
-              if (every && folded(wire.path, at, previous, next)) every = false;
+              if (every && pass < 2 && folded(wire.path, at, previous, next)) every = false;
             }
             if (every) chosen = at, found = true;
           }
