@@ -109,8 +109,17 @@ proc lengths {out} {
   sinope::say "measured the routed length of [llength $branches] branches"
 }
 
+# Seconds since the last call, for the time of each step of the reroute
+proc lap {} {
+  set now [clock milliseconds]
+  set seconds [expr {($now - $::lap_start) / 1000.0}]
+  set ::lap_start $now
+  return [format %.1f $seconds]
+}
+
 # Applies the delta and reroutes the touched nets with the detailed router
 proc apply_delta {out} {
+  set ::lap_start [clock milliseconds]
   set changes_path [sinope::option changes]
   set plan_path [sinope::option plan]
   lassign [sinope::read_changes $changes_path] design records
@@ -120,6 +129,7 @@ proc apply_delta {out} {
   if {$design ne [$::block getName]} {
     sinope::die "$changes_path: the change list is for design $design, the database holds [$::block getName]"
   }
+  sinope::say "read the database in [lap] s"
   set applied [lsearch -all -inline -not -regexp -index 1 $records {^(add_guide|remove_guides)$}]
   if {[llength $records] == 0} {
     sinope::say "the delta is empty; nothing to reroute"
@@ -138,6 +148,7 @@ proc apply_delta {out} {
   if {[llength $fillers] > 0} {
     remove_fillers
   }
+  sinope::say "removed the fillers in [lap] s"
   set before [dict create]
   foreach inst [$::block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
@@ -145,9 +156,11 @@ proc apply_delta {out} {
 
   # apply the records and legalize
   changes::replay $changes_path $applied 1
+  sinope::say "applied the delta and legalized in [lap] s"
   if {[llength $fillers] > 0} {
     filler_placement $fillers
   }
+  sinope::say "placed the fillers in [lap] s"
 
   # nets touched by the records, by moved cells and by new guides
   set touched [dict create]
@@ -198,6 +211,7 @@ proc apply_delta {out} {
   if {[llength $trunk_nets] > 0} {
     write_guides $plan_path $plan $changes_path $records [sinope::option problem] $trunk_nets
   }
+  sinope::say "found the touched nets and guided them in [lap] s"
 
   # destroy their wires and reroute with the detailed router alone
   foreach name $nets {
@@ -206,9 +220,11 @@ proc apply_delta {out} {
       odb::dbWire_destroy $wire
     }
   }
+  sinope::say "destroyed their wires in [lap] s"
   sinope::say "rerouting [llength $nets] touched nets ([llength $trunk_nets] of the trunk) with the detailed router"
   set drc_report [file join $::config(work) logs trim.drc.rpt]
-  detailed_route -verbose 0 -output_drc $drc_report
+  detailed_route -verbose 1 -output_drc $drc_report
+  sinope::say "the detailed router took [lap] s"
   if {![file readable $drc_report]} {
     sinope::die "the detailed router wrote no violation report $drc_report"
   }
@@ -236,9 +252,10 @@ proc apply_delta {out} {
     return
   }
   sinope::write_db_atomic $out
-  sinope::say "wrote $out"
+  sinope::say "wrote $out in [lap] s"
   if {[sinope::option spef {}] ne {}} {
     extract_rerouted [sinope::option spef]
+    sinope::say "extracted the rerouted chip in [lap] s"
   }
 }
 
