@@ -137,7 +137,9 @@ proc apply_delta {out} {
     return
   }
 
-  # take the fillers out so that cells can move, and remember them
+  # Take the fillers out so that cells can move, and keep them out of the
+  # detailed router, which otherwise spends about a fifth of its time on
+  # their pins. They go back once the nets are routed, as in the stock flow.
   set fillers {}
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -157,10 +159,6 @@ proc apply_delta {out} {
   # apply the records and legalize
   changes::replay $changes_path $applied 1
   sinope::say "applied the delta and legalized in [lap] s"
-  if {[llength $fillers] > 0} {
-    filler_placement $fillers
-  }
-  sinope::say "placed the fillers in [lap] s"
 
   # nets touched by the records, by moved cells and by new guides
   set touched [dict create]
@@ -251,6 +249,13 @@ proc apply_delta {out} {
     reroute_failed "the detailed router left [llength $open] touched nets unrouted: [lrange $open 0 4]"
     return
   }
+
+  # put the fillers back
+  if {[llength $fillers] > 0} {
+    filler_placement $fillers
+    sinope::say "placed the fillers in [lap] s"
+  }
+
   sinope::write_db_atomic $out
   sinope::say "wrote $out in [lap] s"
   if {[sinope::option spef {}] ne {}} {
