@@ -190,10 +190,10 @@ if runs trim; then
     || { tail -20 "$out/work/routed.log"; exit 1; }
 fi
 
-# Trim the routed trunk
+# Trim the routed trunk, with the stage's cores for its detailed reroute
 if runs trim; then
   trim_start=$(date +%s)
-  "$sinope" trim -config "$config" -db "$results/6_final.odb" -out "$out/work/trimmed.odb"
+  SINOPE_THREADS=${NUM_CORES:-3} "$sinope" trim -config "$config" -db "$results/6_final.odb" -out "$out/work/trimmed.odb"
   stage_time trim $(( $(date +%s) - trim_start ))
 fi
 trim_time=$(awk '$1 == "trim" { print $2 }' "$times")
