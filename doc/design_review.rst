@@ -16,7 +16,12 @@ R14, was reviewed before its code was written, and that review added R44 to
 R47. R48 comes from running a listing test on other seeds. The fixes for
 R26 to R48 were reviewed before their code was written, and those reviews
 added R49 to R60. R61 comes from a narrow channel case, and R62 from
-comparing the report with the judge. Each row gives the
+comparing the report with the judge. R63 to R67 come from the first runs on
+arrangement three, the first layout the tool was run on without having been
+developed on it. The changes of plan for R63 to R65 were each read by a
+reviewer, who worked concrete cases through them; for R63 the review ran
+while the code of its first version was written, and its two findings are
+R63's second and third cases. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. A covering test named here is in the repository. Where a
 run is named, its record is in runs/.
@@ -774,3 +779,68 @@ run is named, its record is in runs/.
        level of 15.78%, explained by two cut repeater pieces.
      - ``unit.choice.levels_as_the_judge_counts``, and the reduced chip's
        report against its judged levels.
+   * - R63
+     - On arrangement three both root routes ran 90 um beside ``u_fec1``'s
+       halo, where the third repeater's cut had no site within 3 gcells.
+       Every laid detour failed that check, the fallback built the route
+       without it, placing the repeater failed, and the plan built no trunk:
+       0 cells and 9 ports ``no_site``. In review, a 0.6 um placement
+       blockage across the clock corner's channel cut the corner off a route
+       on sited gcells alone and gave the same result, and two keep-outs made
+       the sited route 472 steps longer than the shortest path, past the
+       256 steps that the fit scores.
+     - serious
+     - The root route stands by a route that charges each gcell without a
+       site 10 steps, laid when the clean and shortest routes leave a cut
+       without a site. Its excess raises the clock's least detour and starts
+       a capped detour's halving. A sited route beyond the fit's detours is
+       built in the last round with a warning, and is not fitted.
+     - ``unit.root.sited_route_over_partition``,
+       ``unit.root.sited_route_corner_sources``, ``unit.root.sited_route_none``,
+       and arrangement three's runs (runs/arrangement3.md). The review's
+       blockage case was planned by hand: 51 cells, nothing unbalanced. The
+       472-step case is not covered by a test.
+   * - R64
+     - Arrangement three's clk_func has five ports at fan-out 3 by 2, so one
+       pseudo-sink. Sited at the farthest gcell that the whole tree reaches,
+       it followed its sibling's branch for 85 um, its first repeater stood
+       1.35 um from the sibling's, and guide refused the two branches.
+     - serious
+     - A pseudo-sink goes to the farthest gcell within the level length that
+       a way leaving the tree at its driver reaches, and is routed that way.
+     - Arrangement three's third to fifth runs passed guide on that net. Tests
+       written from the rule: see doc/testing.rst.
+   * - R65
+     - A repeater cut at the foot of a detour hook, or at the start of a
+       detour loop, put the repeater's pin gcell beside another leg of its
+       branch. Guide refused one such branch, and on arrangement three's fifth
+       run the router joined another pin to the hook's other leg, so that
+       piece routed 76.6 um against 85.2 um and the level spread 10.88%.
+     - serious
+     - Every pass of the common cut shift refuses a cut whose pin gcell beside
+       it in x lies beside another leg of the branch, and when no shift gives
+       every branch a site the nearest shift that keeps every pin off its legs
+       is taken.
+     - Arrangement three's runs. Tests written from the rule: see
+       doc/testing.rst.
+   * - R66
+     - With a plan that built no trunk, trim's figures read a skew of 0.00% of
+       the bar, and the report stopped on a missing level record instead of
+       listing the unbalanced paths.
+     - minor
+     - No skew is shown when no port is balanced, and no level when there is
+       none. The report writes the port timing and the unbalanced paths of a
+       plan without a trunk.
+     - The first run's chip reported by hand (runs/arrangement3.md). Tests of
+       the figure forms: see doc/testing.rst.
+   * - R67
+     - The stock global route's incremental pass after the stock repair
+       stopped with GRT-0232 on the final wire into a partition pin that opens
+       into the narrow channel, where the first pass had routed it only by
+       dropping the trunk rule.
+     - serious
+     - The trunk rule is held back during the stock global route, whose
+       trunk routes the planned guides replace, and given back to the same
+       nets before guide.
+     - Arrangement three's fourth and later runs passed the stock global
+       route.

@@ -652,15 +652,18 @@ Branches longer than a stage allows within the slew limit get repeaters.
 Every branch of a level gets the same number of repeaters of the same cell at
 the same fractions of its length. A repeater counts as a level of its own.
 The cuts are shifted together along the branches to gcells where every
-branch has a free site. In each of the shift's three passes a cut is
-also refused where a gcell beside it in x, where a wider cell's pin can lie,
+branch has a free site. In the first two of the shift's three passes a cut
+is also refused where a gcell beside it in x, where a wider cell's pin can lie,
 comes beside another leg of the same branch between the neighbouring cuts,
 two steps or more from the cut. Guide stacks a pin from its own gcell, so the
 router could join the pin to that leg. On arrangement three a cut at the
 start of a detour loop put the repeater's output pin beside the loop's far
-leg, and guide refused the branch. A cut taken in the third pass at the foot
-of a detour hook let the router cut the hook, so that piece routed 76.6 um
-against 85.2 um planned. When no shift in the three passes gives
+leg, and guide refused the branch. A cut taken in the third pass can still
+stand at the foot of a detour hook, and on arrangement three the router then
+cut the hook, so that piece routed 76.6 um against 85.2 um planned. Holding
+the check in the third pass as well moved that cut, but the branch rerouted
+for a site then gave guide a shortcut of 105 gcells against 171, so the third
+pass keeps the rule before. When no shift in the three passes gives
 every branch a site, the nearest shift at which no branch's pin gcell comes
 beside another of its legs is taken, and the branches without a site there
 are routed another way, as below. A branch that still has no site at a cut is routed

@@ -227,6 +227,48 @@ plan without a trunk, where it should list the unbalanced paths.
   On the first run's chip it now lists 428.63 ps of skew at SS against the
   44.06 ps bar and the 9 paths with their reasons.
 
+## Runs after the first
+
+Each run below is `make trunk-mixed TRUNK_CORES=4` on the same start, with
+the fixes of the runs before it.
+
+| Run | Tool | Stopped at or result | Cause | Fix for the next run |
+|---|---|---|---|---|
+| 2 | `ca6337b` | guide check: two branches of `sinope_clk_func_l2_0_net` touch after they separate, and a branch of `sinope_clk_div2_l1_0_b3_rep1_net` has legs side by side | clk_func's pseudo-sink followed its sibling's branch for 85 um, so the two first repeaters stood 1.35 um apart. A clk_div2 repeater cut fell at the start of a detour loop, with its output pin's gcell beside the loop's other leg | the pseudo-sink takes a way that leaves the tree at its driver, and the cut shift refuses a cut whose pin gcell lies beside another leg of its branch (`f7fb6f8`) |
+| 3 | `f7fb6f8` | stock global route: GRT-0232 in the incremental route after the stock repair, at `u_fft1`'s clock pin in the narrow channel | the final wire there carried the trunk rule, which the first pass had to drop (GRT-0273); the incremental pass does not drop it | the trunk rule is held back during the stock global route and given back before guide (`85257d1`) |
+| 4 | `85257d1` | guide check: the clk_div2 branch's legs side by side again | no common shift of that level's cut gave all four branches a site, so the cut stayed where planned and the new check was never applied | the shift falls back to the nearest one that keeps every pin off its branch's legs (`2858577`) |
+| 5 | `95fad54` | routed, trimmed and judged; skew met, clk_func level spread 10.88% and 18 other slew violations at SS against 15 | see below | see below |
+
+Run 5, built in 314 s (plan 214 s) and trimmed in 613 s, is the first whole
+run. The judge's figures, before and after trim:
+
+| Bar | Before trim | After trim | Bar |
+|---|---|---|---|
+| Skew func SS / FF (ps) | 12.25 / 8.85 | 8.45 / 3.45 | 43.92 / 32.38 |
+| Structure clk_func / clk_div2 | met | met | |
+| Level spread clk_func / clk_div2 | 10.88% / 2.52% | 10.88% / 2.52% | 5% |
+| Trunk and cross-partition hold, slew, capacitance | 0 | 0 | 0 |
+| Other hold at FF | | 267 | 872 |
+| Other slew at SS | 18 | 18 | 15 |
+| Added area (um2) | | -247.1 | 469.8 |
+
+The spread is clk_func's level of the first pieces below its two level-2
+drivers, planned at 85.2 um. The router cut three of them, to 80.0, 78.0 and
+76.6 um. The audit splits that level by driver: the spread within one driver
+reaches 10.88%, and the two drivers' mean lengths lie 2.72 um (3.54%) apart.
+The 76.6 um piece was planned with a detour hook whose last leg ends at the
+repeater's input pin, and the cut of that repeater had been taken in the
+third pass of the common shift, which did not check the pin against the
+hook's other leg one gcell away. The router joined the pin to that leg. Trim
+guided the three pieces again on the same geometry, and the router cut them
+the same way. The fold check now holds in all three passes (`12cc947`).
+
+The other slew violations are on the chip's input buffers of `u_fft0`'s
+inputs (`inputNN/A`), which the baseline has too: 15 there and 18 here, with
+slews from 320 to 389 ps against the 320 ps limit and a different set of
+nets. The trunk does not touch those nets. Their routes differ between the
+two runs, and the baseline's two runs, which are identical, give a noise of 0.
+
 ## Not run
 
 The trunk and a whole signoff run were not made when the baselines were
