@@ -1433,10 +1433,12 @@ Trim measures every partition clock port in a process per mode and corner
 slew and capacitance violations on the plan's branch nets, and every branch
 of the plan along its routed wire, and writes ``WORK/measure``. The planner's
 ``refit`` gives a new plan and a delta. The delta is applied as replay applies
-a change list, with the fillers taken out first and put back after
-legalization. The wires of the nets that the delta touches or that
-legalization moves are destroyed, the touched trunk nets get new guides as in
-guide, and ``detailed_route`` reroutes them once.
+a change list, with the fillers taken out first. The wires of the nets that
+the delta touches or that legalization moves are destroyed, the touched trunk
+nets get new guides as in guide, and ``detailed_route`` reroutes them once,
+on ``SINOPE_THREADS`` threads. The fillers are put back after the reroute, as
+the stock flow fills after routing, because the router otherwise reads every
+filler of the chip (186,391 on arrangement two) for nothing.
 
 In each mode and corner process trim also writes a ``port_ceiling`` record for
 every measured port, found as extract finds it but on the routed chip with
