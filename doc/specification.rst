@@ -652,13 +652,18 @@ Branches longer than a stage allows within the slew limit get repeaters.
 Every branch of a level gets the same number of repeaters of the same cell at
 the same fractions of its length. A repeater counts as a level of its own.
 The cuts are shifted together along the branches to gcells where every
-branch has a free site. In the first two of the shift's three passes a cut is
-also refused where a gcell beside it in x, where a wider cell's pin can lie,
+branch has a free site. In the first two of the shift's three passes a cut
+is also refused where a gcell beside it in x, where a wider cell's pin can lie,
 comes beside another leg of the same branch between the neighbouring cuts,
 two steps or more from the cut. Guide stacks a pin from its own gcell, so the
 router could join the pin to that leg. On arrangement three a cut at the
 start of a detour loop put the repeater's output pin beside the loop's far
-leg, and guide refused the branch. When no shift in the three passes gives
+leg, and guide refused the branch. A cut taken in the third pass can still
+stand at the foot of a detour hook, and on arrangement three the router then
+cut the hook, so that piece routed 76.6 um against 85.2 um planned. Holding
+the check in the third pass as well moved that cut, but the branch rerouted
+for a site then gave guide a shortcut of 105 gcells against 171, so the third
+pass keeps the rule before. When no shift in the three passes gives
 every branch a site, the nearest shift at which no branch's pin gcell comes
 beside another of its legs is taken, and the branches without a site there
 are routed another way, as below. A branch that still has no site at a cut is routed
@@ -821,8 +826,10 @@ free site within 3 gcells of its cut. A shortest path can run a long way
 along a partition's halo, where no cut has a site in reach. On arrangement
 three both root routes ran 90 um north beside the edge of ``u_fec1``, inside
 its 2 um halo, and the third repeater of each found no site. The root route
-is therefore also searched on the gcells that have a free site alone, with
-the same run map. When the clean route and the shortest path both leave a
+is therefore also searched with the same run map and every gcell without a
+free site charged 10 steps. Only the cuts need a site, so a thin band
+without sites across a channel, such as a narrow placement blockage, does not
+cut that route off. When the clean route and the shortest path both leave a
 cut without a site, it is laid on that sited route, with its detour. A
 sited route whose steps exceed the shortest path's by more than the fitted
 detour is laid with no further detour, its excess becomes the clock's least
@@ -1426,10 +1433,12 @@ Trim measures every partition clock port in a process per mode and corner
 slew and capacitance violations on the plan's branch nets, and every branch
 of the plan along its routed wire, and writes ``WORK/measure``. The planner's
 ``refit`` gives a new plan and a delta. The delta is applied as replay applies
-a change list, with the fillers taken out first and put back after
-legalization. The wires of the nets that the delta touches or that
-legalization moves are destroyed, the touched trunk nets get new guides as in
-guide, and ``detailed_route`` reroutes them once.
+a change list, with the fillers taken out first. The wires of the nets that
+the delta touches or that legalization moves are destroyed, the touched trunk
+nets get new guides as in guide, and ``detailed_route`` reroutes them once,
+on ``SINOPE_THREADS`` threads. The fillers are put back after the reroute, as
+the stock flow fills after routing, because the router otherwise reads every
+filler of the chip (186,391 on arrangement two) for nothing.
 
 In each mode and corner process trim also writes a ``port_ceiling`` record for
 every measured port, found as extract finds it but on the routed chip with
