@@ -614,3 +614,14 @@ Review findings and their tests
      - ``unit.root.detour_off_list``
    * - R37
      - ``unit.root.detour_capped``
+
+Known misses
+------------
+
+A check that fails on the present planner and is listed in the README's
+known issues is named in ``known_misses`` in ``tests/synthetic/run.sh``. It
+still runs on every CI run and prints a ``MISS`` line with its faults, and it
+is not counted as passed or failed. A listed check that passes is counted as
+failed, so that the list is kept true. The list holds the repeater pin check
+on ``i100_s9``, ``i64_s17`` and ``i36_s5`` and the pseudo-sink check on
+``i100_s9``.

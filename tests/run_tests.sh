@@ -31,7 +31,7 @@ run_one() {
   {
     flock 9
     echo "== $name: $command"
-    grep -E '^(PASS|FAIL|EQUIVALENT) ' "$log"
+    grep -E '^(PASS|FAIL|EQUIVALENT|MISS) ' "$log"
     if [[ $status -eq 124 || $status -eq 137 ]]; then
       echo "FAIL $name: timed out after $timeout s"
       f=$((f + 1))

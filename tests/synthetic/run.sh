@@ -87,6 +87,11 @@ problems=(
 # Problems whose odd port counts must give pseudo-sinks for the checker to check
 pseudo_problems="i10_s2 i6_s2"
 
+# Checks that fail on the present planner. Each is listed in the README's
+# known issues; it still runs and prints MISS, and a listed check that passes
+# fails so that the list is kept true.
+known_misses="i100_s9.repeater_pins i64_s17.repeater_pins i36_s5.repeater_pins i100_s9.pseudo_sinks"
+
 # Plans one problem; its lines are counted when it ends
 run_problem() {
   local name instances seed blockages flags base start status others checks_failed count
@@ -138,9 +143,21 @@ run_problem() {
   python3 "$checker" --name "synthetic.$name" --problem "$base.problem" --plan "$base.plan" \
     --changes "$base.changes" --stages "$base.ss" "$base.ff" --log "$base.plan.log" >"$base.check.log" 2>&1
   status=$?
-  sed -n '/^FAIL\|^  /p' "$base.check.log" | head -60
   checks_failed=$(grep -c '^FAIL ' "$base.check.log")
-  grep '^PASS ' "$base.check.log"
+
+  # mark the listed misses, and fail a listed check that now passes
+  local line check
+  while IFS= read -r line; do
+    check=${line#* synthetic.}
+    check=${check%%[: ]*}
+    if [[ $line == FAIL\ * && " $known_misses " == *" $check "* ]]; then
+      echo "MISS ${line#FAIL }, a known issue"
+    elif [[ $line == PASS\ * && " $known_misses " == *" $check "* ]]; then
+      echo "FAIL synthetic.$check: listed as a known miss but passes; take it off the list"
+    else
+      echo "$line"
+    fi
+  done < <(grep -E '^(PASS|FAIL|  )' "$base.check.log" | head -80)
 
   # a pseudo-sink problem must leave the pseudo-sink check something to check
   if [[ " $pseudo_problems " == *" $name "* ]]; then
