@@ -188,6 +188,17 @@ its own that starts with ``warning:``.
        hold repair can still lengthen the input paths, and trim reads the
        ceilings again on the routed chip. If your board budget allows a
        later latency, set ``latency_ceiling`` for that mode and corner.
+   * - ``CLOCK: the root route's detour of N steps leaves a repeater with no
+       site, so it runs through gcells with sites, M steps over the shortest
+       path``
+     - Every way of the planned length put a root repeater's cut where no
+       site lies within 3 gcells, for example along a partition's halo. The
+       route was laid on the way that charges gcells without a site, and the
+       clock's least detour was raised to M, so the root stages are fitted
+       again. If the line comes in the last round, that clock's root arrives
+       late in the plan's predictions and trim refits it. With a clock source
+       in a corner, give the root route a channel with rows, or expect this
+       line.
    * - ``REPEATER: its pin lies within 4 gcells of another branch of its
        net, which the router may join to it``
      - Two first repeaters of one driver could not be held apart, and the
@@ -216,10 +227,22 @@ The database is then left unchanged.
 After the stock global router, guide replaces the trunk nets' guides with
 the planned ones and checks them. The detailed router then follows them.
 Run guide on the global router's own output, because the global router
-rewrites the guides of every net it routes.
+rewrites the guides of every net it routes. Take the trunk's non-default
+rule off its nets for the stock global route and put it back before guide,
+as ``flow/trunk/run.sh`` does with ``flow/trunk/ndr.tcl``. The planned guides
+replace those routes anyway, and with the rule on, the incremental route
+after the stock repair can stop with GRT-0232 at a partition pin in a narrow
+channel.
+
+If guide stops on two branches that touch or on legs side by side, the plan
+put a repeater's pin next to another part of its net. Plan again after
+moving the partition or the blockage that crowds that spot. The README's
+known issues list the cases that the planner still produces.
 
 Trim measures the routed, extracted chip, has the planner refit the root and
-final stages, applies the delta and reroutes only the nets it touched. It
+final stages, applies the delta and reroutes only the nets it touched. Its
+detailed reroute runs on ``SINOPE_THREADS`` threads (3 unless you set it),
+and it places the fillers after the reroute. It
 measures every port in one process per mode and corner, with the slew and
 capacitance violations on the plan's branch nets and a port ceiling read on
 the routed chip with the flow's repairs in it, and every branch along its
