@@ -19,9 +19,10 @@ added R49 to R60. R61 comes from a narrow channel case, and R62 from
 comparing the report with the judge. R63 to R67 come from the first runs on
 arrangement three, the first layout the tool was run on without having been
 developed on it. The changes of plan for R63 to R65 were each read by a
-reviewer, who worked concrete cases through them; for R63 the review ran
-while the code of its first version was written, and its two findings are
-R63's second and third cases. Each row gives the
+reviewer, who worked concrete cases through them, while the code of their
+first versions was written and run. R63's review added its second and third
+cases. R64's and R65's review found that the rules still leave cases open,
+which their rows list. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. A covering test named here is in the repository. Where a
 run is named, its record is in runs/.
@@ -808,8 +809,16 @@ run is named, its record is in runs/.
      - serious
      - A pseudo-sink goes to the farthest gcell within the level length that
        a way leaving the tree at its driver reaches, and is routed that way.
-     - Arrangement three's third to fifth runs passed guide on that net. Tests
-       written from the rule: see doc/testing.rst.
+     - Arrangement three's third and later runs passed guide on that net. The
+       synthetic checks ``pseudo_sinks`` and ``first_repeaters``, written from
+       the rule, fail on the planner before it on ``i6_s2`` and ``i10_s2``
+       and pass now. Open: on ``i100_s9`` two of 28 pseudo-sinks still share
+       a sibling's way (a listed miss). In review, the siblings' own detour
+       loops next to the driver left the pseudo-sink no clear way in 173 of
+       300 open-field trials, so the rule before applies there. A clear way
+       one gcell from a sibling can still leave the first repeaters 2 gcells
+       apart, and a clear gcell in a dead end can leave the branch short of
+       its level.
    * - R65
      - A repeater cut at the foot of a detour hook, or at the start of a
        detour loop, put the repeater's pin gcell beside another leg of its
@@ -821,8 +830,17 @@ run is named, its record is in runs/.
        it in x lies beside another leg of the branch, and when no shift gives
        every branch a site the nearest shift that keeps every pin off its legs
        is taken.
-     - Arrangement three's runs. Tests written from the rule: see
-       doc/testing.rst.
+     - Arrangement three's fourth and later runs passed guide. The synthetic
+       check ``repeater_pins``, written from the rule, fails on ``i100_s9``,
+       ``i64_s17`` and ``i36_s5`` (42, 23 and 5 of 316, 168 and 68
+       repeaters), listed misses. The review showed the same fault at pins
+       that the rule does not cover: a cut whose branch was routed another
+       way for a site, a level driver whose cell shrank after siting, and a
+       leaf's input pin. Holding the check in the third pass as well moved
+       arrangement three's cut, but the branch rerouted for a site then gave
+       guide a 105-gcell shortcut against 171, so it was taken back. The fix
+       the review proposes, checking every pin against the final pieces once
+       they are laid out, is not built.
    * - R66
      - With a plan that built no trunk, trim's figures read a skew of 0.00% of
        the bar, and the report stopped on a missing level record instead of
@@ -831,8 +849,9 @@ run is named, its record is in runs/.
      - No skew is shown when no port is balanced, and no level when there is
        none. The report writes the port timing and the unbalanced paths of a
        plan without a trunk.
-     - The first run's chip reported by hand (runs/arrangement3.md). Tests of
-       the figure forms: see doc/testing.rst.
+     - The first run's chip reported by hand (runs/arrangement3.md), and
+       five ``synthetic.choose`` cases of the figure forms, four of which fail
+       on the planner before the fix.
    * - R67
      - The stock global route's incremental pass after the stock repair
        stopped with GRT-0232 on the final wire into a partition pin that opens
