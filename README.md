@@ -69,11 +69,13 @@ builds, and `make release-arrangement2` runs it all from an empty build
 folder.
 
 Arrangement three (`chip_mixed`, five FFTs and four FECs off any grid, in all
-four orientations, with a narrow channel, two obstacles and the clock sources
-in one corner) has the placed start `make top-mixed` and the targets
-`make arrangement3`, `make judge-baseline-mixed`, `make trunk-mixed`,
-`make judge-trunk-mixed` and `make signoff-trunk-mixed`. Only its start has
-been built so far (`runs/arrangement3.md`).
+four orientations, with channels of several widths, a narrow channel, two
+obstacles and the clock sources in one corner) has the placed start
+`make top-mixed` and the targets `make arrangement3` (start and both
+baselines), `make judge-baseline-mixed`, `make trunk-mixed`,
+`make judge-routed-mixed`, `make judge-trunk-mixed` and
+`make signoff-trunk-mixed`. `make release-arrangement3` runs it all from an
+empty build folder.
 
 The netlist drop hardens `fec_part` again with two buffers at its clock root
 (`make partition-drop`), replays the trunk's change list and trim delta on
@@ -173,44 +175,100 @@ in the earlier run, now passes at 27.23 / 16.63 ps. The figures before the
 drop equal those of the earlier run, from three invocations in one folder,
 to the hundredth of a ps.
 
-### Changes after the release runs
+### Third release, in progress: arrangement three
 
-These changes were made while the release runs ran, and the runs do not
-include them. Each fault has a row in doc/design_review.rst with its
-covering test, and each plan change was read by a reviewer, who worked
-concrete cases through it, before its code was written.
+Arrangement three is the first layout the tool was run on without having
+been developed on it. Its start and both stock baselines were recorded
+before the tool ran on it, and the tool's first run, at the tool of
+`a29ce30`, was recorded as it came out: the planner gave up the whole trunk,
+because a root repeater found no site beside a partition's halo
+(runs/arrangement3.md). Four more runs found four more faults, each fixed
+before the next run (R63 to R67 in doc/design_review.rst). The figures below
+come from `make trunk-mixed` at `2f423d4` in a used build folder; its plan is
+byte-identical to that of run 5 in runs/arrangement3.md.
 
-- Root arrivals are timed from a probe per root net at two loads, linear in
-  every root net's load, in the plan and in the refit (R26, R55).
-- An insertion ceiling from the port constraints, or from the configuration,
-  bounds the targets and the refit (R30, R53, R54).
-- Detour legs, tree levels and pseudo-sink branches are charged for running
-  beside straps and other trunk wires, a clean route up to 4 steps longer
-  than planned is taken for a root route, the detour cap's halving starts at
-  the clean excess, and final wires are bounded by their channel's room, so
-  the narrow-channel case balances all four ports (R38 to R41, R49 to R52,
-  R61).
-- A final stage built off its fit is warned, and the stages are fitted and
-  built again (R43). On arrangement one's start the planned spread fell from
-  17.43 to 0.23 ps at SS, planner only.
-- Gcell centres are compared with obstacle edges in half nm and against
-  their union, and a port has exactly one reason (R48, R56).
-- Trim times the rerouted trunk again and keeps the better database, the
-  reguide trigger allows 0.70 um of pin jogs, and the report forms its levels
-  as the judge does, with the final-stage pieces and the router's cut
-  detours apart (R27, R42, R57 to R60, R62).
-- The judge counts hold endpoints as sta does and judges level spreads
-  unrounded.
-- The small partitions of the reduced chip are hardened at 40% utilization
-  and a 2000 ps clock, and the unit groups run side by side.
-- Arrangement three (`chip_mixed`) has its sources, settings and placed
-  start (runs/arrangement3.md, runs/start-arrangement3.png).
+| Bar (arrangement three) | Baseline (run1 = run2) | sinope before trim | sinope after trim | State |
+|---|---|---|---|---|
+| Cross-partition skew, SS, func and test | 888.87 ps | 12.25 ps | 8.45 ps (bar 43.92) | met |
+| Cross-partition skew, FF, func and test | 573.19 ps | 8.85 ps | 3.45 ps (bar 32.38) | met |
+| Same cell and level count to the last shared level | 194.49% spread, paths of different depths | met | 12 shared levels on each clock | met |
+| Routed level length spread within 5% | | 10.88% / 2.52% | 10.88% on clk_func, 2.52% on clk_div2 | missed |
+| Hold, slew and capacitance on trunk and cross-partition paths | 22 hold at FF | 0 | 0 | met |
+| Setup TNS on cross-partition paths | -5390.56 ps at SS | | 0 | met |
+| Other violations within the noise of a rerun (0) | 872 hold at FF, 15 slew at SS | 239 hold, 18 slew | 267 hold at FF, 18 slew at SS | missed (slew) |
+| Added cell area within 2% (469.8 um2) | | | -247.1 um2 | met |
+| Trunk build within twenty minutes, with trim | | | build 280 s, trim 448 s | met |
+
+The clk_func spread comes from the router cutting a detour hook whose foot
+holds a repeater's input pin (R65), and trim's reguide cut it again. The
+other slew violations are on the input buffers of `u_fft1`'s data ports,
+whose nets run 130 um from the top edge through the channel that the trunk
+uses. With the trunk's wires there they were routed with up to 19 fF more
+(`fft1_in_data[5]`, 16.1 against 35.2 fF), and 18 of them miss the 320 ps
+limit against 15 in the baseline. Both misses are in the known issues.
+`make release-arrangement3` was started on a fresh clone of `2f423d4`; its
+figures are not in this README yet.
+
+Arrangements one and two were built again on their frozen starts with the
+same tool (`make trunk`, `make trunk-grid` at `2f423d4`, judged against
+their baselines built again on this machine). Every bar still holds, with the
+same figures as the tool of `a29ce30` gave:
+
+| Bar | Arrangement one, before / after trim | Arrangement two, before / after trim |
+|---|---|---|
+| Skew SS (ps) | 10.46 / 2.80 (bar 44.02) | 9.68 / 7.38 (bar 44.03) |
+| Skew FF (ps) | 8.12 / 5.35 (bar 32.39) | 8.72 / 5.91 (bar 32.46) |
+| Level spread clk_func / clk_div2 | 1.29% / 4.24% | 3.15% / 0.72% |
+| Other hold at FF | 254 against 720 | 225 against 1010 |
+| Added area (um2) | -282.5 (bar 420.3) | -212.2 (bar 466.8) |
+| Build, trim (s) | 152, 335 | 110, 416 |
+
+Router access points (R14) were not planned to. The structure audit now
+splits every shared level fed by two or more drivers, and gives the largest
+spread within one driver and how far the drivers' mean branch lengths lie
+apart. Arrangements one and two have no such level: every shared level
+there has one driver. Arrangement three has one, clk_func's level 13 (two
+level-2 drivers, five branches): the drivers' means lie 2.72 um (3.54%)
+apart, and the spread within one driver reaches 10.88%, the cut hook above.
+
+Trim's time went into the detailed router's first two rounds, whose tile
+setup covers every tile the touched nets cross (runs/trim-time.md). The
+fillers now stay out of the reroute and trim reroutes on the stage's cores.
+Trim took 335 to 448 s on the three arrangements with three trunk flows and
+a release run on the machine, against 917 to 1461 s in the second release's
+runs.
+
+CI has a reduced case of arrangement three's features: the toy chip of the
+Tcl tests with its partitions in all four orientations, a 4.87 um channel,
+a block footprint and a trunk-layer blockage, planned, replayed and guided,
+with checks against the database that each fail on a spoiled copy.
+
+### Changes since the second release
+
+Each fault has a row in doc/design_review.rst with its covering test.
+
+- The root route is also laid on a way that charges gcells without a site,
+  when its cuts find no site on the others (R63).
+- A pseudo-sink takes a way that leaves the tree at its driver (R64).
+- The common cut shift keeps repeater pins off their branch's other legs in
+  its first two passes, and when no shift gives every branch a site (R65).
+- Trim shows no skew when no port is balanced, and the report lists the
+  unbalanced paths of a plan without a trunk (R66).
+- The trunk rule is held back during the stock global route (R67).
+- Trim places the fillers after its reroute and uses the stage's cores.
+- Root arrivals are timed per root net, an insertion ceiling bounds the
+  targets, detours and tree levels keep clear of straps and other trunk
+  wires, final stages built off their fit are fitted again, trim times the
+  rerouted chip again and keeps the better one, and the report forms its
+  levels as the judge does (R26, R27, R30, R38 to R62). These came before
+  this release's runs and are in them.
 
 What is built: both partitions with their smoke testbenches, abstracts per
 corner and the abstract check; the link test with each reset alone and the
 FFT to FEC chain test that decodes whole frames; the reduced chip, both
 arrangements with their stock baselines, and the netlist drop on each with
-its baselines built on the dropped chip; arrangement three's placed start;
+its baselines built on the dropped chip; arrangement three with its stock
+baselines and trunk;
 the planner, the Tcl layer and the trunk flow through trim; the judge, the
 structure audit and the signoff scripts; unit, synthetic and Tcl tests; CI
 and the planted-fault runner; one release target for each arrangement and
@@ -223,19 +281,23 @@ Each item is open, with its reason.
 | Item | Reason |
 |---|---|
 | CI takes over the twenty-minute aim | Fresh clones took 1641 s (`d746bc5`, idle) to 2998 s (`24f6128`, at a load of up to 40), runs/ci.md. The reduced chip is the longest chain: its two partitions take about 11 minutes side by side, mostly detailed routing, the placed top 3.5 minutes, the trunk's build, route and trim about 13 minutes, and the shifted partition's test 5 minutes after it. Two remedies were tried: the small partitions at 40% utilization and a 2000 ps clock, which saves about three CPU minutes each, and the unit groups side by side, which took the unit tests from about 7 to 3 minutes alone. CI was not measured on an idle machine, because both full-size release runs held the machine through the session. |
-| Full-size runs with the changed tool | The release runs use the tool of `088262f`. The fixes made after them (R26, R27, R30, R38 to R43, R48 and R49 to R62) have been run at full size only as far as arrangement one's extract and plan, planner only, on its frozen start (runs/arrangement1-before-trim.md): the planned spread fell from 17.43 to 0.23 ps at SS. Neither arrangement was routed, trimmed or judged with them. |
 | Trim's own timing and the judge disagree by a few ps | On the reduced chip trim timed the routed chip at 58.11% of the SS bar where the judge reads 70% (14.24 of 20.44 ps), and the rerouted one at 59.26% where the judge reads about 53%, so trim's choice (R27) kept the routed chip, which the judge finds worse. Both meet every bar. Trim times the partitions through their abstracts, the judge through their netlists and SPEF, and the port slew is not charged (R16). |
 | Tests that still lack a failing case | R40's halving from the clean excess and R49 to R51 have no test that fails on the code before the fix. The case of `unit.root.moved_final_rebuilt` (R43) is a port three gcells from its leaf in a closed channel, where the pin margin refuses every detour; it passes only while the fit's cap on port wires ignores that margin, and about half the arc settings near it let the second build recover fully, so a later change to the cap can leave it without a moved port again. |
+| Arrangement three's level spread | clk_func's level of the first pieces below its two level-2 drivers spreads 10.88% before and after trim (5% bar). The router cut a detour hook whose foot held a repeater's input pin, taken in the third pass of the cut shift, which does not apply the fold check (R65). Two fixes were run: the fold check in the first two passes (the level stayed at 10.88%), and the check in every pass, whose plan then failed guide with a 105-gcell shortcut and was taken back. Trim's reguide lays the same geometry and the router cuts it again. A third attempt, checking every pin against the final pieces once they are laid out, is not built. |
+| Arrangement three's other slew violations | 18 input buffers of `u_fft1`'s data ports miss the 320 ps slew limit at SS against 15 in the baseline, whose two runs are identical (noise 0). Those nets run 130 um from the top edge through the channel east of `u_fft2`, which the trunk uses, and were routed with up to 19 fF more. The trunk does not touch them, and no fix was made. |
+| Planner cases still open (listed misses) | The synthetic check `repeater_pins` finds repeater pins beside another leg of their own branch on `i100_s9`, `i64_s17` and `i36_s5` (42, 23 and 5 of 316, 168 and 68 repeaters), and `pseudo_sinks` finds 2 of 28 pseudo-sinks sharing a sibling's way on `i100_s9`. They run in CI as listed misses (doc/testing.rst). Guide refuses such a plan when the pin gcell touches the other leg, as it did on arrangement three's second and fourth runs. |
+| A sited root route longer than the fit scores | In a review case with two keep-outs the sited root route came out 472 steps over the shortest path, past the 256 steps that the fit scores, and was built with a warning and a predicted spread of 0.84 ps (R63). No test covers it. |
+| The judge reads a chip without a trunk's structure as met | With no trunk level, every path has the same zero levels, so the structure bar reads met; the spread bar fails such a chip (runs/arrangement3.md, first run). |
+| Arrangement three's release run | `make release-arrangement3` was started on a fresh clone of `2f423d4` at 01:41 UTC; this README does not hold its figures. The figures above come from a used build folder. |
 | Cut reroutes ignore the run map | A repeater level's cut reroutes and its lengthening by two gcells lay their pieces without the run map, so those pieces can still run beside straps and other trunk wires. |
 | Detours can still be cut by the router | A branch more than 40 gcells short of its level, or one whose load finds no free gcell at the level length, keeps a detour, and the detailed router cut a detour 8 gcells deep on the reduced chip (design review R15). Root, final-stage and repeater-piece detours are cut too: on arrangement two two of the six first repeater pieces of clk_func, each 98 um with a long detour, routed 84.9 and 94.2 um. Trim measures them and refits, and both the judge and the report count those pieces with the final stage; the report lists that level apart as a final level of 15.78% with the two cut pieces (R62). |
-| Router access points (R14) | Two first repeaters of one net are now held 4 gcells apart, by a fork off the shared run, and arrangement two's six-way level reads 3.15% where it read 6.37%. Two branches of different drivers can still differ by up to 1.6 um from the router's access points alone, 5.8% of the 27.4 um minimum level; planning to the access points is not built. Arrangement one's shared levels read 1.29% and 1.88%. |
+| Router access points (R14) | Planning to the router's access points is not built. Two first repeaters of one net are held 4 gcells apart. The audit now splits each shared level by driver: arrangements one and two have no shared level with two drivers, and on arrangement three's only such level the drivers' mean lengths lie 2.72 um (3.54%) apart, under the 5% bar but with the cut hook of R65 beside it. A level of 27.4 um with two drivers could still differ by up to 1.6 um (5.8%) from access points alone. |
 | The slew window is not charged to the skew | The window can widen to 25 ps (R16). On the release run the ports' slews spanned 13.4 ps at SS and 3.5 ps at FF, and the FEC copies' latencies follow their port slew by 0.38 and 0.23 ps per ps; slew, the arcs' midrange and the derate together leave at most 1.6 ps at SS and 2.8 ps at FF that the plan does not see, 4% and 9% of the bars (runs/release-arrangement1.md). No fix was made for that bound. |
-| Trim time | Trim took 1123 s on arrangement two and 1026 s on its drop in the earlier run, and 917 s on arrangement two and 1461 s on arrangement one's drop in the clean-checkout runs. On arrangement two's clean-checkout run the log stamps give 13 s for the four timing processes, 1 s for the routed lengths, 86 s for the refit and 804 s for applying the delta, legalizing around 186,414 fillers, guiding and the detailed reroute of 25 trunk nets, where the detailed router sets up the whole chip. The second timing of the changed tool adds about 20 to 50 s. Rerouting faster, for example with the router held to the touched nets' region, is not built. |
+| Trim time | Build and trim together took 487 s on arrangement one, 526 s on arrangement two and 728 s on arrangement three at `2f423d4`, with three trunk flows and a release run on the machine, within the twenty-minute aim. Trim is about two thirds of it. Nearly all of trim is the detailed router's first two rounds, whose tile setup covers every tile that the touched nets cross and costs about a round of the stock route of the whole chip (runs/trim-time.md). Driving the router round by round was tried and left out, because it rests on a development flag. |
 | Root chains | Shorter since the clock-generation group sits at the clock ports: 6 cells on clk_func and 4 on clk_div2 on arrangement one, against 12 and 9 before. The functional clock's root still matches the divider's clock-to-output and buffer, about 130 ps at SS on the reduced chip. |
 | The SRAM views have one corner | The fakeram Liberty is typical only, so flat timing inside the partitions at FF reads the SRAMs' clock-to-output and hold at typical values with the corner derate alone. The 274 other hold violations at FF with the trunk (720 with the stock tree) lie there. |
 | ODB bytes follow the checkout path | Synthesis keeps the top RTL's absolute path in the placed start, so a start placed again in a checkout at another path differs in bytes and rebuilds the stages that read it, though its DEF is the same (runs/odb-bytes.md). In one checkout the start is byte-identical from run to run. |
 | Full-size partition settings outside CI | The small partitions now take their utilization and clock from their own settings, so a changed figure in the full-size `floorplan.mk` utilization or in the period lines of `fft.sdc` and `fec.sdc` reaches only the full-size runs. |
-| Arrangement three is a start only | `chip_mixed` is placed and passes signoff's placement check, but its stock baselines, the first tool run on it and its release target's run are not done, because the machine was held by the two release runs. |
 | Planted-fault procedure | Of ten faults, nine count and F01 is shown equivalent: F01 became unreachable once `gcell_at` stopped rounding a pin on a gcell's edge into the gcell to its left. F08 was equivalent while the ready outputs had a max-delay bound; its line was rewritten with the board interface and it is caught by `constraints.func.io_delays` again, as is F09. F01 and F06 were missed at first and caught by unit cases added then, F10 by the synthetic `balanced` check. The fault table was committed after its first runs, not before. |
 | Partition sizes | On the first version the FFT had about 19,600 cells and the FEC about 20,600 (estimates of 15,000 and 18,000), so the flat chip has about 161,000 cells, not 132,000. Arrangement two has 180,963 as placed against an estimate of 144,000. Neither partition was padded or cut. |
 | Chip period set by the FFT | The FFT closes at 1500 ps with its link budget and the FEC at 1000 ps, so `clk_div2` runs at 3000 ps, three times the FEC's own limit. |

@@ -51,11 +51,16 @@ measured.
 
 ## Result
 
-The trunk build and its trim together, from the runs of this release on a
-machine running three trunk flows and a release run at once:
+The trunk build and its trim together at `2f423d4`, from `make trunk`,
+`make trunk-grid` and `make trunk-mixed` run side by side with
+`TRUNK_CORES=4`, beside a release run hardening its partitions:
 
-| Arrangement | Build (s) | Trim (s) | Together (s) |
-|---|---|---|---|
-| One | see README | see README | |
-| Two | see README | see README | |
-| Three | see README | see README | |
+| Arrangement | Build (s) | Trim (s) | Together (s) | Second release's trim (s) |
+|---|---|---|---|---|
+| One | 152 | 335 | 487 | 67 (trunk kept as routed) |
+| Two | 110 | 416 | 526 | 917 |
+| Three | 280 | 448 | 728 | |
+
+All three are within the twenty-minute aim. The judged figures of
+arrangements one and two equal those of the tool before these changes to
+the hundredth of a ps.
