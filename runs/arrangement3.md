@@ -269,8 +269,46 @@ slews from 320 to 389 ps against the 320 ps limit and a different set of
 nets. The trunk does not touch those nets. Their routes differ between the
 two runs, and the baseline's two runs, which are identical, give a noise of 0.
 
+## Run at `2f423d4`
+
+After run 5 the fold check was held in all three passes of the cut shift
+(`12cc947`). The plan then failed guide: `sinope_clk_func_l2_1_net`'s guides
+gave a way of 105 gcells against 171, and its legs lay side by side, because
+the moved cut's branch was routed another way for a site. The change was
+taken back (`1d5effd`), and the review's charge for gcells without a site
+(R63) and trim's filler and thread changes went in. Its plan is
+byte-identical to run 5's. `make trunk-mixed TRUNK_CORES=4`, beside the
+trunks of arrangements one and two and a release run's partitions, built in
+280 s, routed in 901 s and trimmed in 448 s, and the judge gave run 5's
+figures again, to the hundredth of a ps:
+
+```
+bar skew func/ss 8.45 43.92 met
+bar skew func/ff 3.45 32.38 met
+bar structure clk_func 12 - met
+bar structure clk_div2 12 - met
+bar spread clk_func 10.88 5 missed
+bar spread clk_div2 2.52 5 met
+drivers clk_func 13 2 10.88 2.715 3.54
+bar setup_tns func/ss 0.00 -5390.56 met
+bar other func/ss/slew 18 15 missed noise 0
+bar other func/ff/hold 267 872 met noise 0
+bar added_area chip -247.145 469.827 met
+```
+
+The `drivers` line is the audit's split of the one shared level fed by two
+drivers: within one driver the branches spread 10.88%, and the two drivers'
+mean lengths lie 2.715 um (3.54%) apart. The 18 other slew violations are on
+the input buffers of `u_fft1`'s data ports, `fft1_in_data[*]`, whose nets run
+from the top edge at x = 214 um to buffers at y = 204 to 215 um. Their
+extracted capacitance moved by up to 19 fF against the baseline's
+(`fft1_in_data[5]` 16.1 against 35.2 fF, `fft1_in_data[8]` 28.6 against
+18.5 fF), so a different set of nets crosses the limit.
+`runs/trunk-arrangement3.png` shows the trunk on the placement.
+
 ## Not run
 
-The trunk and a whole signoff run were not made when the baselines were
-recorded. The SRAM models missing from the `[[macro]]` entries and the
-start's unconnected supply pins were not mended.
+Signoff was not run on arrangement three's trunk in the used build folder;
+the release target runs its placement, routing and equivalence checks. The
+SRAM models missing from the `[[macro]]` entries of `signoff/chip_mixed.toml`
+and the start's unconnected supply pins were not mended.
