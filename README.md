@@ -34,16 +34,12 @@ You need OpenROAD, OpenSTA, Yosys, ORFS with the asap7 platform in
     make ci           # everything CI runs, including the reduced chip end to end
 
 The test command is `make ci`. `.ci/run` installs what it needs and calls it.
-A fresh clone of `d746bc5` took 1641 s on an idle 15-core machine with an
-empty HOME and build folder (353 passed, none failed), and fresh clones of
-later commits 2017 to 2998 s beside full-size runs (runs/ci.md). Most of the
-time goes to hardening the two small partitions and routing the reduced
-chip. The last measured run, of `6a01981` beside arrangement two's release
-run, took 4111 s with 430 passed and 5 failed: two faults since fixed, and
-three planted faults whose checks ran past the fault runner's 1800 s limit
-under that load. The reduced chip passed all 91 of its checks in that run,
-and the tool, flows and judge have not changed since. The unit and synthetic
-groups of the README's commit were run again alone and pass (118 and 98).
+A fresh clone of `fdb449c` took 1505 s with an empty HOME and build folder,
+556 passed and none failed, beside a full-size release run and, for its
+first 15 minutes, three full-size trunk flows (runs/ci.md). Four synthetic
+checks ran as listed misses (known issues). Most of the time goes to
+hardening the two small partitions and routing the reduced chip, and the
+planted faults in the code took the whole 1505 s beside them.
 
 Full-size runs, outside CI:
 
@@ -280,7 +276,7 @@ Each item is open, with its reason.
 
 | Item | Reason |
 |---|---|
-| CI takes over the twenty-minute aim | Fresh clones took 1641 s (`d746bc5`, idle) to 2998 s (`24f6128`, at a load of up to 40), runs/ci.md. The reduced chip is the longest chain: its two partitions take about 11 minutes side by side, mostly detailed routing, the placed top 3.5 minutes, the trunk's build, route and trim about 13 minutes, and the shifted partition's test 5 minutes after it. Two remedies were tried: the small partitions at 40% utilization and a 2000 ps clock, which saves about three CPU minutes each, and the unit groups side by side, which took the unit tests from about 7 to 3 minutes alone. CI was not measured on an idle machine, because both full-size release runs held the machine through the session. |
+| CI takes over the twenty-minute aim | The last fresh clone took 1505 s (`fdb449c`, beside a release run), earlier ones 1641 s (`d746bc5`, idle) to 4111 s (`6a01981`, at a load of 47), runs/ci.md. The reduced chip's chain took 1255 s of it: its two partitions about 11 minutes side by side, mostly detailed routing, the placed top, the trunk's build, route and trim, and the shifted partition's test after it. The planted faults in the code ran for the whole 1505 s beside it. Keeping the small partitions' exports outside the build folder, keyed by their stages' stamps, would take about 11 minutes off the chain; it is not built. |
 | Trim's own timing and the judge disagree by a few ps | On the reduced chip trim timed the routed chip at 58.11% of the SS bar where the judge reads 70% (14.24 of 20.44 ps), and the rerouted one at 59.26% where the judge reads about 53%, so trim's choice (R27) kept the routed chip, which the judge finds worse. Both meet every bar. Trim times the partitions through their abstracts, the judge through their netlists and SPEF, and the port slew is not charged (R16). |
 | Tests that still lack a failing case | R40's halving from the clean excess and R49 to R51 have no test that fails on the code before the fix. The case of `unit.root.moved_final_rebuilt` (R43) is a port three gcells from its leaf in a closed channel, where the pin margin refuses every detour; it passes only while the fit's cap on port wires ignores that margin, and about half the arc settings near it let the second build recover fully, so a later change to the cap can leave it without a moved port again. |
 | Arrangement three's level spread | clk_func's level of the first pieces below its two level-2 drivers spreads 10.88% before and after trim (5% bar). The router cut a detour hook whose foot held a repeater's input pin, taken in the third pass of the cut shift, which does not apply the fold check (R65). Two fixes were run: the fold check in the first two passes (the level stayed at 10.88%), and the check in every pass, whose plan then failed guide with a 105-gcell shortcut and was taken back. Trim's reguide lays the same geometry and the router cuts it again. A third attempt, checking every pin against the final pieces once they are laid out, is not built. |

@@ -22,6 +22,7 @@ repository with nothing cached.
 | `7e04be6` | 2127 s | 366 passed, 0 failed | Run with an empty HOME beside two full-size baselines on the dropped chips, the arrangement two release's baselines and trunk, and arrangement one's trunk and judges; the planted faults in the code took 2127 s of it |
 | `24f6128` | 2998 s | 338 passed, 2 failed | The unit group and the largest synthetic plan ran past their 600 s limits at a load of up to 40; both pass alone |
 | `6a01981` | 4111 s | 430 passed, 5 failed | Beside arrangement two's release run (four full-size baselines, then its trunk) at a load up to 47. `unit.root.moved_final_rebuilt` had lost its case to the bounded final wires (fixed in `4b20ff7`); the plan checker read a gcell centre on a partition edge as inside it in floating point (fixed in `2ed7224`); and the planted faults F02, F04 and F06 were missed because the clean copy's unit and Tcl checks and the faulty copies' ran past the runner's 1800 s limit under that load, so no check passed on the clean copy for them to fail. The reduced chip passed all 91 checks: 15.85 / 1.59 ps before trim and 6.84 / 3.71 ps after, against bars of 21.82 / 15.10 ps |
+| `fdb449c` | 1505 s | 556 passed, 0 failed | Fresh clone with an empty HOME, beside arrangement three's release run (partitions, then both baselines and its trunk) and, for its first 15 minutes, three full-size trunk flows at a load up to 46. Four synthetic checks ran as listed misses and printed `MISS` (README known issues) |
 
 ## Time
 
