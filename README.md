@@ -218,6 +218,7 @@ same figures as the tool of `a29ce30` gave:
 | Other hold at FF | 254 against 720 | 225 against 1010 |
 | Added area (um2) | -282.5 (bar 420.3) | -212.2 (bar 466.8) |
 | Build, trim (s) | 152, 335 | 110, 416 |
+| Signoff placement, routing, equivalence | pass | pass |
 
 Router access points (R14) were not planned to. The structure audit now
 splits every shared level fed by two or more drivers, and gives the largest
