@@ -180,8 +180,11 @@ before the tool ran on it, and the tool's first run, at the tool of
 because a root repeater found no site beside a partition's halo
 (runs/arrangement3.md). Four more runs found four more faults, each fixed
 before the next run (R63 to R67 in doc/design_review.rst). The figures below
-come from `make trunk-mixed` at `2f423d4` in a used build folder; its plan is
-byte-identical to that of run 5 in runs/arrangement3.md.
+come from one uninterrupted run of `make release-arrangement3` on a fresh
+clone of `2f423d4` with an empty build folder, from 01:41 to 02:54 UTC
+(runs/release-arrangement3.md, picture runs/trunk-arrangement3.png). A run of
+`make trunk-mixed` at the same commit in a used build folder gave the same
+figures to the hundredth of a ps.
 
 | Bar (arrangement three) | Baseline (run1 = run2) | sinope before trim | sinope after trim | State |
 |---|---|---|---|---|
@@ -193,7 +196,8 @@ byte-identical to that of run 5 in runs/arrangement3.md.
 | Setup TNS on cross-partition paths | -5390.56 ps at SS | | 0 | met |
 | Other violations within the noise of a rerun (0) | 872 hold at FF, 15 slew at SS | 239 hold, 18 slew | 267 hold at FF, 18 slew at SS | missed (slew) |
 | Added cell area within 2% (469.8 um2) | | | -247.1 um2 | met |
-| Trunk build within twenty minutes, with trim | | | build 280 s, trim 448 s | met |
+| Trunk build within twenty minutes, with trim | | | build 412 s, trim 390 s | met |
+| Placement, routing and equivalence by signoff | | | pass | met |
 
 The clk_func spread comes from the router cutting a detour hook whose foot
 holds a repeater's input pin (R65), and trim's reguide cut it again. The
@@ -202,8 +206,6 @@ whose nets run 130 um from the top edge through the channel that the trunk
 uses. With the trunk's wires there they were routed with up to 19 fF more
 (`fft1_in_data[5]`, 16.1 against 35.2 fF), and 18 of them miss the 320 ps
 limit against 15 in the baseline. Both misses are in the known issues.
-`make release-arrangement3` was started on a fresh clone of `2f423d4`; its
-figures are not in this README yet.
 
 Arrangements one and two were built again on their frozen starts with the
 same tool (`make trunk`, `make trunk-grid` at `2f423d4`, judged against
@@ -285,12 +287,11 @@ Each item is open, with its reason.
 | Planner cases still open (listed misses) | The synthetic check `repeater_pins` finds repeater pins beside another leg of their own branch on `i100_s9`, `i64_s17` and `i36_s5` (42, 23 and 5 of 316, 168 and 68 repeaters), and `pseudo_sinks` finds 2 of 28 pseudo-sinks sharing a sibling's way on `i100_s9`. They run in CI as listed misses (doc/testing.rst). Guide refuses such a plan when the pin gcell touches the other leg, as it did on arrangement three's second and fourth runs. |
 | A sited root route longer than the fit scores | In a review case with two keep-outs the sited root route came out 472 steps over the shortest path, past the 256 steps that the fit scores, and was built with a warning and a predicted spread of 0.84 ps (R63). No test covers it. |
 | The judge reads a chip without a trunk's structure as met | With no trunk level, every path has the same zero levels, so the structure bar reads met; the spread bar fails such a chip (runs/arrangement3.md, first run). |
-| Arrangement three's release run | `make release-arrangement3` was started on a fresh clone of `2f423d4` at 01:41 UTC; this README does not hold its figures. The figures above come from a used build folder. |
 | Cut reroutes ignore the run map | A repeater level's cut reroutes and its lengthening by two gcells lay their pieces without the run map, so those pieces can still run beside straps and other trunk wires. |
 | Detours can still be cut by the router | A branch more than 40 gcells short of its level, or one whose load finds no free gcell at the level length, keeps a detour, and the detailed router cut a detour 8 gcells deep on the reduced chip (design review R15). Root, final-stage and repeater-piece detours are cut too: on arrangement two two of the six first repeater pieces of clk_func, each 98 um with a long detour, routed 84.9 and 94.2 um. Trim measures them and refits, and both the judge and the report count those pieces with the final stage; the report lists that level apart as a final level of 15.78% with the two cut pieces (R62). |
 | Router access points (R14) | Planning to the router's access points is not built. Two first repeaters of one net are held 4 gcells apart. The audit now splits each shared level by driver: arrangements one and two have no shared level with two drivers, and on arrangement three's only such level the drivers' mean lengths lie 2.72 um (3.54%) apart, under the 5% bar but with the cut hook of R65 beside it. A level of 27.4 um with two drivers could still differ by up to 1.6 um (5.8%) from access points alone. |
 | The slew window is not charged to the skew | The window can widen to 25 ps (R16). On the release run the ports' slews spanned 13.4 ps at SS and 3.5 ps at FF, and the FEC copies' latencies follow their port slew by 0.38 and 0.23 ps per ps; slew, the arcs' midrange and the derate together leave at most 1.6 ps at SS and 2.8 ps at FF that the plan does not see, 4% and 9% of the bars (runs/release-arrangement1.md). No fix was made for that bound. |
-| Trim time | Build and trim together took 487 s on arrangement one, 526 s on arrangement two and 728 s on arrangement three at `2f423d4`, with three trunk flows and a release run on the machine, within the twenty-minute aim. Trim is about two thirds of it. Nearly all of trim is the detailed router's first two rounds, whose tile setup covers every tile that the touched nets cross and costs about a round of the stock route of the whole chip (runs/trim-time.md). Driving the router round by round was tried and left out, because it rests on a development flag. |
+| Trim time | Build and trim together took 487 s on arrangement one, 526 s on arrangement two and 728 s on arrangement three at `2f423d4`, with three trunk flows and a release run on the machine, and 802 s on arrangement three's release run, within the twenty-minute aim. Trim is about two thirds of it. Nearly all of trim is the detailed router's first two rounds, whose tile setup covers every tile that the touched nets cross and costs about a round of the stock route of the whole chip (runs/trim-time.md). Driving the router round by round was tried and left out, because it rests on a development flag. |
 | Root chains | Shorter since the clock-generation group sits at the clock ports: 6 cells on clk_func and 4 on clk_div2 on arrangement one, against 12 and 9 before. The functional clock's root still matches the divider's clock-to-output and buffer, about 130 ps at SS on the reduced chip. |
 | The SRAM views have one corner | The fakeram Liberty is typical only, so flat timing inside the partitions at FF reads the SRAMs' clock-to-output and hold at typical values with the corner derate alone. The 274 other hold violations at FF with the trunk (720 with the stock tree) lie there. |
 | ODB bytes follow the checkout path | Synthesis keeps the top RTL's absolute path in the placed start, so a start placed again in a checkout at another path differs in bytes and rebuilds the stages that read it, though its DEF is the same (runs/odb-bytes.md). In one checkout the start is byte-identical from run to run. |
