@@ -1,12 +1,14 @@
-# Arrangement three: the placed start
+# Arrangement three: start, baselines and the tool's runs
 
 Arrangement three (`chip_mixed`) places five `fft_part` and four `fec_part`
 off any regular grid, in `R0`, `MX`, `MY` and `R180`, with a narrow channel,
 a block footprint and a trunk-layer blockage, and the clock sources in the
 bottom-left corner. The floorplan, the orientations, the channel widths and
 the obstacles are described in the test chip document (section Arrangement
-three). Only the placed start has been built. No baseline, trunk, judge or
-full signoff run has been made on it.
+three). The sections below record the placed start as first built, its
+stock baselines, the tool's first run as it came out, the runs that
+followed with their fixes, and the run at `2f423d4`. The release run is in
+runs/release-arrangement3.md.
 
 ## Partition views
 
