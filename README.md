@@ -234,8 +234,8 @@ Trim's time went into the detailed router's first two rounds, whose tile
 setup covers every tile the touched nets cross (runs/trim-time.md). The
 fillers now stay out of the reroute and trim reroutes on the stage's cores.
 Trim took 335 to 448 s on the three arrangements with three trunk flows and
-a release run on the machine, against 917 to 1461 s in the second release's
-runs.
+a release run on the machine, and 390 s in arrangement three's release run,
+against 917 to 1461 s where the second release's runs rerouted.
 
 CI has a reduced case of arrangement three's features: the toy chip of the
 Tcl tests with its partitions in all four orientations, a 4.87 um channel,
