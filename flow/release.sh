@@ -83,19 +83,16 @@ signoff_checks() {
 }
 
 # Build the planner and harden the partitions from RTL
+# Every release target hardens the partitions with the same core count, which
+# the stage stamps hash, so that release targets run one after another in one
+# checkout share them. The drop's trunk and baselines make partition-drop
+# first, with its own core count, so it runs with that count here too.
 stage planner planner
-if [[ -n $drop ]]; then
-  # The drop's trunk and baselines make partition-drop first, with its own
-  # core count, so it runs with that count here too; a stamp made with
-  # another count would harden it again under them.
-  third=$(( cores / 3 ))
-  side_by_side "partition_fft:partition-fft_part PARTITION_CORES=$third" \
-    "partition_fec:partition-fec_part PARTITION_CORES=$third" "partition_drop:partition-drop"
-else
-  half=$(( cores / 2 ))
-  side_by_side "partition_fft:partition-fft_part PARTITION_CORES=$half" \
-    "partition_fec:partition-fec_part PARTITION_CORES=$half"
-fi
+third=$(( cores / 3 ))
+partitions=("partition_fft:partition-fft_part PARTITION_CORES=$third"
+  "partition_fec:partition-fec_part PARTITION_CORES=$third")
+[[ -n $drop ]] && partitions+=("partition_drop:partition-drop")
+side_by_side "${partitions[@]}"
 
 # Place the start
 # Every step that depends on the start runs with make's own core count,
