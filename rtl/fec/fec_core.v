@@ -96,10 +96,10 @@ module fec_core #(
   reg [ADDR_BITS-1:0]   write_position;
   reg [DEINT_BANKS-1:0] deint_full;
 
-  // Count frames in words. The FFT marks its own, shorter frames, so a sof
-  // inside an open frame is data, and only a closed frame waits for one.
+  // Count frames in words from each sof. A sof inside an open frame means
+  // the FFT was reset, so the open frame is dropped and a new one starts.
   wire                 rx_take = rx_valid & (rx_sof | in_frame);
-  wire [ADDR_BITS-1:0] rx_position = in_frame ? write_position : {ADDR_BITS{1'b0}};
+  wire [ADDR_BITS-1:0] rx_position = (in_frame & ~rx_sof) ? write_position : {ADDR_BITS{1'b0}};
   wire                 rx_last = rx_take & (rx_position == FRAME_WORDS - 1);
 
   wire other_bank = DEINT_BANKS == 2 ? ~write_bank : write_bank;
@@ -130,7 +130,8 @@ module fec_core #(
       lnk_ready <= 1'b0;
       lnk_phase <= 1'b0;
     end else begin
-      lnk_ready <= ready_next;
+      // the edge that ends rst leaves both banks empty
+      lnk_ready <= rst | ready_next;
       lnk_phase <= ~lnk_phase;
     end
   end

@@ -5,7 +5,8 @@ module fft_core #(
   parameter WIDTH = 16,
   parameter TWIDDLE_WIDTH = 16,
   parameter SRAM_STAGES = 2,
-  parameter FIFO_DEPTH = 3
+  parameter FIFO_DEPTH = 3,
+  parameter BLOCK_FRAMES = 4
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -22,6 +23,7 @@ module fft_core #(
 
   localparam N = 1 << LOG2N;
   localparam FILL_BITS = $clog2(FIFO_DEPTH + 1);
+  localparam BLOCK_BITS = (BLOCK_FRAMES > 1) ? $clog2(BLOCK_FRAMES) : 1;
 
   // Stages are taken in radix-2^3 groups of three from the input, and the
   // one or two stages left over form the last group.
@@ -134,7 +136,10 @@ module fft_core #(
       kind  <= kind_next;
     end
     advance  <= step;
-    in_ready <= !rst_early && room_accept && !dummy_next;
+
+    // The edge that ends rst leaves the buffer empty and no frame of zeros
+    // open, so ready is set from that state, not from the one before it.
+    in_ready <= !rst_early && (rst || room_accept && !dummy_next);
   end
 
   // keep the top WIDTH bits of each part
@@ -214,6 +219,11 @@ module fft_core #(
   reg        pair_sof;
   reg [31:0] pair_low;
 
+  // Only the first frame of each codeblock is marked on the link. Frames are
+  // counted from reset, so the first frame after a reset starts a codeblock.
+  reg [BLOCK_BITS-1:0] block_frame;
+  wire frame_out = advance && output_valid && !pair_high && output_first;
+
   always @(posedge clk) begin
     if (rst)
       pair_high <= 1'b0;
@@ -221,9 +231,15 @@ module fft_core #(
       pair_high <= !pair_high;
     if (advance && output_valid && !pair_high) begin
       pair_low <= output_sample;
-      pair_sof <= output_first;
+      pair_sof <= output_first && (block_frame == 0);
     end
   end
+
+  always @(posedge clk)
+    if (rst)
+      block_frame <= 0;
+    else if (frame_out)
+      block_frame <= (block_frame == BLOCK_FRAMES - 1) ? 0 : block_frame + 1'b1;
 
   fft_link_tx #(.DEPTH(FIFO_DEPTH)) link (
     .clk       (clk),

@@ -19,7 +19,8 @@ module fft_part (
     .WIDTH         (16),
     .TWIDDLE_WIDTH (16),
     .SRAM_STAGES   (2),
-    .FIFO_DEPTH    (3)
+    .FIFO_DEPTH    (3),
+    .BLOCK_FRAMES  (4)
   ) core (
     .clk       (clk),
     .rst_n     (rst_n),

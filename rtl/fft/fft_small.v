@@ -19,7 +19,8 @@ module fft_small (
     .WIDTH         (8),
     .TWIDDLE_WIDTH (8),
     .SRAM_STAGES   (1),
-    .FIFO_DEPTH    (3)
+    .FIFO_DEPTH    (3),
+    .BLOCK_FRAMES  (4)
   ) core (
     .clk       (clk),
     .rst_n     (rst_n),
