@@ -24,9 +24,18 @@ Each clock domain has its own reset input at the chip, ``fft_rst_n`` for
 passes its reset input through a three-stage synchronizer on its own clock, so
 that its logic enters and leaves reset on its own clock edge. The second stage
 is the early reset (``rst_early``) and the third is the reset of the logic
-(``rst``). The divider register is reset by the chip input ``div_rst_n``,
-which is held low only at power-up, because a divider held in reset stops
-``clk_div2`` and with it the FEC's own reset synchronizer.
+(``rst``). A reset is taken when its pin is low at a rising edge of the
+partition's clock (``clk_div2`` for ``fec_rst_n``), and a pin low at one such
+edge resets the logic for exactly one cycle.
+
+The divider register is reset by the chip input ``div_rst_n``, which is held
+low only at power-up, because a divider held in reset stops ``clk_div2`` and
+with it the FEC's own reset synchronizer. ``clk_div2`` is high while
+``div_rst_n`` is low. It falls at the first rising edge of ``clk`` after
+``div_rst_n`` rises and rises at the second. At power-up, hold ``fec_rst_n``
+low until ``clk_div2`` has risen at least once after ``div_rst_n`` rises.
+Released at the same ``clk`` edge as ``div_rst_n``, it would never be sampled
+low, and the FEC would run from its power-up state.
 
 FFT to FEC link
 ---------------
@@ -48,7 +57,7 @@ which the FFT produces two 32-bit complex samples.
    * - ``lnk_sof``
      - FFT to FEC
      - FFT flip-flop on ``clk``
-     - The word is the first of an FFT output frame
+     - The word is the first of a codeblock
    * - ``lnk_valid``
      - FFT to FEC
      - FFT flip-flop on ``clk``
@@ -114,15 +123,17 @@ Reset of one side alone
      - ``lnk_valid`` is cleared with the FFT's logic. A word on the link at
        the edge where the reset takes hold is delivered if that edge is common
        and ``lnk_ready`` is 1, so the FEC sees only whole words. The FFT's
-       partial frame is cut short. The FEC keeps counting words, so one of
-       its frames mixes words from before and after the reset, and it is back
-       in step with the FFT's frames from the end of that frame.
+       partial frame and the codeblock it belongs to are cut short. The FEC
+       holds its open frame until the first word of the next codeblock, which
+       carries ``lnk_sof``, and then drops it and opens a new frame there.
    * - FFT in reset
      - ``lnk_valid`` is 0 and ``in_ready`` is 0. No word is sent and no
        sample is accepted.
    * - FFT leaves reset
      - The FFT accepts input from the first ``clk`` cycle after reset and
-       starts a new frame at the next input start of frame.
+       starts a new frame at the next input start of frame. That frame is the
+       first of a new codeblock, so every codeblock sent from then on is
+       decoded.
 
 FFT partition
 -------------
@@ -167,6 +178,9 @@ one SRAM is the one simulated and hardened in CI.
    * - Output buffer (``FIFO_DEPTH``)
      - 3 words
      - 3 words
+   * - FFT frames per codeblock (``BLOCK_FRAMES``)
+     - 4
+     - 4
    * - Pipeline latency (``LATENCY``)
      - 73 steps
      - 11 steps
@@ -230,17 +244,25 @@ only stalls the pipeline.
 
 The output is in bit-reversed order. Output sample ``j`` of a frame holds
 ``X[bitrev(j)] / N``, where ``bitrev`` reverses the ``LOG2N`` bits of ``j``.
-The samples are paired into link words, the earlier in bits 31:0, and
-``lnk_sof`` is set on the word that holds output sample 0. The pipeline moves
+The samples are paired into link words, the earlier in bits 31:0.
+
+A codeblock is ``BLOCK_FRAMES`` consecutive frames, which make one FEC frame.
+The engine counts the frames it puts out from its reset, so the first frame
+after a reset starts a codeblock. ``lnk_sof`` is set on the word that holds
+output sample 0 of the first frame of each codeblock and on no other word.
+Frames of zeros are not counted. The pipeline moves
 one step for every sample that enters it, and a frame's first result leaves
 the pipeline ``LATENCY`` steps after the frame's first sample has entered.
 
 Because the pipeline moves only with input, the engine pushes out the last
 frame of a burst by itself. When a frame boundary is reached with no frame
 start on offer and results still inside, it runs a frame of zeros through the
-pipeline. This frame lasts ``N`` steps, ``in_ready`` is 0 during it and its
-results are discarded. A source that offers the next frame start at the
-boundary never sees it.
+pipeline. This frame lasts ``N`` steps and its results are discarded.
+``in_ready`` stays 1 in the boundary cycle in which the frame of zeros starts,
+so a frame start offered there is taken and a sample without ``in_sof`` is
+taken and dropped. It is 0 for the frame's other ``N - 1`` steps, also between
+two frames of zeros. A source that offers the next frame start at the
+boundary never sees the frame of zeros.
 
 Input flow control
 ~~~~~~~~~~~~~~~~~~
@@ -266,9 +288,10 @@ The third, ``rst``, resets the control registers synchronously: the frame
 counter and frame tags, the output pairing, the buffer, ``lnk_valid`` and the
 SRAM addresses. Delay lines, SRAM contents and pipeline data are not reset,
 because the frame tags mark them as not belonging to a frame. A reset cuts
-short every frame in the pipeline and drops the words in the buffer. A sample
-offered in the first cycle after ``rst`` is released is accepted and can start
-a frame. The register on ``lnk_phase`` has no reset, as the link requires.
+short every frame in the pipeline and drops the words in the buffer.
+``in_ready`` is set at the edge that ends ``rst`` from the state that the
+reset leaves, so a sample offered in the first cycle after ``rst`` is released
+is accepted and can start a frame, however short the reset. The register on ``lnk_phase`` has no reset, as the link requires.
 
 Ports
 ~~~~~
@@ -376,23 +399,23 @@ the FFT's period.
 Frames
 ~~~~~~
 
-A frame is exactly ``FRAME_WORDS`` link words. It opens at a word with
-``lnk_sof`` set that arrives while no frame is open, and it takes the next
-``FRAME_WORDS - 1`` words whatever their ``lnk_sof``. The FFT marks each of its
-own frames, which are a quarter of the FEC's (32 words from ``fft_part`` and 4
-from ``fft_small``), so every FEC frame holds four FFT frames and the
-``lnk_sof`` words inside it are data.
+A frame is one codeblock of exactly ``FRAME_WORDS`` link words, which the FFT
+sends as four of its own frames (32 words each from ``fft_part`` and 4 from
+``fft_small``) and marks with ``lnk_sof`` on the first word. A frame opens at
+every word with ``lnk_sof`` and takes the next ``FRAME_WORDS - 1`` words.
 
 Once a frame is closed, the FEC waits for the next word with ``lnk_sof`` and
 discards the words before it, so a sender frame longer than the FEC frame loses
-its tail. A sender frame that was cut short, by an FFT reset for example, is
-completed with the head of the next one, and the FEC realigns at the end of
-that frame. After its own reset the FEC opens its first frame at the next
-``lnk_sof`` word.
+its tail. A word with ``lnk_sof`` that arrives while a frame is open, because
+the FFT was reset in mid-codeblock, drops the open frame and opens a new one.
+Nothing is sent out for a dropped frame. After its own reset the FEC opens its
+first frame at the next ``lnk_sof`` word, so the codeblock in flight at the
+reset is lost and every later one is decoded.
 
 For every whole frame the partition sends its output words on consecutive
 cycles, the first with ``out_sof`` set. Bit ``j`` of output word ``k`` is data
-bit ``16k + j``, and the bits past the last data bit are 0.
+bit ``16k + j``, and the bits past the last data bit are 0. While ``out_valid``
+is 0, ``out_sof`` and ``out_data`` are 0.
 
 Soft bits
 ~~~~~~~~~
@@ -448,8 +471,9 @@ also free. Banks that the decoder frees in the meantime are not counted, so
 The forward pass takes one cycle per word, and a traceback waits until the
 previous frame's output words have gone. ``fec_part`` therefore sustains one
 frame every 146 cycles, about 88% of the link rate, and ``lnk_ready`` pushes
-back for the rest. A frame's last output word leaves about 410 cycles after
-its ``lnk_sof`` word is accepted.
+back for the rest. With a frame's words on consecutive cycles and the
+decoder idle, ``fec_part`` puts out the frame's last output word at the 406th
+``clk_div2`` edge after the edge that accepts its ``lnk_sof`` word.
 
 Reset
 ~~~~~
@@ -460,8 +484,10 @@ sections describe, and the third is ``rst``, which resets every other
 register synchronously. A reset discards the frame being received, every
 frame waiting in the deinterleaver or survivor memory, and an output frame in
 progress, which stops without its remaining words. SRAM contents are not
-cleared, because the bank flags that guard them are. The first word after
-reset is accepted at the first edge after ``rst`` is released.
+cleared, because the bank flags that guard them are. ``lnk_ready`` is set at
+the edge that ends ``rst`` from the empty banks that the reset leaves, so the
+first word after reset is accepted at the first edge after ``rst`` is
+released, however short the reset.
 
 Ports
 ~~~~~
@@ -491,7 +517,8 @@ Ports
      - Toggles at every edge out of early reset, from a flip-flop
    * - ``out_valid``, ``out_sof``, ``out_data[15:0]``
      - Out
-     - Decoded data, no backpressure
+     - Decoded data, no backpressure, ``out_sof`` and ``out_data`` 0 while
+       ``out_valid`` is 0
 
 Simulation
 ~~~~~~~~~~
@@ -1237,7 +1264,8 @@ The chip period is the shortest that both partitions meet,
 partition's own SDC (``flow/partition``). The partitions are hardened at
 ``P_fft`` = 1500 ps and ``P_fec`` = 1000 ps, so the period ``T`` is 1500 ps and
 ``clk_div2`` is 3000 ps. A change of either partition's period must be carried
-into ``set period`` of the four chip SDCs. The reduced chip's partitions are
+into ``set period`` of the six chip SDCs at ``T`` = 1500 ps, the functional and
+test SDCs of ``chip_top``, ``chip_grid`` and ``chip_mixed``. The reduced chip's partitions are
 hardened at 2000 ps each to keep CI short, so ``chip_small`` runs at ``T`` =
 2000 ps. Its inputs then have 250 ps more for both setup and hold than the
 figures below give, and its outputs 500 ps more for setup.
@@ -1283,7 +1311,8 @@ Board interface
 The chip has no PLL. The board clocks the chip and its own devices from one
 clock, which the SDC takes as it arrives at the chip's clock port: the
 virtual clock ``board``, and ``board_div2`` at half the rate for the FEC
-side, in phase with ``clk_div2`` once both dividers leave reset together.
+side, in phase with ``clk_div2`` once both dividers leave reset together
+(Clocks and resets gives the chip divider's phase).
 Every port path counts the clock's insertion delay up to the partition
 register, hold included, so a trunk that moves the insertion delay moves
 the port slacks with it.

@@ -6,7 +6,8 @@ set chip_period 1500
 source /opt/signoff/sdc.tcl
 
 # Clock
-# The chip's clk_div2, at twice the chip period. No driving cell on clk:
+# The FEC's own limit, shorter than clk_div2's 3000 ps at the top, where
+# it runs at twice the chip period. No driving cell on clk:
 # write_timing_model would add its delay to every arc of the abstract. The
 # slew stands for the top's final trunk stage.
 create_clock -name clk -period $clk_period [get_ports clk]
