@@ -453,6 +453,35 @@ replay on an undropped copy and place every new cell ``FIXED``, and so must
 the list followed by trim's delta, joined as ``flow/trunk/drop.sh`` joins
 them. The test takes about ten seconds.
 
+RTL smoke tests
+---------------
+
+``tests/run_fft_smoke.sh`` and ``tests/run_fec_smoke.sh`` simulate one
+partition each, ``fft_small`` or ``fft_part`` and ``fec_small`` or
+``fec_part``, against its reference model in ``tests/models``. The CI runs
+the small wrappers. Set ``FFT_RTL`` or ``FEC_RTL`` to a folder of RTL to
+simulate another copy of the partition, for example an older one, with the
+same testbench.
+
+Both testbenches follow the codeblock rule of the link. A codeblock is one
+FEC frame of ``FRAME_WORDS`` link words, carried by four FFT frames, and
+only its first word has ``lnk_sof``. The FFT testbench expects ``lnk_sof``
+on the first word of the first frame after every FFT reset and of every
+fourth frame after it, and 0 on every other word. It fails unless it has
+seen frames with and without the mark, an FFT reset that came inside a
+codeblock, and a frame checked after a frame of zeros, which must not count.
+
+The FEC testbench sends ``lnk_sof`` only at codeblock starts and frames the
+words as the FEC must: every ``lnk_sof`` opens a frame and drops a frame
+still open, and after an FEC reset the words before the next ``lnk_sof`` are
+skipped. Short frames, and the frames cut by its two FFT resets, are
+followed by the next codeblock's ``lnk_sof``, so the FEC must send nothing
+for them and decode the next codeblock from that word. The model decodes
+every frame that the stream completes and none that it drops, and every
+output word is checked against it in order. The run fails unless it has
+dropped a frame, dropped the frame cut by each FFT reset, checked a frame
+that opened inside a dropped one, and skipped words after an FEC reset.
+
 FFT to FEC chain
 ----------------
 

@@ -140,15 +140,25 @@ module fec_part_tb;
   integer frame_epoch = 0;
   integer frame_taken = 0;
   integer frame_start;
+  reg     frame_reopened = 1'b0;
+  reg     expect_reopened [0:MAX_ROWS-1];
+
+  // frames dropped by a sof, and words before the first sof after an FEC reset
+  integer frames_dropped = 0;
+  integer fft_reset_drops = 0;
+  reg     fft_reset_open = 1'b0;
+  reg     sof_since_release = 1'b1;
+  integer words_skipped = 0;
 
   // first-transfer checks after each reset
   reg     fft_was_reset = 1'b1;
   integer fft_commons = -1;
   integer fft_first_checks = 0;
 
-  // Frame the words as the FEC must. A sof word opens a frame while none is
-  // open, the frame takes exactly frame_words words, and an FEC reset closes
-  // it. The model has decoded a frame from every sof word of the stream.
+  // Frame the words as the FEC must. Every sof word opens a frame and drops
+  // the one still open, a frame takes exactly frame_words words, and an FEC
+  // reset closes it. The model has decoded every frame that the stream
+  // completes, and none that a sof drops.
   task record_transfer;
     begin
       fft_log[link_words] = lnk_data;
@@ -156,9 +166,25 @@ module fec_part_tb;
       if (frame_epoch != fec_epoch) begin
         frame_epoch = fec_epoch;
         frame_taken = 0;
+        sof_since_release = 1'b0;
       end
-      if (frame_taken == 0 && lnk_sof)
+
+      if (lnk_sof) begin
+        if (frame_taken > 0) begin
+          frames_dropped = frames_dropped + 1;
+          if (fft_reset_open)
+            fft_reset_drops = fft_reset_drops + 1;
+          $display("[%0t] frame from source frame %0d word %0d dropped after %0d words by the sof of frame %0d",
+                   $time, frame_start / slot, frame_start % slot, frame_taken, link_frame);
+        end
+        frame_reopened = frame_taken > 0;
         frame_start = link_frame * slot + link_word;
+        frame_taken = 0;
+        fft_reset_open = 1'b0;
+        sof_since_release = 1'b1;
+      end else if (frame_taken == 0 && !sof_since_release)
+        words_skipped = words_skipped + 1;
+
       if (frame_taken > 0 || lnk_sof)
         frame_taken = frame_taken + 1;
       if (frame_taken == frame_words) begin
@@ -166,10 +192,14 @@ module fec_part_tb;
         if (rows[frame_start] === 16'hffff || expect_tail == MAX_ROWS)
           fail("frame that the model has not decoded");
         else begin
+          // a reset only closes frames, so the model sees every drop that the bench does
+          if (frame_reopened && flags[rows[frame_start]][0] !== 1'b1)
+            fail("frame opened on a dropping sof that the model did not drop");
           expect_row[expect_tail] = rows[frame_start];
           expect_epoch[expect_tail] = fec_epoch;
           expect_frame[expect_tail] = frame_start / slot;
           expect_word[expect_tail] = frame_start % slot;
+          expect_reopened[expect_tail] = frame_reopened;
           expect_tail = expect_tail + 1;
         end
       end
@@ -284,11 +314,7 @@ module fec_part_tb;
   integer out_position = 0;
   integer frames_checked = 0;
   integer last_checked = -1;
-  integer previous_epoch = -1;
-  reg     previous_out_of_step = 1'b0;
-  integer inner_sof_frames = 0;
-  integer realigned_frames = 0;
-  integer misaligned_starts = 0;
+  integer reopened_frames = 0;
   integer lost_to_reset = 0;
   integer cut_outputs = 0;
   integer idle_cycles = 0;
@@ -348,18 +374,11 @@ module fec_part_tb;
       index = expect_head - 1;
       frames_checked = frames_checked + 1;
       last_checked = expect_frame[index];
-      if (flags[out_row][0])
-        inner_sof_frames = inner_sof_frames + 1;
-      if (expect_word[index] != 0)
-        misaligned_starts = misaligned_starts + 1;
-      if (previous_epoch == expect_epoch[index] && previous_out_of_step)
-        realigned_frames = realigned_frames + 1;
-      $display("[%0t] frame from source frame %0d word %0d decoded, %0d words checked%0s%0s", $time,
+      if (expect_reopened[index])
+        reopened_frames = reopened_frames + 1;
+      $display("[%0t] frame from source frame %0d word %0d decoded, %0d words checked%0s", $time,
                expect_frame[index], expect_word[index], out_words,
-               flags[out_row][0] ? ", sof inside" : "",
-               previous_epoch == expect_epoch[index] && previous_out_of_step ? ", realigned" : "");
-      previous_epoch = expect_epoch[index];
-      previous_out_of_step = flags[out_row][1];
+               expect_reopened[index] ? ", opened inside a dropped frame" : "");
       out_row = -1;
     end
   endtask
@@ -398,7 +417,8 @@ module fec_part_tb;
 
   // Cut the FFT's frame short with a reset. The source stops after the last
   // word of a cut frame and the reset waits for the link to empty, so the FEC
-  // gets exactly the stream that the model framed.
+  // gets exactly the stream that the model framed. The next frame's sof must
+  // drop the cut frame.
   task reset_fft_after_cut(input integer cycles, input integer kind);
     integer cut_frame;
     begin
@@ -412,6 +432,7 @@ module fec_part_tb;
         @(negedge clk);
         fft_rst_n = 1'b0;
         fft_resets = fft_resets + 1;
+        fft_reset_open = 1'b1;
         $display("[%0t] FFT reset for %0d clk cycles after %0d of %0d words of frame %0d", $time,
                  cycles, lengths[cut_frame], frame_words, cut_frame);
         hold_at_frame = 1'b0;
@@ -443,7 +464,8 @@ module fec_part_tb;
     wait (source_frame >= 8);
     gap_percent = 0;
 
-    // FEC reset in the first piece of a split frame, so that it starts on an inner sof
+    // FEC reset in the first FFT frame of a codeblock, so that it skips the
+    // rest and opens at the next codeblock
     split_frame = next_kind(source_frame + 1, KIND_SPLIT);
     wait (source_frame >= frame_count
           || source_frame == split_frame && source_word == frame_words / 8);
@@ -559,19 +581,22 @@ module fec_part_tb;
         fail("no output frame was cut by a reset");
       if (resumed != 5)
         fail("a reset was not followed by a decoded frame");
-      if (inner_sof_frames == 0)
-        fail("no frame with a sof word inside was checked");
-      if (realigned_frames == 0)
-        fail("no frame after an out-of-step frame was checked");
-      if (misaligned_starts == 0)
-        fail("no frame opened on a sof inside a source frame");
+      if (frames_dropped == 0)
+        fail("no frame was dropped by a sof inside it");
+      if (reopened_frames == 0)
+        fail("no frame that opened inside a dropped frame was checked");
+      if (fft_reset_drops != fft_resets)
+        fail("a frame cut by an FFT reset was not dropped at the next sof");
+      if (words_skipped == 0)
+        fail("no word arrived before the first sof after an FEC reset");
 
       $display("fec tb: %0d link words, %0d stalled common edges, %0d FEC and %0d FFT resets",
                link_words, stalls, fec_resets, fft_resets);
       $display("fec tb: %0d frames checked, %0d lost to FEC resets, %0d outputs cut by reset",
                frames_checked, lost_to_reset, cut_outputs);
-      $display("fec tb: %0d frames with a sof inside, %0d realigned, %0d opened on an inner sof",
-               inner_sof_frames, realigned_frames, misaligned_starts);
+      $display("fec tb: %0d frames dropped by a sof, %0d of them cut by an FFT reset, %0d checked frames opened on such a sof",
+               frames_dropped, fft_reset_drops, reopened_frames);
+      $display("fec tb: %0d words skipped before the first sof after an FEC reset", words_skipped);
       $display("fec tb: first transfers checked after %0d FEC and %0d FFT resets",
                fec_first_checks, fft_first_checks);
       if (errors == 0) begin

@@ -8,6 +8,7 @@ module fft_part_tb;
   localparam N = 1 << `FFT_LOG2N;
   localparam WORDS = N / 2;
   localparam FRAMES = `FFT_FRAMES;
+  localparam BLOCK_FRAMES = `FFT_BLOCK_FRAMES;
 
   // scenario frames
   localparam FFT_RESET_FRAME_1 = 4;
@@ -147,6 +148,18 @@ module fft_part_tb;
   integer   frames_cut = 0;
   integer   fec_reset_words = 0;
 
+  // codeblock marks, counted from the frame after each FFT reset
+  integer   block_first = 0;
+  integer   frames_marked = 0;
+  integer   frames_unmarked = 0;
+  integer   resets_inside_block = 0;
+  integer   frames_started = 0;
+  reg       rst_before = 1'b1;
+  reg       block_start;
+  integer   zero_frames = 0;
+  integer   zero_frame_next = -1;
+  integer   frames_after_zeros = 0;
+
   task receive;
     begin
       words_received = words_received + 1;
@@ -159,6 +172,8 @@ module fft_part_tb;
           $display("cycle %0d: frames %0d to %0d cut by the FFT reset after %0d of %0d words, frame %0d restarts",
                    cycle, receive_frame, jump_frame - 1, receive_word, WORDS, jump_frame);
           frames_cut = frames_cut + jump_frame - receive_frame;
+          frames_marked = frames_marked + 1;
+          block_first = jump_frame;
           receive_frame = jump_frame;
           receive_word = 1;
         end
@@ -166,8 +181,25 @@ module fft_part_tb;
       end else if (receive_frame >= FRAMES) begin
         fail("word received after the last frame");
       end else begin
-        if (lnk_sof !== (receive_word == 0))
-          fail("lnk_sof does not mark the first word of the frame");
+        // The first word of every fourth frame after a reset starts a codeblock.
+        block_start = receive_word == 0 && (receive_frame - block_first) % BLOCK_FRAMES == 0;
+        if (lnk_sof !== block_start) begin
+          fail(block_start ? "lnk_sof missing on the first word of a codeblock"
+                           : "lnk_sof on a word that does not start a codeblock");
+          if (errors <= 20)
+            $display("  frame %0d word %0d, frame %0d of its codeblock", receive_frame, receive_word,
+                     (receive_frame - block_first) % BLOCK_FRAMES);
+        end
+        if (receive_word == 0) begin
+          if (block_start)
+            frames_marked = frames_marked + 1;
+          else
+            frames_unmarked = frames_unmarked + 1;
+          if (zero_frame_next >= 0 && receive_frame >= zero_frame_next) begin
+            frames_after_zeros = frames_after_zeros + 1;
+            zero_frame_next = -1;
+          end
+        end
         if (lnk_data !== expected[receive_frame*WORDS + receive_word]) begin
           fail("link word differs from the model");
           if (errors <= 20)
@@ -226,6 +258,32 @@ module fft_part_tb;
       must_jump = 1'b1;
     end
     divided_edge <= !divided_edge;
+  end
+
+  // Frames of zeros must not count towards a codeblock. Remember the next
+  // real frame, so that its mark is known to follow one.
+  always @(posedge clk)
+    if (dut_rst === 1'b1)
+      zero_frame_next = -1;
+    else if (dut.core.step && dut.core.start_dummy) begin
+      zero_frames = zero_frames + 1;
+      if (zero_frame_next < 0)
+        zero_frame_next = send_frame;
+    end
+
+  // Count the frames that the core started on the link, so that a reset
+  // is known to have come inside a codeblock.
+  always @(posedge clk) begin
+    if (dut_rst === 1'b1 && !rst_before && frames_started % BLOCK_FRAMES != 0) begin
+      resets_inside_block = resets_inside_block + 1;
+      $display("cycle %0d: FFT reset after %0d of the %0d frames of a codeblock", cycle,
+               frames_started % BLOCK_FRAMES, BLOCK_FRAMES);
+    end
+    if (dut_rst === 1'b1)
+      frames_started = 0;
+    else if (dut.core.advance && dut.core.output_valid && !dut.core.pair_high && dut.core.output_first)
+      frames_started = frames_started + 1;
+    rst_before = dut_rst === 1'b1;
   end
 
   // Throughput while streaming
@@ -310,6 +368,12 @@ module fft_part_tb;
       fail("timed out before every frame was received");
     if (frames_cut < 2)
       fail("the FFT resets cut fewer frames than expected");
+    if (frames_marked < 3 || frames_unmarked == 0)
+      fail("too few frames checked with and without lnk_sof");
+    if (resets_inside_block == 0)
+      fail("no FFT reset came inside a codeblock");
+    if (frames_after_zeros == 0)
+      fail("no frame checked after a frame of zeros");
     if (fec_reset_words == 0)
       fail("no word was sent at the edge where the FEC entered reset");
     if (stream_cycles == 0 || stream_stalls != 0) begin
@@ -318,6 +382,8 @@ module fft_part_tb;
     end
     $display("summary: %0d words received, %0d frames checked, %0d frames cut, %0d words sent as the FEC entered reset, %0d streaming cycles without a stall",
              words_received, FRAMES - frames_cut, frames_cut, fec_reset_words, stream_cycles);
+    $display("summary: %0d frames start a codeblock, %0d do not, %0d FFT resets inside a codeblock, %0d frames of zeros, %0d frames checked after one",
+             frames_marked, frames_unmarked, resets_inside_block, zero_frames, frames_after_zeros);
     if (errors == 0) begin
       $display("PASS %0s", `FFT_NAME);
       $finish;

@@ -7,6 +7,7 @@ set -euo pipefail
 top=${1:?usage: $0 fft_part|fft_small [seed]}
 seed=${2:-7}
 root=$(cd "$(dirname "$0")/.." && pwd)
+rtl=${FFT_RTL:-$root/rtl/fft}
 out=$root/build/sim/fft/$top
 mkdir -p "$out"
 
@@ -23,9 +24,9 @@ echo "smoke $top: writing $frames frames of vectors"
 python3 "$root/tests/models/fft_model.py" "$top" "$out" --seed "$seed" --frames "$frames"
 
 # compile
-echo "smoke $top: compiling"
+echo "smoke $top: compiling with the RTL in $rtl"
 iverilog -g2012 -Wall -Wno-timescale -o "$out/sim.vvp" -s fft_part_tb -I "$out" \
-  "$root"/rtl/fft/*.v "$root/rtl/models/fakeram7_256x32.v" "$root/tb/fft_part_tb.v" \
+  "$rtl"/*.v "$root/rtl/models/fakeram7_256x32.v" "$root/tb/fft_part_tb.v" \
   2>&1 | tee "$out/compile.log"
 [[ -s $out/sim.vvp ]] || { echo "FAIL $top: compile"; exit 1; }
 

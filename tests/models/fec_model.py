@@ -145,11 +145,13 @@ def pack_info(decoder, info):
 
 
 def frame_starts(sofs, frame_words):
-    """Positions in a word stream at which the FEC opens a frame.
+    """Frame starts by the link rule from before codeblock marks.
 
     A word with sof opens a frame when none is open, and the frame takes
     exactly frame_words words, sof or not. Words outside a frame are dropped.
-    Only frames that the stream completes are listed.
+    Only frames that the stream completes are listed. The chain model still
+    marks every FFT frame and frames its stream this way, which gives the
+    frames that link_frames gives when only codeblock starts are marked.
     """
     starts = []
     taken = 0
@@ -165,14 +167,42 @@ def frame_starts(sofs, frame_words):
     return starts
 
 
+def link_frames(sofs, frame_words):
+    """Frames that the FEC decodes from a word stream, and those it drops.
+
+    Every word with sof opens a frame, and a frame still open then is
+    dropped. Without sof a frame takes exactly frame_words words, and words
+    outside a frame are dropped. Returns the start of every frame that the
+    stream completes, with 1 when its sof dropped an open frame, and the start
+    of every frame dropped.
+    """
+    starts, dropped = [], []
+    taken = 0
+    for position, sof in enumerate(sofs):
+        if sof:
+            if taken:
+                dropped.append(start)
+            reopened = int(taken > 0)
+            start = position
+            taken = 0
+        elif taken == 0:
+            continue
+        taken += 1
+        if taken == frame_words:
+            starts.append((start, reopened))
+            taken = 0
+    return starts, dropped
+
+
 # Frame kinds, with the codes that tb/fec_part_tb.v reads from kinds.hex
 KIND_CODES = {"clean": 0, "noisy": 1, "heavy": 2, "random": 3, "saturated": 4,
               "long": 5, "junk": 6, "split": 7, "short": 8, "cut": 9, "cut_late": 10}
 
 # The testbench resets the FEC inside a split frame, then the FFT after a cut
 # frame and later after a cut_late frame, so the cycle offers them in that
-# order. Every short or cut frame is followed by a frame with its own sof,
-# which the FEC must take as data.
+# order. A split frame is a codeblock sent as four FFT frames, of which only
+# the first is marked. Every short or cut frame is followed by a frame with
+# its own sof, which drops the short frame and must decode whole.
 KINDS = ["clean", "noisy", "split", "clean", "heavy", "short", "clean", "clean",
          "random", "split", "clean", "saturated", "clean", "noisy", "clean", "long",
          "junk", "cut", "clean", "clean", "short", "clean", "heavy", "clean",
@@ -200,10 +230,6 @@ def make_frame(decoder, kind, rng):
     elif kind == "junk":
         length = int(rng.integers(1, width))
         sofs[0] = 0
-    elif kind == "split":
-        # pieces of a quarter frame, each marked like an FFT frame
-        for piece in range(0, width, width // 4):
-            sofs[piece] = 1
     elif kind == "short":
         length = int(rng.integers(2, width - 1))
     elif kind == "cut":
@@ -226,25 +252,26 @@ def generate(args):
         stream += [(frame["sofs"][word], frame["words"][word], index, word)
                    for word in range(frame["length"])]
 
-    # Decode a frame from every sof word, since a reset of the FEC can make
-    # it open a frame at any of them
+    # Decode every frame that the stream completes. A reset of either side
+    # only closes frames, so the FEC can decode no others.
+    sofs = [item[0] for item in stream]
+    starts, dropped = link_frames(sofs, width)
     rows = [0xFFFF] * (len(frames) * slot)
     flags, expected = [], []
-    for position, (sof, _, index, word) in enumerate(stream):
-        if not sof or position + width > len(stream):
-            continue
-        taken = stream[position:position + width]
+    for position, reopened in starts:
+        _, _, index, word = stream[position]
         rows[index * slot + word] = len(flags)
-        inner_sof = any(item[0] for item in taken[1:])
-        out_of_step = position + width < len(stream) and not stream[position + width][0]
-        flags.append(int(inner_sof) | int(out_of_step) << 1)
-        expected += decoder.decode([item[1] for item in taken])
+        flags.append(reopened)
+        expected += decoder.decode([item[1] for item in stream[position:position + width]])
 
-    # check the frames that decode to their own data without a reset
-    starts = frame_starts([item[0] for item in stream], width)
+    # check the frames that decode to their own data
     errors = 0
     own = 0
-    for position in starts:
+    for position in range(len(stream)):
+        if sofs[position] and stream[position][3] != 0:
+            errors += 1
+            print(f"fec_model: sof inside source frame {stream[position][2]}", file=sys.stderr)
+    for position, _ in starts:
         _, _, index, word = stream[position]
         frame = frames[index]
         if word != 0 or frame["kind"] not in SELF_DECODING:
@@ -256,8 +283,7 @@ def generate(args):
             errors += 1
             print(f"fec_model: frame {index} ({frame['kind']}) does not decode to its data",
                   file=sys.stderr)
-    inner = sum(1 for position in starts
-                if any(item[0] for item in stream[position + 1:position + width]))
+    reopened = sum(flags)
 
     os.makedirs(args.out, exist_ok=True)
 
@@ -283,12 +309,11 @@ def generate(args):
     print(f"fec_model: {args.frames} frames for {args.wrapper} in {args.out} ({summary})")
     print(f"fec_model: K={decoder.K}, {decoder.states} states, {decoder.steps} steps, "
           f"{decoder.info_bits} data bits, {decoder.metric_bits}-bit metrics")
-    print(f"fec_model: {len(stream)} link words, {len(flags)} frames decoded from sof words, "
-          f"{len(starts)} framed without resets, {inner} of them with a sof inside, "
+    print(f"fec_model: {len(stream)} link words, {len(starts)} frames decoded, "
+          f"{len(dropped)} dropped by a sof inside, {reopened} opened on such a sof, "
           f"{own} decoding to their own data")
     if errors:
-        print(f"fec_model: FAIL, {errors} of {own} frames do not decode to their own data",
-              file=sys.stderr)
+        print(f"fec_model: FAIL, {errors} errors in the frames or their decoding", file=sys.stderr)
         return 1
     return 0
 

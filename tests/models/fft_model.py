@@ -13,8 +13,8 @@ import sys
 import numpy as np
 
 CONFIGS = {
-    "fft_part": {"log2n": 6, "width": 16, "twiddle_width": 16},
-    "fft_small": {"log2n": 3, "width": 8, "twiddle_width": 8},
+    "fft_part": {"log2n": 6, "width": 16, "twiddle_width": 16, "block_frames": 4},
+    "fft_small": {"log2n": 3, "width": 8, "twiddle_width": 8, "block_frames": 4},
 }
 
 
@@ -223,6 +223,7 @@ def main():
         stream.write("`define FFT_WIDTH %d\n" % width)
         stream.write("`define FFT_TWIDDLE_WIDTH %d\n" % config["twiddle_width"])
         stream.write("`define FFT_FRAMES %d\n" % args.frames)
+        stream.write("`define FFT_BLOCK_FRAMES %d\n" % config["block_frames"])
         stream.write("`define FFT_SEED %d\n" % args.seed)
         stream.write("`define FFT_VECTORS \"%s\"\n" % os.path.abspath(args.outdir))
     print("model: wrote %d frames of %d samples for %s to %s" % (args.frames, 1 << log2n, args.top, args.outdir))
