@@ -330,12 +330,14 @@ reference model into ``build/sim/fft``, compiles ``tb/fft_part_tb.v`` with
 Icarus Verilog and runs it. The model checks its own arithmetic against
 NumPy's FFT before it writes anything. The testbench plays the FEC, with
 ``lnk_phase`` toggling at every second edge and random stalls on
-``lnk_ready``, and checks every link word and ``lnk_sof`` against the model.
-It runs random input gaps, back-to-back frames that must not stall, an FEC
+``lnk_ready``, and checks every link word against the model and ``lnk_sof``
+against the codeblock rule. It runs random input gaps, back-to-back frames that must not stall, an FEC
 reset with a word accepted at the edge where it takes hold, and two FFT
 resets in mid-frame, after each of which a sample must be accepted in the
-first cycle and the next frame must arrive whole. It also fails if a link
-output changes at an edge that is not common while both sides run. It ends
+first cycle and the next frame must arrive whole and start a codeblock. It
+also fails if a link output changes at an edge that is not common while both
+sides run, and unless it has seen an FFT reset inside a codeblock and a frame
+after a frame of zeros. It ends
 with a ``PASS`` or ``FAIL`` line and a non-zero exit status on failure. The
 SRAM model in ``rtl/models`` drives X on its read data except in the cycle
 after a read.
@@ -528,20 +530,20 @@ fec_small``. The script generates random frames with the reference model
 (``tests/models/fec_model.py``) into ``build/sim/fec/<wrapper>``, compiles
 ``tb/fec_part_tb.v`` with Icarus Verilog and runs it. The testbench plays the
 FFT side of the link on its own ``clk`` at twice the FEC's clock. It frames
-the words that it sends by the rule above, and the model has decoded a frame
-starting at every ``lnk_sof`` word of the stream, so every output word is
-checked against the model whichever word a reset leaves the FEC on.
+the words that it sends by the rule above, and the model decodes every frame
+that the stream completes and none that a ``lnk_sof`` drops, so every output
+word is checked against the model in order.
 
 The sequence covers back-to-back frames, random gaps, longer and stray frames,
-saturated and noisy samples, frames sent in four pieces that each carry
-``lnk_sof`` and must decode whole, and short frames that the FEC completes
-with the next frame's head. An FEC reset in the first piece of such a frame
-makes the FEC open on an inner ``lnk_sof``. Two FFT resets each follow a frame
-cut short, one after a third of a frame and one three words before its end.
-There are also an FEC reset at a frame boundary and one during an output
-frame, and the first transfer after every reset is checked. The run fails
-unless it has checked a frame with ``lnk_sof`` inside, a frame that opened on
-an inner ``lnk_sof``, and a frame after a realignment. It also compares every
+saturated and noisy samples, codeblocks sent in four pieces with ``lnk_sof``
+on the first, and short frames that the next codeblock's ``lnk_sof`` drops.
+Two FFT resets each cut a frame short, one after a third of a frame and one
+three words before its end. An FEC reset in the middle of a codeblock makes
+the FEC skip to the next one. There are also an FEC reset at a frame
+boundary and one during an output frame, and the first transfer after every
+reset is checked. The run fails unless it has dropped a frame, dropped the
+frame cut by each FFT reset, checked a frame that opened inside a dropped
+one, and skipped words after an FEC reset. It also compares every
 word that the FFT side counted as sent with the words seen on ``clk_div2``,
 so a word lost or repeated at the link fails the run. The macro models in
 ``rtl/models`` drive X on the read data except after a read, so a read port
