@@ -66,7 +66,7 @@ that they read.
      - unit, synthetic and Tcl tests
    * - code
      -
-     - the RTL smoke tests, the link test, the chain test
+     - the RTL smoke tests (``fec_part`` too), the link test, the chain test
    * - faults
      -
      - the planted faults in the code, at a lower priority (``nice``)
@@ -472,8 +472,93 @@ first with ``clk_func`` and then, after a reset of both partitions, with
 ``clk_test`` (10 ns and 13 ns). In each mode it checks that ``clk`` has the
 selected clock's period and ``clk_div2`` twice that, and it requires all 32
 FEC frames on each lane, every output word equal to the model's, with no
-gap inside a frame and no extra frame. It prints a ``PASS`` or ``FAIL`` line
-per mode, and the run takes a few seconds.
+gap inside a frame and no extra frame.
+
+Each mode then has three runs in which one side is reset alone. A run
+starts with both sides in reset, releases the FEC and then the FFT, and
+sends nine clean codeblocks at full rate (``in_valid`` high, ``in_sof`` on
+the first sample of every FFT frame). A codeblock is one FEC frame, which
+``fft_small`` sends as four FFT frames. The model writes a set of codeblocks
+for each run into ``lane<i>_reset_input.hex`` and
+``lane<i>_reset_expected.hex``, and it fails unless each codeblock decodes to
+its own data and no frame taken one to three FFT frames out of step decodes
+to any codeblock of the set. Both lanes are checked, and the reset lands in
+codeblock 2.
+
+.. list-table:: Runs with one side reset
+   :header-rows: 1
+
+   * - Run
+     - Reset
+     - Codeblocks that may be missing
+   * - FFT reset in the last FFT frame
+     - ``fft_rst_n`` low for 2 ``clk`` cycles (5 with ``clk_test``) as the
+       FFT takes the second sample of the fourth FFT frame. The FEC then
+       holds 4 words of the codeblock.
+     - 2, which must give no output
+   * - FFT reset, two FFT frames in the FEC
+     - The same, once lane 0's FEC has captured 9 words of the codeblock. The
+       FFT has then taken the first samples of codeblock 3, which is sent
+       again from its start.
+     - 2, which must give no output
+   * - FEC reset
+     - ``fec_rst_n`` low for 2 ``clk`` cycles (6 with ``clk_test``), one or
+       three ``clk_div2`` edges, once lane 0's FEC has captured 6 words of
+       the codeblock
+     - 2, which must give no output, and 1, which was still in the FEC
+
+After an FFT reset the source drops the rest of the cut codeblock and offers
+codeblock 3 while the FFT is in reset, and the FFT must take its first
+sample in the first cycle after ``rst`` falls. The two FFT runs exist because
+at full rate the FFT's output buffer stays full after the stall at each
+codeblock boundary, so the FEC holds a little over two FFT frames of a
+codeblock only when the FFT has finished taking it.
+
+The checker matches every output frame to a codeblock by its decoded words.
+A frame must equal the data of the next codeblock due, or of a later one if
+every codeblock skipped may be missing. A frame that equals the data of a
+codeblock that never reached the FEC whole fails too, because a frame with
+ten or more of its words and the head of the next codeblock often decodes to
+its data. After the last codeblock the run waits 400 ``clk`` cycles for any
+extra frame. Every codeblock whose first sample enters the FFT after the
+reset must decode. The test prints a ``PASS`` or ``FAIL`` line for the clocks
+and for each run, and takes about 5 s.
+
+Resets at one clock edge
+------------------------
+
+A reset pin low at exactly one rising edge E of the partition's clock makes
+``rst`` 1 from E+2 to E+3 only. Each of these checks requires the transfer
+in the first cycle after ``rst`` is released, not merely a ready that rises
+later, and first checks that ``rst_early`` and ``rst`` follow that pattern.
+
+.. list-table:: One-edge reset checks
+   :header-rows: 1
+
+   * - Check
+     - Stimulus
+     - Required
+   * - FFT, in ``tb/chip_link_tb.v``
+     - A lone frame on both lanes from the FFT's release, then ``fft_rst_n``
+       low at one ``clk`` edge two cycles into the frame of zeros that
+       follows, while ``in_ready`` is 0. A frame with ``in_sof`` is offered
+       from the cycle after E+3.
+     - ``in_ready`` is 1 in the cycle after E+3, and lane 0 queues the
+       frame's 4 words with ``lnk_sof`` on the first
+   * - FEC, in ``tb/chip_link_tb.v``
+     - Both lanes at full rate until lane 0's deinterleaver is full,
+       ``lnk_ready`` is 0 and the FFT holds a word, with the bank being read
+       at least 8 words from its end. ``fec_rst_n`` is low at one
+       ``clk_div2`` edge.
+     - ``lnk_ready`` is 1 after E+3, and the FEC captures the word at E+4
+   * - FEC, in ``tb/fec_reset_tb.v``
+     - The same on the partition alone, with words offered at every edge,
+       both banks of ``fec_part`` full (the one bank of ``fec_small``)
+     - The same, and the captured word is the one that waited
+
+The link test runs the first two in each mode, and
+``tests/run_fec_smoke.sh`` runs the third after the smoke bench for the same
+wrapper. Each adds well under a second.
 
 Continuous integration
 ----------------------
@@ -484,8 +569,8 @@ clear message when ``openroad``, ``sta``, ``yosys`` or the ORFS platform is
 missing, sets an empty ``HOME``, and runs ``make ci`` under a 175-minute
 limit, with each test held to two hours. Its last line is the ``N passed, N failed`` count, with a cut-short
 run counted as a failure. Besides the tests above, ``make ci`` runs the RTL
-smoke tests of both small partitions, the link test, the chain test, the
-judge's negative tests and the planted faults.
+smoke tests of both small partitions and of ``fec_part``, the link test, the
+chain test, the judge's negative tests and the planted faults.
 
 Planted faults
 --------------

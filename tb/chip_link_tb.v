@@ -8,6 +8,7 @@ module link_source #(
   input  wire        clk,
   input  wire        rst,
   input  wire        enable,
+  input  wire        full_rate,
   input  wire [15:0] frame,
   input  wire        in_ready,
   output reg         in_valid,
@@ -38,7 +39,7 @@ module link_source #(
     end
     if (rst)
       position = 0;
-    offered  = enable && (rst || ($random(seed) & 7) != 0);
+    offered  = enable && (rst || full_rate || ($random(seed) & 7) != 0);
     in_valid <= offered;
     in_sof   <= offered && position == 0;
     in_data  <= $random(seed);
@@ -186,6 +187,7 @@ module chip_link_tb;
   reg fec_rst_n = 1'b0;
   reg div_rst_n = 1'b0;
   reg stream_on = 1'b0;
+  reg full_rate = 1'b0;
 
   always #5.0 clk_func = ~clk_func;
   always #6.5 clk_test = ~clk_test;
@@ -196,6 +198,22 @@ module chip_link_tb;
   wire        in_ready [0:1];
   integer     accepted [0:1];
 
+  // The testbench's own samples replace the sources' while own_samples is set
+  reg         own_samples = 1'b0;
+  reg         own_valid [0:1];
+  reg         own_sof   [0:1];
+  reg  [31:0] own_data  [0:1];
+  wire        pin_valid [0:1];
+  wire        pin_sof   [0:1];
+  wire [31:0] pin_data  [0:1];
+
+  assign pin_valid[0] = own_samples ? own_valid[0] : in_valid[0];
+  assign pin_sof[0]   = own_samples ? own_sof[0]   : in_sof[0];
+  assign pin_data[0]  = own_samples ? own_data[0]  : in_data[0];
+  assign pin_valid[1] = own_samples ? own_valid[1] : in_valid[1];
+  assign pin_sof[1]   = own_samples ? own_sof[1]   : in_sof[1];
+  assign pin_data[1]  = own_samples ? own_data[1]  : in_data[1];
+
   chip_small dut (
     .clk_func       (clk_func),
     .clk_test       (clk_test),
@@ -203,13 +221,13 @@ module chip_link_tb;
     .fft_rst_n      (fft_rst_n),
     .fec_rst_n      (fec_rst_n),
     .div_rst_n      (div_rst_n),
-    .fft0_in_valid  (in_valid[0]),
-    .fft0_in_sof    (in_sof[0]),
-    .fft0_in_data   (in_data[0]),
+    .fft0_in_valid  (pin_valid[0]),
+    .fft0_in_sof    (pin_sof[0]),
+    .fft0_in_data   (pin_data[0]),
     .fft0_in_ready  (in_ready[0]),
-    .fft1_in_valid  (in_valid[1]),
-    .fft1_in_sof    (in_sof[1]),
-    .fft1_in_data   (in_data[1]),
+    .fft1_in_valid  (pin_valid[1]),
+    .fft1_in_sof    (pin_sof[1]),
+    .fft1_in_data   (pin_data[1]),
     .fft1_in_ready  (in_ready[1]),
     .fec0_out_valid (),
     .fec0_out_sof   (),
@@ -228,10 +246,12 @@ module chip_link_tb;
   wire [15:0] frame = 1 << dut.u_fft0.core.LOG2N;
 
   link_source #(.SEED(11)) source0 (
-    .clk(clk), .rst(dut.u_fft0.core.rst), .enable(stream_on), .frame(frame), .in_ready(in_ready[0]),
+    .clk(clk), .rst(dut.u_fft0.core.rst), .enable(stream_on), .full_rate(full_rate),
+    .frame(frame), .in_ready(in_ready[0]),
     .in_valid(in_valid[0]), .in_sof(in_sof[0]), .in_data(in_data[0]), .accepted(accepted[0]));
   link_source #(.SEED(23)) source1 (
-    .clk(clk), .rst(dut.u_fft1.core.rst), .enable(stream_on), .frame(frame), .in_ready(in_ready[1]),
+    .clk(clk), .rst(dut.u_fft1.core.rst), .enable(stream_on), .full_rate(full_rate),
+    .frame(frame), .in_ready(in_ready[1]),
     .in_valid(in_valid[1]), .in_sof(in_sof[1]), .in_data(in_data[1]), .accepted(accepted[1]));
 
   link_monitor #(.LANE(0)) monitor0 (
@@ -240,7 +260,7 @@ module chip_link_tb;
     .push(dut.u_fft0.core.link.push),
     .push_word({dut.u_fft0.core.link.push_sof, dut.u_fft0.core.link.push_data}),
     .lnk_valid(dut.lnk0_valid), .lnk_word({dut.lnk0_sof, dut.lnk0_data}), .lnk_ready(dut.lnk0_ready),
-    .in_valid(in_valid[0]), .in_ready(in_ready[0]),
+    .in_valid(pin_valid[0]), .in_ready(in_ready[0]),
     .fec_rst(dut.u_fec0.core.rst), .rx_valid(dut.u_fec0.core.rx_valid),
     .rx_word({dut.u_fec0.core.rx_sof, dut.u_fec0.core.rx_data}));
   link_monitor #(.LANE(1)) monitor1 (
@@ -249,9 +269,52 @@ module chip_link_tb;
     .push(dut.u_fft1.core.link.push),
     .push_word({dut.u_fft1.core.link.push_sof, dut.u_fft1.core.link.push_data}),
     .lnk_valid(dut.lnk1_valid), .lnk_word({dut.lnk1_sof, dut.lnk1_data}), .lnk_ready(dut.lnk1_ready),
-    .in_valid(in_valid[1]), .in_ready(in_ready[1]),
+    .in_valid(pin_valid[1]), .in_ready(in_ready[1]),
     .fec_rst(dut.u_fec1.core.rst), .rx_valid(dut.u_fec1.core.rx_valid),
     .rx_word({dut.u_fec1.core.rx_sof, dut.u_fec1.core.rx_data}));
+
+  // Offer own_left[i] samples on lane i at full rate, in frames of the FFT's
+  // length, the first with in_sof
+  integer own_left [0:1];
+  integer own_taken [0:1];
+  integer own_seed = 5;
+  integer own_lane;
+
+  initial
+    for (own_lane = 0; own_lane < 2; own_lane = own_lane + 1) begin
+      own_left[own_lane] = 0;
+      own_taken[own_lane] = 0;
+      own_valid[own_lane] = 1'b0;
+      own_sof[own_lane] = 1'b0;
+      own_data[own_lane] = 32'd0;
+    end
+
+  always @(posedge clk) begin : own_driver
+    integer i;
+    reg taken;
+    for (i = 0; i < 2; i = i + 1) begin
+      taken = own_samples && own_valid[i] && in_ready[i] === 1'b1;
+      if (taken) begin
+        own_left[i] = own_left[i] - 1;
+        own_taken[i] = own_taken[i] + 1;
+      end
+      own_valid[i] <= own_samples && own_left[i] > 0;
+      own_sof[i] <= own_samples && own_left[i] > 0 && own_taken[i] % frame == 0;
+      if (taken || !own_valid[i])
+        own_data[i] <= $random(own_seed);
+    end
+  end
+
+  // Words that lane 0's FFT queues for the link
+  integer pushed = 0;
+  reg     first_push_sof = 1'b0;
+
+  always @(negedge clk)
+    if (dut.u_fft0.core.link.push === 1'b1) begin
+      if (pushed == 0)
+        first_push_sof = dut.u_fft0.core.link.push_sof;
+      pushed = pushed + 1;
+    end
 
   integer errors = 0;
   integer phase_sent;
@@ -309,6 +372,121 @@ module chip_link_tb;
     end
   endtask
 
+  // Wait for the falling edge of clk after the next rising edge of clk_div2
+  task after_fec_edge;
+    begin
+      @(negedge clk);
+      while (clk_div2 !== 1'b1)
+        @(negedge clk);
+    end
+  endtask
+
+  // Reset the FFT with rst_n low at one rising edge E of clk only, a few
+  // cycles into the frame of zeros that follows a lone frame, which is
+  // offered from the FFT's release. rst is then 1 from E+2 to E+3, and a
+  // frame offered from the cycle after E+3 must be taken there.
+  task reset_fft_one_edge(input [8*40-1:0] name);
+    integer lane;
+    begin
+      own_samples = 1'b1;
+      for (lane = 0; lane < 2; lane = lane + 1) begin
+        own_taken[lane] = 0;
+        own_left[lane] = frame;
+      end
+      while (own_left[0] != 0 || own_left[1] != 0)
+        @(negedge clk);
+      while (in_ready[0] !== 1'b0)
+        @(negedge clk);
+      repeat (2) @(negedge clk);
+      check(in_ready[0] === 1'b0 && in_ready[1] === 1'b0 && own_valid[0] === 1'b0,
+            "in_ready is not 0 a few cycles into the frame of zeros");
+      check(dut.u_fft0.core.rst === 1'b0 && dut.u_fft0.core.rst_early === 1'b0,
+            "the FFT is in reset before its one-edge reset");
+
+      // rst_n low at the rising edge E between these two falling edges
+      fft_rst_n = 1'b0;
+      @(negedge clk);
+      fft_rst_n = 1'b1;
+      @(negedge clk);
+      check(dut.u_fft0.core.rst_early === 1'b1 && dut.u_fft0.core.rst === 1'b0,
+            "rst_early is not 1 alone after E+1");
+      @(negedge clk);
+      check(dut.u_fft0.core.rst === 1'b1, "rst is not 1 after E+2");
+      check(in_ready[0] === 1'b0 && in_ready[1] === 1'b0, "in_ready is 1 while rst is 1");
+
+      // offer a frame from the cycle after E+3
+      pushed = 0;
+      for (lane = 0; lane < 2; lane = lane + 1) begin
+        own_taken[lane] = 0;
+        own_left[lane] = frame;
+      end
+      @(negedge clk);
+      check(dut.u_fft0.core.rst === 1'b0, "rst is still 1 after E+3");
+      for (lane = 0; lane < 2; lane = lane + 1)
+        if (!(pin_valid[lane] === 1'b1 && pin_sof[lane] === 1'b1 && in_ready[lane] === 1'b1)) begin
+          errors = errors + 1;
+          $display("%t lane %0d FAIL: %0s: in_ready is %b in the first cycle after rst is released, so the sample with in_sof offered there is not taken",
+                   $time, lane, name, in_ready[lane]);
+        end
+
+      // the frame must come out whole, its first word marked
+      repeat (60) @(negedge clk);
+      check(own_left[0] == 0 && own_left[1] == 0, "the frame after the one-edge reset was not taken");
+      check(pushed == frame / 2 && first_push_sof === 1'b1,
+            "lane 0 did not queue the frame after the one-edge reset whole, with lnk_sof on its first word");
+      own_samples = 1'b0;
+      $display("%t %0s: %0d words queued, the first with lnk_sof %b", $time, name, pushed,
+               first_push_sof);
+    end
+  endtask
+
+  // Reset the FEC with rst_n low at one rising edge E of clk_div2 only, with
+  // its deinterleaver full, lnk_ready 0 and the FFT holding a word. The bank
+  // being read must be far from its end, so that it is still full when rst
+  // takes hold. rst is then 1 from E+2 to E+3, and the word must cross at E+4.
+  task reset_fec_one_edge(input [8*40-1:0] name);
+    integer cycles;
+    begin
+      full_rate = 1'b1;
+      cycles = 0;
+      @(negedge clk);
+      while (!(clk_div2 === 1'b0 && &dut.u_fec0.core.deint_full === 1'b1
+               && dut.lnk0_ready === 1'b0 && dut.lnk0_valid === 1'b1
+               && (!dut.u_fec0.core.reading
+                   || dut.u_fec0.core.read_index < dut.u_fec0.core.FRAME_WORDS - 8))
+             && cycles < 4000) begin
+        @(negedge clk);
+        cycles = cycles + 1;
+      end
+      check(cycles < 4000, "the FEC's deinterleaver never filled with lnk_ready 0");
+      $display("%t %0s: deinterleaver full, lnk_ready 0 and a word waiting", $time, name);
+
+      // rst_n low at the rising edge E of clk_div2 just ahead
+      fec_rst_n = 1'b0;
+      after_fec_edge;
+      fec_rst_n = 1'b1;
+      after_fec_edge;
+      check(dut.u_fec0.core.rst_early === 1'b1 && dut.u_fec0.core.rst === 1'b0,
+            "the FEC's rst_early is not 1 alone after E+1");
+      after_fec_edge;
+      check(dut.u_fec0.core.rst === 1'b1, "the FEC's rst is not 1 after E+2");
+      check(&dut.u_fec0.core.deint_full === 1'b1, "a bank was freed before the FEC's rst took hold");
+      check(dut.lnk0_ready === 1'b0, "lnk_ready is 1 while the FEC's rst is 1");
+      after_fec_edge;
+      check(dut.u_fec0.core.rst === 1'b0, "the FEC's rst is still 1 after E+3");
+      check(|dut.u_fec0.core.deint_full === 1'b0, "deint_full is not clear after E+3");
+      if (!(dut.lnk0_ready === 1'b1 && dut.lnk0_valid === 1'b1)) begin
+        errors = errors + 1;
+        $display("%t lane 0 FAIL: %0s: lnk_ready is %b in the first cycle after rst is released, so the waiting word does not cross there",
+                 $time, name, dut.lnk0_ready);
+      end
+      after_fec_edge;
+      check(dut.u_fec0.core.rx_valid === 1'b1, "the FEC did not capture a word at E+4");
+      full_rate = 1'b0;
+      traffic(400, name);
+    end
+  endtask
+
   task run_mode(input [8*8-1:0] mode);
     integer first_fft, first_fec;
     begin
@@ -318,6 +496,7 @@ module chip_link_tb;
       fec_rst_n = 1'b1;
       repeat (8) @(negedge clk);
       fft_rst_n = 1'b1;
+      reset_fft_one_edge({mode, " FFT reset at one edge"});
       stream_on = 1'b1;
       traffic(600, {mode, " normal traffic"});
       reset_fft(1, {mode, " FFT reset, released at an even edge"});
@@ -325,9 +504,10 @@ module chip_link_tb;
       reset_fec({mode, " FEC reset"});
       reset_fft(0, {mode, " FFT reset again"});
       reset_fec({mode, " FEC reset again"});
-      check(monitor0.fft_first_accepts + monitor1.fft_first_accepts - first_fft == 2 * 4,
+      reset_fec_one_edge({mode, " FEC reset at one edge"});
+      check(monitor0.fft_first_accepts + monitor1.fft_first_accepts - first_fft == 2 * 5,
             "missed a sample in the first cycle after an FFT reset");
-      check(monitor0.fec_first_transfers + monitor1.fec_first_transfers - first_fec == 2 * 2,
+      check(monitor0.fec_first_transfers + monitor1.fec_first_transfers - first_fec == 2 * 3,
             "missed a link transfer in the first cycle after an FEC reset");
     end
   endtask

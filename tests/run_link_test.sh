@@ -17,6 +17,7 @@ echo "link test: compiling"
 for model in SIMPLE INVBUF SEQ; do
   ls "$cells"/asap7sc7p5t_${model}_RVT_TT_*.v >/dev/null
 done
+rm -f "$work/chip_link_tb.vvp" "$work/chip_link_tb.log"
 iverilog -g2012 -s chip_link_tb -o "$work/chip_link_tb.vvp" \
   "$root/tb/chip_link_tb.v" "$root/rtl/top/chip_small.v" \
   $fft_sources $fec_sources "$root"/rtl/models/*.v \

@@ -18,7 +18,7 @@ CHIP_GROUPS := '$(CHIP_GROUP)' '$(JUDGE_GROUP)' '$(SHIFT_GROUP)' '$(FLOW_GROUP)'
 # faults in the code run as three groups beside the reduced chip. The faults
 # run at a lower priority, because the reduced chip is the longest chain and
 # would otherwise share its cores with up to seven planner builds.
-CODE_GROUP := fft_smoke=tests/run_fft_smoke.sh+fft_small;fec_smoke=tests/run_fec_smoke.sh+fec_small;link=tests/run_link_test.sh;chain=tests/run_chain_test.sh
+CODE_GROUP := fft_smoke=tests/run_fft_smoke.sh+fft_small;fec_smoke=tests/run_fec_smoke.sh+fec_small;fec_part=tests/run_fec_smoke.sh+fec_part;link=tests/run_link_test.sh;chain=tests/run_chain_test.sh
 FAULT_GROUP := faults_code=nice+-n+10+faults/run+--checks+unit+synthetic+tcl+--jobs+6
 
 .PHONY: test ci test-unit test-synthetic test-tcl test-reduced

@@ -18,6 +18,11 @@ FEC = "fec_small"
 # decodes to nothing in particular but reaches the saturation paths.
 RANDOM_EVERY = 4
 
+# Runs with a reset of one side, two of the FFT and one of the FEC, and their
+# codeblocks: three before the reset and six after it
+RESET_RUNS = 3
+RESET_CODEBLOCKS = 9
+
 # A QPSK amplitude that keeps N times the inverse transform within 16 bits
 AMPLITUDE = 2800
 
@@ -87,6 +92,36 @@ def make_lane(decoder, config, fec_frames, rng):
     return samples, expected, len(starts), own, sum(w is not None for w in wanted)
 
 
+def make_reset_set(decoder, config, codeblocks, rng):
+    """Clean codeblocks for the reset runs, each decoded on its own."""
+    log2n = config["log2n"]
+    fft_words = (1 << log2n) // 2
+    samples, blocks, expected = [], [], []
+    failures = 0
+    for _ in range(codeblocks):
+        info = [int(b) for b in rng.integers(0, 2, decoder.info_bits)]
+        coded = decoder.transmit(info, AMPLITUDE, 0, rng)
+        block = []
+        for first in range(0, decoder.frame_words, fft_words):
+            inputs = input_frame(coded[first:first + fft_words], log2n)
+            samples += inputs
+            block += link_frame(inputs, config)
+        blocks.append(block)
+        expected.append(decoder.decode(block))
+        failures += expected[-1] != fec_model.pack_info(decoder, info)
+
+    # A checker that matches frames to codeblocks must be able to tell them
+    # apart, also from a frame that an FEC out of step by one to three FFT
+    # frames takes across two of them.
+    straddling = [decoder.decode(blocks[k][shift:] + blocks[k + 1][:shift])
+                  for k in range(codeblocks - 1)
+                  for shift in range(fft_words, decoder.frame_words, fft_words)]
+    keys = [tuple(result) for result in expected]
+    failures += len(set(keys)) != len(keys)
+    failures += sum(tuple(result) in keys for result in straddling)
+    return samples, [word for result in expected for word in result], failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", required=True)
@@ -119,6 +154,25 @@ def main():
                   file=sys.stderr)
             failures += 1
 
+    # Clean codeblocks for the runs with one side reset, from a generator of
+    # their own so that the vectors above stay as they were
+    reset_rng = np.random.default_rng([args.seed, 1])
+    reset_codeblocks = RESET_RUNS * RESET_CODEBLOCKS
+    for lane in range(2):
+        reset_samples, reset_expected, bad = make_reset_set(decoder, config, reset_codeblocks,
+                                                            reset_rng)
+        with open(os.path.join(args.out, f"lane{lane}_reset_input.hex"), "w") as handle:
+            handle.write(header)
+            handle.writelines(f"{word:08x}\n" for word in reset_samples)
+        with open(os.path.join(args.out, f"lane{lane}_reset_expected.hex"), "w") as handle:
+            handle.write(header)
+            handle.writelines(f"{word:04x}\n" for word in reset_expected)
+        print(f"chain model: lane {lane}, {reset_codeblocks} clean codeblocks for the reset runs")
+        if bad:
+            print(f"chain model: FAIL, lane {lane} has reset codeblocks that do not decode to "
+                  f"their data, repeat or decode like a straddling frame", file=sys.stderr)
+            failures += 1
+
     with open(os.path.join(args.out, "chain_vectors.vh"), "w") as handle:
         handle.write(header)
         handle.write(f"`define CHAIN_LOG2N {config['log2n']}\n")
@@ -126,6 +180,8 @@ def main():
         handle.write(f"`define CHAIN_FEC_FRAMES {args.fec_frames}\n")
         handle.write(f"`define CHAIN_FRAME_WORDS {decoder.frame_words}\n")
         handle.write(f"`define CHAIN_OUT_WORDS {decoder.out_words}\n")
+        handle.write(f"`define CHAIN_RESET_RUNS {RESET_RUNS}\n")
+        handle.write(f"`define CHAIN_RESET_CODEBLOCKS {RESET_CODEBLOCKS}\n")
     return 1 if failures else 0
 
 
