@@ -459,7 +459,8 @@ RTL smoke tests
 ``tests/run_fft_smoke.sh`` and ``tests/run_fec_smoke.sh`` simulate one
 partition each, ``fft_small`` or ``fft_part`` and ``fec_small`` or
 ``fec_part``, against its reference model in ``tests/models``. The CI runs
-the small wrappers. Set ``FFT_RTL`` or ``FEC_RTL`` to a folder of RTL to
+the small wrappers, and ``fec_part`` as well for its one-edge reset with both
+banks full. Set ``FFT_RTL`` or ``FEC_RTL`` to a folder of RTL to
 simulate another copy of the partition, for example an older one, with the
 same testbench.
 
