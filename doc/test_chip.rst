@@ -1246,8 +1246,8 @@ crosses in the first FEC cycle after each FEC reset. The sequence runs with
 ``clk_func`` and then with ``clk_test`` (13 ns against 10 ns): normal
 traffic, an FFT reset released at an even and at an odd ``clk`` edge, an FEC
 reset, and both again, and then a reset pin low at one edge of each side while
-its ready output is 0 for another reason (a frame of zeros, or both
-deinterleaver banks full), after which the transfer must come in the first
+its ready output is 0 for another reason (a frame of zeros, or a full
+deinterleaver), after which the transfer must come in the first
 cycle after ``rst`` is released. The script prints ``PASS`` or ``FAIL`` and exits with
 1 on a failure. ``FFT_SOURCES`` or ``FEC_SOURCES`` run it on a variant of a
 partition's RTL.
