@@ -231,7 +231,7 @@ Power grid
    * - M5
      - Vertical
      - 0.12
-     - 5.4
+     - 2.7
      - 0.3
    * - M6
      - Horizontal
@@ -241,7 +241,7 @@ Power grid
    * - M7
      - Vertical
      - 0.544
-     - 10.8
+     - 5.4
      - 2.0
 
 The M7 straps are the partition's ``VDD`` and ``VSS`` pins in the LEF, and
@@ -249,6 +249,11 @@ the top level lands its M8 straps on them. The M6 to M7 vias use a cut pitch
 of 0.08 um, because pdngen's default pitch breaks the V6 spacing rule of the
 ASAP7 deck. The SRAM supply pins run along M4 and are reached from the M5
 straps.
+
+The M5 and M7 pitches are half those of the platform's grid. With the
+platform's pitches, the flow's static analysis at SS read 6.2% worst drop on
+the placed ``fft_part``, where the partition's share of the IR-drop limit is
+4% of the supply. Halving both pitches brings it to 2.8%.
 
 Constraints
 -----------
