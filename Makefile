@@ -12,6 +12,7 @@ all: planner
 -include flow/partition/partition.mk
 -include flow/top/top.mk
 -include flow/trunk/trunk.mk
+-include flow/top/ir.mk
 -include judge/judge.mk
 -include tests/tests.mk
 

@@ -20,8 +20,8 @@ The flow is a fragment of the top Makefile. From the repository's root::
     make partition-fec_small       # one design
 
 Each design runs through synthesis, floorplan, placement, clock tree,
-routing and the final stage of ORFS, then the abstracts, the abstract check
-and a timing report. Every step is wrapped in ``scripts/stage``, so it runs
+routing and the final stage of ORFS, then the abstracts, the abstract check,
+a timing report and the static IR drop check. Every step is wrapped in ``scripts/stage``, so it runs
 again only when the content of its inputs changes, and a change to a late
 stage's settings reruns that stage and those after it. ORFS keeps every
 stage's database under ``build/part/<design>/results``, with logs and reports
@@ -58,6 +58,17 @@ The results that other parts of the project read are copied to
 
 ``build/part/<design>/timing.ss.txt`` and ``timing.ff.txt`` hold the routed
 timing of each corner, from a fresh ``sta`` session with that corner alone.
+
+``build/part/<design>/ir.txt`` holds the static IR drop at the slow corner,
+from ``flow/partition/ir.tcl`` on the exported database, SPEF and SDC. It
+gives the partition's total power, the worst drop on VDD and on VSS from the
+M7 supply pins in mV and in percent of the supply, the share and a
+``verdict`` line. The stage fails when either drop is over the share
+(``PARTITION_IR_SHARE``, 4% of the supply, see the specification), and
+when a file cannot be read, a net has no M7 pin or the analysis reports no
+drop. The top's check reads the power from this file. The stage is the last
+of a design and no earlier stage reads it, so a partition hardened before it
+existed runs this stage alone.
 
 ``make partition-drop`` hardens ``fec_part`` again for a netlist drop, in
 ``build/part-drop/fec_part`` with stamps of its own. It runs the same flow

@@ -1225,6 +1225,44 @@ The baseline is the same placed top run through OpenROAD's
 ``clock_tree_synthesis`` with insertion delay on, its stock repair steps,
 global and detailed routing and extraction, and judged by the same scripts.
 
+Static IR drop
+--------------
+
+Static IR drop is held to 5% of the supply on each supply net, VDD and VSS,
+at the slow corner, where VDD is 0.63 V. This is the sign-off bar for static
+drop. The drops of the two levels add, because the worst cell of a partition
+sees the top's drop at the partition's supply pins plus the partition's own
+drop from those pins, so the bar is shared out between the levels.
+
+.. list-table:: Shares of the static drop
+   :header-rows: 1
+
+   * - Level
+     - Ideal sources
+     - Loads
+     - Share
+     - Limit at 0.63 V
+   * - Partition
+     - its M7 supply pins
+     - its own cells and SRAMs
+     - 4%
+     - 25.2 mV
+   * - Top
+     - its M8 supply pins
+     - its own cells and the M7 pins of every partition instance, each
+       instance drawing its own partition's power
+     - 1%
+     - 6.3 mV
+
+The shares add up to the bar: 4% + 1% = 5%, that is 25.2 mV + 6.3 mV =
+31.5 mV = 0.05 x 0.63 V.
+
+The drop is OpenROAD's static analysis (``analyze_power_grid``) of the
+routed database with its extracted SPEF. Each instance draws the power that
+OpenSTA gives it at SS with its default vectorless activity. The sign-off
+tool's own drop check runs on a simulated workload instead, and the project
+does not run it.
+
 Command reference
 -----------------
 

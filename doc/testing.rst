@@ -39,8 +39,8 @@ group can wait for a test of another group to end (an entry
 ``wait=NAME``), or for a point that the test marks in its run
 (``wait=NAME.POINT``, which also ends when the test ends without the mark).
 
-``make ci`` runs seven groups side by side. The reduced chip marks its
-placed start, its baseline and its trunk, and three groups wait for the part
+``make ci`` runs eight groups side by side. The reduced chip marks its
+placed start, its baseline and its trunk, and four groups wait for the part
 that they read.
 
 .. list-table:: Groups of ``make ci``
@@ -61,6 +61,9 @@ that they read.
    * - flow
      - ``reduced.start``
      - the constraints, the planted faults in the constraints
+   * - ir
+     - ``reduced.baseline``, then ``reduced.trunk``
+     - the static IR drop checks
    * - fast
      -
      - unit, synthetic and Tcl tests
@@ -452,6 +455,35 @@ after the replay must equal the one written before. The same list must
 replay on an undropped copy and place every new cell ``FIXED``, and so must
 the list followed by trim's delta, joined as ``flow/trunk/drop.sh`` joins
 them. The test takes about ten seconds.
+
+``tests/ir/run.sh`` reads the ``ir.txt`` of both small partitions, of the
+reduced chip's trunk and of its baseline, and each must give a drop on VDD
+and on VSS and ``verdict met``. It then runs the partition check on
+``fft_small`` and the top check on the trunk's final folder with damaged
+inputs, and the partition check once more on good ones, which must pass.
+Every damaged run must stop with a non-zero status and its own message:
+
+.. list-table:: Damaged inputs of the IR drop checks
+   :header-rows: 1
+
+   * - Check
+     - Damage
+     - Expected message
+   * - partition, top
+     - share of 0.01% of the supply
+     - ``static drop over the 0.01 % share``, and ``verdict missed`` in the
+       partition's figures
+   * - partition, top
+     - no SPEF
+     - ``cannot read`` the SPEF
+   * - partition, top
+     - database with the VDD pins removed
+     - ``net VDD has no pins on M7`` (M8 at the top)
+   * - top
+     - partition folder without ``fec_small``'s ``ir.txt``
+     - ``missing`` that file
+
+The test takes about two minutes.
 
 FFT to FEC chain
 ----------------

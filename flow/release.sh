@@ -145,8 +145,20 @@ figures() {
   grep -E '^(bar|verdict)' "$noise" || true
   echo "# signoff of $name"
   cat "$signoff"
+  ir_figures build/trunk/$name/ir.txt build/baseline/$name/run1/ir.txt build/baseline/$name/run2/ir.txt
+}
+
+# Static IR drop of each check, read from its figures file
+ir_figures() {
+  local file
+  for file in "$@"; do
+    echo "# static IR drop from $file"
+    grep -E '^(power|share|drop|verdict) ' "$file" || echo "verdict missing"
+  done
 }
 {
+  ir_figures build/part/fft_part/ir.txt build/part/fec_part/ir.txt
+  [[ -n $drop ]] && ir_figures build/part-drop/fec_part/ir.txt
   figures $design trunk build/judge/baseline/$design/noise.txt build/signoff/$design-trunk.txt
   echo "# judge of the trunk before trim"
   grep -E '^bar skew' build/judge/trunk-routed/$design/judge.txt

@@ -7,12 +7,14 @@ FAST_GROUP := unit=tests/unit/run.sh;synthetic=tests/synthetic/run.sh;tcl=tests/
 
 # The reduced chip's other tests read part of its build, so each waits for
 # the part it reads: the placed start, the baseline or the trunk. The planted
-# faults in the constraints read the start too.
+# faults in the constraints read the start too, and the IR drop checks read
+# both final databases.
 CHIP_GROUP := reduced=tests/reduced/run.sh
 JUDGE_GROUP := wait=reduced.baseline;judge_negative=tests/judge/run.sh;wait=reduced.trunk;divided_clock=tests/reduced/divided_clock.sh
 SHIFT_GROUP := wait=reduced.trunk;shifted_partition=tests/reduced/shifted_partition.sh;renamed_drop=tests/reduced/renamed_drop.sh
 FLOW_GROUP := wait=reduced.start;constraints=tests/reduced/constraints.sh;faults_flow=faults/run+--except+unit+synthetic+tcl
-CHIP_GROUPS := '$(CHIP_GROUP)' '$(JUDGE_GROUP)' '$(SHIFT_GROUP)' '$(FLOW_GROUP)'
+IR_GROUP := wait=reduced.baseline;wait=reduced.trunk;ir=tests/ir/run.sh
+CHIP_GROUPS := '$(CHIP_GROUP)' '$(JUDGE_GROUP)' '$(SHIFT_GROUP)' '$(FLOW_GROUP)' '$(IR_GROUP)'
 
 # The unit, synthetic and Tcl tests, the RTL and link tests, and the planted
 # faults in the code run as three groups beside the reduced chip. The faults

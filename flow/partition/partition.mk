@@ -102,6 +102,10 @@ partition-%:
 	  $(foreach suffix,v spef sdc,-i $(call partition_export,$*)/$*.$(suffix)) -i $(PARTITION_DIR)/timing.tcl \
 	  -o $(PARTITION_BUILD)/$*/timing.ss.txt -o $(PARTITION_BUILD)/$*/timing.ff.txt \
 	  -- $(MAKE) --no-print-directory -f $(PARTITION_MAKEFILE) partition-timing-$*
+	scripts/stage partition-$*-ir \
+	  $(foreach suffix,odb spef sdc,-i $(call partition_export,$*)/$*.$(suffix)) -i $(PARTITION_DIR)/ir.tcl \
+	  -o $(PARTITION_BUILD)/$*/ir.txt \
+	  -- $(MAKE) --no-print-directory -f $(PARTITION_MAKEFILE) partition-ir-$* PARTITION_IR_SHARE=$(PARTITION_IR_SHARE)
 	@echo "partition $*: done"
 
 # Abstract views and the exported results
@@ -129,6 +133,19 @@ partition-timing-%:
 	TIMING_SDC=$(call partition_export,$*)/$*.sdc \
 	  sta -no_init -no_splash -exit $(PARTITION_DIR)/timing.tcl > $(PARTITION_BUILD)/$*/timing.ff.txt
 	grep -h -E '^(corner|tns|wns|worst slack)' $(PARTITION_BUILD)/$*/timing.ss.txt $(PARTITION_BUILD)/$*/timing.ff.txt
+
+# Static IR drop at the slow corner, from the M7 supply pins
+# The partition's share of the static drop is given in percent of the slow
+# corner's supply.
+PARTITION_IR_SHARE ?= 4
+
+.PHONY: partition-ir-%
+partition-ir-%:
+	IR_DESIGN=$* IR_LIBS="$(call partition_value,$*,SS_LIB_FILES)" \
+	IR_SUPPLY=$(call partition_value,$*,WC_VOLTAGE) IR_SHARE=$(PARTITION_IR_SHARE) IR_PIN_LAYER=M7 \
+	IR_ODB=$(call partition_export,$*)/$*.odb IR_SPEF=$(call partition_export,$*)/$*.spef \
+	IR_SDC=$(call partition_export,$*)/$*.sdc IR_OUT=$(PARTITION_BUILD)/$*/ir.txt \
+	  openroad -no_splash -exit $(PARTITION_DIR)/ir.tcl
 
 # One flow setting of a design as ORFS reads it, for the checks
 .PHONY: partition-setting-%
