@@ -482,6 +482,12 @@ Every damaged run must stop with a non-zero status and its own message:
    * - top
      - partition folder without ``fec_small``'s ``ir.txt``
      - ``missing`` that file
+   * - top
+     - that ``ir.txt`` without its power line
+     - ``no power in mW``
+   * - top
+     - that ``ir.txt`` with ``verdict missed``
+     - ``has no 'verdict met' line``
 
 The test takes about two minutes.
 

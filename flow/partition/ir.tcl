@@ -26,7 +26,7 @@ read_sdc $::env(IR_SDC)
 read_spef $::env(IR_SPEF)
 set_propagated_clock [all_clocks]
 
-# Total power with the default activity
+# Sum the power with the default activity
 tee -quiet -variable power_report { report_power -digits 6 }
 if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+([-0-9.eE+]+)} $power_report -> power]} {
   fail "no total in report_power"
@@ -34,8 +34,8 @@ if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+([-0-9.eE+]+)} $power_report -> p
 set power_mw [expr {$power * 1e3}]
 puts [format "ir %s: total power %.4f mW" $::env(IR_DESIGN) $power_mw]
 
-# Drop on each supply net from its pins
-# analyze_power_grid falls back to made-up bumps on the top layer when the
+# Analyze each supply net from its pins
+# analyze_power_grid falls back to generated bumps on the top layer when the
 # net has no pins, so a net without pins on the source layer is an error.
 set lines {}
 set verdict met
@@ -61,7 +61,7 @@ foreach {name voltage} [list VDD $supply VSS 0.0] {
   set percent [expr {100.0 * $drop / $supply}]
   set result [expr {$drop_mv <= $limit_mv ? "met" : "missed"}]
   if {$result ne "met"} { set verdict missed }
-  lappend lines [format "drop %s %.3f mV %.3f %% %s" $name $drop_mv $percent $result]
+  lappend lines [format "drop %s %.2f mV %.2f %% %s" $name $drop_mv $percent $result]
 }
 
 # Write the figures

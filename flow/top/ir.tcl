@@ -27,7 +27,7 @@ read_spef $::env(IR_SPEF)
 set_propagated_clock [all_clocks]
 source $::env(IR_LAYER_RC)
 
-# Power of the top's own cells with the default activity
+# Sum the top cells' power and set each partition instance's
 # The partitions' abstracts carry timing only, so each partition instance
 # draws the power that its own check found.
 tee -quiet -variable power_report { report_power -digits 6 }
@@ -51,8 +51,8 @@ foreach inst [$block getInsts] {
 }
 if {$partitions == 0} { fail "no partition instance in [$block getName]" }
 
-# Drop on each supply net from its pins
-# analyze_power_grid falls back to made-up bumps on the top layer when the
+# Analyze each supply net from its pins
+# analyze_power_grid falls back to generated bumps on the top layer when the
 # net has no pins, so a net without pins on the source layer is an error.
 set lines {}
 set verdict met
@@ -81,9 +81,9 @@ foreach {name voltage} [list VDD $supply VSS 0.0] {
   set percent [expr {100.0 * $drop / $supply}]
   set result [expr {$drop_mv <= $limit_mv ? "met" : "missed"}]
   if {$result ne "met"} { set verdict missed }
-  lappend lines [format "drop %s %.3f mV %.3f %% %s" $name $drop_mv $percent $result]
+  lappend lines [format "drop %s %.2f mV %.2f %% %s" $name $drop_mv $percent $result]
 }
-lappend power_lines [format "power drawn %.4f mW" [expr {$drawn * 1e3}]]
+lappend power_lines [format "power drawn %.3g mW" [expr {$drawn * 1e3}]]
 
 # Write the figures
 set stream [open $out w]

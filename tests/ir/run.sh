@@ -113,6 +113,14 @@ cp build/part/fft_small/ir.txt "$work/part/fft_small/ir.txt"
 expect_failure top_no_partition_figures "missing .*fec_small/ir.txt" \
   flow/top/ir.sh $design "$trunk/final" "$work/top_no_figures.txt" 1 "$work/part"
 
+# figures without a power line, and figures over the share
+sed '/^power /d' build/part/fec_small/ir.txt >"$work/part/fec_small/ir.txt"
+expect_failure top_no_partition_power "no power in mW in .*fec_small/ir.txt" \
+  flow/top/ir.sh $design "$trunk/final" "$work/top_no_power.txt" 1 "$work/part"
+sed 's/^verdict met$/verdict missed/' build/part/fec_small/ir.txt >"$work/part/fec_small/ir.txt"
+expect_failure top_partition_missed "fec_small/ir.txt has no 'verdict met' line" \
+  flow/top/ir.sh $design "$trunk/final" "$work/top_missed.txt" 1 "$work/part"
+
 # a final folder without its SPEF
 mkdir -p "$work/no_spef"
 ln -s "$root/$trunk/final/top.odb" "$work/no_spef/top.odb"
