@@ -632,7 +632,8 @@ Ports
    * - ``fec<i>_out_valid``, ``fec<i>_out_sof``, ``fec<i>_out_data[15:0]``
      - Out
      - ``clk_div2``
-     - Decoded stream of lane ``i``
+     - Decoded stream of lane ``i``, ``out_sof`` and ``out_data`` 0 while
+       ``out_valid`` is 0
    * - ``fft<i>_lnk_valid``, ``fft<i>_lnk_sof``, ``fft<i>_lnk_data[63:0]``
      - Out
      - ``clk``
