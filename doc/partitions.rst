@@ -383,7 +383,12 @@ With both corners loaded, the fast view would carry the slow corner's
 delays. ``write_timing_model`` gives the clock port ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs with scalar rise and fall values, the
 earliest and latest clock arrival at the partition's registers and SRAMs.
-The LEF comes from ``write_abstract_lef -bloat_occupied_layers``.
+The LEF comes from ``write_abstract_lef -bloat_occupied_layers``, whose
+obstruction on each layer ends at the shapes it finds, about 1 um short of
+the top edge. ``flow/partition/full_obstruction.py`` widens every layer's
+obstruction to the whole outline, because the placed start of a top keeps
+the abstract it was placed with. A partition hardened again after a netlist
+drop, whose wires reach into that strip, then still fits the start.
 
 Abstract check
 ~~~~~~~~~~~~~~

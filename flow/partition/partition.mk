@@ -90,6 +90,7 @@ partition-%:
 	  -- $(call partition_orfs,$*) do-finish do-gds
 	scripts/stage partition-$*-abstract \
 	  $(foreach file,6_final.odb 6_final.spef 6_final.sdc 6_final.v 6_final.gds,-i $(call partition_results,$*)/$(file)) \
+	  -i $(PARTITION_DIR)/full_obstruction.py \
 	  $(foreach suffix,lef ss.lib ff.lib v spef odb gds sdc,-o $(call partition_export,$*)/$*.$(suffix)) \
 	  -- $(MAKE) --no-print-directory -f $(PARTITION_MAKEFILE) partition-export-$*
 	scripts/stage partition-$*-check \
@@ -110,7 +111,10 @@ partition-%:
 
 # Abstract views and the exported results
 # write_timing_model gives the fast view the slow corner's delays when both
-# corners are loaded, so each view is written in a session of its own.
+# corners are loaded, so each view is written in a session of its own. The
+# LEF obstructs the whole outline on every layer it uses, so that a
+# partition hardened again after a netlist drop keeps the abstract that the
+# placed start holds.
 .PHONY: partition-export-%
 partition-export-%:
 	$(call partition_orfs,$*) do-generate_abstract CORNERS=ss
@@ -118,7 +122,7 @@ partition-export-%:
 	mkdir -p $(call partition_export,$*)
 	cp $(call partition_results,$*)/$*_ss.lib $(call partition_export,$*)/$*.ss.lib
 	cp $(call partition_results,$*)/$*_ff.lib $(call partition_export,$*)/$*.ff.lib
-	cp $(call partition_results,$*)/$*.lef $(call partition_export,$*)/$*.lef
+	python3 $(PARTITION_DIR)/full_obstruction.py $(call partition_results,$*)/$*.lef $(call partition_export,$*)/$*.lef
 	$(foreach suffix,v spef odb gds sdc,cp $(call partition_results,$*)/6_final.$(suffix) $(call partition_export,$*)/$*.$(suffix) &&) true
 
 # Routed timing, one corner per sta session

@@ -13,7 +13,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 TOP_CORE_SIZE := 473 334
 export TOP_PLACEMENT = \
   {u_fft0 28.000 77.280 MX} {u_fec0 260.261 72.940 R0} \
-  {u_fec1 131.826 28.000 MX} {u_fft1 136.130 121.335 MY} \
+  {u_fec1 131.826 28.000 MX} {u_fft1 136.130 121.623 MY} \
   {u_fec2 28.000 224.818 MY} {u_fft2 140.435 229.161 R180} \
   {u_fec3 250.261 185.375 R180} {u_fft3 362.696 189.642 MY} \
   {u_fft4 372.696 64.000 R0}
