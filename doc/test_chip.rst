@@ -1222,10 +1222,9 @@ set, because the stock call stops at its cap of 20% added buffers
 ``flow/top/common.mk``, later ones in ``cts.mk`` and ``route.mk``, so that a
 change to the baseline's settings leaves the placed start alone. ``top.odb``, ``top.v``,
 ``top.spef`` and ``top.sdc`` in the final folder link to ``6_final.*``.
-The static IR drop check then runs on the final folder as a stage of its
-own and writes ``ir.txt`` beside it (``flow/top/ir.mk``). It is written
-beside the folder and not in it, because the judge's stage hashes the final
-folder. To run
+The static IR drop check (``make ir-baseline``, ``flow/top/ir.mk``) runs on
+the final folder apart from the build and writes ``ir.txt`` beside it, not in
+it, because the judge's stage hashes the final folder. To run
 another flow from the same start, copy ``start.odb`` and ``start.sdc`` to
 ``3_place.odb`` and ``3_place.sdc`` of a flow variant of your own and call
 ORFS with the same design configuration and ``WORK_HOME``.

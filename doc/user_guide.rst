@@ -487,15 +487,17 @@ To run the reduced chip step by step, in this order:
    make judge-trunk-small        # judges the baseline and the trunk, compares them
    make judge-routed-small       # judges the routed trunk before trim
 
-Each of ``make partitions-small``, ``trunk-small`` and ``baseline-small``
-ends with a static IR drop check of what it built, which fails the make
-when a drop is over its share. A partition's figures are in
-``build/part/<design>/ir.txt``, and a top's in ``ir.txt`` beside its final
-folder, ``build/trunk/DESIGN/ir.txt`` or
-``build/baseline/DESIGN/RUN/ir.txt``. The top's check is
-``flow/top/ir.sh DESIGN FINAL OUT SHARE [PARTITIONS]``, and the limits are
-derived in the specification. ``make ir-trunk-small`` and ``make
-ir-baseline-small`` run it alone on the reduced chip.
+``make partitions-small`` ends with a static IR drop check of each
+partition, which fails the make when a drop is over the partition's share.
+A top's check runs apart from its build, so that a top over its share still
+goes to the judge: ``make ir-trunk-small`` and ``make ir-baseline-small`` on
+the reduced chip, and ``ir-trunk``, ``ir-baseline`` and ``ir-drop`` with the
+``-grid`` and ``-mixed`` suffixes on the full-size ones, which the release
+targets run. A partition's figures are in ``build/part/<design>/ir.txt``,
+and a top's in ``ir.txt`` beside its final folder,
+``build/trunk/DESIGN/ir.txt`` or ``build/baseline/DESIGN/RUN/ir.txt``. The
+top's check is ``flow/top/ir.sh DESIGN FINAL OUT SHARE [PARTITIONS]``, and
+the limits are derived in the specification.
 
 ``make trunk-small`` builds the trunk on ``TRUNK_CORES_chip_small`` threads
 (6), and the judge runs ``JUDGE_JOBS`` timing processes at a time (4) from

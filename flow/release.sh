@@ -82,6 +82,20 @@ signoff_checks() {
   fi
 }
 
+# Runs the tops' static IR drop checks and records the result. A top over
+# its share is a missed bar, which the figures show, and the run goes on
+ir_checks() {
+  local name=$1 start=$(date +%s)
+  shift
+  echo "release: $name"
+  if make --no-print-directory -k "$@" >"$log/$name.log" 2>&1; then
+    echo "stage $name $(( $(date +%s) - start ))" >>"$times"
+  else
+    echo "stage $name failed $(( $(date +%s) - start ))" >>"$times"
+    echo "release: $name failed, see $log/$name.log"
+  fi
+}
+
 # Build the planner and harden the partitions from RTL
 # Every release target hardens the partitions with the same core count, which
 # the stage stamps hash, so that release targets run one after another in one
@@ -112,10 +126,12 @@ judges=("judge_routed:judge-routed$suffix" "judge_trunk:judge-trunk$suffix")
 [[ -n $drop ]] && judges+=("drop_trunk:trunk-drop$suffix TRUNK_CORES=4")
 side_by_side "${judges[@]}"
 signoff_checks signoff trunk build/trunk/$design/final build/part
+ir_checks ir ir-trunk$suffix ir-baseline$suffix
 if [[ -n $drop ]]; then
   stage drop_judge_baseline judge-baseline-drop$suffix
   stage drop_judge_trunk judge-drop$suffix
   signoff_checks drop_signoff trunk-drop build/trunk/$design-drop/final build/drop/$design/part
+  ir_checks drop_ir ir-drop$suffix
 fi
 
 # Draw the placement with the trunk

@@ -1569,7 +1569,90 @@ void Planner::finish(std::vector<ClockPlan>& clocks) {
                        (moved_.count(port.name) ? ", built with another option than fitted" : ""));
     }
   check_ceilings();
+  clear_pin_legs();
   write_segments();
+}
+
+// Gcells that a branch's wire passes from its driver pin to its load pin, in
+// order, with any loop through a gcell cut out as the router's guides would
+static std::vector<Gcell> wire_gcells(const ChannelGraph& graph, const std::vector<Point>& points) {
+  std::vector<Gcell> cells;
+  auto visit = [&](Gcell cell) {
+    for (size_t k = 0; k < cells.size(); ++k)
+      if (cells[k] == cell) {
+        cells.resize(k + 1);
+        return;
+      }
+    cells.push_back(cell);
+  };
+  for (size_t k = 0; k < points.size(); ++k) {
+    Gcell to = graph.gcell_at(points[k]);
+    if (cells.empty()) {
+      visit(to);
+      continue;
+    }
+    Gcell at = cells.back();
+    while (!(at == to)) {
+      if (at.column != to.column) at.column += at.column < to.column ? 1 : -1;
+      else at.row += at.row < to.row ? 1 : -1;
+      visit(at);
+    }
+  }
+  return cells;
+}
+
+static bool legs_beside(const std::vector<Gcell>& cells) {
+  std::map<std::pair<int, int>, size_t> index;
+  for (size_t k = 0; k < cells.size(); ++k) index[{cells[k].column, cells[k].row}] = k;
+  for (size_t k = 0; k < cells.size(); ++k)
+    for (int heading = 0; heading < 4; ++heading) {
+      auto found = index.find({cells[k].column + (heading == 0) - (heading == 2), cells[k].row + (heading == 1) - (heading == 3)});
+      if (found != index.end() && (found->second > k + 1 || found->second + 1 < k)) return true;
+    }
+  return false;
+}
+
+// Lays a branch's detours again when its wire runs beside the pin of its own
+// driver or load. The pins can lie a gcell off the path's ends once the cells
+// are placed, and the router would join the two legs there. Only a branch
+// that is the one branch of its net is laid again, so that no sibling moves
+void Planner::clear_pin_legs() {
+  std::map<std::string, int> branches_of;
+  for (const PlanBranch& branch : result_.branches) ++branches_of[branch.net];
+  for (size_t i = 0; i < result_.branches.size(); ++i) {
+    PlanBranch& branch = result_.branches[i];
+    const std::vector<Gcell> path = paths_[i];
+    if (path.size() < 2 || branch.driver == "-") continue;
+    Point from = from_pins_[i], to = to_pins_[i];
+    if (!legs_beside(wire_gcells(graph_, wire_points(graph_, from, to, path, leaving(i))))) continue;
+    if (branches_of[branch.net] > 1) {
+      say("warning: " + branch.net + ": a leg runs beside the pin of its driver or load, which the router may join");
+      continue;
+    }
+
+    // keep the new way off each pin that lies off the path's ends
+    std::vector<Gcell> pins{graph_.gcell_at(from), graph_.gcell_at(to)};
+    std::vector<Gcell> blocked;
+    for (const Gcell& pin : pins) {
+      if (pin == path.front() || pin == path.back()) continue;
+      for (int heading = 0; heading < 5; ++heading) {
+        Gcell cell{pin.column + (heading == 1) - (heading == 3), pin.row + (heading == 2) - (heading == 4)};
+        if (!(cell == path.front()) && !(cell == path.back())) blocked.push_back(cell);
+      }
+    }
+    auto base = graph_.route(path.front(), path.back(), blocked);
+    auto longer = base ? lengthen(graph_, *base, static_cast<int>(path.size()) - 1, 0, pins) : std::nullopt;
+    if (longer) {
+      paths_[i] = *longer;
+      if (!legs_beside(wire_gcells(graph_, wire_points(graph_, from, to, *longer, leaving(i))))) {
+        branch.length = wire_length(from, to, *longer, leaving(i));
+        say(branch.net + ": detours laid again clear of its pins");
+        continue;
+      }
+      paths_[i] = path;
+    }
+    faults_.push_back(branch.net + ": a leg runs beside the pin of its driver or load, which the router may join");
+  }
 }
 
 void Planner::write_segments() {

@@ -185,6 +185,7 @@ class Planner {
   void rollback(size_t nodes, size_t branches, size_t levels);
   void drop(const std::set<std::string>& nodes);
   void predict(const std::vector<ClockPlan>& clocks);
+  void clear_pin_legs();
   void write_segments();
 
   // timing pieces

@@ -1,10 +1,8 @@
 # Static IR drop of the routed tops
 #
-# Included by the top Makefile after trunk.mk. The check is appended to the
-# rules that write each final database, so it runs as a stage of its own
-# right after them. The rules are extended here rather than edited, because
-# flow/trunk is an input of every trunk build, and ir.txt is written beside
-# the final folder rather than in it, because the judge hashes that folder.
+# Included by the top Makefile after trunk.mk. Each check runs as a stage of
+# its own on a final folder that is already built, and writes ir.txt beside
+# the folder rather than in it, because the judge hashes that folder.
 
 # The top's share of the static drop, in percent of the slow corner's supply
 TOP_IR_SHARE ?= 1
@@ -20,27 +18,31 @@ define top_ir_rule
 	  -- $(TOP_DIR)/ir.sh $(1) $(2)/final $(2)/ir.txt $(TOP_IR_SHARE) $(3)
 endef
 
-define trunk_rule +=
+# Targets of the checks, apart from the builds, so that a top over its share
+# still gives its database to the judge and signoff
+top_ir_suffix = $(if $(filter chip_grid,$(1)),-grid,$(if $(filter chip_mixed,$(1)),-mixed))
 
-$(call top_ir_rule,$(1),build/trunk/$(1),build/part)
+define top_ir_targets
+.PHONY: ir-trunk$(call top_ir_suffix,$(1)) ir-baseline$(call top_ir_suffix,$(1))
+ir-trunk$(call top_ir_suffix,$(1)):
+	$$(call top_ir_rule,$(1),build/trunk/$(1),build/part)
+
+ir-baseline$(call top_ir_suffix,$(1)):
+	$$(call top_ir_rule,$(1),build/baseline/$(1)/run1,build/part)
+	$$(call top_ir_rule,$(1),build/baseline/$(1)/run2,build/part)
 endef
 
-define trunk_drop_rule +=
-
-$(call top_ir_rule,$(1),build/trunk/$(1)-drop,$(call drop_views,$(1)))
+define top_ir_drop_targets
+.PHONY: ir-drop$(call top_ir_suffix,$(1))
+ir-drop$(call top_ir_suffix,$(1)):
+	$$(call top_ir_rule,$(1),build/trunk/$(1)-drop,$$(call drop_views,$(1)))
+	$$(call top_ir_rule,$(1),build/baseline/$(1)-drop/run1,$$(call drop_views,$(1)))
+	$$(call top_ir_rule,$(1),build/baseline/$(1)-drop/run2,$$(call drop_views,$(1)))
 endef
 
-define top_baseline_rule +=
+$(foreach design,chip_top chip_grid chip_mixed,$(eval $(call top_ir_targets,$(design))))
+$(foreach design,chip_top chip_grid,$(eval $(call top_ir_drop_targets,$(design))))
 
-$(call top_ir_rule,$(1),build/baseline/$(1)/$(2),build/part)
-endef
-
-define top_drop_baseline_rule +=
-
-$(call top_ir_rule,$(1),build/baseline/$(1)-drop/$(2),$(call drop_views,$(1)))
-endef
-
-# The check alone, on a final folder that is already built
 .PHONY: ir-trunk-small ir-baseline-small
 ir-trunk-small:
 	$(call top_ir_rule,chip_small,build/trunk/chip_small,build/part)

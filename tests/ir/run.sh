@@ -72,6 +72,8 @@ EOF
 }
 
 # Figures of every check in the flow
+echo "ir: checking the reduced chip's trunk and baseline"
+make --no-print-directory -k ir-trunk-small ir-baseline-small >"$work/checks.log" 2>&1 || true
 echo "ir: figures of the flow's checks"
 figures partition_fft_small build/part/fft_small/ir.txt
 figures partition_fec_small build/part/fec_small/ir.txt
