@@ -863,3 +863,21 @@ run is named, its record is in runs/.
        nets before guide.
      - Arrangement three's fourth and later runs passed the stock global
        route.
+   * - R68
+     - On arrangement two with the partitions hardened again, the last piece
+       of a repeated clk_func branch turned a detour hook one gcell above its
+       repeater's output pin. The pin lay a gcell off the piece's first
+       gcell once the cell was placed, and guide refused the plan, because
+       the router would join the pin to the hook's far leg.
+     - serious
+     - After the fit, when every cell is placed, each branch that is the one
+       branch of its net is traced along its wire from its driver pin to its
+       load pin. Where a leg runs beside another leg of the same wire, the
+       branch is laid again between the same gcells at the same steps, with
+       the way and its detours kept off both pins, or listed as a fault when
+       no such way exists. Branches of nets with siblings are left as they
+       are and warned of.
+     - The synthetic check ``own_legs``, written from the guide's rule, fails
+       on the plan of arrangement two's problem (``tests/cases/arrangement2``)
+       from the planner before the fix and passes after it. It runs on every
+       synthetic problem too.

@@ -271,6 +271,18 @@ check on ``i6_s1``.
        ahead of it and behind it more than two steps from them along the
        branch. A pin gcell beside the cut therefore touches no other leg two
        or more steps from the cut.
+   * - ``own_legs``
+     - The wire of every branch that is the one branch of its net, traced
+       along its segments from its driver pin to its load pin with any loop
+       cut out, has no two gcells side by side that lie two or more steps
+       apart along it. This is guide's rule, which leaves final-stage wires
+       to trim, so they are not checked.
+
+Arrangement two's problem as the tool extracted it after the partitions
+were hardened again, with its stage tables (``tests/cases/arrangement2``,
+written by ``sinope extract`` and ``sinope characterize``), is planned as well
+and given the ``own_legs`` and ``separation`` checks alone. Its plan from
+the planner before R68 fails ``own_legs``.
 
 The checker is itself tested on ``tests/cases/plan_small/``. A hand-written
 plan of four partitions around a cross-shaped channel passes every check,

@@ -1615,14 +1615,18 @@ static bool legs_beside(const std::vector<Gcell>& cells) {
 // Lays a branch's detours again when its wire runs beside the pin of its own
 // driver or load. The pins can lie a gcell off the path's ends once the cells
 // are placed, and the router would join the two legs there. Only a branch
-// that is the one branch of its net is laid again, so that no sibling moves
+// that is the one branch of its net is laid again, so that no sibling moves.
+// Final-stage wires are left to trim, which times them as routed
 void Planner::clear_pin_legs() {
   std::map<std::string, int> branches_of;
   for (const PlanBranch& branch : result_.branches) ++branches_of[branch.net];
+  std::set<std::pair<std::string, int>> final_levels;
+  for (const PlanLevel& level : result_.levels)
+    if (level.kind == "final") final_levels.insert({level.clock, level.index});
   for (size_t i = 0; i < result_.branches.size(); ++i) {
     PlanBranch& branch = result_.branches[i];
     const std::vector<Gcell> path = paths_[i];
-    if (path.size() < 2 || branch.driver == "-") continue;
+    if (path.size() < 2 || branch.driver == "-" || final_levels.count({branch.clock, branch.level})) continue;
     Point from = from_pins_[i], to = to_pins_[i];
     if (!legs_beside(wire_gcells(graph_, wire_points(graph_, from, to, path, leaving(i))))) continue;
     if (branches_of[branch.net] > 1) {

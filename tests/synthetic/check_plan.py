@@ -920,6 +920,40 @@ class Checker:
                               f"{steps} steps from the cut {cut} ({len(beside)} pairs, up to {farthest} steps)")
         self.report("repeater_pins", faults, f"{len(repeaters)} repeaters")
 
+    def check_own_legs(self):
+        # The wire of a branch that is the one branch of its net, traced from
+        # its driver pin to its load pin, must not run beside itself, or the
+        # router joins the two legs. Final-stage wires are left to trim, which
+        # times them as routed, as guide leaves them
+        faults = []
+        by_net = self.net_segments()
+        counts = collections.Counter(branch["net"] for branch in self.plan["branches"])
+        checked = 0
+        for branch in self.plan["branches"]:
+            if counts[branch["net"]] != 1 or branch["driver"] not in self.plan["nodes"]:
+                continue
+            if self.level_kind(branch["clock"], branch["level"]) == "final":
+                continue
+            cells = self.branch_cells(branch, by_net.get(branch["net"], []))
+            if cells is None:
+                faults.append(f"line {branch['line']}: no route along the segments of {branch['net']}")
+                continue
+            checked += 1
+            trace = []
+            for cell in cells:
+                if cell in trace:
+                    del trace[trace.index(cell) + 1:]
+                else:
+                    trace.append(cell)
+            index = {cell: k for k, cell in enumerate(trace)}
+            beside = [(cell, other) for k, cell in enumerate(trace)
+                      for other in ((cell[0] + 1, cell[1]), (cell[0], cell[1] + 1))
+                      if other in index and abs(index[other] - k) >= 2]
+            if beside:
+                faults.append(f"line {branch['line']}: {branch['net']} runs beside itself at "
+                              f"{beside[0][0]} and {beside[0][1]} ({len(beside)} pairs)")
+        self.report("own_legs", faults, f"{checked} single branches")
+
     def check_predictions(self):
         faults = []
         unbalanced = {record["port"] for record in self.plan["unbalanced"]}
@@ -967,6 +1001,7 @@ def main():
     parser.add_argument("--prefix", default="sinope_")
     parser.add_argument("--log", help="the planner's log, whose warnings excuse a first repeater "
                         "kept within 4 gcells of another branch of its net")
+    parser.add_argument("--only", nargs="+", help="run these checks alone, by name")
     args = parser.parse_args()
 
     try:
@@ -983,6 +1018,14 @@ def main():
     if not plan["branches"] or not plan["nodes"]:
         checker.report("read", ["the plan has no nodes or no branches"])
         return 1
+    if args.only:
+        for name in args.only:
+            check = getattr(checker, f"check_{name}", None)
+            if check is None:
+                checker.report(name, [f"no check named {name}"])
+            else:
+                check()
+        return 0 if all(checker.results) else 1
     checker.check_structure()
     checker.check_lengths()
     checker.check_segments()
@@ -995,6 +1038,7 @@ def main():
     checker.check_pseudo_sinks()
     checker.check_first_repeaters()
     checker.check_repeater_pins()
+    checker.check_own_legs()
     return 0 if all(checker.results) else 1
 
 

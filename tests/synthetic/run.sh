@@ -194,6 +194,26 @@ for name in "${names[@]}"; do
   failed=$((failed + $(grep -c '^FAIL ' "$out/$name.out")))
 done
 
+# Arrangement two's problem after the partitions were hardened again, where
+# a repeated branch once turned a detour beside its repeater's output pin
+echo "synthetic: arrangement two"
+base=$out/arrangement2
+for file in problem stages.ss stages.ff; do
+  gunzip -c "$root/tests/cases/arrangement2/$file.gz" >"$base.$file" || fail arrangement2.read "cannot unpack $file"
+done
+if timeout 600 "$planner" plan --problem "$base.problem" --stages "$base.stages.ss" "$base.stages.ff" \
+    --plan "$base.plan" --changes "$base.changes" >"$base.plan.log" 2>&1; then
+  python3 "$checker" --name synthetic.arrangement2 --problem "$base.problem" --plan "$base.plan" \
+    --stages "$base.stages.ss" "$base.stages.ff" --only own_legs separation >"$base.check.log" 2>&1
+  sed -n '/^FAIL\|^  /p' "$base.check.log" | head -20
+  grep '^PASS ' "$base.check.log"
+  passed=$((passed + $(grep -c '^PASS ' "$base.check.log")))
+  failed=$((failed + $(grep -c '^FAIL ' "$base.check.log")))
+  grep -q '^\(PASS\|FAIL\) ' "$base.check.log" || fail arrangement2.check "no result (log $base.check.log)"
+else
+  fail arrangement2.plan "the planner failed (log $base.plan.log)"
+fi
+
 # A port boxed in by routing blockages is listed as a blocked channel
 echo "synthetic: boxed-in port"
 base=$out/boxed
