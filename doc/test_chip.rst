@@ -185,11 +185,11 @@ one SRAM is the one simulated and hardened in CI.
      - 73 steps
      - 11 steps
    * - Standard cells after synthesis
-     - 19,592
-     - 2,975
+     - 20,390
+     - 3,251
    * - Flip-flops
-     - 1,536
-     - 370
+     - 1,539
+     - 372
 
 The cell counts come from ORFS synthesis at the slow corner with the macros
 as black boxes. The flow maps every register with an enable to a flip-flop
@@ -385,8 +385,8 @@ end state and sends the data bits out 16 at a time. The RTL is in
      - two banks, two ``fakeram7_128x64`` each
      - one bank in flip-flops
    * - Standard cells after synthesis
-     - 21,247
-     - 2,390
+     - 21,934
+     - 2,359
    * - Flip-flops
      - 1,073
      - 341
@@ -892,48 +892,48 @@ views as on the other chips.
      - Clock port faces
    * - ``u_fft0``
      - ``MX``
-     - 28.032, 77.302 to 107.858, 157.128
-     - 67.93, 157.03
+     - 28.032, 77.327 to 107.929, 157.224
+     - 67.98, 157.13
      - the open area above it
    * - ``u_fec0``
      - ``R0``
-     - 260.304, 72.960 to 348.739, 161.395
-     - 304.52, 73.06
+     - 260.304, 72.960 to 349.025, 161.681
+     - 304.67, 73.06
      - the open area below it
    * - ``u_fec1``
      - ``MX``
-     - 131.856, 28.037 to 220.291, 116.472
-     - 176.08, 116.38
+     - 131.856, 28.039 to 220.577, 116.760
+     - 176.22, 116.66
      - the narrow channel
    * - ``u_fft1``
      - ``MY``
-     - 136.150, 121.344 to 215.976, 201.170
-     - 176.08, 121.44
+     - 136.175, 121.632 to 216.072, 201.529
+     - 176.12, 121.73
      - the narrow channel
    * - ``u_fec2``
      - ``MY``
-     - 28.037, 224.832 to 116.472, 313.267
-     - 72.25, 224.93
+     - 28.039, 224.832 to 116.760, 313.553
+     - 72.40, 224.93
      - the open area above ``u_fft0``
    * - ``u_fft2``
      - ``R180``
-     - 140.470, 229.174 to 220.296, 309.000
-     - 180.40, 308.90
+     - 140.447, 229.199 to 220.344, 309.096
+     - 180.40, 309.00
      - the top edge channel
    * - ``u_fec3``
      - ``R180``
-     - 250.277, 185.381 to 338.712, 273.816
-     - 294.49, 273.72
+     - 250.279, 185.383 to 339.000, 274.104
+     - 294.64, 274.01
      - the open area at the top edge
    * - ``u_fft3``
      - ``MY``
-     - 362.710, 189.648 to 442.536, 269.474
-     - 402.64, 189.74
+     - 362.735, 189.648 to 442.632, 269.545
+     - 402.68, 189.74
      - the open area above ``u_fft4``
    * - ``u_fft4``
      - ``R0``
-     - 372.720, 64.032 to 452.546, 143.858
-     - 412.62, 64.13
+     - 372.720, 64.032 to 452.617, 143.929
+     - 412.67, 64.13
      - the open area below it
 
 The table is ``TOP_PLACEMENT`` in ``flow/top/chip_mixed.mk``, and
@@ -952,8 +952,8 @@ axis or neither. Lane 1 is stacked instead: ``u_fft1`` sits above ``u_fec1``,
 both with their link pins on the west edge, and its link runs 88 um down the
 channel on their west side. Lane 0 sends its link from ``u_fft0`` through the
 narrow channel between ``u_fec1`` and ``u_fft1`` to ``u_fec0``. Its pins lie
-between y 115.9 and 122.2 um on both partitions, so the link enters the
-channel (y 116.47 to 121.34 um) with jogs of under a micron.
+between y 115.8 and 122.4 um on both partitions, so the link enters the
+channel (y 116.76 to 121.63 um) with jogs of under a micron.
 
 Orientations
 ^^^^^^^^^^^^
@@ -969,8 +969,8 @@ All four orientations are allowed, for these reasons:
    * - ``R0``
      - The partition keeps its own rows, 287 rows in ``fft_part`` with
        ``R0`` rows at both ends, inside its outline.
-     - Seven VDD and eight VSS straps on M7 in ``fft_part`` (eight and eight
-       in ``fec_part``), 10.8 um apart, each crossed by the top's M8 straps
+     - 14 VDD and 15 VSS straps on M7 in ``fft_part`` (16 and 16 in
+       ``fec_part``), 5.4 um apart, each crossed by the top's M8 straps
        every 10.8 um.
    * - ``MX``
      - The row order is reversed inside the partition, which only its own
@@ -996,7 +996,7 @@ um track grid of M4 and M5 rather than to the rows. The partitions' supply pins
 are the M7 straps alone, and the top's M8 straps are horizontal, so any
 orientation that keeps M7 vertical lands vias on every strap. On the floorplan
 of ``chip_mixed`` every M7 strap of every partition received vias from M8 in
-each of the four orientations (49 to 72 for each net of a partition), ``check_power_grid`` found VDD
+each of the four orientations (98 to 144 for each net of a partition), ``check_power_grid`` found VDD
 and VSS each in one piece, and every clock and link pin lay on its track. A
 quarter turn would lay the straps parallel to M8 and put the M4 and M5 pins
 across their layers' directions, which is why ``R90`` and its kin are not
