@@ -262,9 +262,9 @@ ASAP7 deck. The SRAM supply pins run along M4 and are reached from the M5
 straps.
 
 The M5 and M7 pitches are half those of the platform's grid. With the
-platform's pitches, the flow's static analysis at SS read 6.2% worst drop on
-the placed ``fft_part``, where the partition's share of the IR-drop limit is
-4% of the supply. Halving both pitches brings it to 2.8%.
+platform's pitches the routed ``fft_part`` drops 6.32% of the supply on VDD
+in its IR check, over the partition's 4% share. With half the pitches it
+drops 3.56% on VDD and 3.46% on VSS (runs/ir-drop.md).
 
 Constraints
 -----------

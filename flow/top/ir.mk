@@ -20,23 +20,37 @@ endef
 
 # Targets of the checks, apart from the builds, so that a top over its share
 # still gives its database to the judge and signoff
+# Each folder is a target of its own, so that make -k checks the second run
+# of a baseline when the first is over its share.
 top_ir_suffix = $(if $(filter chip_grid,$(1)),-grid,$(if $(filter chip_mixed,$(1)),-mixed))
 
 define top_ir_targets
 .PHONY: ir-trunk$(call top_ir_suffix,$(1)) ir-baseline$(call top_ir_suffix,$(1))
+.PHONY: ir-baseline$(call top_ir_suffix,$(1))-run1 ir-baseline$(call top_ir_suffix,$(1))-run2
 ir-trunk$(call top_ir_suffix,$(1)):
 	$$(call top_ir_rule,$(1),build/trunk/$(1),build/part)
 
-ir-baseline$(call top_ir_suffix,$(1)):
+ir-baseline$(call top_ir_suffix,$(1)): ir-baseline$(call top_ir_suffix,$(1))-run1 ir-baseline$(call top_ir_suffix,$(1))-run2
+
+ir-baseline$(call top_ir_suffix,$(1))-run1:
 	$$(call top_ir_rule,$(1),build/baseline/$(1)/run1,build/part)
+
+ir-baseline$(call top_ir_suffix,$(1))-run2:
 	$$(call top_ir_rule,$(1),build/baseline/$(1)/run2,build/part)
 endef
 
 define top_ir_drop_targets
-.PHONY: ir-drop$(call top_ir_suffix,$(1))
-ir-drop$(call top_ir_suffix,$(1)):
+.PHONY: ir-drop$(call top_ir_suffix,$(1)) ir-drop$(call top_ir_suffix,$(1))-trunk
+.PHONY: ir-drop$(call top_ir_suffix,$(1))-run1 ir-drop$(call top_ir_suffix,$(1))-run2
+ir-drop$(call top_ir_suffix,$(1)): ir-drop$(call top_ir_suffix,$(1))-trunk ir-drop$(call top_ir_suffix,$(1))-run1 ir-drop$(call top_ir_suffix,$(1))-run2
+
+ir-drop$(call top_ir_suffix,$(1))-trunk:
 	$$(call top_ir_rule,$(1),build/trunk/$(1)-drop,$$(call drop_views,$(1)))
+
+ir-drop$(call top_ir_suffix,$(1))-run1:
 	$$(call top_ir_rule,$(1),build/baseline/$(1)-drop/run1,$$(call drop_views,$(1)))
+
+ir-drop$(call top_ir_suffix,$(1))-run2:
 	$$(call top_ir_rule,$(1),build/baseline/$(1)-drop/run2,$$(call drop_views,$(1)))
 endef
 
