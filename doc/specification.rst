@@ -1259,7 +1259,9 @@ The shares add up to the bar: 4% + 1% = 5%, that is 25.2 mV + 6.3 mV =
 
 The drop is OpenROAD's static analysis (``analyze_power_grid``) of the
 routed database with its extracted SPEF. Each instance draws the power that
-OpenSTA gives it at SS with its default vectorless activity. The sign-off
+OpenSTA gives it at SS with its default vectorless activity, and a
+partition instance draws the power of its own check, which the analysis
+ties to the centre of each of the instance's M7 supply pins. The sign-off
 tool's own drop check runs on a simulated workload instead, and the project
 does not run it.
 

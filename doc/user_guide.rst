@@ -493,7 +493,9 @@ A top's check runs apart from its build, so that a top over its share still
 goes to the judge: ``make ir-trunk-small`` and ``make ir-baseline-small`` on
 the reduced chip, and ``ir-trunk``, ``ir-baseline`` and ``ir-drop`` with the
 ``-grid`` and ``-mixed`` suffixes on the full-size ones, which the release
-targets run. A partition's figures are in ``build/part/<design>/ir.txt``,
+targets run. Each final folder also has a target of its own
+(``ir-baseline-run1``, ``ir-baseline-grid-run2``, ``ir-drop-trunk`` and so
+on), so ``make -k`` checks every folder when one misses its share. A partition's figures are in ``build/part/<design>/ir.txt``,
 and a top's in ``ir.txt`` beside its final folder,
 ``build/trunk/DESIGN/ir.txt`` or ``build/baseline/DESIGN/RUN/ir.txt``. The
 top's check is ``flow/top/ir.sh DESIGN FINAL OUT SHARE [PARTITIONS]``, and
