@@ -832,15 +832,15 @@ high as three rows of the taller partition and four horizontal channels:
 
    * - Dimension
      - Formula
-     - With ``w_fft`` = 79.83, ``w_fec`` = 88.44, ``h`` = 88.44, ``W`` = 24 um
+     - With ``w_fft`` = 79.90, ``w_fec`` = 88.72, ``h`` = 88.72, ``W`` = 24 um
    * - Width
      - ``2 w_fft + w_fec + 4 W``
-     - 344.09, rounded up to 345 um
+     - 344.52, rounded up to 345 um
    * - Height
      - ``3 h + 4 W``
-     - 361.31, rounded up to 362 um
+     - 362.16, rounded up to 363 um
 
-With the 4 um margin all round, the die is 353 by 370 um.
+With the 4 um margin all round, the die is 353 by 371 um.
 ``flow/top/chip_grid.mk`` computes the core from the abstracts as
 ``common.mk`` does for arrangement one. The sizes, the start and the
 baselines of each run are recorded in ``runs/arrangement2.md``.

@@ -203,3 +203,27 @@ gave the same internal skew as before (25.87 ps at SS, 21.38 ps at FF).
 SS and the worst hold slack 9.2 ps at FF, and its internal skew grew to
 44.06 ps at SS and 32.36 ps at FF. The small partitions are hardened from the
 same RTL in every CI run.
+
+## Third version
+
+The RTL mends of `lnk_sof` framing and of the ready outputs after a
+one-edge reset, and the partition grid at half the platform's M5 and M7
+pitches, changed both partitions' stage inputs. Both were hardened again
+from RTL in the release run of arrangement one at `400589e`
+(runs/rehardening.md), with the same settings otherwise and five threads
+each, beside the dropped `fec_part` and a CI run:
+
+| Partition | Cells after synthesis (flip-flops, SRAMs) | Outline (um) | Worst setup SS / FF (ps) | Worst hold SS / FF (ps) | Internal skew SS / FF (ps) | Static IR drop VDD / VSS |
+|---|---|---|---|---|---|---|
+| `fft_part` | 20,394 (1,539, 4) | 79.897 square | 14.9 / 223.7 | 23.7 / 8.2 | 22.71 / 18.93 | 22.40 / 21.80 mV |
+| `fec_part` | 21,940 (1,073, 6) | 88.721 square | 1.8 / 380.3 | 40.1 / 9.1 | 39.17 / 28.24 | 2.88 / 2.40 mV |
+| `fec_part`, netlist drop | the same | 88.721 square | 11.4 / 379.2 | 36.6 / 9.4 | 38.73 / 28.10 | 2.88 / 2.40 mV |
+
+WNS and TNS are 0 at both corners on all three. The hardening took 2523 s
+(`fft_part`), 2649 s (`fec_part`) and 2308 s (the drop) side by side. The
+FEC grew from 88.435 um to 88.721 um, which moved `u_fft1` of arrangement
+three up by 0.288 um to keep its narrow channel at 4.872 um. Its LEF now
+obstructs the whole outline on every layer. Its obstructions had followed
+the placed rows, 87.809 um high on the drop against 87.683 um on the start,
+which the drop's check of the same outline refused.
+The static IR drop is discussed in runs/ir-drop.md.
