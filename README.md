@@ -34,12 +34,12 @@ You need OpenROAD, OpenSTA, Yosys, ORFS with the asap7 platform in
     make ci           # everything CI runs, including the reduced chip end to end
 
 The test command is `make ci`. `.ci/run` installs what it needs and calls it.
-A fresh clone of `400589e` took 1536 s with an empty HOME and build folder,
-597 passed and none failed, beside the hardening of the full-size
-partitions for a release run (runs/ci.md). Four synthetic checks ran as
-listed misses (known issues). Most of the time goes to hardening the two
-small partitions and routing the reduced chip, and the planted faults in
-the code took the whole 1536 s beside them.
+A fresh clone of `f58272e` took 1066 s on an idle machine with an empty
+HOME and build folder, 597 passed and none failed (runs/ci.md); one of
+`400589e` took 1536 s beside the hardening of the full-size partitions.
+Four synthetic checks ran as listed misses (known issues). Most of the time
+goes to hardening the two small partitions and routing the reduced chip,
+with the planted faults in the code beside them.
 
 Full-size runs, outside CI:
 
@@ -155,7 +155,7 @@ Each item is open, with its reason.
 | Item | Reason |
 |---|---|
 | The tops' share of the static IR drop | Every top misses its 1% share (6.30 mV at 0.63 V) with the trunk and with the stock baseline alike: 14.30 mV (2.27%) on VDD and 13.40 mV (2.13%) on VSS on arrangement one and its drop, 14.40 mV and 13.30 mV on arrangement three, 14.60 mV and 13.40 mV on arrangement two (release runs of `400589e`). The reduced chip meets it. Nearly all of it lies on M7: with M7's resistance set to zero the same analysis of arrangement one's trunk reads 2.34 mV and 0.20 mV, and with M8's or V7's it reads 14.30 and 13.70 mV on VDD (runs/ir-drop.md). OpenROAD's analysis draws a partition instance's current at the centre of each of its M7 supply pins, so the current of the whole partition runs along the M7 straps to the nearest M8 crossing, while the partition's own check takes those straps as ideal sources. A denser M8 grid over the partitions, or an analysis that spreads each partition's current along its straps, was not run. The partitions meet their 4% share (runs/ir-drop.md). |
-| CI takes over the twenty-minute aim | The last fresh clone took 1536 s (`400589e`, beside a partition hardening of the release runs), earlier ones 1505 s (`fdb449c`, beside a release run) to 4111 s (`6a01981`, at a load of 47), runs/ci.md. The reduced chip's group took 1072 s of it: its two partitions side by side, mostly detailed routing, the placed top, the trunk's build, route and trim, and the shifted partition's test after it. The planted faults in the code ran for the whole 1536 s beside it. Keeping the small partitions' exports outside the build folder, keyed by their stages' stamps, would take about 11 minutes off the chain; it is not built. |
+| CI time depends on the machine's load | A fresh clone of `f58272e` took 1066 s on an idle machine, within the twenty-minute aim, but one of `400589e` took 1536 s beside a partition hardening, and earlier ones up to 4111 s (`6a01981`, at a load of 47), runs/ci.md. The reduced chip's group took 854 s of the idle run: its two partitions side by side, mostly detailed routing, the placed top, the trunk's build, route and trim, and the shifted partition's test after it. Keeping the small partitions' exports outside the build folder, keyed by their stages' stamps, would take about 11 minutes off that chain; it is not built. |
 | Trim's own timing and the judge disagree by a few ps | On the reduced chip trim timed the routed chip at 58.11% of the SS bar where the judge reads 70% (14.24 of 20.44 ps), and the rerouted one at 59.26% where the judge reads about 53%, so trim's choice (R27) kept the routed chip, which the judge finds worse. Both meet every bar. Trim times the partitions through their abstracts, the judge through their netlists and SPEF, and the port slew is not charged (R16). |
 | Tests that still lack a failing case | R40's halving from the clean excess and R49 to R51 have no test that fails on the code before the fix. The case of `unit.root.moved_final_rebuilt` (R43) is a port three gcells from its leaf in a closed channel, where the pin margin refuses every detour; it passes only while the fit's cap on port wires ignores that margin, and about half the arc settings near it let the second build recover fully, so a later change to the cap can leave it without a moved port again. |
 | Arrangement three's level spread | clk_func's level of the first pieces below its two level-2 drivers spreads 10.35% after trim and 12.26% before (5% bar) in the release run of `400589e`. The plan gave `sinope_clk_func_l2_0`'s two pieces 79.41 and 79.40 um, and the router cut their detours to 72.12 and 75.95 um, against 78.39 to 79.59 um below the other driver. On the earlier layout (`2f423d4`) the same level spread 10.88% from a cut detour hook whose foot held a repeater's input pin (R65). Two fixes were run then: the fold check in the first two passes of the cut shift (the level stayed at 10.88%), and the check in every pass, whose plan failed guide with a 105-gcell shortcut and was taken back. Trim's reguide lays the same geometry and the router cuts it again. A third attempt, holding detours against the router's cuts, is not built. |

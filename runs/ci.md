@@ -24,6 +24,7 @@ repository with nothing cached.
 | `6a01981` | 4111 s | 430 passed, 5 failed | Beside arrangement two's release run (four full-size baselines, then its trunk) at a load up to 47. `unit.root.moved_final_rebuilt` had lost its case to the bounded final wires (fixed in `4b20ff7`); the plan checker read a gcell centre on a partition edge as inside it in floating point (fixed in `2ed7224`); and the planted faults F02, F04 and F06 were missed because the clean copy's unit and Tcl checks and the faulty copies' ran past the runner's 1800 s limit under that load, so no check passed on the clean copy for them to fail. The reduced chip passed all 91 checks: 15.85 / 1.59 ps before trim and 6.84 / 3.71 ps after, against bars of 21.82 / 15.10 ps |
 | `fdb449c` | 1505 s | 556 passed, 0 failed | Fresh clone with an empty HOME, beside arrangement three's release run (partitions, then both baselines and its trunk) and, for its first 15 minutes, three full-size trunk flows at a load up to 46. Four synthetic checks ran as listed misses and printed `MISS` (README known issues) |
 | `400589e` | 1536 s | 597 passed, 0 failed | Fresh clone with an empty HOME, beside the hardening of `fft_part`, `fec_part` and the dropped `fec_part` for a release run (18 threads asked for on 15 cores). The same four synthetic checks printed `MISS`; the new `own_legs` check passed on all eight synthetic problems and on arrangement two's |
+| `f58272e` | 1066 s | 597 passed, 0 failed | Fresh clone with an empty HOME on an otherwise idle machine, after the release runs. The same four synthetic checks printed `MISS`. The reduced chip's group took 854 s and the planted faults in the code 764 s beside it |
 
 ## Time
 
